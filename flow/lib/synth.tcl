@@ -51,6 +51,14 @@ renames -wire t:*DFF*
 # The flops behind an inferred gate lose their own enable, so a gate held open by test_mode made
 # them load on every edge in mode bist, and the TAP's instruction register shifted on through
 # Exit1-IR. Only scan shift opens these gates.
+# A register whose enable an input port drives through logic alone keeps its enable as a mux: a gate's
+# enable is due ahead of the gate's own early clock, which the port's budget does not allow for.
+if { [info exists clock_gate_free_ports] && [llength $clock_gate_free_ports] > 0 } {
+  select -set port_logic {*}[lmap port $clock_gate_free_ports { format "w:%s" $port }] %co*:+\[A,B,S,Y\]
+  select -set port_enabled @port_logic %co:+\[E\] @port_logic %d t:\$_*DFF* %i
+  tee -o $reports/synth_port_enables.txt select -count @port_enabled
+  dffunmap -ce-only @port_enabled
+}
 clockgate -pos $clock_gate_cell ENA:CLK:GCLK -min_net_size $clock_gate_min_flops
 yosys cd $design
 foreach gate [split [string trim [tee -q -s result.string select -list t:$clock_gate_cell]] "\n"] {

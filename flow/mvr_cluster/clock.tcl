@@ -54,3 +54,79 @@ set port_skew_buffer BUFx4f_ASAP7_75t_R
 
 # Hold repair margin at the fast corner, as the slice keeps for flat timing
 set hold_margin_ps 10
+
+# Slice clock chain after global routing
+# The chain from the trunk to the slice clock tree is set at the tree stage from placement estimates. With
+# the wires of global routing the registers and the slices move apart, so the chain gains or loses stages
+# until the slices' mean lies within the window of its target again. Returns the stages changed.
+proc slice_clock_error { } {
+  global slice_master clock_port slice_clock_lead_ps
+  set values {}
+  foreach inst [instances_of $slice_master] {
+    lappend values [get_property [get_pins [$inst getName]/$clock_port] arrival_max_rise]
+  }
+  set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+  set target [expr { ([mean_clock_arrival $clock_port SS] - $slice_clock_lead_ps) * 1.05 }]
+  puts [format "Clock: slice pins from %.1f to %.1f ps, mean %.1f against a target of %.1f ps" \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $mean $target]
+  return [expr { $mean - $target }]
+}
+
+proc retune_slice_chain { window_ps } {
+  set block [ord::get_db_block]
+  set chain {}
+  for { set stage 1 } { [$block findInst slice_clock_chain_${stage}_buf] ne "NULL" } { incr stage } {
+    lappend chain [$block findInst slice_clock_chain_${stage}_buf]
+  }
+  if { [llength $chain] == 0 } {
+    error "no slice clock chain in the database"
+  }
+  set error [slice_clock_error]
+  set first [lindex $chain 0]
+  set last [lindex $chain end]
+  set step [expr { ([get_property [get_pins [$last getName]/Y] arrival_max_rise] -
+                    [get_property [get_pins [$first getName]/A] arrival_max_rise]) / [llength $chain] }]
+  set change [expr { int(round($error / $step)) }]
+  if { abs($error) <= $window_ps || $change == 0 } {
+    return 0
+  }
+  # Late: the last stages go, down to one
+  set remove [expr { min($change, [llength $chain] - 1) }]
+  for { set index 0 } { $index < $remove } { incr index } {
+    set inst [lindex $chain end]
+    set chain [lrange $chain 0 end-1]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  # Early: stages added after the last, where it stands
+  for { set index 0 } { $index < -$change } { incr index } {
+    set tail [lindex $chain end]
+    set stage [expr { [llength $chain] + 1 }]
+    set output [[$tail findITerm Y] getNet]
+    set buffer [odb::dbInst_create $block [$tail getMaster] slice_clock_chain_${stage}_buf]
+    $buffer setLocation {*}[$tail getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block slice_clock_chain_$stage]
+    $net setSigType CLOCK
+    foreach iterm [$output getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    [$buffer findITerm A] connect $output
+    [$buffer findITerm Y] connect $net
+    lappend chain $buffer
+  }
+  puts [format "Clock: slice clock chain %+.1f ps from its target at %.1f ps a stage, now %d stages" \
+    $error $step [llength $chain]]
+  return [expr { $remove > 0 ? $remove : $change }]
+}

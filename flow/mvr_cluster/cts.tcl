@@ -17,6 +17,7 @@ foreach corner $corners {
 }
 read_constraints $::env(SDC_FILE)
 bound_test_controls
+limit_transitions
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 set_dont_use $dont_use
@@ -60,6 +61,7 @@ proc time_clock_tree { } {
   set ::clock_tree_built 1
   read_constraints $::env(SDC_FILE)
   bound_test_controls
+  limit_transitions
   estimate_parasitics -placement
 }
 time_clock_tree
@@ -268,7 +270,7 @@ proc ungated_taps { root } {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
-           ![string match register_delay_* [$inst getName]] } {
+           ![string match register_delay_* [$inst getName]] && ![string match slice_clock_* [$inst getName]] } {
         set output [[$inst findITerm Y] getNet]
         if { $output ne "NULL" } {
           lassign [[$inst findITerm Y] getAvgXY] found x y
@@ -416,15 +418,8 @@ set mean_ps [expr { [mean_clock_arrival clk_geo SS] * 1.05 }]
 set slice_target [expr { $mean_ps - $slice_clock_lead_ps * 1.05 }]
 
 # Registers delayed behind the trunk
-# Where the far slices can't be clocked early enough from the trunk, the whole register tree is delayed
-# by stages at the end of the trunk, the first net with more than one load, and the slices are hung ahead
-# of them.
-set shortfall 0.0
-foreach entry $slice_clocks {
-  lassign $entry pin
-  lassign [$pin getAvgXY] found x y
-  set shortfall [expr { max($shortfall, [earliest_arrival $taps $x $y] - $slice_target) }]
-}
+# Where the slices can't be clocked early enough from the trunk, the whole register tree is delayed by
+# stages at the end of the trunk, the first net with more than one load.
 proc delay_registers { root stages master } {
   global register_delay_stages
   set block [ord::get_db_block]
@@ -467,6 +462,119 @@ proc delay_registers { root stages master } {
   return $net
 }
 
+# Slice clock tree
+# The eight slice pins get a tree of their own, symmetric over the 4 x 2 array: a root at the centre of
+# the pins, a buffer for each half of the spine and one for each column, which drives the two slice pins
+# facing each other across the spine, with repeaters on the longer legs. Hung on the trunk as eight chains,
+# the slices sat 280 ps apart after the tree stage and 390 ps at global route, since each chain's length
+# moved the load of the shared trunk net under the others. The tree keeps them within a few ps of one
+# another; one chain from the trunk to its root sets their common arrival.
+proc tree_buffer { master name x y input } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master ${name}_buf]
+  $buffer setLocation [expr { round($x) }] [expr { round($y) }]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  if { $input ne "" } {
+    [$buffer findITerm A] connect $input
+  }
+  [$buffer findITerm Y] connect $net
+  return [list $buffer $net]
+}
+
+# A leg from a driving net at (x0, y0) to a point, with repeaters no more than max_um apart; returns the
+# net at the point
+proc tree_leg { net x0 y0 x1 y1 master name max_um } {
+  set length [ord::dbu_to_microns [expr { abs($x1 - $x0) + abs($y1 - $y0) }]]
+  set repeaters [expr { max(0, int(ceil($length / $max_um)) - 1) }]
+  for { set index 1 } { $index <= $repeaters } { incr index } {
+    set fraction [expr { double($index) / ($repeaters + 1) }]
+    lassign [tree_buffer $master ${name}_$index [expr { $x0 + $fraction * ($x1 - $x0) }] \
+      [expr { $y0 + $fraction * ($y1 - $y0) }] $net] buffer net
+  }
+  return $net
+}
+
+proc build_slice_tree { slice_clocks master } {
+  set leg_um 90.0
+  # Columns: pins that share an x
+  set columns {}
+  foreach entry $slice_clocks {
+    lassign $entry pin
+    lassign [$pin getAvgXY] found x y
+    set key [expr { round([ord::dbu_to_microns $x]) }]
+    dict lappend columns $key [list $pin $x $y]
+  }
+  set keys [lsort -integer [dict keys $columns]]
+  set points {}
+  foreach key $keys {
+    set items [dict get $columns $key]
+    set x [expr { round([tcl::mathop::+ {*}[lmap item $items { lindex $item 1 }]] / double([llength $items])) }]
+    set y [expr { round([tcl::mathop::+ {*}[lmap item $items { lindex $item 2 }]] / double([llength $items])) }]
+    lappend points [list $x $y $items]
+  }
+  if { [llength $points] != 4 } {
+    error "slice clock tree: [llength $points] columns of slice pins, four expected"
+  }
+  set halves [list [lrange $points 0 1] [lrange $points 2 3]]
+  set half_points {}
+  foreach half $halves {
+    lappend half_points [list [expr { ([lindex $half 0 0] + [lindex $half 1 0]) / 2 }] \
+      [expr { ([lindex $half 0 1] + [lindex $half 1 1]) / 2 }]]
+  }
+  set root_x [expr { ([lindex $half_points 0 0] + [lindex $half_points 1 0]) / 2 }]
+  set root_y [expr { ([lindex $half_points 0 1] + [lindex $half_points 1 1]) / 2 }]
+  lassign [tree_buffer $master slice_clock_root $root_x $root_y ""] root root_net
+  foreach half $halves half_point $half_points side {0 1} {
+    lassign $half_point half_x half_y
+    set net [tree_leg $root_net $root_x $root_y $half_x $half_y $master slice_clock_h${side}_leg $leg_um]
+    lassign [tree_buffer $master slice_clock_h$side $half_x $half_y $net] buffer half_net
+    foreach point $half column {0 1} {
+      lassign $point x y items
+      set net [tree_leg $half_net $half_x $half_y $x $y $master slice_clock_h${side}c${column}_leg $leg_um]
+      lassign [tree_buffer $master slice_clock_h${side}c$column $x $y $net] buffer column_net
+      foreach item $items {
+        set pin [lindex $item 0]
+        $pin disconnect
+        $pin connect $column_net
+      }
+    }
+  }
+  return $root
+}
+
+proc slice_pins_arrival { slice_clocks } {
+  set values [lmap entry $slice_clocks { pin_arrival [[lindex $entry 0] getInst] [[[lindex $entry 0] getMTerm] getName] }]
+  return [list [expr { [tcl::mathop::+ {*}$values] / [llength $values] }] [tcl::mathfunc::min {*}$values] \
+    [tcl::mathfunc::max {*}$values]]
+}
+
+set slice_root [build_slice_tree $slice_clocks $slice_master_cell]
+set slice_root_pin [$slice_root findITerm A]
+
+# The tree's own delay, timed from the trunk tap nearest its root
+lassign [$slice_root_pin getAvgXY] found root_x root_y
+set nearest ""
+foreach tap $taps {
+  lassign $tap net arrival x y
+  set distance [expr { abs($x - $root_x) + abs($y - $root_y) }]
+  if { $nearest eq "" || $distance < [lindex $nearest 0] } {
+    set nearest [list $distance $net]
+  }
+}
+$slice_root_pin connect [lindex $nearest 1]
+time_clock_tree
+lassign [slice_pins_arrival $slice_clocks] pins_mean pins_min pins_max
+set tree_ps [expr { $pins_mean - [pin_arrival $slice_root A] }]
+puts [format "Clock: slice tree %.1f ps from its root, pins from %.1f to %.1f ps" $tree_ps $pins_min $pins_max]
+$slice_root_pin disconnect
+
+# Registers delayed behind the trunk
+# Where the slices can't be clocked early enough from the trunk, the whole register tree is delayed by
+# stages at the end of the trunk, the first net with more than one load, and the slices are hung ahead of
+# them.
+set shortfall [expr { [earliest_arrival $taps $root_x $root_y] + $tree_ps - $slice_target }]
 if { $shortfall > 0 } {
   set stages [expr { int(ceil(($shortfall + 20.0) / 25.0)) }]
   set trunk_end [delay_registers $root_net $stages $delay_master]
@@ -478,28 +586,15 @@ if { $shortfall > 0 } {
   set slice_target [expr { $mean_ps - $slice_clock_lead_ps * 1.05 }]
 }
 puts [format "Clock: mean late arrival %.1f ps at SS, slice pins at %.1f ps" $mean_ps $slice_target]
-set hung {}
-set number 0
-foreach entry $slice_clocks {
-  lassign $entry pin
-  lappend hung [hang_on_tap [list $pin] $slice_target $taps $slice_master_cell slice_clock_$number]
-  incr number
-}
+set hung [list [hang_on_tap [list $slice_root_pin] [expr { $slice_target - $tree_ps }] $taps $slice_master_cell \
+  slice_clock_chain]]
 set hung [adjust_chains $hung $slice_clock_window_ps $slice_master_cell]
 
-# A slice whose chain is down to its shortest and still late delays the registers further
-set residual 0.0
-foreach entry $hung {
-  lassign $entry pins target net x y name chain
-  if { [llength $chain] == 1 } {
-    set residual [expr { max($residual, [sinks_arrival $pins] - $target) }]
-  }
-}
-if { $residual > $slice_clock_window_ps } {
-  foreach entry $hung {
-    lassign $entry pins target net x y name chain
-    remove_chain $chain $pins
-  }
+# A chain down to its shortest and still late delays the registers further
+lassign [lindex $hung 0] pins target net x y name chain
+set residual [expr { [sinks_arrival $pins] - $target }]
+if { [llength $chain] == 1 && $residual > $slice_clock_window_ps } {
+  remove_chain $chain $pins
   set stages [expr { int(ceil($residual / 25.0)) }]
   delay_registers $root_net $stages $delay_master
   time_clock_tree
@@ -508,15 +603,13 @@ if { $residual > $slice_clock_window_ps } {
   set slice_target [expr { $mean_ps - $slice_clock_lead_ps * 1.05 }]
   puts [format "Clock: slices %.1f ps late at their shortest, %d more stages ahead of the registers, mean %.1f ps" \
     $residual $stages $mean_ps]
-  set hung {}
-  set number 0
-  foreach entry $slice_clocks {
-    lassign $entry pin
-    lappend hung [hang_on_tap [list $pin] $slice_target $taps $slice_master_cell slice_clock_$number]
-    incr number
-  }
+  set hung [list [hang_on_tap [list $slice_root_pin] [expr { $slice_target - $tree_ps }] $taps \
+    $slice_master_cell slice_clock_chain]]
   set hung [adjust_chains $hung $slice_clock_window_ps $slice_master_cell]
 }
+lassign [slice_pins_arrival $slice_clocks] pins_mean pins_min pins_max
+puts [format "Clock: slice pins from %.1f to %.1f ps, mean %.1f against a target of %.1f ps" \
+  $pins_min $pins_max $pins_mean $slice_target]
 
 # Late port registers, by leaf
 proc late_port_leaves { registers limit } {
@@ -600,6 +693,17 @@ dict for {leaf pins} [late_port_leaves $port_registers [expr { $mean_ps + $port_
 if { [llength $late] > 0 } {
   adjust_chains $late $slice_clock_window_ps $delay_master
 }
+
+# The port registers' stages load the trunk under the slice chain, which left the slices 50 ps late;
+# the chain is set again on the finished tree
+for { set round 0 } { $round < 2 } { incr round } {
+  time_clock_tree
+  if { [retune_slice_chain $slice_clock_window_ps] == 0 } {
+    break
+  }
+}
+time_clock_tree
+slice_clock_error
 
 stitch_scan_chains_by_leaf $scan_in_ports 5.0
 detailed_placement

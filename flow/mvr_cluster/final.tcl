@@ -45,6 +45,7 @@ foreach corner $corners {
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 bound_test_controls
+limit_transitions
 
 # The SDC's loads are timed right only once the SPEF is read after them
 foreach corner $corners {

@@ -8,6 +8,7 @@ source flow/mvr_cluster/views.tcl
 open_cluster_stage $out/floorplan.odb SS
 read_constraints $::env(SDC_FILE)
 bound_test_controls
+limit_transitions
 set_placement_rc
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer

@@ -20,6 +20,7 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
 bound_test_controls
+limit_transitions
 set_dont_use $dont_use
 
 # Signals on M2 to M7, M8 and M9 left to the supplies
@@ -34,6 +35,19 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 
 estimate_parasitics -global_routing
 report_corner_slack $reports/groute_before_repair.rpt $corners
+
+# Slice clock chain on the wires of global routing
+for { set round 0 } { $round < 2 } { incr round } {
+  global_route -start_incremental
+  set changed [retune_slice_chain $slice_clock_window_ps]
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  if { $changed == 0 } {
+    break
+  }
+}
+slice_clock_error
 
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 20

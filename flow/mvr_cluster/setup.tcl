@@ -23,6 +23,9 @@ set clock_port clk_geo
 set clock_period_ps 938
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set clock_gate_min_flops 4
+# Enables that come from ports through logic alone are not gated (the specification's crossbar section: vp*_ready
+# only feeds flops)
+set clock_gate_free_ports {in_valid in_last vp*_vtx_ready vp*_tri_ready}
 set test_mode_port test_mode
 
 # Scan, the top's own six chains after the slices' 32

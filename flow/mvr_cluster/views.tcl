@@ -26,3 +26,10 @@ proc bound_test_controls { } {
   global scan_enable_port test_mode_port
   set_max_delay 10000 -from [get_ports [list $scan_enable_port $test_mode_port]]
 }
+
+# The slice's timing view gives its input pins no transition limit, so the broadcast into the slices was
+# left as 300 um of unbuffered wire, 770 ps of slew at the far pins and 255 ps of wire delay at global
+# route. The library's own limit of 320 ps is set on the whole design for the flow's repairs.
+proc limit_transitions { } {
+  set_max_transition 320 [current_design]
+}
