@@ -36,19 +36,6 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 estimate_parasitics -global_routing
 report_corner_slack $reports/groute_before_repair.rpt $corners
 
-# Slice clock chain on the wires of global routing
-for { set round 0 } { $round < 2 } { incr round } {
-  global_route -start_incremental
-  set changed [retune_slice_chain $slice_clock_window_ps]
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  if { $changed == 0 } {
-    break
-  }
-}
-slice_clock_error
-
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 20
 repair_timing -hold -hold_margin $hold_margin_ps
