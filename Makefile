@@ -143,12 +143,13 @@ else
 SLICE_VIEWS_DONE := $(SLICE)/views/mvr_slice.lef
 endif
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-route cluster-final
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-groute cluster-route cluster-final
 
 cluster-synth: $(CLUSTER)/synth.v
 cluster-floorplan: $(CLUSTER)/floorplan.odb
 cluster-place: $(CLUSTER)/place.odb
 cluster-cts: $(CLUSTER)/cts.odb
+cluster-groute: $(CLUSTER)/groute.odb
 cluster-route: $(CLUSTER)/route.odb
 cluster-final: $(CLUSTER)/final.gds
 
@@ -180,12 +181,19 @@ $(CLUSTER)/stamps/cts: $(CLUSTER)/place.odb FORCE
 $(CLUSTER)/cts.odb: $(CLUSTER)/stamps/cts
 	$(CLUSTER_TIMED) env $(CLUSTER_ENV) $(OPENROAD) -log $(CLUSTER)/logs/cts.log flow/mvr_cluster/cts.tcl
 
-$(CLUSTER)/stamps/route: $(CLUSTER)/cts.odb FORCE
+$(CLUSTER)/stamps/groute: $(CLUSTER)/cts.odb FORCE
 	$(call stamp,$(CLUSTER)/cts.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/mvr_cluster/route.tcl flow/mvr_cluster/clock.tcl \
 	  $(CLUSTER_OPENROAD_LIB))
 
+$(CLUSTER)/groute.odb: $(CLUSTER)/stamps/groute
+	$(CLUSTER_TIMED) env $(CLUSTER_ENV) $(OPENROAD) -log $(CLUSTER)/logs/groute.log flow/mvr_cluster/route.tcl
+
+$(CLUSTER)/stamps/route: $(CLUSTER)/groute.odb FORCE
+	$(call stamp,$(CLUSTER)/groute.odb $(CLUSTER)/route.guide flow/mvr_cluster/detail.tcl flow/mvr_cluster/clock.tcl \
+	  $(CLUSTER_OPENROAD_LIB))
+
 $(CLUSTER)/route.odb: $(CLUSTER)/stamps/route
-	$(CLUSTER_TIMED) env $(CLUSTER_ENV) $(OPENROAD) -log $(CLUSTER)/logs/route.log flow/mvr_cluster/route.tcl
+	$(CLUSTER_TIMED) env $(CLUSTER_ENV) $(OPENROAD) -log $(CLUSTER)/logs/route.log flow/mvr_cluster/detail.tcl
 
 # The GDS takes the slice's own layout in place of its abstract
 $(CLUSTER)/stamps/final: $(CLUSTER)/route.odb FORCE

@@ -1,4 +1,4 @@
-# mvr_cluster routing stage: global route that stops on overflow, repair on its parasitics, detailed route, fill
+# mvr_cluster global routing stage: global route that stops on overflow, repair on its parasitics
 
 source flow/lib/common.tcl
 source flow/mvr_cluster/views.tcl
@@ -55,22 +55,3 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "Route: $hold_buffers hold buffers after global-route repair"
 write_guides $out/route.guide
 write_db $out/groute.odb
-
-# Detailed route
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
-
-# Saved before fill, in case fill fails after hours of detailed routing
-write_db $out/route_unfilled.odb
-
-check_antennas -report_file $reports/route_antennas.rpt
-
-# Fill
-# Each Vt's cells take fill of their own implant, and the placer stops without it (DPL-0050).
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-
-report_utilization $reports/route_utilization.rpt
-write_db $out/route.odb

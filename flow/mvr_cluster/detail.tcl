@@ -1,0 +1,29 @@
+# mvr_cluster detailed routing stage: detailed route on the guides of the global routing stage, fill
+
+source flow/lib/common.tcl
+source flow/mvr_cluster/views.tcl
+source flow/mvr_cluster/clock.tcl
+
+read_cluster_physical_views
+read_db $out/groute.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+read_guides $out/route.guide
+
+# Detailed route
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1
+
+# Saved before fill, in case fill fails after hours of detailed routing
+write_db $out/route_unfilled.odb
+
+check_antennas -report_file $reports/route_antennas.rpt
+
+# Fill
+# Each Vt's cells take fill of their own implant, and the placer stops without it (DPL-0050).
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+report_utilization $reports/route_utilization.rpt
+write_db $out/route.odb

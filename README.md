@@ -74,7 +74,7 @@ Other targets:
 | target | result |
 |---|---|
 | `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, `slice-route`, `slice-eco`, `slice-final`, `slice-views` | `build/mvr_slice/` |
-| `make cluster-synth`, `cluster-floorplan`, `cluster-place`, `cluster-cts` | `build/mvr_cluster/` |
+| `make cluster-synth`, `cluster-floorplan`, `cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`, `cluster-final` | `build/mvr_cluster/`; the GDS merges the slice's own layout |
 | `make sim-checks`, `measure` | the project's own checks: scan shift, four-state reset, memory BIST on the netlists, layout targets, flat timing, IR maps, idle ratio |
 | `make signoff` | every level to GDS and the whole sign-off runs |
 
