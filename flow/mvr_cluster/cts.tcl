@@ -612,12 +612,34 @@ puts [format "Clock: slice pins from %.1f to %.1f ps, mean %.1f against a target
   $pins_min $pins_max $pins_mean $slice_target]
 
 # Late port registers, by leaf
+# A register behind a clock gate keeps its gate: the taps are on the ungated tree, and a gated register
+# hung there loaded on every edge (1,248 registers of the skids and port registers differed from the
+# synthesized netlist in run cluster-route-1)
+proc behind_clock_gate { inst } {
+  set net [[$inst findITerm CLK] getNet]
+  while { $net ne "NULL" } {
+    set driver [net_driver $net]
+    if { $driver eq "" } {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      return 1
+    }
+    if { ![string match BUF* $master] } {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 proc late_port_leaves { registers limit } {
   set block [ord::get_db_block]
   set late {}
   foreach name $registers {
     set inst [$block findInst $name]
-    if { [pin_arrival $inst CLK] > $limit } {
+    if { [pin_arrival $inst CLK] > $limit && ![behind_clock_gate $inst] } {
       dict lappend late [[[$inst findITerm CLK] getNet] getName] [$inst findITerm CLK]
     }
   }
