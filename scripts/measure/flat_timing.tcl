@@ -125,9 +125,15 @@ proc spef_name { names token } {
   return $token
 }
 
+# An instance name as the copies list gives it: extraction escapes the hierarchy's dots in a SPEF
+# (g_slice\[0\]\.u_slice), a placement estimate's SPEF does not
+proc spef_instance { token } {
+  return [string map {"\\." "."} $token]
+}
+
 proc crosses_slice { copies entry } {
   foreach connection [dict get $entry conn] {
-    if { [lindex $connection 0] eq "I" && [lindex [split [lindex $connection 1] :] 0] in $copies } {
+    if { [lindex $connection 0] eq "I" && [spef_instance [lindex [split [lindex $connection 1] :] 0]] in $copies } {
       return 1
     }
   }
@@ -190,7 +196,7 @@ proc join_boundary_nets { top_spef slice_spef copies path } {
     foreach connection [dict get $entry conn] {
       lassign $connection kind node rest
       lassign [split $node :] instance port
-      if { $kind ne "I" || $instance ni $escaped } {
+      if { $kind ne "I" || [spef_instance $instance] ni $escaped } {
         lappend connections $connection
         continue
       }
