@@ -49,19 +49,22 @@ input_ns = [0.0, 0.094]
 output_ns = [0.0, 0.094]
 
 # Clock-domain crossings and asynchronous inputs
+# Registers carry the name of the top-level wire that they drive in the netlist: the TAP's start bit is
+# mbist_start, the BIST controller's busy, done and fail flags are mbist_busy, mbist_done and mbist_result,
+# and the configuration's error bits are error_status.
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.mbist_start"]
+from = ["mbist_start"]
 reason = "the MBIST_CTRL start bit from tck, through two stages in the BIST controller"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist.busy", "u_bist.done", "u_config.error_status"]
+from = ["mbist_busy", "mbist_done", "error_status"]
 reason = "BIST status and the sticky error bits from clk_geo, through two stages in the TAP, each bit read alone"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bist.fail"]
+from = ["mbist_result"]
 reason = "the fail flags hold still while done is set, and the TAP captures them only with the synchronized done"
 
 [[crossing]]
@@ -73,6 +76,12 @@ reason = "asserted asynchronously and released through the two-stage reset synch
 scheme = "other"
 from = ["trst_n"]
 reason = "the IEEE 1149.1 test reset clears every TAP register at once, and is released with tck stopped or TMS high, so the controller stays in Test-Logic-Reset over the release"
+
+# Constant outputs
+[[allow]]
+what = "constant_output"
+names = ["vp0_tri_data[6]", "vp0_tri_data[7]", "vp0_tri_data[14]", "vp0_tri_data[15]", "vp0_tri_data[22]", "vp0_tri_data[23]", "vp0_tri_data[24]", "vp0_tri_data[25]", "vp0_tri_data[26]", "vp0_tri_data[27]", "vp0_tri_data[28]", "vp0_tri_data[29]", "vp0_tri_data[30]", "vp0_tri_data[31]", "vp1_tri_data[6]", "vp1_tri_data[7]", "vp1_tri_data[14]", "vp1_tri_data[15]", "vp1_tri_data[22]", "vp1_tri_data[23]", "vp1_tri_data[24]", "vp1_tri_data[25]", "vp1_tri_data[26]", "vp1_tri_data[27]", "vp1_tri_data[28]", "vp1_tri_data[29]", "vp1_tri_data[30]", "vp1_tri_data[31]", "vp2_tri_data[6]", "vp2_tri_data[7]", "vp2_tri_data[14]", "vp2_tri_data[15]", "vp2_tri_data[22]", "vp2_tri_data[23]", "vp2_tri_data[24]", "vp2_tri_data[25]", "vp2_tri_data[26]", "vp2_tri_data[27]", "vp2_tri_data[28]", "vp2_tri_data[29]", "vp2_tri_data[30]", "vp2_tri_data[31]", "vp3_tri_data[6]", "vp3_tri_data[7]", "vp3_tri_data[14]", "vp3_tri_data[15]", "vp3_tri_data[22]", "vp3_tri_data[23]", "vp3_tri_data[24]", "vp3_tri_data[25]", "vp3_tri_data[26]", "vp3_tri_data[27]", "vp3_tri_data[28]", "vp3_tri_data[29]", "vp3_tri_data[30]", "vp3_tri_data[31]"]
+reason = "an output triangle word is {8'h00, new index 2, new index 1, new index 0} (interface, view ports), and a new index is below 64 since a meshlet has at most 64 vertices, so bits 6, 7, 14, 15, 22 and 23 and the top byte are 0"
 
 # Scan
 [[inserted]]
