@@ -78,6 +78,26 @@ macros. The records below the table give the cause and the fix.
      - 0
      - 0 markers
      - 4,272
+   * - c3 (cluster_clock_1.rst)
+     - bdb29b4
+     - mvr_cluster
+     - global route
+     - -236.6
+     - -24,062
+     - -18.9 (FF)
+     - 0
+     - not run
+     - see record
+   * - cluster-route-1 (cluster_route_1.rst)
+     - 4154d44
+     - mvr_cluster
+     - GDS, whole sign-off run
+     - -100.8
+     - -4,299
+     - -134.7 (SS)
+     - 0
+     - 3,116 markers
+     - see record
 
 Records
 -------
@@ -89,3 +109,4 @@ Records
    slice_clock_2
    slice_signoff_2
    cluster_clock_1
+   cluster_route_1
