@@ -98,6 +98,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - 3,116 markers
      - see record
+   * - cluster-route-2 (cluster_route_2.rst)
+     - 1fe14e7
+     - mvr_cluster
+     - GDS, sign-off run under way
+     - -44.8
+     - -317
+     - -22.1 (FF)
+     - 0
+     - 3,258 markers
+     - see record
 
 Records
 -------
@@ -110,3 +120,4 @@ Records
    slice_signoff_2
    cluster_clock_1
    cluster_route_1
+   cluster_route_2

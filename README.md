@@ -30,21 +30,21 @@ Every open item stands with its figure in `signoff/pending`.
 | slice equivalence, RTL, gate simulation, crossings, power | pass | pass | 18537b5, slice-signoff-2 |
 | slice clock pin slew at TT | at most 60 ps | 109 ps on one pin (u_assemble.read_view[0]) | 18537b5, slice-signoff-2 |
 | slice static IR drop at peak | at most 0.8% (its share of 3% at 1.25 times peak) | VDD 1.17%, VSS 1.64% | 18537b5, slice-signoff-2 |
-| clk_geo, cluster | 1,066 MHz | routed (run cluster-route-1): SS setup -100.8 ps, hold -134.7 ps at SS and -77.1 ps at FF on extracted parasitics; the tree stage had taken 1,248 gated registers off their clock gates, so the final netlist fails the bench (runs/cluster_route_1.rst) | 4154d44, cluster-route-1 |
-| cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass (bench, design, coverage, mutants, size, placement, grid, parasitics, macros, corners among them); gatesim, equiv, rtl, power, ir, drc, lvs, routing, slack, clocks, electrical, crossings, structure, record fail, each in signoff/pending | 4154d44, cluster-signoff-1 |
-| cluster detailed routing | no markers | 3,116 after one repair iteration (20,107 after the first pass), in the spine's middle rows and over the crossbar | 4154d44, cluster-route-1 |
-| scan shift through every chain | all chains shift | slice 4 chains, cluster 38 chains pass on the final netlists | 4154d44, cluster-route-1, `make scan-sim` |
+| clk_geo, cluster | 1,066 MHz | routed, extracted: SS setup -44.8 ps (TNS -317), hold met at SS, -22.1 ps at FF (runs/cluster_route_2.rst); cluster-route-1 was -100.8 ps with hold -134.7 ps, with a tree fault | 1fe14e7, cluster-route-2 |
+| cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | cluster-route-1: SIGNOFF FAIL (15 pass; its netlist failed the bench). cluster-route-2, run not ended at this record: bench, gatesim, equiv, rtl, structure, power, placement, grid, macros, mutants pass; drc and electrical open; slack, clocks, ir, lvs, routing not yet reported | 4154d44, cluster-signoff-1; 1fe14e7, cluster-route-2 |
+| cluster detailed routing | no markers | 3,258 after one repair iteration (18,483 after the first pass), in the spine's middle rows, over the crossbar and at the west end | 1fe14e7, cluster-route-2 |
+| scan shift through every chain | all chains shift | slice 4 chains, cluster 38 chains pass on the final netlists | 1fe14e7, cluster-route-2, `make scan-sim` |
 | no unknown control output after each reset | none | none (four-state RTL simulation) | 9d088c4, `make reset-sim` |
 | cells, slice | about 23,000 | 22,412 (21,053 without buffers and ties), 5,242 flops | d7ddabb, `make slice-synth` |
 | cells, top's own logic | about 16,000 | about 28,000 (8,795 flops) at the top's own synthesis, above the estimate | |
 | cells, cluster with eight slices | about 200,000 | about 207,000 with eight slices | |
-| flat timing across both levels | met at SS and FF in every mode | func SS setup -175.6 ps (top alone -100.8), hold -134.7 ps at SS and -91.3 ps at FF; shift and bist hold -80 to -91 ps | 4154d44, cluster-route-1, `make flat-timing` |
+| flat timing across both levels | met at SS and FF in every mode | func SS setup -97.5 ps (inside slice 1's copy; top -15.8), hold -0.9 ps at SS and -26.3 ps at FF; bist -6.6 ps setup, -22.1 ps hold at FF; shift met | 1fe14e7, cluster-route-2, `make flat-timing` |
 | slice utilization | 52% at RTL freeze | 53.0% placed, 55.6% routed (hold and repair buffers) | d7ddabb, `make slice-place`; 18537b5, slice-route-2 |
 | SLVT share | at most 25% of cells | 7.2% of the placed slice | d7ddabb, `make slice-place` |
 | SRAM read to view-port beat | at most 7 cycles | 6 edges by design (3 in the slice, 3 in the spine and crossbar) | see doc/spec.rst |
 | static IR drop at 1.25 times peak | at most 3% per rail | slice 3.11%, cluster (before routing, estimated peak) 11.1% | 479f77b's final slice, `make ir-maps` |
 | idle standard-cell power | at most 15% of full load | 8.06% (final slice, synthesized top without clock tree) | 479f77b's final slice, `make idle-ratio` |
-| memory BIST on all 40 macros through the TAP | passes on the final netlist | passes on the final netlists of both levels (cluster-route-1), whose cluster netlist has the clock-gate fault above | 4154d44, `make bist-sim` |
+| memory BIST on all 40 macros through the TAP | passes on the final netlist | passes on the final netlists of both levels | 1fe14e7, cluster-route-2, `make bist-sim` |
 
 ## RTL freeze
 
