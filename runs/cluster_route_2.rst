@@ -49,14 +49,38 @@ equivalence with the synthesized netlist and with the RTL passes, the structure 
 with the view ports' constant bits listed, and every crossing matches its entry. These checks
 failed only on the pending rows that cluster-route-1 had needed, which are now removed.
 
-The whole run on cluster-route-2 (``signoff run -j 12 --record signoff/mvr_cluster.toml``) had
-not ended when this record was written. Of its checks then reported: lock, size, structure,
-equiv, design, bench, coverage, gatesim, rtl, grid, macros, mutants, placement and power passed
-(each slice copy counted with the 38.26 mW of its own run); drc stayed open on the router's
-leftover markers (M4.S.2 84, V4 52, V1.S.3 27 and others); electrical stayed open with 21 data
-pins over 320 ps at SS (346 ps worst), against 118 in cluster-signoff-1. Slack, clocks, ir, lvs,
-routing, parasitics and record had not reported, so for this run they are not known; the
-figures of cluster-signoff-1 stand for them in signoff/pending.
+The whole run on cluster-route-2 (``signoff run -j 12 --record signoff/mvr_cluster.toml``, named
+cluster-signoff-2) ended SIGNOFF FAIL with 21 checks passing: lock, design, bench, coverage,
+mutants, gatesim, size, equiv, rtl, structure, crossings, placement, macros, grid, power (335.2 mW
+on the workload at TT, each slice copy counted with the 38.26 mW of its own run), corners,
+parasitics, sdc, constrained, exceptions and goals. Open on the pending list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - slack
+     - setup SS -44.8 ps on 22 endpoints (``bc_data`` into slices 0 and 1), hold FF -22.1 ps on
+       28 endpoints, TT -3.3 ps on one
+   * - clocks
+     - port registers 47.9 ps from their mean at SS, 93.3 ps at FF (3 registers on a 35-stage
+       delay chain); clock pin slew 136 ps at TT on 40 pins
+   * - ir
+     - VDD 4.79%, VSS 4.91% at the spine's east edge, against 1.6%
+   * - drc
+     - the router's leftover markers (M4.S.2 84, V4 52, V1.S.3 27 and others), V7.AUX.1 at 4 grid
+       vias near (340, 122) um
+   * - lvs
+     - 171 shorts
+   * - electrical
+     - 21 data pins over 320 ps at SS (346 ps worst)
+   * - levels
+     - the slice's own run is SIGNOFF OPEN
+
+Routing failed outright: its 221 shorts were an item that the pending list did not name. Some
+of those shorts are view port pins that the pin placer set on the grid's M6 strap ends at the
+east edge. The rest, and the 2,942 rule markers, lie where detailed routing stopped.
 
 The project's own checks on the final netlists of this run: scan shift through all 38 cluster
 chains passes, memory BIST through the TAP passes on all 40 macros; flat timing reads func SS

@@ -101,7 +101,7 @@ macros. The records below the table give the cause and the fix.
    * - cluster-route-2 (cluster_route_2.rst)
      - 1fe14e7
      - mvr_cluster
-     - GDS, sign-off run under way
+     - GDS, whole sign-off run
      - -44.8
      - -317
      - -22.1 (FF)

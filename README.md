@@ -30,8 +30,9 @@ Every open item stands with its figure in `signoff/pending`.
 | slice equivalence, RTL, gate simulation, crossings, power | pass | pass | 18537b5, slice-signoff-2 |
 | slice clock pin slew at TT | at most 60 ps | 109 ps on one pin (u_assemble.read_view[0]) | 18537b5, slice-signoff-2 |
 | slice static IR drop at peak | at most 0.8% (its share of 3% at 1.25 times peak) | VDD 1.17%, VSS 1.64% | 18537b5, slice-signoff-2 |
+| cluster static IR drop at peak | at most 1.6% (its share of 3% at 1.25 times peak) | VDD 4.79%, VSS 4.91% at the spine's east edge, rails fed over every M9 strap | 1fe14e7, cluster-signoff-2 |
 | clk_geo, cluster | 1,066 MHz | routed, extracted: SS setup -44.8 ps (TNS -317), hold met at SS, -22.1 ps at FF (runs/cluster_route_2.rst); cluster-route-1 was -100.8 ps with hold -134.7 ps, with a tree fault | 1fe14e7, cluster-route-2 |
-| cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | cluster-route-1: SIGNOFF FAIL (15 pass; its netlist failed the bench). cluster-route-2, run not ended at this record: bench, gatesim, equiv, rtl, structure, power, placement, grid, macros, mutants pass; drc and electrical open; slack, clocks, ir, lvs, routing not yet reported | 4154d44, cluster-signoff-1; 1fe14e7, cluster-route-2 |
+| cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass (bench, gatesim, equiv, rtl, structure, crossings, power, placement, grid, macros, mutants, corners, sdc among them); open: slack, clocks, ir, drc, lvs, electrical, levels; routing failed on 221 shorts that the pending list did not name | 1fe14e7, cluster-signoff-2 |
 | cluster detailed routing | no markers | 3,258 after one repair iteration (18,483 after the first pass), in the spine's middle rows, over the crossbar and at the west end | 1fe14e7, cluster-route-2 |
 | scan shift through every chain | all chains shift | slice 4 chains, cluster 38 chains pass on the final netlists | 1fe14e7, cluster-route-2, `make scan-sim` |
 | no unknown control output after each reset | none | none (four-state RTL simulation) | 9d088c4, `make reset-sim` |
