@@ -44,7 +44,7 @@ Every open item stands with its figure in `signoff/pending`.
 | SLVT share | at most 25% of cells | 7.2% of the placed slice | d7ddabb, `make slice-place` |
 | SRAM read to view-port beat | at most 7 cycles | 6 edges by design (3 in the slice, 3 in the spine and crossbar) | see doc/spec.rst |
 | static IR drop at 1.25 times peak | at most 3% per rail | slice 3.11%, cluster (before routing, estimated peak) 11.1% | 479f77b's final slice, `make ir-maps` |
-| idle standard-cell power | at most 15% of full load | 8.06% (final slice, synthesized top without clock tree) | 479f77b's final slice, `make idle-ratio` |
+| idle standard-cell power | at most 15% of full load | 8.50% (5.26 of 61.84 mW standard cells at SS), final netlists of both levels with their parasitics | 1fe14e7, cluster-route-2, `make idle-ratio` |
 | memory BIST on all 40 macros through the TAP | passes on the final netlist | passes on the final netlists of both levels | 1fe14e7, cluster-route-2, `make bist-sim` |
 
 ## RTL freeze
