@@ -164,8 +164,11 @@ $(CLUSTER)/stamps/floorplan: $(CLUSTER)/synth.v FORCE
 	$(call stamp,$(CLUSTER)/synth.v $(SLICE_VIEWS) flow/mvr_cluster/floorplan.tcl flow/mvr_cluster/pdn.tcl \
 	  flow/lib/scan.tcl $(CLUSTER_OPENROAD_LIB))
 
+# Sign-off reads the bump feed points from the committed copy, which must match the grid just built
 $(CLUSTER)/floorplan.odb: $(CLUSTER)/stamps/floorplan
 	$(CLUSTER_TIMED) env $(CLUSTER_ENV) $(OPENROAD) -log $(CLUSTER)/logs/floorplan.log flow/mvr_cluster/floorplan.tcl
+	cmp -s $(CLUSTER)/power_sources.toml signoff/mvr_cluster.bumps.toml || { rm -f $@; \
+	  echo "signoff/mvr_cluster.bumps.toml differs from the grid's feed points in $(CLUSTER)/power_sources.toml"; exit 1; }
 
 $(CLUSTER)/stamps/place: $(CLUSTER)/floorplan.odb FORCE
 	$(call stamp,$(CLUSTER)/floorplan.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/mvr_cluster/place.tcl flow/lib/scan.tcl \

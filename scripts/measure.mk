@@ -85,7 +85,7 @@ flat-timing-bad:
 IR_DIR := $(MEASURE)/ir_maps
 IR_SLICE_DB ?= $(SLICE)/final.odb
 IR_CLUSTER_DB ?= $(CLUSTER)/final.odb
-IR_SOURCES ?= $(CLUSTER)/power_sources.toml
+IR_SOURCES ?= signoff/mvr_cluster.bumps.toml
 IR_BAD_CASE := tests/cases/ir_maps_bad
 
 # Each level's peak power from its sign-off run, where that run has measured one

@@ -1,4 +1,4 @@
-include = "signoff/mvr_cluster.limits.toml"
+include = ["signoff/mvr_cluster.limits.toml", "signoff/mvr_cluster.bumps.toml"]
 design = "designs/mvr_cluster.json"
 
 [files]
@@ -91,7 +91,8 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # Power of the top's own logic over the sustained load, with every slice copy at its own run's
-# power while expanding, so that all eight count as expanding at once
+# power while expanding, so that all eight count as expanding at once. The drop is fed at the
+# bumps, from the feed points in signoff/mvr_cluster.bumps.toml.
 [power]
 workload = "test=workload"
 from_ns = "load_start_ns"

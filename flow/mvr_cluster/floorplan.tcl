@@ -121,6 +121,9 @@ foreach row [$block getRows] {
 # The kit's tap cell serves as end cap too, and taps stand 25 um apart.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
+# Power grid
+source flow/mvr_cluster/pdn.tcl
+
 # Pins
 # The input stream enters the west end of the spine and the view ports leave its east end. clk_geo enters at
 # the middle of the west end, where the clock trunk starts, with the reset beside it, and the TAP and scan pins
@@ -143,7 +146,30 @@ foreach view {0 1 2 3} {
   lappend view_pins {*}[get_ports "vp${view}_*"]
 }
 set_io_pin_constraint -region right:$pin_low-$pin_high -pin_names $view_pins
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 -min_distance_in_tracks
+
+# The grid's M6 straps run out to both ends of the spine, and view port pins placed on them shorted to the
+# supplies (run cluster-route-2), so the pins keep 0.2 um clear of every strap end. Four tracks between
+# pins spread the west end's 346 pins over about 35 um of the edge, where at two tracks they stood within
+# 19 um and detailed routing left 835 markers there.
+set die_east [[$block getDieArea] xMax]
+set excludes {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box isVia] || [[$box getTechLayer] getName] ni {M4 M6} } {
+        continue
+      }
+      foreach {edge at} [list left 0 right $die_east] {
+        if { [$box xMin] <= $at && [$box xMax] >= $at } {
+          lappend excludes -exclude [format "%s:%.3f-%.3f" $edge [expr { [ord::dbu_to_microns [$box yMin]] - 0.2 }] \
+            [expr { [ord::dbu_to_microns [$box yMax]] + 0.2 }]]
+        }
+      }
+    }
+  }
+}
+puts "Floorplan: [expr { [llength $excludes] / 2 }] strap ends kept free of pins"
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 4 -min_distance_in_tracks {*}$excludes
 
 # Registers held in place
 # Some registers must sit at a given point of the spine, so the floorplan sets them in a square block there,
@@ -229,8 +255,6 @@ hold_registers "middle" {u_bist. u_tap. u_config. u_reset. u_spine. bc_ west_ mb
   [expr { $die_width / 2 }]
 hold_registers "view ports" {vp0_ vp1_ vp2_ vp3_} $die_width
 
-# Power grid
-source flow/mvr_cluster/pdn.tcl
 global_connect
 if { [check_supplies -floorplanning] > 0 } {
   error "supply pins off the grid"

@@ -25,12 +25,20 @@ define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
 # Spine straps
-# M5 picks up the rails every 10.8 um, wide enough to carry the crossbar's current 10 um to the next M6 pair.
-# M6 carries a pair every 21.6 um along the spine, which takes about 4% of its tracks and cuts none of the
-# buses, and M7 joins M6 to M8 every 10.8 um.
-add_pdn_stripe -grid top -layer M5 -width 0.504 -spacing 0.096 -pitch 10.8 -offset 5.4
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 10.8
-add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4
+# The M1 rails are 0.018 um wide, about 70 ohm/um, and most of the spine's drop lies on them between a cell and
+# the next M5 strap. M5 picks up the rails every 5.4 um, the slice's own pitch. The pairs are centred on the
+# die, which puts the outer ones within 4.2 um of the spine's ends, where the stream registers and the
+# view-port buffers sit. At this pitch a 0.312 um strap is wide enough, and its via stacks down to the rails
+# are a third narrower on M2 to M4 than those of a 0.504 um strap.
+set spine_pitch 5.4
+set spine_offset [expr { ($die_width - $spine_pitch * floor(($die_width - 1.8) / $spine_pitch)) / 2 }]
+add_pdn_stripe -grid top -layer M5 -width 0.312 -spacing 0.096 -pitch $spine_pitch -offset $spine_offset
+
+# M6 carries a pair every 10.8 um along the spine, which takes about 6% of its tracks and cuts none of the
+# buses, and no M5 strap carries current more than 5.4 um. M7 stands over every M5 strap, so the current
+# goes straight down through M6 instead of along it.
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4
+add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch $spine_pitch -offset $spine_offset
 
 # M8 across the whole cluster
 # Straps under 0.5 um may stand 0.12 um apart in the kit's deck, and wider ones need 0.5 to 1 um, so narrow
@@ -38,17 +46,27 @@ add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M8 -width 0.48 -spacing 0.12 -pitch 1.2 -offset 0.6 -extend_to_boundary
 
 # M9 under each bump column
-# Each column carries a 46 um bundle of straps, 15 um wider than the pad on either side, so that M8 spreads
-# the current over at most 27 um to the midpoint between two columns of one net. pdngen keeps two straps of
-# one net on one layer only when they stand more than 2 um apart, so the straps take a 4 um pitch.
-set m9_width 1.6
-set m9_pitch 4.0
-set m9_bundle 46.0
+# Each column carries a 44 um bundle of straps, 14 um wider than the pad on either side, so that M8 spreads
+# the current over at most 28 um to the midpoint between two columns of one net. The straps take the layer's
+# widest 2 um at the 1 um spacing that width needs, which puts five straps, and so five feed points, under
+# each pad. pdngen drops a strap that stands close to a strap of the same net from another stripe, so each
+# bundle is one stripe of its own net, clipped at the die edges.
+set m9_width 2.0
+set m9_pitch 3.0
+set m9_bundle 44.0
 set m9_straps [expr { int(($m9_bundle - $m9_width) / $m9_pitch) + 1 }]
-for { set strap 0 } { $strap < $m9_straps } { incr strap } {
-  set centre [expr { $bump_west + ($strap - ($m9_straps - 1) / 2.0) * $m9_pitch }]
-  add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing [expr { $bump_pitch - $m9_width }] \
-    -pitch [expr { 2 * $bump_pitch }] -offset $centre -starts_with POWER -extend_to_boundary
+for { set column 0 } { $column < $bump_columns } { incr column } {
+  set first [expr { $bump_west + $column * $bump_pitch - ($m9_straps - 1) / 2.0 * $m9_pitch }]
+  set count $m9_straps
+  while { $first < $m9_width / 2 } {
+    set first [expr { $first + $m9_pitch }]
+    incr count -1
+  }
+  while { $first + ($count - 1) * $m9_pitch > $die_width - $m9_width / 2 } {
+    incr count -1
+  }
+  add_pdn_stripe -grid top -layer M9 -nets [expr { $column % 2 ? "VSS" : "VDD" }] -width $m9_width \
+    -spacing 1.0 -pitch $m9_pitch -offset $first -number_of_straps $count -extend_to_boundary
 }
 
 # The rails are M1 alone, which leaves every M2 track to the spine's wiring, and reach M5 by stacked vias
@@ -64,13 +82,16 @@ define_pdn_grid -name slices -macro -cells $slice_master -voltage_domains CORE -
 add_pdn_connect -grid slices -layers {M7 M8}
 
 # The spine's straps stay in the spine, clear of the slices' own M7 straps, so both rows of slices are blocked
-# on M5 to M7 while the grid is built. The blockages reach 1 um into the spine, so that no strap end stands in
-# front of a slice pin on M5.
+# on M5 to M7 while the grid is built. The blockages reach at least 1 um into the spine, so that no strap end
+# stands in front of a slice pin on M5, and end midway between two M8 straps: an M7 strap that ended inside an
+# M8 strap got a via array hanging off its end (V7.AUX.1 near (340, 122) um, run cluster-signoff-2).
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set blockages {}
+set spine_low_edge [expr { ceil(($spine_low + 1) / 1.2) * 1.2 }]
+set spine_high_edge [expr { floor(($spine_high - 1) / 1.2) * 1.2 }]
 foreach layer {M5 M6 M7} {
-  foreach {low high} [list 0 [expr { $spine_low + 1 }] [expr { $spine_high - 1 }] $die_height] {
+  foreach {low high} [list 0 $spine_low_edge $spine_high_edge $die_height] {
     lappend blockages [odb::dbObstruction_create $block [$tech findLayer $layer] \
       0 [ord::microns_to_dbu $low] [$die xMax] [ord::microns_to_dbu $high]]
   }
@@ -118,9 +139,9 @@ for { set column 0 } { $column < $bump_columns } { incr column } {
   }
 }
 set stream [open $out/power_sources.toml w]
-puts $stream "# Bump feed points written by flow/mvr_cluster/pdn.tcl, for the \[power\] table"
+puts $stream "# Bump feed points for sign-off's drop analysis, written by flow/mvr_cluster/pdn.tcl"
 foreach net {VDD VSS} {
-  puts $stream "sources.$net = \[\n  [join [dict get $points $net] ",\n  "],\n\]"
+  puts $stream "power.sources.$net = \[\n  [join [dict get $points $net] ",\n  "],\n\]"
 }
 close $stream
 puts [format "Power grid: %d VDD and %d VSS feed points in %s" \

@@ -33,7 +33,7 @@ if { [info exists ::env(IR_LEVEL)] } {
     set points [dict create VDD {} VSS {}]
     set net ""
     foreach line [split [read $stream] "\n"] {
-      if { [regexp {^sources\.(\w+) = \[$} $line -> net] } {
+      if { [regexp {^power\.sources\.(\w+) = \[$} $line -> net] } {
         continue
       } elseif { [regexp {^\s*\["M9", ([0-9.]+), ([0-9.]+)\],?$} $line -> x y] && $net ne "" } {
         dict lappend points $net [list $x $y]
@@ -50,9 +50,9 @@ if { [info exists ::env(IR_LEVEL)] } {
       }
       set stream [open $out/${level}_$net.vsrc w]
       set volts [expr { $net eq "VDD" ? $supply : 0.0 }]
-      # Each point takes the grid nodes within one M9 strap width of it
+      # Each point takes the grid nodes within one M9 strap width (2.0 um) of it
       foreach point [dict get $points $net] {
-        puts $stream "[join $point {, }], 1.6, $volts"
+        puts $stream "[join $point {, }], 2.0, $volts"
       }
       close $stream
       dict set source_args $net [list -vsrc $out/${level}_$net.vsrc]
