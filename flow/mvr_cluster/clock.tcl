@@ -16,6 +16,13 @@ set clock_sink_cluster_diameter 40
 set clock_delay_buffer BUFx4f_ASAP7_75t_R
 set slice_clock_buffer BUFx12f_ASAP7_75t_R
 
+# Each column buffer of the slice tree drives two slice pins across the spine, 38 fF, which a BUFx12f
+# passed at 65 ps of slew at TT against 60 (run cluster-route-2)
+set slice_column_buffer BUFx16f_ASAP7_75t_R
+
+# Buffers for groups of registers split off a spread clock net
+set clock_spread_buffer BUFx8_ASAP7_75t_R
+
 # Slice clock pins
 # A routed slice's timing view counts the slice's own tree inside every arc from its clock pin, and the
 # slice's port budgets count from the mean clock arrival at its registers. Each slice pin is therefore
@@ -55,10 +62,10 @@ set port_skew_buffer BUFx4f_ASAP7_75t_R
 # Hold repair margin at the fast corner, as the slice keeps for flat timing
 set hold_margin_ps 10
 
-# Slice clock chain after global routing
-# The chain from the trunk to the slice clock tree is set at the tree stage from placement estimates. With
-# the wires of global routing the registers and the slices move apart, so the chain gains or loses stages
-# until the slices' mean lies within the window of its target again. Returns the stages changed.
+# Slice clock chain on the finished tree
+# The port registers' stages load the trunk under the chain from the trunk to the slice clock tree, so at the
+# end of the tree stage the chain gains or loses stages until the slices' mean lies within the window of its
+# target again. Returns the stages changed.
 proc slice_clock_error { } {
   global slice_master clock_port slice_clock_lead_ps
   set values {}
