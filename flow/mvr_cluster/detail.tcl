@@ -10,6 +10,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_r
 read_guides $out/route.guide
 
 # Detailed route
+# Run in a session of its own from the saved global route: in the routing stage's own session the first
+# repair iteration had not finished a tenth of its regions after 35 minutes (run cluster-route-1). One repair
+# iteration left 3,258 markers (run cluster-route-2), so the router goes on until its eighth.
+set detailed_route_iterations 8
 detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1
 
 # Saved before fill, in case fill fails after hours of detailed routing

@@ -39,6 +39,8 @@ for index in layout.layer_indexes():
 view.set_config("background-color", "#ffffff")
 view.set_config("text-visible", "false")
 view.set_config("inst-visible", "false")
+# The frames of 41,000 standard cells without layout would paint the spine black
+view.set_config("ghost-cells-visible", "false")
 view.max_hier()
 view.zoom_fit()
 view.save_image(png_file, 1000, 520)

@@ -36,8 +36,11 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 estimate_parasitics -global_routing
 report_corner_slack $reports/groute_before_repair.rpt $corners
 
+# Setup repair works on half the violating endpoints with a margin. With 20% and none, it spent its passes
+# on the slices' scan inputs and left bc_data into slices 0 and 1 on BUFx2 stages, 44.8 ps short after
+# extraction (run cluster-route-2).
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 20
+repair_timing -setup -setup_margin 10 -repair_tns 50
 repair_timing -hold -hold_margin $hold_margin_ps
 
 global_route -start_incremental

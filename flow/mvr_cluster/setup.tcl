@@ -41,8 +41,3 @@ for { set chain 32 } { $chain < 38 } { incr chain } {
 set place_density 0.50
 set min_routing_layer M2
 set max_routing_layer M7
-# Detailed routing: the first pass and one repair iteration. After the first pass left 20,036 markers, the
-# first repair iteration, run in the routing stage's own session, had not finished a tenth of its regions after
-# 35 minutes (run cluster-route-1); from the saved global route in a session of its own it kept the first
-# pass's pace. Two iterations give sign-off a layout in the time of one pass; the markers left are listed.
-set detailed_route_iterations 1

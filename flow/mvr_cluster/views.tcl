@@ -29,7 +29,8 @@ proc bound_test_controls { } {
 
 # The slice's timing view gives its input pins no transition limit, so the broadcast into the slices was
 # left as 300 um of unbuffered wire, 770 ps of slew at the far pins and 255 ps of wire delay at global
-# route. The library's own limit of 320 ps is set on the whole design for the flow's repairs.
+# route. The flow's repairs take the library's own limit of 320 ps less 40 ps, since extraction read up to
+# 26 ps more than global-route parasitics on 21 pins (run cluster-route-2).
 proc limit_transitions { } {
-  set_max_transition 320 [current_design]
+  set_max_transition 280 [current_design]
 }
