@@ -407,13 +407,22 @@ Power grid
 ----------
 
 Bumps stand on a 50 um grid over the cluster, in columns that alternate VDD and VSS. M9 runs
-under each bump column as a bundle of 1.6 um straps at 4 um pitch over 46 um, 15 um wider than
-the 16 um pad on either side, so that M8 spreads the current over at most 27 um to the
-midpoint between two columns of one net. M8 runs across the whole cluster as 0.48 um straps at
-1.2 um pitch. The slices bring their grid up to M7 straps (0.544 um at 10.8 um pitch), which the
-top joins from M8. In the spine, M5 picks up the rails every 10.8 um, M6 carries a pair every
-21.6 um, which takes about 4% of its tracks and cuts none of the buses, and M7 joins M6 to M8
-every 10.8 um. M4 is left free for the buses.
+under each bump column as a bundle of 2.0 um straps at 3 um pitch over 44 um, 14 um wider than
+the 16 um pad on either side, so that five straps lie under each pad and M8 spreads the current
+over at most 28 um to the midpoint between two columns of one net. M8 runs across the whole
+cluster as 0.48 um straps at 1.2 um pitch. The slices bring their grid up to M7 straps (0.544 um
+at 10.8 um pitch), which the top joins from M8.
+
+The spine's cells hang on M1 rails 0.018 um wide, about 70 ohm/um, so most of the spine's own
+drop lies on the rails between a cell and the next M5 strap. M5 picks the rails up every 5.4 um
+(0.312 um straps, centred on the die so that the outer ones stand within 4.2 um of the spine's
+ends, where the stream registers and the view-port buffers sit). M6 carries a pair every 10.8 um,
+which takes about 6% of its tracks and cuts none of the buses, and M7 stands over every M5 strap,
+so the current goes straight down from M8. M4 is left free for the buses. Sign-off feeds each
+rail at the bumps, at the centre of every M9 strap under a pad (signoff/mvr_cluster.bumps.toml).
+Fed so, the routed database of cluster-route-2 with this grid dropped 8.4 mV on VDD and 7.6 mV
+on VSS at the sign-off peak of 335.2 mW, against 35.3 mV with the earlier grid of M5 and M7
+straps every 10.8 um.
 
 Inside the slice, the rails on M1 and M2 are picked up by M5 straps (0.12 um at 5.4 um pitch),
 M6 straps (0.288 um at 10.8 um pitch, sparser to leave room for the SRAM read path) and the M7
