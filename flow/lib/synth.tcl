@@ -54,17 +54,7 @@ renames -wire t:*DFF*
 # A register whose enable an input port drives through logic alone keeps its enable as a mux: a gate's
 # enable is due ahead of the gate's own early clock, which the port's budget does not allow for.
 if { [info exists clock_gate_free_ports] && [llength $clock_gate_free_ports] > 0 } {
-  # One selection of all the ports before the cone is taken: %co works on the last pattern alone, so
-  # in_valid, in_last and vp*_vtx_ready had kept their gates (vp2_vtx_ready reached an ICG's enable 89 ps
-  # late at the tree stage of run cluster-route-3)
-  set port_wires {}
-  foreach port $clock_gate_free_ports {
-    lappend port_wires "w:$port"
-    if { [llength $port_wires] > 1 } {
-      lappend port_wires %u
-    }
-  }
-  select -set port_logic {*}$port_wires %co*:+\[A,B,S,Y\]
+  select -set port_logic {*}[lmap port $clock_gate_free_ports { format "w:%s" $port }] %co*:+\[A,B,S,Y\]
   select -set port_enabled @port_logic %co:+\[E\] @port_logic %d t:\$_*DFF* %i
   tee -o $reports/synth_port_enables.txt select -count @port_enabled
   dffunmap -ce-only @port_enabled

@@ -20,9 +20,6 @@ set slice_clock_buffer BUFx12f_ASAP7_75t_R
 # passed at 65 ps of slew at TT against 60 (run cluster-route-2)
 set slice_column_buffer BUFx16f_ASAP7_75t_R
 
-# Buffers for groups of registers split off a spread clock net
-set clock_spread_buffer BUFx8_ASAP7_75t_R
-
 # Slice clock pins
 # A routed slice's timing view counts the slice's own tree inside every arc from its clock pin, and the
 # slice's port budgets count from the mean clock arrival at its registers. Each slice pin is therefore

@@ -216,81 +216,6 @@ if { $trimmed > 0 } {
   time_clock_tree
 }
 
-# Spread register nets
-# The builder left a few of its level nets driving registers directly over up to 80 um: on
-# clknet_4_5_0_clk_geo_regs 22 registers stood from x = 235 to 312 um with their buffer at 322, and the far
-# ones saw 136 ps of clock slew at TT against the limit of 60 (run cluster-route-2). Such a net's registers
-# are split by location into groups no wider than the builder's cluster diameter, each with a buffer at its
-# centre.
-proc split_spread_nets { max_span_um master } {
-  set block [ord::get_db_block]
-  set split 0
-  foreach net [$block getNets] {
-    if { [$net getSigType] ne "CLOCK" || [net_driver $net] eq "" } {
-      continue
-    }
-    set items {}
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] && [is_register [[[$iterm getInst] getMaster] getName]] } {
-        lassign [$iterm getAvgXY] found x y
-        lappend items [list $iterm $x $y]
-      }
-    }
-    if { [llength $items] < 2 || [pins_span $items] <= $max_span_um } {
-      continue
-    }
-    set number 0
-    foreach group [split_by_span $items $max_span_um] {
-      set pins [lmap item $group { lindex $item 0 }]
-      set x [expr { round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group])) }]
-      set y [expr { round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group])) }]
-      set name [$net getName]_split_$number
-      set buffer [odb::dbInst_create $block $master ${name}_buf]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set output [odb::dbNet_create $block $name]
-      $output setSigType CLOCK
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
-      foreach pin $pins {
-        $pin disconnect
-        $pin connect $output
-      }
-      incr number
-    }
-    puts [format "Clock: %s, %d registers over %.1f um, in %d groups" [$net getName] [llength $items] \
-      [pins_span $items] $number]
-    incr split
-  }
-  return $split
-}
-
-proc pins_span { items } {
-  set xs [lmap item $items { lindex $item 1 }]
-  set ys [lmap item $items { lindex $item 2 }]
-  return [ord::dbu_to_microns [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]]
-}
-
-# Halves along the wider side until every group spans no more than max_um
-proc split_by_span { items max_um } {
-  if { [llength $items] < 2 || [pins_span $items] <= $max_um } {
-    return [list $items]
-  }
-  set xs [lmap item $items { lindex $item 1 }]
-  set ys [lmap item $items { lindex $item 2 }]
-  set wide [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] }]
-  set sorted [lsort -integer -index [expr { $wide ? 1 : 2 }] $items]
-  set half [expr { [llength $sorted] / 2 }]
-  return [concat [split_by_span [lrange $sorted 0 [expr { $half - 1 }]] $max_um] \
-    [split_by_span [lrange $sorted $half end] $max_um]]
-}
-
-if { [split_spread_nets $clock_sink_cluster_diameter [[ord::get_db] findMaster $clock_spread_buffer]] > 0 } {
-  time_clock_tree
-}
-
 # Port registers of clk_geo, by their database names
 proc cluster_port_registers { skip_ports } {
   set inputs {}
@@ -418,24 +343,20 @@ proc hang_on_tap { pins target taps master name } {
   set stage_ps 30.0
   set max_stage_um 60.0
   lassign [sinks_centre $pins] sink_x sink_y
-  # The tap that needs the fewest stages, the nearest of those. A chain of 35 stages from an early tap met its
-  # target at SS but stood 93 ps early at FF (u_distributor.u_input.spare_valid, run cluster-route-2), since a
-  # chain of small stages scales with the corner more than the tree does.
   set best ""
   foreach tap $taps {
     lassign $tap net arrival x y
     set distance [ord::dbu_to_microns [expr { abs($x - $sink_x) + abs($y - $sink_y) }]]
     set spare [expr { $target - $arrival - $stage_ps * (ceil($distance / $max_stage_um) + 1) }]
-    set stages [expr { max(1, int(ceil($distance / $max_stage_um)), int(round(($target - $arrival) / $stage_ps))) }]
-    if { $spare >= 0 && ($best eq "" || $stages < [lindex $best 0] ||
-                         ($stages == [lindex $best 0] && $distance < [lindex $best 1])) } {
-      set best [list $stages $distance $net $arrival $x $y]
+    if { $spare >= 0 && ($best eq "" || $distance < [lindex $best 0]) } {
+      set best [list $distance $net $arrival $x $y]
     }
   }
   if { $best eq "" } {
     error "no clock tap early enough for $name, target $target ps"
   }
-  lassign $best stages distance net arrival x y
+  lassign $best distance net arrival x y
+  set stages [expr { max(1, int(ceil($distance / $max_stage_um)), int(round(($target - $arrival) / $stage_ps))) }]
   if { $stages > 60 } {
     error "$name would need $stages delay stages"
   }
@@ -723,30 +644,6 @@ proc late_port_leaves { registers limit } {
     }
   }
   return $late
-}
-
-# A late leaf's registers first move up their own branch, a buffer at a time, since a chain of delay stages
-# scales with the corner more than the tree does: u_distributor.u_input.spare_valid, on a chain of 35 stages
-# from the trunk, met its target at SS and stood 93 ps early at FF (run cluster-route-2).
-for { set round 0 } { $round < 3 } { incr round } {
-  set lifted 0
-  dict for {leaf pins} [late_port_leaves $port_registers [expr { $mean_ps + $port_skew_late_ps }]] {
-    set driver [net_driver [$block findNet $leaf]]
-    if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
-      continue
-    }
-    set parent [[$driver findITerm A] getNet]
-    foreach pin $pins {
-      $pin disconnect
-      $pin connect $parent
-    }
-    incr lifted [llength $pins]
-  }
-  if { $lifted == 0 } {
-    break
-  }
-  time_clock_tree
-  puts "Clock: $lifted late port registers moved up their branch"
 }
 
 set number 0
