@@ -108,6 +108,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - 3,258 markers
      - see record
+   * - cluster-route-3 (cluster_route_3.rst)
+     - e0db213
+     - mvr_cluster
+     - GDS (its sign-off run was cut off)
+     - -58.5
+     - -969
+     - -25.5 (FF)
+     - 0
+     - 2 markers
+     - see record
 
 Records
 -------
@@ -121,3 +131,4 @@ Records
    cluster_clock_1
    cluster_route_1
    cluster_route_2
+   cluster_route_3

@@ -10,12 +10,16 @@ crossbar, configuration, memory BIST and TAP. It is built in ASAP7 at 1,066 MHz.
 
 ![Routed mvr_slice](runs/mvr_slice_final.png)
 
+![Routed mvr_cluster](runs/mvr_cluster_final.png)
+
 The design is **not signed off**. The slice is routed to GDS (0 markers) and its whole
 sign-off run ends SIGNOFF OPEN: every check passes but three, each on the pending list (one hold
 endpoint 2.6 ps short at TT, one register clock pin over the clock slew limit at TT, and static
-IR drop; runs/slice_signoff_2.rst, run slice-signoff-3 on commit 408f100). The
-top's clock tree is not closed, so it has no routed layout and no whole sign-off run yet.
-Every open item stands with its figure in `signoff/pending`.
+IR drop; runs/slice_signoff_2.rst, run slice-signoff-3 on commit 408f100). The cluster is routed
+to GDS with 2 router markers left (run cluster-route-3 on commit e0db213,
+runs/cluster_route_3.rst). Its last whole sign-off run, cluster-signoff-2, was on the earlier
+layout of commit 1fe14e7; the run on cluster-route-3's layout was cut off before it ended and is
+to be run again. Every open item stands with its figure in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -31,21 +35,21 @@ Every open item stands with its figure in `signoff/pending`.
 | slice clock pin slew at TT | at most 60 ps | 109 ps on one pin (u_assemble.read_view[0]) | 18537b5, slice-signoff-2 |
 | slice static IR drop at peak | at most 0.8% (its share of 3% at 1.25 times peak) | VDD 1.17%, VSS 1.64% | 18537b5, slice-signoff-2 |
 | cluster static IR drop at peak | at most 1.6% (its share of 3% at 1.25 times peak) | VDD 4.79%, VSS 4.91% at the spine's east edge, rails fed over every M9 strap | 1fe14e7, cluster-signoff-2 |
-| clk_geo, cluster | 1,066 MHz | routed, extracted: SS setup -44.8 ps (TNS -317), hold met at SS, -22.1 ps at FF (runs/cluster_route_2.rst); cluster-route-1 was -100.8 ps with hold -134.7 ps, with a tree fault | 1fe14e7, cluster-route-2 |
+| clk_geo, cluster | 1,066 MHz | routed, extracted in the flow: SS setup -58.5 ps (TNS -969), hold -24.9 ps at SS, -25.5 ps at FF (runs/cluster_route_3.rst); cluster-route-2 was -44.8 ps with hold -22.1 ps at FF, with the west end's pins bunched within 19 um | e0db213, cluster-route-3 |
 | cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass (bench, gatesim, equiv, rtl, structure, crossings, power, placement, grid, macros, mutants, corners, sdc among them); open: slack, clocks, ir, drc, lvs, electrical, levels; routing failed on 221 shorts that the pending list did not name | 1fe14e7, cluster-signoff-2 |
-| cluster detailed routing | no markers | 3,258 after one repair iteration (18,483 after the first pass), in the spine's middle rows, over the crossbar and at the west end | 1fe14e7, cluster-route-2 |
-| scan shift through every chain | all chains shift | slice 4 chains, cluster 38 chains pass on the final netlists | 1fe14e7, cluster-route-2, `make scan-sim` |
+| cluster detailed routing | no markers | 2 after eight iterations (17,991 after the first pass) | e0db213, cluster-route-3 |
+| scan shift through every chain | all chains shift | slice 4 chains, cluster 38 chains pass on the final netlists | e0db213, cluster-route-3, `make scan-sim` |
 | no unknown control output after each reset | none | none (four-state RTL simulation) | 9d088c4, `make reset-sim` |
 | cells, slice | about 23,000 | 22,412 (21,053 without buffers and ties), 5,242 flops | d7ddabb, `make slice-synth` |
 | cells, top's own logic | about 16,000 | about 28,000 (8,795 flops) at the top's own synthesis, above the estimate | |
 | cells, cluster with eight slices | about 200,000 | about 207,000 with eight slices | |
-| flat timing across both levels | met at SS and FF in every mode | func SS setup -97.5 ps (inside slice 1's copy; top -15.8), hold -0.9 ps at SS and -26.3 ps at FF; bist -6.6 ps setup, -22.1 ps hold at FF; shift met | 1fe14e7, cluster-route-2, `make flat-timing` |
+| flat timing across both levels | met at SS and FF in every mode | func SS setup -129.6 ps on 133 endpoints (inside slice 7's copy; the top -59.8), hold -29.0 ps at SS and -25.5 ps at FF; bist -57.8 ps setup at SS, -25.5 ps hold at FF; shift met; 3 drivers without parasitics | e0db213, cluster-route-3, `make flat-timing` |
 | slice utilization | 52% at RTL freeze | 53.0% placed, 55.6% routed (hold and repair buffers) | d7ddabb, `make slice-place`; 18537b5, slice-route-2 |
 | SLVT share | at most 25% of cells | 7.2% of the placed slice | d7ddabb, `make slice-place` |
 | SRAM read to view-port beat | at most 7 cycles | 6 edges by design (3 in the slice, 3 in the spine and crossbar) | see doc/spec.rst |
 | static IR drop at 1.25 times peak | at most 3% per rail | slice 3.11%, cluster (before routing, estimated peak) 11.1% | 479f77b's final slice, `make ir-maps` |
 | idle standard-cell power | at most 15% of full load | 8.50% (5.26 of 61.84 mW standard cells at SS), final netlists of both levels with their parasitics | 1fe14e7, cluster-route-2, `make idle-ratio` |
-| memory BIST on all 40 macros through the TAP | passes on the final netlist | passes on the final netlists of both levels | 1fe14e7, cluster-route-2, `make bist-sim` |
+| memory BIST on all 40 macros through the TAP | passes on the final netlist | passes on the final netlists of both levels | e0db213, cluster-route-3, `make bist-sim` |
 
 ## RTL freeze
 
