@@ -78,6 +78,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - 0 markers
      - 4,272
+   * - slice-route-3 (slice_signoff_2.rst)
+     - e0db213
+     - mvr_slice
+     - GDS, whole sign-off run
+     - +8.8
+     - 0
+     - -2.6 (TT)
+     - 0
+     - 0 markers
+     - 4,190
    * - c3 (cluster_clock_1.rst)
      - bdb29b4
      - mvr_cluster

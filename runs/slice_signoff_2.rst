@@ -54,3 +54,28 @@ clock-tree database, see signoff/pending).
 
 Run slice-signoff-3 (the same build, commit 408f100, with those rows removed and the three
 open items listed): SIGNOFF OPEN, 25 checks passed; open: slack (hold), clocks (slew), ir.
+
+Rebuild on commit e0db213
+-------------------------
+
+The slice was built again from synthesis on a new machine (run slice-route-3, commit e0db213,
+``make cluster-final NUM_CORES=14``, whose slice inputs are those of 18537b5): placement 133 s,
+clock tree 198 s, global and detailed route 53 min to 0 markers, ECO 52 min to 0 markers,
+finish 2 min, views 75 s. Its final slack report (flow extraction) read SS setup met, hold -1.6
+ps at SS and met at FF.
+
+Run slice-signoff-4 (``signoff run -j 4 --record signoff/mvr_slice.toml``, 31 min): SIGNOFF
+OPEN, 24 checks passed; open: slack, clocks, ir. Every figure that it recorded is the one that
+slice-signoff-2 recorded (runs/signoff.csv is unchanged): setup +8.8 ps at SS, hold -2.6 ps at
+TT and -1.5 ps at SS on bc_wake, clock pin slew 109.3 ps at TT, port registers within 34.1 ps,
+drop 1.17% (VDD) and 1.64% (VSS), utilization 55.6%, 0 drc and router markers.
+
+The causes of the two timing items were read on this build's final database:
+
+- ``u_ctrl.wake_sampled`` (hold, bc_wake) hangs at the end of the ungated control registers'
+  chain of 17 delay buffers, 64 ps at TT after the register that the input budget counts from,
+  and its data path is 72 ps. The flow repairs hold at SS and FF only, on global-route
+  parasitics.
+- ``u_assemble.read_view[0]`` (clock slew) was hung by the tree builder on a branch net,
+  ``clknet_2_3_0_gated_clk_regs``, which drives ten leaf buffers over about 55 by 35 um (38 to 44
+  fF), so its clock pin sees the branch's slew.

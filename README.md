@@ -15,7 +15,8 @@ crossbar, configuration, memory BIST and TAP. It is built in ASAP7 at 1,066 MHz.
 The design is **not signed off**. The slice is routed to GDS (0 markers) and its whole
 sign-off run ends SIGNOFF OPEN: every check passes but three, each on the pending list (one hold
 endpoint 2.6 ps short at TT, one register clock pin over the clock slew limit at TT, and static
-IR drop; runs/slice_signoff_2.rst, run slice-signoff-3 on commit 408f100). The cluster is routed
+IR drop; runs/slice_signoff_2.rst, run slice-signoff-4 on commit e0db213, whose figures equal
+those of slice-signoff-2). The cluster is routed
 to GDS with 2 router markers left (run cluster-route-3 on commit e0db213,
 runs/cluster_route_3.rst). Its last whole sign-off run, cluster-signoff-2, was on the earlier
 layout of commit 1fe14e7; the run on cluster-route-3's layout was cut off before it ended and is
@@ -28,12 +29,12 @@ to be run again. Every open item stands with its figure in `signoff/pending`.
 | throughput, unculled four-view meshlets | at most 512 cycles a meshlet | 512 cycles, no gap between vertex beats | 8d6905a, bench `test=workload` |
 | input occupancy of the largest meshlet | below 512 cycles | 484 to 487 cycles | 8d6905a, bench `test=workload` |
 | clk_geo setup at SS, placed slice | WNS within 47 ps of met at placement | WNS 0 (worst path +87 ps) | d7ddabb, `make slice-place` |
-| clk_geo setup and hold, routed slice | met at every corner | setup met (+8.8 ps at SS); hold met at FF, -2.6 ps at TT and -1.5 ps at SS on one endpoint (bc_wake) | 18537b5, slice-signoff-2 |
-| port registers of the slice | within 47 ps of the mean | all 444 within, every corner | 18537b5, slice-signoff-2 |
-| slice DRC after routing | clean | 0 router markers; signoff drc passes | 18537b5, slice-signoff-2 |
-| slice equivalence, RTL, gate simulation, crossings, power | pass | pass | 18537b5, slice-signoff-2 |
-| slice clock pin slew at TT | at most 60 ps | 109 ps on one pin (u_assemble.read_view[0]) | 18537b5, slice-signoff-2 |
-| slice static IR drop at peak | at most 0.8% (its share of 3% at 1.25 times peak) | VDD 1.17%, VSS 1.64% | 18537b5, slice-signoff-2 |
+| clk_geo setup and hold, routed slice | met at every corner | setup met (+8.8 ps at SS); hold met at FF, -2.6 ps at TT and -1.5 ps at SS on one endpoint (bc_wake) | e0db213, slice-signoff-4 (18537b5, slice-signoff-2 the same) |
+| port registers of the slice | within 47 ps of the mean | all 444 within (34.1 ps), every corner | e0db213, slice-signoff-4 |
+| slice DRC after routing | clean | 0 router markers; signoff drc passes | e0db213, slice-signoff-4 |
+| slice equivalence, RTL, gate simulation, crossings, power | pass | pass | e0db213, slice-signoff-4 |
+| slice clock pin slew at TT | at most 60 ps | 109 ps on one pin (u_assemble.read_view[0], hung by the tree builder on a branch net) | e0db213, slice-signoff-4 |
+| slice static IR drop at peak | at most 0.8% (its share of 3% at 1.25 times peak) | VDD 1.17%, VSS 1.64% | e0db213, slice-signoff-4 |
 | cluster static IR drop at peak | at most 1.6% (its share of 3% at 1.25 times peak) | VDD 4.79%, VSS 4.91% at the spine's east edge, rails fed over every M9 strap | 1fe14e7, cluster-signoff-2 |
 | clk_geo, cluster | 1,066 MHz | routed, extracted in the flow: SS setup -58.5 ps (TNS -969), hold -24.9 ps at SS, -25.5 ps at FF (runs/cluster_route_3.rst); cluster-route-2 was -44.8 ps with hold -22.1 ps at FF, with the west end's pins bunched within 19 um | e0db213, cluster-route-3 |
 | cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass (bench, gatesim, equiv, rtl, structure, crossings, power, placement, grid, macros, mutants, corners, sdc among them); open: slack, clocks, ir, drc, lvs, electrical, levels; routing failed on 221 shorts that the pending list did not name | 1fe14e7, cluster-signoff-2 |
