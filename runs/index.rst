@@ -87,7 +87,7 @@ macros. The records below the table give the cause and the fix.
      - -2.6 (TT)
      - 0
      - 0 markers
-     - 4,190
+     - 4,272
    * - c3 (cluster_clock_1.rst)
      - bdb29b4
      - mvr_cluster
