@@ -134,3 +134,10 @@ between VSS and one-pin nets of ``rt_data`` bits) and drc had reported open; its
 with the machine. The remaining checks (routing, ir, slack, clocks, electrical, macros, corners,
 parasitics, sdc, levels, goals) did not report. The run is to be repeated on a rebuild from the
 same commit.
+
+The run was repeated from an empty build on a new machine (same commit, ``make cluster-final
+NUM_CORES=14``, on the slice of run slice-route-3). Detailed routing again read 17,991 markers
+after its first pass and ended at the same 2, and the finish stage read the same slack to the tenth of a
+picosecond (SS setup -58.5 ps, TNS -968.9; hold -24.9 ps at SS, -25.5 ps at FF). The stages
+took about 2.4 times as long there: placement 362 s, clock tree 946 s, global route 1,448 s,
+detailed route 8,350 s, finish and GDS 331 s.
