@@ -125,7 +125,7 @@ ps at SS on 133 endpoints, the worst inside slice 7's copy at a ``beat_data[213]
 scan input (the top's worst -59.8 ps), func hold -29.0 ps at SS (625 endpoints) and -25.5 ps at FF
 (941, ``u_distributor.record_size[1]`` at its scan input), bist setup -57.8 ps at SS and hold
 -25.5 ps at FF; shift met; 3 drivers without parasitics. ``make ir-maps`` and ``make idle-ratio``
-were not run on this layout.
+ran on the second rebuild below.
 
 The whole sign-off run on this layout (cluster-signoff-3, ``signoff run -j 10 --record``) was cut
 off when its machine stopped, after lock, size, structure, design, bench, equiv, coverage,
@@ -141,3 +141,70 @@ after its first pass and ended at the same 2, and the finish stage read the same
 picosecond (SS setup -58.5 ps, TNS -968.9; hold -24.9 ps at SS, -25.5 ps at FF). The stages
 took about 2.4 times as long there: placement 362 s, clock tree 946 s, global route 1,448 s,
 detailed route 8,350 s, finish and GDS 331 s.
+
+A second rebuild from an empty build, on a third machine (same commit, ``make cluster-final
+NUM_CORES=14``), read the same figures again: the slice's whole sign-off run (slice-signoff-5,
+``signoff run -j 3 --record``, 22 min) ended SIGNOFF OPEN with the same 24 passes and the same
+figures in runs/signoff.csv, and the cluster's detailed routing read 17,991, 3,313, 2,780, 185,
+18, 11, 11, 11 and 2 markers, with the same extracted slack. Stage times there: synthesis 24 s,
+floorplan 80 s, placement 147 s, clock tree 445 s, global route 656 s, detailed route 3,357 s,
+finish and GDS 145 s; the slice took 28 min to route and 27 min for its ECO.
+
+Sign-off on cluster-route-3
+---------------------------
+
+Run cluster-signoff-4 (``signoff run -j 14 --record signoff/mvr_cluster.toml`` on the second
+rebuild, 66 min) ended SIGNOFF FAIL with 21 checks passing: lock, size, design, structure, equiv,
+bench, coverage, gatesim, rtl, mutants, grid, placement, macros, crossings, power (335.3 mW),
+parasitics, corners, constrained, exceptions, sdc and goals. Its one failure was the ir check's
+own bar on the pending list: the cluster's static drop now passes (VDD 1.22%, 8.5 mV at a clock
+buffer at (669.1, 180.1) um; VSS 1.08% at slice 1's pins; limit 1.6%), so the row from
+cluster-signoff-2 had to go. Open on the pending list:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+   * - slack
+     - setup SS -58.5 ps on 53 endpoints in func (TNS -1,129 ps) and -57.8 ps on 40 in bist, worst
+       from ``u_distributor.head_valid`` into the clock gate enable ``_43070_/ENA``; hold -24.9 ps
+       at SS, -24.1 at TT and -25.5 at FF in every mode, on 4, 6 and 12 endpoints
+   * - clocks
+     - port registers 53.4 ps from their mean at SS (11 of 1,253), 49.6 at TT, 70.1 at FF against
+       46.9; clock pin slew 130.6 ps at TT on 69 pins against 60
+   * - electrical
+     - 2 data pins over 320 ps at SS (325.1 and 320.6 ps)
+   * - routing
+     - 1 short, VSS to ``net32751`` on M3 at (2.17, 184.14) um, one of the router's 2 leftover markers
+   * - lvs
+     - 9 shorts: the router's short above, and 8 that join each slice's constant outputs
+   * - drc
+     - V1.S.3 at 171 places over the spine, in the 483 of 2,415 windows that the deck ran on
+   * - levels
+     - the slice's own run is OPEN
+
+Causes read on the final database:
+
+- The hold misses are scan paths such as ``u_distributor.vertex_beats_left[3]`` into
+  ``u_distributor.record_size[1]`` SI: the capture register hangs behind the clock gate
+  ``_43069_`` and its clock arrives 101 ps after the launch register's at FF. Global-route repair
+  had left hold at -20.3 ps at SS and -6.5 ps at FF; extraction read it 19 ps worse at FF.
+- The 8 lvs shorts between ``rt_data`` nets: in the slice, ``rt_data`` bits 6, 7, 14, 15 and 22
+  to 31 are constant, and synthesis maps every constant onto one tie cell (``hilomap
+  -singleton``), so inside the slice's layout those 14 pins are one net; the top's netlist gives
+  each of them a one-pin net of its own. The fix is a tie cell for each constant output, which
+  changes the slice.
+
+Run cluster-signoff-5 (the same build and ``signoff run -j 10 --record``, 66 min, at commit
+9f4eeb0, whose pending list drops the ir row and gives every other cluster row cluster-signoff-4's
+figures) ended SIGNOFF OPEN with 22 checks passing, ir now among them; open: routing, drc, lvs,
+slack, clocks, electrical and levels, each on its row. Every figure that it recorded equals
+cluster-signoff-4's, so runs/signoff.csv did not change.
+
+The project's own measures on the second rebuild's final databases: ``make ir-maps`` reads the
+cluster's own drop at 1.25 times the 335.3 mW peak, fed at the 245 bump points, at VDD 1.81% and
+VSS 1.84% against its 2.0% share (pass); the slice reads 3.20% and 3.09% against its 1.0% share,
+so the totals are 5.01% and 4.93% against 3% (fail, on the pending list). ``make idle-ratio``
+reads 8.58% (5.32 of 62.04 mW of standard cells at SS), against the limit of 15% (pass).
+

@@ -121,7 +121,7 @@ macros. The records below the table give the cause and the fix.
    * - cluster-route-3 (cluster_route_3.rst)
      - e0db213
      - mvr_cluster
-     - GDS (its sign-off run was cut off)
+     - GDS, whole sign-off run
      - -58.5
      - -969
      - -25.5 (FF)
