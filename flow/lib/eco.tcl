@@ -2,14 +2,94 @@
 source flow/lib/common.tcl
 source flow/$::env(BLOCK)/clock.tcl
 
-set corners {SS FF}
+# TT too: sign-off read the slice's one hold miss at TT (bc_wake into u_ctrl.wake_sampled, -2.6 ps
+# in run slice-signoff-4), where this repair had looked only at SS and FF
+set corners {SS TT FF}
 open_stage_corners $out/route.odb $corners
 set block [ord::get_db_block]
 
-# Constraints
-set_placement_rc
+# Endpoints inside the hold margin on extracted parasitics
+# The routed database is extracted before any edit, since the repair below times on global-route
+# parasitics, which read bc_wake's hold met where extraction read it missed.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/eco_route.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/eco_route.spef
+}
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FILE)
+foreach corner $corners {
+  read_spef -corner $corner $out/eco_route.spef
+}
+report_corner_slack $reports/eco_extracted.rpt $corners
+set extracted_endpoints {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $hold_margin_ps] {
+  lappend extracted_endpoints [get_full_name [get_property $path endpoint]]
+}
+puts "ECO: [llength $extracted_endpoints] endpoints inside the hold margin on extracted parasitics"
+
+# Registers on branch nets of the clock tree
+# The tree builder hung u_assemble.read_view[0] on a net that also drives nine leaf buffers, and its
+# clock pin read 109 ps of slew at TT against 60 (run slice-signoff-4). A register whose clock net
+# also drives buffers that feed registers moves to the nearest of those buffers' nets.
+proc is_register_clock { iterm } {
+  set master [[$iterm getInst] getMaster]
+  return [expr { [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+                 && ([string match SDFH* [$master getName]] || [string match DFF* [$master getName]]) }]
+}
+set moved 0
+foreach net [$block getNets] {
+  set registers {}
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [is_register_clock $iterm] } {
+      lappend registers $iterm
+    } elseif { [string match BUF* [[$inst getMaster] getName]] } {
+      set output [$inst findITerm Y]
+      set child [$output getNet]
+      if { $child eq "NULL" } {
+        continue
+      }
+      foreach load [$child getITerms] {
+        if { [is_register_clock $load] } {
+          lappend leaves [list $output $child]
+          break
+        }
+      }
+    }
+  }
+  if { [llength $registers] == 0 || [llength $leaves] == 0 } {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf output child
+      lassign [$output getAvgXY] found x y
+      set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
+      if { $best eq "" || $distance < [lindex $best 0] } {
+        set best [list $distance $child]
+      }
+    }
+    lassign $best distance child
+    puts [format "ECO: clock pin of %s moved from %s to %s, %.1f um from its driver" \
+      [[$iterm getInst] getName] [$net getName] [$child getName] [ord::dbu_to_microns $distance]]
+    $iterm disconnect
+    $iterm connect $child
+    incr moved
+  }
+}
+puts "ECO: $moved register clock pins moved off branch nets"
+
+# Constraints, on estimated parasitics from here on
+set_placement_rc
 set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
@@ -41,17 +121,25 @@ repair_design -slew_margin 20
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
 
-# Hold repair leaves a few endpoints inside its margin (RSZ-0064), bc_wake into
-# u_ctrl.wake_sampled among them. Each gets a buffer at its pin where setup has room for it.
-# The paths are read before any query, which would free them.
-set endpoints {}
+# Hold repair leaves a few endpoints inside its margin (RSZ-0064). Each of them, and each endpoint
+# that extraction read inside the margin (bc_wake into u_ctrl.wake_sampled among them), gets a buffer
+# at its pin where setup has room for it. The paths are read before any query, which would free them.
+set endpoints $extracted_endpoints
 foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
                 -slack_max $hold_margin_ps] {
-  lappend endpoints [get_full_name [get_property $path endpoint]]
+  set name [get_full_name [get_property $path endpoint]]
+  if { [lsearch -exact $endpoints $name] < 0 } {
+    lappend endpoints $name
+  }
 }
 set number 0
 foreach name $endpoints {
-  set pin [get_pins $name]
+  # Output ports end hold paths too, and get no buffer here
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] != 1 } {
+    puts "ECO: $name is not an instance pin, left alone"
+    continue
+  }
   if { [get_property $pin slack_max] > 60 } {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
       -buffer_name hold_eco_$number -net_name hold_eco_net_$number
