@@ -88,6 +88,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - 0 markers
      - 4,272
+   * - slice-route-4 (slice_signoff_2.rst)
+     - fd66d6c
+     - mvr_slice
+     - GDS from slice-route-3's route, whole sign-off run
+     - +5.6
+     - 0
+     - met (+2.4 at FF)
+     - 0
+     - 0 markers
+     - 4,199
    * - c3 (cluster_clock_1.rst)
      - bdb29b4
      - mvr_cluster

@@ -79,3 +79,40 @@ The causes of the two timing items were read on this build's final database:
 - ``u_assemble.read_view[0]`` (clock slew) was hung by the tree builder on a branch net,
   ``clknet_2_3_0_gated_clk_regs``, which drives ten leaf buffers over about 55 by 35 um (38 to 44
   fF), so its clock pin sees the branch's slew.
+
+Extracted hold endpoints and branch registers (run slice-route-4)
+-----------------------------------------------------------------
+
+Both timing items of slice-signoff-4 are now handled in the ECO stage. Its hold endpoints had
+come from global-route parasitics at SS and FF alone; on the routed database of
+slice-route-3, extraction read hold at -6.8 ps at FF and -1.0 ps at TT, and 184 endpoints within
+the 10 ps margin, ``u_ctrl.wake_sampled`` among them. The ECO stage of commit fd66d6c
+therefore
+
+- extracts the routed database first and adds every endpoint that extraction puts within the
+  hold margin, at any of SS, TT and FF, to the endpoints that get a buffer at their pin (where
+  setup has 60 ps of room), and repairs at TT as well as at SS and FF;
+- moves a register whose clock net also drives buffers that feed registers onto the nearest of
+  those buffers' nets: ``u_assemble.read_view[0]`` moved from ``clknet_2_3_0_gated_clk_regs`` to
+  ``clknet_leaf_17_gated_clk_regs``, 9.7 um from its driver, the only such register.
+
+Run slice-route-4 ran that stage on slice-route-3's routed database, outside make, at two threads
+(``env BLOCK=mvr_slice ... NUM_CORES=2 openroad -threads 2 flow/lib/eco.tcl``, 7,132 s, with a
+script that differs from fd66d6c's in one comment): the
+resizer added 54 hold buffers and the endpoint step 125, and detailed routing read 8,869, 1,228,
+845, 11 and 0 markers. The finish stage, the GDS merge and two sign-off runs followed on that
+build:
+
+- slice-signoff-6 (``signoff run -j 4 --out``, pending list of commit e6119bc): 25 checks passed; slack and clocks failed only on
+  their pending rows, since nothing failed under them any more; ir open.
+- slice-signoff-7 (the same, with those two rows removed, as in fd66d6c): SIGNOFF OPEN, 27 checks passed, ir the only open item.
+
+Its figures: setup +5.6 ps at SS (+8.8 before), hold +20.0 ps at SS, +15.9 at TT, +2.4 at FF in
+every mode; the clock pin of ``read_view[0]`` at 35.0 ps of slew at TT (109 before); port
+registers within 34.0 ps; standard-cell area 4,199 um2 (4,190 before); IR drop unchanged (VDD
+1.17%, VSS 1.64%). Hold at FF keeps only 2.4 ps inside the slice, against the 4 to 6 ps that flat
+timing at the top can lose.
+
+The cluster has not been built on this slice yet: runs cluster-route-3 and cluster-signoff-5 use
+slice-route-3's views. ``make`` at this commit rebuilds the slice's ECO stage with the thread
+count given (NUM_CORES), which was 14 for slice-route-3 and 2 for this run.

@@ -13,10 +13,12 @@ crossbar, configuration, memory BIST and TAP. It is built in ASAP7 at 1,066 MHz.
 ![Routed mvr_cluster](runs/mvr_cluster_final.png)
 
 The design is **not signed off**. The slice is routed to GDS (0 markers) and its whole
-sign-off run ends SIGNOFF OPEN: every check passes but three, each on the pending list (one hold
-endpoint 2.6 ps short at TT, one register clock pin over the clock slew limit at TT, and static
-IR drop; runs/slice_signoff_2.rst, run slice-signoff-4 on commit e0db213, whose figures equal
-those of slice-signoff-2). The cluster is routed
+sign-off run ends SIGNOFF OPEN with every check passing but static IR drop, which is on the
+pending list (run slice-signoff-7 on the slice of run slice-route-4, whose ECO stage of commit
+fd66d6c takes hold endpoints from extracted timing and moves a register off a branch net of the
+clock tree; runs/slice_signoff_2.rst). The slice of commit e0db213 (slice-signoff-4) also missed
+hold by 2.6 ps at TT on one endpoint and clock slew on one pin. The cluster has not yet been built
+on the slice of fd66d6c: the cluster figures below are on e0db213's slice. The cluster is routed
 to GDS with 2 router markers left (run cluster-route-3 on commit e0db213,
 runs/cluster_route_3.rst). Its whole sign-off run on that layout, cluster-signoff-5, ends
 SIGNOFF OPEN, 22 checks passing; open: setup (-58.5 ps at SS) and hold (-25.5 ps at FF), port register skew and clock
@@ -31,11 +33,11 @@ run. Every open item stands with its figure in `signoff/pending`.
 | throughput, unculled four-view meshlets | at most 512 cycles a meshlet | 512 cycles, no gap between vertex beats | 8d6905a, bench `test=workload` |
 | input occupancy of the largest meshlet | below 512 cycles | 484 to 487 cycles | 8d6905a, bench `test=workload` |
 | clk_geo setup at SS, placed slice | WNS within 47 ps of met at placement | WNS 0 (worst path +87 ps) | d7ddabb, `make slice-place` |
-| clk_geo setup and hold, routed slice | met at every corner | setup met (+8.8 ps at SS); hold met at FF, -2.6 ps at TT and -1.5 ps at SS on one endpoint (bc_wake) | e0db213, slice-signoff-4 (18537b5, slice-signoff-2 the same) |
-| port registers of the slice | within 47 ps of the mean | all 444 within (34.1 ps), every corner | e0db213, slice-signoff-4 |
+| clk_geo setup and hold, routed slice | met at every corner | met: setup +5.6 ps at SS; hold +20.0 ps at SS, +15.9 at TT, +2.4 at FF (e0db213's slice had hold -2.6 ps at TT on bc_wake) | fd66d6c, slice-route-4, slice-signoff-7 |
+| port registers of the slice | within 47 ps of the mean | all 444 within (34.0 ps), every corner | fd66d6c, slice-signoff-7 |
 | slice DRC after routing | clean | 0 router markers; signoff drc passes | e0db213, slice-signoff-4 |
 | slice equivalence, RTL, gate simulation, crossings, power | pass | pass | e0db213, slice-signoff-4 |
-| slice clock pin slew at TT | at most 60 ps | 109 ps on one pin (u_assemble.read_view[0], hung by the tree builder on a branch net) | e0db213, slice-signoff-4 |
+| slice clock pin slew at TT | at most 60 ps | met; u_assemble.read_view[0], which the tree builder had hung on a branch net (109 ps), reads 35.0 ps on a leaf net | fd66d6c, slice-signoff-7 |
 | slice static IR drop at peak | at most 0.8% (its share of 3% at 1.25 times peak) | VDD 1.17%, VSS 1.64% | e0db213, slice-signoff-4 |
 | cluster static IR drop at peak | at most 1.6% (its share of 3% at 1.25 times peak) | VDD 1.22%, VSS 1.08%, fed at the bump points (passes) | e0db213, cluster-signoff-4 |
 | clk_geo, cluster | 1,066 MHz | sign-off: SS setup -58.5 ps on 53 endpoints (TNS -1,129 ps, clock gate enables behind head_valid and vp*_vtx_ready), hold -24.9 ps at SS, -24.1 at TT, -25.5 at FF on scan paths into registers behind a clock gate; the flow's own extraction read the same (runs/cluster_route_3.rst) | e0db213, cluster-signoff-4 |
