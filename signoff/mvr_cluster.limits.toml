@@ -70,3 +70,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_meshlet_cycles"
 max = 512
+
+# Outline at RTL freeze: 705.35 x 352.67 um, 2:1, from the slice's freeze outline
+[[goal]]
+figure = "die_area_um2"
+max = 248756

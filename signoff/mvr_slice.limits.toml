@@ -28,3 +28,8 @@ top_supply_layer = "M7"
 
 [power]
 macro_mw = { fakeram_256x128 = 3.5, fakeram7_128x64 = 1.2 }
+
+# Outline at RTL freeze: 167.35 x 125.28 um, the 52% utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 20966
