@@ -5,6 +5,11 @@ BUILD := build
 SLICE := $(BUILD)/mvr_slice
 export NUM_CORES
 
+# Placement, routing and repair run on a fixed thread count, whatever the machine, so that a
+# rebuild repeats the recorded layout. NUM_CORES sets only the parallel jobs of the checks.
+FLOW_THREADS := 8
+export FLOW_THREADS
+
 # RTL of the slice, from its design file once it exists
 ifneq ($(wildcard designs/mvr_slice.json),)
 SLICE_RTL ?= $(shell jq -r '.files[]' designs/mvr_slice.json)
@@ -15,7 +20,7 @@ SLICE_SDC ?= constraints/mvr_slice/flow.sdc
 
 FLOW_LIB := flow/lib/platform.tcl flow/mvr_slice/setup.tcl
 OPENROAD_LIB := $(FLOW_LIB) flow/lib/common.tcl
-OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+OPENROAD := openroad -no_init -threads $(FLOW_THREADS) -exit
 SLICE_ENV := BLOCK=mvr_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC)
 TIMED = /usr/bin/time -f "$@: %e s" -a -o $(SLICE)/logs/times.log
 

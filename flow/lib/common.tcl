@@ -6,7 +6,7 @@ source flow/$::env(BLOCK)/setup.tcl
 set out $::env(OUT_DIR)
 set reports $out/reports
 file mkdir $reports
-set_thread_count $::env(NUM_CORES)
+set_thread_count $::env(FLOW_THREADS)
 
 proc read_physical_views { } {
   global tech_lef vts macros

@@ -54,7 +54,12 @@ renames -wire t:*DFF*
 # A register whose enable an input port drives through logic alone keeps its enable as a mux: a gate's
 # enable is due ahead of the gate's own early clock, which the port's budget does not allow for.
 if { [info exists clock_gate_free_ports] && [llength $clock_gate_free_ports] > 0 } {
-  select -set port_logic {*}[lmap port $clock_gate_free_ports { format "w:%s" $port }] %co*:+\[A,B,S,Y\]
+  # Each pattern after the first is joined by %u, since %co* expands only the selection on top
+  set port_patterns [list w:[lindex $clock_gate_free_ports 0]]
+  foreach port [lrange $clock_gate_free_ports 1 end] {
+    lappend port_patterns w:$port %u
+  }
+  select -set port_logic {*}$port_patterns %co*:+\[A,B,S,Y\]
   select -set port_enabled @port_logic %co:+\[E\] @port_logic %d t:\$_*DFF* %i
   tee -o $reports/synth_port_enables.txt select -count @port_enabled
   dffunmap -ce-only @port_enabled
@@ -79,7 +84,7 @@ abc -D $clock_period_ps {*}$lib_args {*}$dont_use_args \
   -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
 splitnets
 opt_clean -purge
-hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
+hilomap -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 insbuf -buf BUFx2_ASAP7_75t_R A Y
 
 # Reports
