@@ -24,8 +24,11 @@ foreach corner $corners {
 }
 report_corner_slack $reports/eco_extracted.rpt $corners
 set extracted_endpoints {}
+if { ![info exists extracted_hold_margin_ps] } {
+  set extracted_hold_margin_ps $hold_margin_ps
+}
 foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                -slack_max $hold_margin_ps] {
+                -slack_max $extracted_hold_margin_ps] {
   lappend extracted_endpoints [get_full_name [get_property $path endpoint]]
 }
 puts "ECO: [llength $extracted_endpoints] endpoints inside the hold margin on extracted parasitics"

@@ -19,5 +19,10 @@ set clock_macro_masters {fakeram_256x128 fakeram7_128x64}
 # loses against the block alone
 set hold_margin_ps 10
 
+# Routed endpoints whose extracted hold slack is under this get a buffer in the ECO stage. At 10 ps
+# the fast corner kept only 1.1 ps (bc_wake into u_ctrl.wake_sampled, run slice-signoff-5), less
+# than flat timing loses at the boundary.
+set extracted_hold_margin_ps 16
+
 # Port budgets count from the mean arrival of all registers
 set clock_name clk_geo

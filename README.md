@@ -92,7 +92,9 @@ Other targets:
 | `make signoff` | every level to GDS and the whole sign-off runs |
 
 `build/` is a local folder (a link to a cache folder is fine). Every stage reruns when the
-content of its inputs changes.
+content of its inputs changes. Placement, routing and repair run on 8 threads (`FLOW_THREADS` in
+the Makefile) on any machine, so that a rebuild repeats the recorded layout. `NUM_CORES` sets
+only how many sign-off jobs run at once.
 
 ## Repository
 
