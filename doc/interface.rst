@@ -452,6 +452,11 @@ are shared by all slices; every other signal belongs to one slice.
      - out
      - scan
 
+The triangle return word has the view port's beat format, so ``rt_data`` bits 6, 7, 14, 15 and 22
+to 31 are always 0. Each of these outputs is driven by a tie cell of its own inside the slice. The
+top's netlist leaves them unconnected, so they take pins but no wires in the spine, and the word
+keeps one format from the slice to the view port.
+
 Slice choice. The distributor assigns each meshlet to a free enabled slice, round robin:
 the first meshlet after reset goes to slice 0 (if enabled), and each later one to the next
 free enabled slice after the last one assigned. It also waits until the order queue of
