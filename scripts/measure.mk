@@ -80,41 +80,45 @@ flat-timing-bad:
 	grep -qE -f $(FLAT_BAD_CASE)/expected.txt $(MEASURE)/flat_timing_bad/verdict.log
 
 # ---------------------------------------------------------------------------------------------
-# Static drop of each rail at 1.25 times peak power, voltage maps and grid plan of each level
+# Static drop of each rail through both levels at 1.25 times peak power, and its maps, from the
+# voltage files of the two levels' sign-off runs
 
 IR_DIR := $(MEASURE)/ir_maps
-IR_SLICE_DB ?= $(SLICE)/final.odb
-IR_CLUSTER_DB ?= $(CLUSTER)/final.odb
-IR_SOURCES ?= signoff/mvr_cluster.bumps.toml
+IR_SIGNOFF ?= $(BUILD)/signoff
+IR_BAD := $(MEASURE)/ir_maps_bad
 IR_BAD_CASE := tests/cases/ir_maps_bad
+IR_INPUTS := report.json layout/final.def ir/VDD.log ir/VSS.log ir/VDD.voltage.csv ir/VSS.voltage.csv
 
-# Each level's peak power from its sign-off run, where that run has measured one
-IR_SLICE_PEAK_MW ?= $(shell jq -r '.figures.power_mw // empty' $(BUILD)/signoff/mvr_slice/report.json 2>/dev/null)
-IR_CLUSTER_PEAK_MW ?= $(shell jq -r '.figures.power_mw // empty' $(BUILD)/signoff/mvr_cluster/report.json 2>/dev/null)
-
-IR_MAPS = openroad -no_init -threads $(MEASURE_THREADS) -exit scripts/measure/ir_maps.tcl
-
-define ir_session
-	/usr/bin/time -f "ir-maps $(2): %e s" -a -o $(MEASURE)/times.log \
-	  env IR_OUT=$(1) IR_LEVEL=$(2) $(3) $(IR_MAPS) > $(1)/$(2).log 2>&1 || grep -E "^(Error|\[ERROR)" $(1)/$(2).log
-
-endef
+IR_MAPS = python3 scripts/measure/ir_maps.py
 
 ir-maps:
 	@mkdir -p $(IR_DIR)
-	rm -f $(IR_DIR)/*.txt $(IR_DIR)/*.png
-	$(call ir_session,$(IR_DIR),slice,IR_DB=$(IR_SLICE_DB) IR_PEAK_MW=$(IR_SLICE_PEAK_MW))
-	$(call ir_session,$(IR_DIR),cluster,IR_DB=$(IR_CLUSTER_DB) IR_PEAK_MW=$(IR_CLUSTER_PEAK_MW) IR_SOURCES=$(IR_SOURCES) IR_SLICE_FIGURES=$(IR_DIR)/slice.txt)
-	env IR_OUT=$(IR_DIR) $(IR_MAPS) > $(IR_DIR)/verdict.log 2>&1 || { grep -E "^(PASS|OPEN|FAIL|IR|Error)" $(IR_DIR)/verdict.log; exit 1; }
+	rm -f $(IR_DIR)/*
+	$(MEASURE_TIMED) $(IR_MAPS) $(IR_DIR) $(IR_SIGNOFF)/mvr_slice $(IR_SIGNOFF)/mvr_cluster > $(IR_DIR)/maps.log 2>&1 \
+	  || { cat $(IR_DIR)/maps.log; exit 1; }
+	env IR_OUT=$(IR_DIR) tclsh scripts/measure/ir_maps.tcl > $(IR_DIR)/verdict.log 2>&1 \
+	  || { grep -E "^(PASS|OPEN|FAIL|IR|Error)" $(IR_DIR)/verdict.log; exit 1; }
 	grep -E "^(PASS|OPEN|FAIL|IR)" $(IR_DIR)/verdict.log
 
-# The check must fail on a bump map that has lost its VSS bumps
+# The check must fail on a solver log whose IR report lost its worst drop, and on a voltage file with
+# a line that does not parse. Each case links the sign-off outputs into a folder of its own and puts
+# its broken file in place of one of them.
+define ir_bad_case
+	rm -rf $(IR_BAD)/$(1)
+	for level in mvr_slice mvr_cluster; do for input in $(IR_INPUTS); do \
+	  mkdir -p $(IR_BAD)/$(1)/signoff/$$level/$$(dirname $$input); \
+	  ln -s $(abspath $(IR_SIGNOFF))/$$level/$$input $(IR_BAD)/$(1)/signoff/$$level/$$input; \
+	done; done
+	ln -sf $(abspath $(IR_BAD_CASE))/$(2) $(IR_BAD)/$(1)/signoff/$(3)
+	! $(IR_MAPS) $(IR_BAD)/$(1) $(IR_BAD)/$(1)/signoff/mvr_slice $(IR_BAD)/$(1)/signoff/mvr_cluster > $(IR_BAD)/$(1)/maps.log 2>&1
+	expected="$$(grep "^$(1) " $(IR_BAD_CASE)/expected.txt | cut -d' ' -f2-)"; \
+	  test -n "$$expected" && grep -qF "$$expected" $(IR_BAD)/$(1)/maps.log
+
+endef
+
 ir-maps-bad:
-	rm -rf $(MEASURE)/ir_maps_bad
-	@mkdir -p $(MEASURE)/ir_maps_bad
-	! env IR_OUT=$(MEASURE)/ir_maps_bad IR_LEVEL=cluster IR_DB=$(IR_CLUSTER_DB) IR_SOURCES=$(IR_BAD_CASE)/power_sources.toml \
-	  $(IR_MAPS) > $(MEASURE)/ir_maps_bad/cluster.log 2>&1
-	grep -qF -f $(IR_BAD_CASE)/expected.txt $(MEASURE)/ir_maps_bad/cluster.log
+	$(call ir_bad_case,report_cut,VSS_report_cut.log,mvr_cluster/ir/VSS.log)
+	$(call ir_bad_case,pin_unparsed,VDD_pin_unparsed.voltage.csv,mvr_slice/ir/VDD.voltage.csv)
 
 # ---------------------------------------------------------------------------------------------
 # Idle power against full load, standard cells only, from the bench's workload run on the netlists.
