@@ -435,6 +435,12 @@ over a window of the sustained run in which that slice is expanding, and the top
 eight copies at that power (design review R7). SRAM power for IR is 3.5 mW for each 256x128
 and 1.2 mW for each 128x64 macro.
 
+The grid plan below is read from the final databases of both levels. Offsets are measured from the
+core's lower or left edge to the centre of the first strap, and spacing is the gap between the
+facing edges of a VDD strap and the nearest VSS strap.
+
+.. include:: grid_plan.rst
+
 Test
 ----
 
