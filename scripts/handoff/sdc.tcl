@@ -1,4 +1,4 @@
-# One mode's constraints written out on the final layout, with every value resolved (openroad)
+# One mode's constraints as one file that reads nothing else, for the final layout (openroad)
 
 source flow/lib/common.tcl
 
@@ -14,5 +14,40 @@ if { $design eq "mvr_cluster" } {
 # The port budgets count from the mean clock arrival of this layout, at SS, from the hand-off SPEF
 read_spef $handoff/${design}_SS.spef
 set ::clock_tree_built 1
-read_constraints constraints/$design/$mode.sdc
-write_sdc -no_timestamp $handoff/${design}_$mode.sdc
+set mode_sdc constraints/$design/$mode.sdc
+read_constraints $mode_sdc
+
+# The mode's file takes the shared constraints in place of its source line. Sign-off's helper is
+# left out, and each register that it chose as the mean clock arrival is written in by name. On a
+# built tree the helper also propagates every clock, so that is written in too.
+proc flatten { path } {
+  set stream [open $path]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set flat {}
+  foreach line $lines {
+    if { [regexp {^source \[file join \[file dirname \[info script\]\] (\S+)\]$} $line -> name] } {
+      lappend flat {*}[flatten [file join [file dirname $path] $name]]
+    } elseif { [regexp {^source /opt/signoff/sdc.tcl$} $line] } {
+      continue
+    } elseif { [regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> variable clock] } {
+      lassign [at_mean_arrival $clock] - name - pin
+      set pin_name [get_full_name $pin]
+      if { [llength [get_pins -quiet $pin_name]] != 1 } {
+        error "the reference pin $pin_name does not find itself by name"
+      }
+      lappend flat "set_propagated_clock \[all_clocks\]"
+      lappend flat "set $variable \[list -clock $name -reference_pin \[get_pins {$pin_name}\]\]"
+    } elseif { [regexp {^\s*source\s|at_mean_arrival} $line] } {
+      error "$path: no rule to write out the line '$line'"
+    } else {
+      lappend flat $line
+    }
+  }
+  return $flat
+}
+
+set target [open $handoff/${design}_$mode.sdc w]
+puts $target "# Written by scripts/handoff/sdc.tcl from $mode_sdc on the final layout"
+puts $target [join [flatten $mode_sdc] "\n"]
+close $target

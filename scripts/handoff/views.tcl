@@ -11,22 +11,6 @@ if { $design eq "mvr_cluster" } {
   open_stage $out/final.odb $corner
 }
 
-# Cut resistance
-# Extraction takes each cut's resistance from the technology, which the kit's LEF leaves at zero.
-# The cut layers get the platform's via resistances first (kohm in setRC.tcl), so no via is free.
-set cuts 0
-set stream [open $platform_dir/setRC.tcl]
-foreach line [split [read $stream] "\n"] {
-  if { [regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer kohms] } {
-    [[ord::get_db_tech] findLayer $layer] setResistance [expr { $kohms * 1e3 }]
-    incr cuts
-  }
-}
-close $stream
-if { $cuts == 0 } {
-  error "no via resistance in $platform_dir/setRC.tcl"
-}
-
 # Parasitics
 # The kit has one set of extraction rules, so every corner's SPEF is the same extraction.
 set spef $handoff/${design}_$corner.spef
