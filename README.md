@@ -52,7 +52,7 @@ run. Every open item stands with its figure in `signoff/pending`.
 | slice utilization | 52% at RTL freeze | 53.0% placed, 55.6% routed (hold and repair buffers) | d7ddabb, `make slice-place`; 18537b5, slice-route-2 |
 | SLVT share | at most 25% of cells | 7.2% of the placed slice | d7ddabb, `make slice-place` |
 | SRAM read to view-port beat | at most 7 cycles | 6 edges by design (3 in the slice, 3 in the spine and crossbar) | see doc/spec.rst |
-| static IR drop at 1.25 times peak | at most 3% per rail | VDD 5.01%, VSS 4.93%: the slice 3.20% and 3.09% against its 1.0% share, the cluster's own 1.81% and 1.84% within its 2.0% | e0db213, slice-route-3 and cluster-route-3, `make ir-maps` |
+| static IR drop at 1.25 times peak | at most 3% per rail | VDD 2.81%, VSS 3.40%: the slice 1.46% and 2.05%, the cluster 1.35% at a slice copy's pins (1.52% and 1.35% at its worst pin), from the sign-off runs' voltage files | slice-route-3 and cluster-route-3, run ir-maps-1, `make ir-maps` |
 | idle standard-cell power | at most 15% of full load | 8.58% (5.32 of 62.04 mW standard cells at SS), final netlists of both levels with their parasitics | e0db213, cluster-route-3, `make idle-ratio` |
 | memory BIST on all 40 macros through the TAP | passes on the final netlist | passes on the final netlists of both levels | e0db213, cluster-route-3, `make bist-sim` |
 
