@@ -219,3 +219,4 @@ $(CLUSTER)/final.gds: $(CLUSTER)/stamps/final
 -include signoff/signoff.mk
 -include scripts/checks.mk
 -include scripts/measure.mk
+-include scripts/handoff.mk
