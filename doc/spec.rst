@@ -336,11 +336,18 @@ Floorplan
 Slice
 ~~~~~
 
-The slice outline follows from its netlist. The scan-swapped cells (3,521 um2) and the five
-macros (5,979 um2) over 52% utilization, less the share that taps take, give a core of
-157.95 x 116.64 um in the plan's 155:116 aspect, with the height a multiple of 2.16 um (the
-common pitch of rows and M4 tracks). With a 2.16 um margin the slice is 162.27 x 120.96 um.
-Utilization counts cells, taps and macros over the core.
+The slice outline is frozen on the routed slice. The floorplan script derives two figures and
+prints both. From the netlist, the scan-swapped cells (3,522 um2) and the five macros (5,979 um2)
+over 52% utilization, less the share that taps take, give a core of 158.00 x 116.64 um. The
+routed slice of run slice-route-2 holds 4,272 um2 of cells, taps, hold and repair buffers
+included, which is 21% more than the netlist, because timing repair, the clock tree and hold
+repair add their cells after the floorplan. Sized from the netlist, that slice came out at 55.6%.
+The outline is therefore taken from the routed figure. 4,272 um2 of cells and the macros over
+52% need a core of 19,714 um2, which in the plan's 155:116 aspect, with the height a multiple
+of 2.16 um (the common pitch of rows and M4 tracks) and the width rounded up to the site, is
+163.03 x 120.96 um. With a 2.16 um margin the slice is 167.35 x 125.28 um (20,966 um2, the
+specification's die area goal). Utilization counts cells, taps and macros over the core, so the
+placed slice reads 49.5% and the routed one about 52%.
 
 The spine edge is north in the unmirrored slice. The SRAMs stand on the south edge, the
 outer edge of the cluster. The four attribute banks form two facing pairs: in each pair the
@@ -348,7 +355,7 @@ west bank is mirrored (MY) so that the pin edges of the two banks face across a 
 channel, and the backs of the two pairs abut. The triangle store stands east of them, mirrored,
 with its pins towards the logic. Every macro keeps a 2 um keep-out from the rows.
 
-All 467 signal pins lie on the north edge on M5: the broadcast inputs (260 pins at 0.240 um)
+All 467 signal pins lie on the north edge on M5: the broadcast inputs (260 pins at 0.288 um)
 at the west end, where the distributor is, ``clk_geo``, ``rst_n`` and the test and status pins
 (32 pins) at the centre, and the returns (175 pins at 0.432 um) at the east end, towards the
 crossbar. Signals route on M1 to M6.

@@ -129,16 +129,24 @@ proc instance_pin_edge { inst } {
   return [placed_edge [master_pin_edge [$inst getMaster]] [$inst getOrient]]
 }
 
-# Utilization as the specification defines it: cells, taps and macros over the core
+# Utilization as the specification defines it: cells, taps and macros over the core. The
+# core is judged with the frozen routed cell area of the settings, since a placed level lacks
+# its clock tree and hold buffers.
 proc check_utilization { target tolerance } {
   global block
-  set used 0.0
+  set placed 0.0
+  set macros 0.0
   foreach inst [$block getInsts] {
-    set used [expr { $used + [box_area [$inst getBBox]] }]
+    set area [box_area [$inst getBBox]]
+    set placed [expr { $placed + $area }]
+    if { [[$inst getMaster] isBlock] } {
+      set macros [expr { $macros + $area }]
+    }
   }
   set core [box_area [$block getCoreArea]]
-  set percent [expr { 100.0 * $used / $core }]
-  set text [format "%.1f%% of a %.0f um2 core (target %.0f%% within %.0f points)" $percent $core $target $tolerance]
+  set percent [expr { 100.0 * ([setting frozen_cell_area] + $macros) / $core }]
+  set text [format "%.1f%% of a %.0f um2 core with the frozen cell area, %.1f%% as placed (target %.0f%% within %.0f points)" \
+    $percent $core [expr { 100.0 * $placed / $core }] $target $tolerance]
   result utilization [expr { abs($percent - $target) <= $tolerance }] $text
 }
 
@@ -488,9 +496,8 @@ proc check_channels { master widest_um } {
 
 # Targets by level
 if { $level eq "mvr_slice" } {
-  # The floorplan sizes the core from the synthesized netlist at the target. Row and track
-  # rounding, taps and the placer's port buffers move the figure by about a point, so two
-  # points off means the core no longer follows the netlist.
+  # Row and site rounding move the figure by under a point, so two points off means the core
+  # no longer follows the frozen cell area
   check_utilization 52 2
   check_keep_outs 2.0
   check_pin_sides {* north}

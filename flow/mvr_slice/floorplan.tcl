@@ -1,23 +1,34 @@
 # mvr_slice floorplan: the spine edge is north, the SRAMs stand on the south edge
 
-# Outline from the netlist at the specification's 52% utilization, taps included, in the
-# plan's aspect ratio (four slices and three channels across the cluster's width)
+# Outline
+# The netlist's own figure: scan-swapped cells and macros at the specification's 52%
+# utilization, less the share that taps take, in the plan's aspect ratio (four slices and
+# three channels across the cluster's width)
 lassign [block_area] cell_area macro_area
-set utilization 0.52
 set aspect_ratio [expr { 155.0 / 116.0 }]
 set tap_width 0.108
 set tap_distance 25.0
-set core_area [expr { ($cell_area + $macro_area) / ($utilization - $tap_width / $tap_distance) }]
+set netlist_core_area [expr { ($cell_area + $macro_area) / ($utilization - $tap_width / $tap_distance) }]
 
-# The height is kept a multiple of 2.16 um, the common pitch of rows and M4 tracks
+# The outline itself, from the frozen routed cell area of the settings
+set core_area [expr { ($frozen_cell_area + $macro_area) / $utilization }]
+
+# The height is kept a multiple of 2.16 um, the common pitch of rows and M4 tracks, and the
+# width is rounded up to the site so that the routed cells stay within 52%
 set macro_grid 2.16
-set core_height [expr { $macro_grid * round(sqrt($core_area / $aspect_ratio) / $macro_grid) }]
-set core_width [expr { $site_width * round($core_area / $core_height / $site_width) }]
 set margin 2.16
+foreach {name area} [list netlist $netlist_core_area frozen $core_area] {
+  set height [expr { $macro_grid * round(sqrt($area / $aspect_ratio) / $macro_grid) }]
+  set width [expr { $site_width * ceil($area / $height / $site_width - 1e-6) }]
+  puts [format "Floorplan: %s core %.0f um2, %.2f x %.2f um, die %.2f x %.2f um" $name $area \
+    $width $height [expr { $width + 2 * $margin }] [expr { $height + 2 * $margin }]]
+}
+set core_width $width
+set core_height $height
 set die_width [expr { $core_width + 2 * $margin }]
 set die_height [expr { $core_height + 2 * $margin }]
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "Floorplan: cells %.1f um2 in the netlist, %.1f um2 frozen, macros %.1f um2" \
+  $cell_area $frozen_cell_area $macro_area]
 
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \

@@ -16,6 +16,13 @@ set scan_enable_port scan_en
 set scan_in_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
 set scan_out_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
 
+# Floorplan
+# The outline is frozen on the routed slice of run slice-route-2, whose cells (taps, hold and
+# repair buffers included) take 21% more area than the netlist gives at the floorplan. Sized
+# from the netlist, that slice came out at 55.6% utilization.
+set utilization 0.52
+set frozen_cell_area 4272.0
+
 # Placement
 set place_density 0.62
 set min_routing_layer M2

@@ -63,11 +63,12 @@ a reason from a report, a review or a failing test. The routed slice (run slice-
 4,272 um2 of standard cells, with its hold and repair buffers, and 5,979 um2 of macros. At the
 specification's 52% utilization that needs a core of 19,714 um2, which in the slice's aspect and
 on its 2.16 um height grid is 163.03 x 120.96 um. With the 2.16 um margin the slice outline
-becomes 167.35 x 125.28 um (now 162.27 x 120.96 um). The cluster follows from it as the
+becomes 167.35 x 125.28 um, which the slice's floorplan now takes (the slice of the last
+full build was 162.27 x 120.96 um). The cluster follows from it as the
 specification derives it: slice origins 177.98 um apart on the 1.728 um grid leave channels of
 10.64 um, four slices and the margins make 705.35 um, and the 2:1 outline is 705.35 x 352.67 um
-with a spine of 102.11 um, above the 93.9 um that the east-west wires need. The next pass is to
-take these outlines.
+with a spine of 102.11 um, above the 93.9 um that the east-west wires need. The cluster has yet to
+take its outline.
 
 ## Building
 
