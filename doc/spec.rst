@@ -418,7 +418,7 @@ under each bump column as a bundle of 2.0 um straps at 3 um pitch over 44 um, 14
 the 16 um pad on either side, so that five straps lie under each pad and M8 spreads the current
 over at most 28 um to the midpoint between two columns of one net. M8 runs across the whole
 cluster as 0.48 um straps at 1.2 um pitch. The slices bring their grid up to M7 straps (0.544 um
-at 10.8 um pitch), which the top joins from M8.
+at 5.4 um pitch), which the top joins from M8.
 
 The spine's cells hang on M1 rails 0.018 um wide, about 70 ohm/um, so most of the spine's own
 drop lies on the rails between a cell and the next M5 strap. M5 picks the rails up every 5.4 um
@@ -431,16 +431,144 @@ Fed so, the routed database of cluster-route-2 with this grid dropped 8.4 mV on 
 on VSS at the sign-off peak of 335.2 mW, against 35.3 mV with the earlier grid of M5 and M7
 straps every 10.8 um.
 
-Inside the slice, the rails on M1 and M2 are picked up by M5 straps (0.12 um at 5.4 um pitch),
-M6 straps (0.288 um at 10.8 um pitch, sparser to leave room for the SRAM read path) and the M7
-supply straps. A macro grid of M5 straps at 5.4 um pitch joins the SRAMs' M4 supply pins.
-
 The IR limit of 3% per rail at 1.25 times peak power is shared between the levels, since
 their drops add: 1.0% for the slice and 2.0% for the top, which are 0.8% and 1.6% at the
 measured peak. Peak power is built as the requirements define it: the slice's power is taken
 over a window of the sustained run in which that slice is expanding, and the top counts all
 eight copies at that power (design review R7). SRAM power for IR is 3.5 mW for each 256x128
 and 1.2 mW for each 128x64 macro.
+
+Inside the slice, a cell's current runs along its M1 and M2 rails to the nearest M5 strap, up
+the via stack (V2 to V4), along M5 to an M6 strap and along M6 to an M7 strap. An SRAM's current
+leaves its M4 supply stripes through V4 into the macro grid's M5 straps and then takes the same
+path. The M7 straps are the slice's supply pins, and sign-off feeds them over their whole length,
+so M7 adds no drop of its own and every M7 strap acts as a feed line. The slice's share is 0.8%
+of 0.70 V, 5.6 mV per rail at the peak of 38.3 mW, of which 30.2 mW is in the five macros. We
+plan each path to 4.2 mV and keep the rest as margin for the routed database. The triangle
+store's 128x64 macro is the hardest load, since it draws 4.2 mW on a quarter of a bank's area.
+
+The split below is each layer's share of the worst node's drop, found by raising that layer's
+resistance by 10% and scaling the change by ten (the shares then add up to the drop). It was
+run with OpenROAD's analyze_power_grid at sign-off's layer resistances and sign-off's instance
+power of run slice-signoff-7, on the routed database of run slice-route-4, once with its own
+grid and once with the grid rebuilt as below (run slice-grid-1). With no resistance raised it
+reads the same drop as sign-off. Note that sign-off draws an
+SRAM's whole current from the middle of its supply stripes, so the M4 share of a macro is the
+run along the stripes from their middle to the nearest strap.
+
+.. list-table:: Drop of the worst nodes by layer, mV
+   :header-rows: 1
+
+   * - component
+     - budget
+     - old grid, triangle store (VSS)
+     - old grid, worst cell (VDD)
+     - new grid, triangle store (VDD)
+     - new grid, worst cell (VSS)
+   * - M1 and M2 rails
+     - 1.2 (cell)
+     - none
+     - 3.19
+     - none
+     - 0.84
+   * - V2 and V3 of the stack
+     - 0.5 (cell)
+     - none
+     - 1.07
+     - none
+     - 0.14
+   * - SRAM's M4 supply stripes
+     - 0.8 (SRAM)
+     - 2.42
+     - none
+     - 0.79
+     - none
+   * - V4, SRAM stripes or stack
+     - 0.6 (SRAM), 0.3 (cell)
+     - 1.25
+     - 0.45
+     - 0.34
+     - 0.06
+   * - M5
+     - 1.0
+     - 2.38
+     - 1.46
+     - 0.37
+     - 0.44
+   * - V5
+     - 0.4 (SRAM), 0.3 (cell)
+     - 1.11
+     - 0.06
+     - 0.23
+     - 0.03
+   * - M6
+     - 1.0 (SRAM), 0.7 (cell)
+     - 3.65
+     - 0.20
+     - 0.55
+     - 0.08
+   * - V6
+     - 0.4 (SRAM), 0.2 (cell)
+     - 0.51
+     - 0.06
+     - 0.14
+     - 0.02
+   * - M7
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - sum of the shares (drop read)
+     - 4.2
+     - 11.32 (11.49)
+     - 6.49 (6.46)
+     - 2.42 (2.47)
+     - 1.61 (1.66)
+
+Each component over its share was strengthened as follows.
+
+* The SRAM's M4 stripes and their V4 cuts took 3.7 mV. The macro grid's M5 straps now stand every
+  2.7 um, and their offset puts a VSS and a VDD strap either side of the middle of every macro.
+* M5 took 4.0 mV at a register by the north edge on VSS, where the last M6 strap stood 7 um
+  away, and M6 took 3.7 mV at the triangle store, whose middle lay 4.9 um from the nearest VSS
+  strap on M7. M6 and M7 straps now stand every 5.4 um, so no point is more than 2.7 um from either.
+* The rails took 3.2 mV at a clock buffer in the channel between the second pair of banks. The
+  core's M5 straps now stand every 2.7 um, at an offset that keeps every channel strap clear of
+  the macros' keep-out.
+
+.. list-table:: Slice grid
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - connection
+   * - M1, M2
+     - 0.018
+     - 0.54 (rails)
+     - V1 along the rails
+   * - M5
+     - 0.12, pairs 0.072 apart
+     - 2.7 (was 5.4)
+     - V2 to V4 stack at every rail
+   * - M5 over each SRAM
+     - 0.12, pairs 0.072 apart
+     - 2.7 (was 5.4)
+     - V4 at every M4 supply stripe
+   * - M6
+     - 0.288, pairs 0.096 apart
+     - 5.4 (was 10.8)
+     - V5 at every M5 strap
+   * - M7 (supply pins)
+     - 0.544, pairs 0.256 apart
+     - 5.4 (was 10.8)
+     - V6 arrays at 0.078 um cut pitch
+
+Sign-off's drop check reads 0.35% on each rail with this grid (run slice-grid-1), against
+1.17% (VDD) and 1.64% (VSS) with the old one. The straps take about 14% of the M5 and M6 tracks,
+where global routing of the slice fills about 8%. At global route the slice does not overflow,
+and after repair its setup is within 1 ps of the old grid's on the same placement.
 
 Test
 ----

@@ -128,10 +128,9 @@ tapcell -distance $tap_distance -tapcell_master TAPCELL_ASAP7_75t_R -endcap_mast
   -halo_width_x 2.0 -halo_width_y 2.0
 
 # Power grid
-# M1 and M2 rails, M5 straps at the kit's 5.4 um pitch, M6 straps at twice it to leave
-# room for the SRAM read path over the macros, and M7 straps as the slice's supply pins
-# for the cluster's M8. The rails between M5 straps carry most of the drop: with uniform
-# activity the worst cell, beside the root clock gate, dropped 1.3% at 10.8 um and 0.6% at 5.4 um.
+# M1 and M2 rails, M5 straps every 2.7 um, M6 every 5.4 um and M7 every 5.4 um as the
+# slice's supply pins for the cluster's M8. The specification's power grid section derives
+# the pitches from the drop of each layer.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -140,9 +139,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.0
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 3.0
+
+# At an offset of 1.0 um the VSS strap of the channel between the second pair of banks fell
+# within the macros' keep-out and was cut. Its rails then ran 2.3 um to the next strap.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.5
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 5.4 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -150,10 +152,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The default V6 arrays break the cut spacing of the kit's deck
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# SRAM supply pins are M4 stripes across each macro, reached by M5 straps of their own
+# SRAM supply pins are M4 stripes across each macro, reached by M5 straps of their own.
+# Sign-off draws a macro's whole current from the middle of its supply stripes, so the offset
+# puts a VSS and a VDD strap either side of the middle of every macro (8.36 um from its edge).
 define_pdn_grid -name sram -macro -cells {fakeram_256x128 fakeram7_128x64} -voltage_domains CORE \
   -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 2.87
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 pdngen
