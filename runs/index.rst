@@ -98,6 +98,36 @@ macros. The records below the table give the cause and the fix.
      - 0
      - 0 markers
      - 4,199
+   * - slice-grid-1 (slice_grid_1.rst)
+     - f0424ea (grid on slice-route-4's database)
+     - mvr_slice
+     - sign-off ir only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 4,199
+   * - slice-groute-1 (slice_grid_1.rst)
+     - f0424ea
+     - mvr_slice
+     - global route
+     - -45.8
+     - -1,792
+     - met
+     - 0
+     - not run
+     - 4,292 before hold repair
+   * - slice-groute-2 (slice_grid_1.rst)
+     - 79c8ef6
+     - mvr_slice
+     - global route
+     - -44.9
+     - -1,435
+     - met
+     - 0
+     - not run
+     - 4,292 before hold repair
    * - c3 (cluster_clock_1.rst)
      - bdb29b4
      - mvr_cluster
@@ -148,6 +178,7 @@ Records
    slice_signoff_1
    slice_clock_2
    slice_signoff_2
+   slice_grid_1
    cluster_clock_1
    cluster_route_1
    cluster_route_2

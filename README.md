@@ -13,10 +13,12 @@ crossbar, configuration, memory BIST and TAP. It is built in ASAP7 at 1,066 MHz.
 ![Routed mvr_cluster](runs/mvr_cluster_final.png)
 
 The design is **not signed off**. The slice is routed to GDS (0 markers) and its whole
-sign-off run ends SIGNOFF OPEN with every check passing but static IR drop, which is on the
-pending list (run slice-signoff-7 on the slice of run slice-route-4, whose ECO stage of commit
-fd66d6c takes hold endpoints from extracted timing and moves a register off a branch net of the
-clock tree; runs/slice_signoff_2.rst). The slice of commit e0db213 (slice-signoff-4) also missed
+sign-off run ends SIGNOFF OPEN with every check passing but static IR drop (run slice-signoff-7
+on the slice of run slice-route-4, whose ECO stage of commit fd66d6c takes hold endpoints from
+extracted timing and moves a register off a branch net of the clock tree;
+runs/slice_signoff_2.rst). The grid of commit f0424ea brings that drop to 0.35% on each rail
+on the same routed database (run slice-grid-1, runs/slice_grid_1.rst), but the slice has not
+yet been routed with it at its frozen outline of 167.35 x 125.28 um. The slice of commit e0db213 (slice-signoff-4) also missed
 hold by 2.6 ps at TT on one endpoint and clock slew on one pin. The cluster has not yet been built
 on the slice of fd66d6c: the cluster figures below are on e0db213's slice. The cluster is routed
 to GDS with 2 router markers left (run cluster-route-3 on commit e0db213,
@@ -38,7 +40,7 @@ run. Every open item stands with its figure in `signoff/pending`.
 | slice DRC after routing | clean | 0 router markers; signoff drc passes | e0db213, slice-signoff-4 |
 | slice equivalence, RTL, gate simulation, crossings, power | pass | pass | e0db213, slice-signoff-4 |
 | slice clock pin slew at TT | at most 60 ps | met; u_assemble.read_view[0], which the tree builder had hung on a branch net (109 ps), reads 35.0 ps on a leaf net | fd66d6c, slice-signoff-7 |
-| slice static IR drop at peak | at most 0.8% (its share of 3% at 1.25 times peak) | VDD 1.17%, VSS 1.64% | e0db213, slice-signoff-4 |
+| slice static IR drop at peak | at most 0.8% (its share of 3% at 1.25 times peak) | VDD 0.35%, VSS 0.35% with the new grid on slice-route-4's routed database (1.17% and 1.64% with the old grid); not yet read on a slice routed with it | f0424ea, slice-grid-1 (`signoff run --only ir`) |
 | cluster static IR drop at peak | at most 1.6% (its share of 3% at 1.25 times peak) | VDD 1.22%, VSS 1.08%, fed at the bump points (passes) | e0db213, cluster-signoff-4 |
 | clk_geo, cluster | 1,066 MHz | sign-off: SS setup -58.5 ps on 53 endpoints (TNS -1,129 ps, clock gate enables behind head_valid and vp*_vtx_ready), hold -24.9 ps at SS, -24.1 at TT, -25.5 at FF on scan paths into registers behind a clock gate; the flow's own extraction read the same (runs/cluster_route_3.rst) | e0db213, cluster-signoff-4 |
 | cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF OPEN, 22 checks pass (ir among them: VDD 1.22%, VSS 1.08%); open on the pending list: slack, clocks, electrical, routing, drc, lvs, levels | e0db213's layout, 9f4eeb0's pending list, cluster-signoff-5 |
@@ -49,7 +51,7 @@ run. Every open item stands with its figure in `signoff/pending`.
 | cells, top's own logic | about 16,000 | about 28,000 (8,795 flops) at the top's own synthesis, above the estimate | |
 | cells, cluster with eight slices | about 200,000 | about 207,000 with eight slices | |
 | flat timing across both levels | met at SS and FF in every mode | func SS setup -129.6 ps on 133 endpoints (inside slice 7's copy; the top -59.8), hold -29.0 ps at SS and -25.5 ps at FF; bist -57.8 ps setup at SS, -25.5 ps hold at FF; shift met; 3 drivers without parasitics | e0db213, cluster-route-3, `make flat-timing` |
-| slice utilization | 52% at RTL freeze | 53.0% placed, 55.6% routed (hold and repair buffers) | d7ddabb, `make slice-place`; 18537b5, slice-route-2 |
+| slice utilization | 52% at RTL freeze | frozen outline: 49.5% placed, 52.1% after the clock tree; old outline: 55.6% routed (hold and repair buffers) | f0424ea, `make slice-cts`; 18537b5, slice-route-2 |
 | SLVT share | at most 25% of cells | 7.2% of the placed slice | d7ddabb, `make slice-place` |
 | SRAM read to view-port beat | at most 7 cycles | 6 edges by design (3 in the slice, 3 in the spine and crossbar) | see doc/spec.rst |
 | static IR drop at 1.25 times peak | at most 3% per rail | VDD 5.01%, VSS 4.93%: the slice 3.20% and 3.09% against its 1.0% share, the cluster's own 1.81% and 1.84% within its 2.0% | e0db213, slice-route-3 and cluster-route-3, `make ir-maps` |
