@@ -390,6 +390,21 @@ own mean. The tree builder pads the slice root gate's own registers with delay b
 match the inferred gates' branches and overshoots by about 45 ps, so the flow takes buffers
 out of each delay chain until the registers below it come out at the mean.
 
+The top times each slice by the slice's Liberty view, so the view must hold what the slice's own
+timing assumes at its pins. The model that ``write_timing_model`` gives is nominal, because it sets
+the derates aside, and is timed from an ideal edge at each input. It also has one clock-to-output
+delay for each output, the latest, which the top then uses for hold too. On the final netlists of
+run cluster-route-3, flat timing found paths that neither level saw. Slice 7's ``scan_in[1]``
+is fed over about 350 um of spine wire with no repeater and gets a 1.03 ns edge, which adds
+155 ps to the slice's own path from that pin. Its setup read +51.5 ps at the top and -129.6 ps
+flat. The broadcast into slice 1 (``bc_data[120]``) lost 30 ps to the missing OCV and 40 ps to
+its 140 ps edge (-12.9 ps at the top, -66.4 ps flat). We therefore write the view with every data
+input at a 150 ps edge and replace its setup and hold values with derated ones (setup at that
+edge, hold at an ideal one). Each input pin also takes 150 ps as its transition limit, so the top's
+own checks and repair hold the spine's wires to it. The clock-to-output arcs still give the latest
+arrival, 43 ps later at SS than the earliest on ``rv_data[52]``, so hold from the slice returns
+into the crossbar is judged by flat timing (``make flat-timing``) and not by the top's own run.
+
 Each slice and the crossbar has a root clock gate whose enable comes from a flop beside it on
 the ungated branch, and 157 gates that synthesis infers for registers with a common enable.
 The root gates take ``test_mode`` as their test enable, so they are open in scan and BIST. The

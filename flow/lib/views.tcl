@@ -35,7 +35,68 @@ if { $stage eq "place" } {
   # The SDC's loads are timed right only once the SPEF is read after them
   read_spef $views/$design.spef
 }
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+# Data inputs are modelled at the slowest edge that the top may deliver at the slice's edge, and the
+# model's pins carry that edge as their limit, so the top's own checks hold its wires to it. From an ideal
+# edge the model missed 40 ps on a broadcast input and 155 ps on a scan input behind the spine's slow wires.
+set boundary_transition 150
+set data_inputs [all_inputs -no_clocks]
+set_input_transition $boundary_transition $data_inputs
+
+set model $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $model
+
+# write_timing_model sets the derates aside, so its setup and hold values leave out the slice's own OCV
+# (30 ps on a broadcast input). Each input's worst derated setup and hold are written over the model's,
+# setup at the slow edge and hold at an ideal one.
+set_input_delay 0 -clock clk_geo $data_inputs
+foreach side {max min} check {setup hold} transition [list $boundary_transition 0] {
+  set_input_transition $transition $data_inputs
+  foreach port $data_inputs {
+    set name [get_full_name $port]
+    set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1 -sort_by_slack]
+    if { [llength $ends] == 0 } {
+      error "no $check path from input $name"
+    }
+    set path_end [lindex $ends 0]
+    set arrival [$path_end data_arrival_time]
+    set clock [$path_end target_clk_delay]
+    set margin [$path_end margin]
+    set value [expr { $side eq "max" ? $arrival - $clock + $margin : $clock - $arrival + $margin }]
+    set derated($name,$check) [format %.5f [expr { $value * 1e12 }]]
+  }
+}
+
+set stream [open $model]
+set lines [split [read $stream] "\n"]
+close $stream
+set pin ""
+set check ""
+set written 0
+set stream [open $model w]
+foreach line $lines {
+  if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
+    set check ""
+  } elseif { [regexp {^\s*bus\(} $line] } {
+    set pin ""
+    set check ""
+  } elseif { [regexp {timing_type : (setup|hold)_rising;} $line -> check] } {
+  } elseif { [regexp {timing_type : } $line] } {
+    set check ""
+  }
+  if { $check ne "" && [info exists derated($pin,$check)] && [regexp {^(\s*)values\("[-0-9.]+"\);$} $line -> indent] } {
+    set line "${indent}values(\"$derated($pin,$check)\");"
+    incr written
+  }
+  puts $stream $line
+  if { [info exists derated($pin,setup)] && [regexp {^(\s*)direction : input;$} $line -> indent] } {
+    puts $stream "${indent}max_transition : $boundary_transition;"
+  }
+}
+close $stream
+if { $written != 4 * [llength $data_inputs] } {
+  error "wrote $written derated checks into $model, against 4 for each of [llength $data_inputs] inputs"
+}
+puts "Views: derated setup and hold of [llength $data_inputs] inputs at a $boundary_transition ps edge written into $model"
 if { $corner eq "SS" } {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
 }
