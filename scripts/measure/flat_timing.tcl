@@ -256,7 +256,24 @@ if { [info exists ::env(FLAT_MODE)] } {
 
   # Libraries of one corner: cells and the SRAMs. The slice is linked from its netlist, never from
   # its timing view.
+  # OpenSTA passes no rising edge through an ASAP7 clock gate whose enable or test enable is held at 1,
+  # which in shift and bist (test_mode at 1) leaves every register behind the root gates untimed. The
+  # sequential Liberty is therefore read from a copy whose gate outputs have no when condition.
   foreach lib [concat [cell_libs $corner $vts] [macro_libs $macros]] {
+    if { [string match *_SEQ_* [file tail $lib]] } {
+      set stream [open $lib]
+      set text [read $stream]
+      close $stream
+      set dropped [regsub -all -line {^\s*when : "\(ENA\) \+ \(!ENA \* SE\)";$} $text {} text]
+      if { $dropped == 0 } {
+        error "$lib has no clock gate condition to drop"
+      }
+      set lib $out/[file tail $lib]
+      set stream [open $lib.new w]
+      puts -nonewline $stream $text
+      close $stream
+      file rename -force $lib.new $lib
+    }
     read_liberty $lib
   }
 
@@ -304,6 +321,11 @@ if { [info exists ::env(FLAT_MODE)] } {
   set ::clock_tree_built 1
   read_sdc [require_file constraints/mvr_cluster/$mode.sdc "$mode constraints"]
   set_propagated_clock [all_clocks]
+
+  # The slice's SRAMs have a typical view only and take the slice's own 10% derate, which the cluster's
+  # constraints do not set since the top has no macros
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
   # A bad case edits the design in this session before it is timed
   if { [info exists ::env(FLAT_EDIT)] } {
