@@ -152,3 +152,4 @@ Records
    cluster_route_1
    cluster_route_2
    cluster_route_3
+   flat_timing_1

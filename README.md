@@ -48,7 +48,7 @@ run. Every open item stands with its figure in `signoff/pending`.
 | cells, slice | about 23,000 | 22,412 (21,053 without buffers and ties), 5,242 flops | d7ddabb, `make slice-synth` |
 | cells, top's own logic | about 16,000 | about 28,000 (8,795 flops) at the top's own synthesis, above the estimate | |
 | cells, cluster with eight slices | about 200,000 | about 207,000 with eight slices | |
-| flat timing across both levels | met at SS and FF in every mode | func SS setup -129.6 ps on 133 endpoints (inside slice 7's copy; the top -59.8), hold -29.0 ps at SS and -25.5 ps at FF; bist -57.8 ps setup at SS, -25.5 ps hold at FF; shift met; 3 drivers without parasitics | e0db213, cluster-route-3, `make flat-timing` |
+| flat timing across both levels | met at SS and FF in every mode | setup -129.6 ps at SS in func (133 endpoints, slice 7's scan input and the west and east slices' broadcast) and -129.1 in bist; hold -29.0 ps at SS (625 endpoints) and -25.5 at FF (941) in every mode, mostly slice returns into the crossbar; 3 drivers without parasitics | cluster-route-3, run flat-timing-1, `make flat-timing` |
 | slice utilization | 52% at RTL freeze | 53.0% placed, 55.6% routed (hold and repair buffers) | d7ddabb, `make slice-place`; 18537b5, slice-route-2 |
 | SLVT share | at most 25% of cells | 7.2% of the placed slice | d7ddabb, `make slice-place` |
 | SRAM read to view-port beat | at most 7 cycles | 6 edges by design (3 in the slice, 3 in the spine and crossbar) | see doc/spec.rst |
