@@ -184,3 +184,4 @@ Records
    cluster_route_2
    cluster_route_3
    ir_maps_1
+   flat_timing_1
