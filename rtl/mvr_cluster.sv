@@ -157,28 +157,32 @@ module mvr_cluster #(
   // Broadcast spine
   logic [NUM_SLICES-1:0]             bc_valid;
   logic [NUM_SLICES-1:0]             bc_wake;
-  logic [255:0]                      bc_data;
-  logic                              bc_last;
+  logic [255:0]                      bc_west_data;
+  logic                              bc_west_last;
+  logic [255:0]                      bc_east_data;
+  logic                              bc_east_last;
   logic [NUM_SLICES-1:0]             bc_credit;
   logic [NUM_SLICES-1:0]             st_done;
 
   mvr_spine #(
     .NUM_SLICES (NUM_SLICES)
   ) u_spine (
-    .clk         (clk_geo),
-    .rst_n       (core_rst_n),
-    .west_valid  (west_valid),
-    .west_wake   (west_wake),
-    .west_data   (west_data),
-    .west_last   (west_last),
-    .west_credit (west_credit),
-    .west_done   (west_done),
-    .bc_valid    (bc_valid),
-    .bc_wake     (bc_wake),
-    .bc_data     (bc_data),
-    .bc_last     (bc_last),
-    .bc_credit   (bc_credit),
-    .st_done     (st_done)
+    .clk          (clk_geo),
+    .rst_n        (core_rst_n),
+    .west_valid   (west_valid),
+    .west_wake    (west_wake),
+    .west_data    (west_data),
+    .west_last    (west_last),
+    .west_credit  (west_credit),
+    .west_done    (west_done),
+    .bc_valid     (bc_valid),
+    .bc_wake      (bc_wake),
+    .bc_west_data (bc_west_data),
+    .bc_west_last (bc_west_last),
+    .bc_east_data (bc_east_data),
+    .bc_east_last (bc_east_last),
+    .bc_credit    (bc_credit),
+    .st_done      (st_done)
   );
 
   // Memory BIST
@@ -245,12 +249,19 @@ module mvr_cluster #(
   logic [NUM_SLICES-1:0]             rt_ready;
 
   for (genvar s = 0; s < NUM_SLICES; s++) begin : g_slice
+    // Slices of the west half take the west copy of the broadcast
+    logic [255:0] slice_bc_data;
+    logic         slice_bc_last;
+
+    assign slice_bc_data = s < NUM_SLICES / 2 ? bc_west_data : bc_east_data;
+    assign slice_bc_last = s < NUM_SLICES / 2 ? bc_west_last : bc_east_last;
+
     mvr_slice u_slice (
       .clk_geo     (clk_geo),
       .rst_n       (core_rst_n),
       .bc_valid    (bc_valid[s]),
-      .bc_data     (bc_data),
-      .bc_last     (bc_last),
+      .bc_data     (slice_bc_data),
+      .bc_last     (slice_bc_last),
       .bc_wake     (bc_wake[s]),
       .bc_credit   (bc_credit[s]),
       .rv_valid    (rv_valid[s]),
