@@ -136,3 +136,29 @@ Second review
        stretched to at least 16 cycles after release, so every gated register is clocked
        with reset asserted before ``in_ready`` rises.
      - gate-level runs from random and all-ones starts, four-state reset check
+
+Found in layout
+---------------
+
+Faults that a layout run showed after the reviews, kept in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - One broadcast register bank at the spine centre (x = 334 to 350 um) feeds all eight
+       slices at their west ends (x = 1.7 to 520.1 um). Flat timing of run flat-timing-1 reads
+       setup at SS of -56.6, -66.4, -21.2 and -37.3 ps into slices 0, 1, 6 and 7, 76 failing
+       slice endpoints. On slice 1 the top's part is 597 ps against its 535 ps budget.
+     - high
+     - A copy of ``bc_data`` and ``bc_last`` for each half of the spine, enabled only by its
+       own slices' ``bc_valid``, standing between the west ends of its own slices. Latency,
+       the credit loop and the slice ports are unchanged (specification, section "Spine").
+     - every ``test=`` run of the cluster testbench with its coverage and mutants, and flat
+       timing of the next routed cluster

@@ -388,7 +388,10 @@ Slice interface
 
 The ports of ``mvr_slice``, the hardened partition. Every input is registered inside the
 slice at the boundary and every output comes from a register. ``bc_data`` and ``bc_last``
-are shared by all slices; every other signal belongs to one slice.
+are shared by the slices of one half of the cluster (0 to 3 or 4 to 7), and every other signal
+belongs to one slice. A slice must use ``bc_data`` and ``bc_last`` only in a cycle in which its
+own ``bc_valid`` is high, because at other times they may hold another slice's beat or an older
+one.
 
 .. list-table::
    :header-rows: 1

@@ -13,14 +13,15 @@ derives its sizes and margins.
 Data flow
 ---------
 
-A meshlet enters on the 256-bit input stream. The distributor checks the header, picks a
-free slice and sends it the meshlet on the broadcast bus that runs along the spine to all
-eight slices. The slice writes shared attributes once and per-view attributes once per view
-into its SRAMs, and the triangles into its triangle store, setting a reference mask for each
-view as the triangles go by. It then emits view 0 to view N-1 in turn: the referenced
-vertices, one 128-bit vec4 a cycle, on its vertex return, and the remapped triangles on its
-triangle return. The crossbar at the east end of the spine takes each view port's beats from
-the slice that holds the port's oldest meshlet, so every port sees meshlets in input order.
+A meshlet enters on the 256-bit input stream. The distributor checks the header, picks a free
+slice and sends it the meshlet on the broadcast bus. A retiming register in each half of the
+spine repeats the bus to that half's four slices. The slice writes shared attributes once and
+per-view attributes once per view into its SRAMs, and the triangles into its triangle store,
+setting a reference mask for each view as the triangles go by. It then emits view 0 to view N-1
+in turn: the referenced vertices, one 128-bit vec4 a cycle, on its vertex return, and the
+remapped triangles on its triangle return. The crossbar at the east end of the spine takes each
+view port's beats from the slice that holds the port's oldest meshlet, so every port sees
+meshlets in input order.
 
 .. list-table:: Units
    :header-rows: 1
@@ -52,7 +53,7 @@ the slice that holds the port's oldest meshlet, so every port sees meshlets in i
      - input skid, packet parse and checks, slice choice, credits, broadcast, order pushes
    * - top
      - ``mvr_spine``
-     - one retiming stage each way at the spine centre
+     - one retiming stage each way, with a copy of the broadcast data for each half
    * - top
      - ``mvr_xbar``
      - return buffers, order queues, one-cycle grant and select, view-port registers
@@ -176,7 +177,7 @@ decision in cycle c + 7:
    * - c + 1
      - distributor's broadcast register
    * - c + 2
-     - spine retiming register
+     - spine retiming register, the copy of the slice's half
    * - c + 3
      - slice boundary register
    * - c + 4
@@ -219,6 +220,29 @@ it is assigned and free again only at its ``st_done`` pulse, so a free flag that
 flight cannot give one slice two meshlets (second review S2). Before it assigns a meshlet, the
 distributor also waits until every order queue that the meshlet needs has room (second
 review S1). It raises ``bc_wake`` two cycles before the first beat.
+
+Spine
+~~~~~
+
+The spine retimes every signal between the distributor and the slices once in each direction.
+Each slice's ``bc_valid``, ``bc_wake``, ``bc_credit`` and ``st_done`` have their own register.
+The broadcast data and ``bc_last`` have two copies, one feeding slices 0 to 3 in the west half
+and one feeding slices 4 to 7 in the east half (``NUM_SLICES`` / 2 to a half). A copy loads only
+in a cycle in which the distributor sends a beat to one of its own slices.
+
+The slices take the broadcast at their west ends, at x = 1.7, 174.5, 347.3 and 520.1 um. A
+single copy at the spine centre (x = 334 to 350 um) fed slices 0 and 1 from about 330 um away,
+and flat timing of run flat-timing-1 read setup at SS of -56.6, -66.4, -21.2 and -37.3 ps into
+slices 0, 1, 6 and 7, while slices 2 to 5 kept +82 to +125 ps. On slice 1 the top's part of the
+path was 597 ps against its 535 ps budget. No single place serves both ends, so each copy must
+stand between the west ends of its own slices, near x = 120 um and x = 465 um, and no slice is
+then fed from more than about 120 um. The distributor's bus runs from the west end to the east
+copy, a path inside the top with a whole period to cross about 465 um.
+
+Note that a slice's ``bc_data`` and ``bc_last`` may hold another slice's beat, or an older one
+when the other half has been sending. The slice writes them into its input FIFO only in a
+cycle with its own ``bc_valid`` set, so a stale copy is never used. Synthesis would merge two
+copies with the same enable, and the separate enables keep them apart.
 
 Crossbar
 ~~~~~~~~
@@ -330,6 +354,10 @@ buffer. Eight slices give the cluster about 207,000 cells, the nearest of the al
 eight slices to the requirements' 200,000, so ``NUM_SLICES`` stays at 8. Six slices would
 give about 163,000.
 
+The second copy of the broadcast data (section "Spine") adds 257 flops to the top. In run
+cluster-synth-1 the top's netlist has 8,492 flops and 31,664 cells, against 8,235 and 31,496
+with a single copy under the same flow, and the spine holds 546 flops.
+
 Floorplan
 ---------
 
@@ -370,14 +398,17 @@ the site width and the M1, M3, M5 and M7 pitches, so every slice pin lands on a 
 top, and the channels between slices are 10.53 um, within the 12 um limit.
 
 The spine is sized from its wires. Every net that reaches a slice runs east-west in the spine:
-the shared broadcast once and each slice's own signals once per slice, 1,810 wires at the
-crossbar's west edge, where every return has arrived and the broadcast still runs on to the
-eastern slices. M2, M4 and M6 give 64.2 tracks a micron, of which only 30% are counted on,
-since the spine's own logic, the turns down to the slice pins and the supply vias take the
-rest. That needs 93.9 um, and rounding the outline to 2:1 gives a die of 684.72 x 342.36 um
-with a spine of 100.44 um. The top's logic lies in the spine only: the distributor at the west
-end by the input pins, the crossbar at the east end by the view-port pins, and the BIST
-controller, TAP and configuration in the middle.
+the broadcast once and each slice's own signals once per slice, 1,810 wires at the crossbar's
+west edge, where every return has arrived and the broadcast still runs on to the eastern slices.
+M2, M4 and M6 give 64.2 tracks a micron, of which only 30% are counted on, since the spine's own
+logic, the turns down to the slice pins and the supply vias take the rest. That needs 93.9 um,
+and rounding the outline to 2:1 gives a die of 684.72 x 342.36 um with a spine of 100.44 um.
+Only the east copy of the broadcast (section "Spine") reaches that edge. West of the east copy
+the distributor's bus runs beside a copy, 514 wires, where the returns of at most six slices
+have joined, so the count stays below the crossbar's. The top's logic lies in the spine only:
+the distributor at the west end by the input pins, the crossbar at the east end by the view-port
+pins, the BIST controller, TAP and configuration in the middle, and a copy of the broadcast in
+each half.
 
 The input stream enters on the west edge and the four view ports leave on the east edge.
 ``clk_geo`` enters at the middle of the west end, where the clock trunk starts, with ``rst_n``
@@ -594,13 +625,14 @@ facing edges of a VDD strap and the nearest VSS strap.
 Test
 ----
 
-Every flop that has no asynchronous reset is a scan flop, swapped in at the floorplan
-(ASAP7's scan flops have only an inverted output, so the chains invert). Each slice has four
-chains, stitched by location after global placement, of 1,310 to 1,311 flops, running down and
-back up a stripe so both ends sit by the north-edge ports. The top has six chains of 1,436 to
-1,437 flops. The TAP's flops and every synchronizer stay out of the chains. IEEE 1149.1 needs
-``trst_n`` to clear the TAP asynchronously, also with ``tck`` stopped, and ASAP7's scan flops
-have no asynchronous reset. The TAP also runs on ``tck``, not on the scan clock.
+Every flop that has no asynchronous reset is a scan flop, swapped in at the floorplan (ASAP7's
+scan flops have only an inverted output, so the chains invert). Each slice has four chains,
+stitched by location after global placement, of 1,310 to 1,311 flops, running down and back up a
+stripe so both ends sit by the north-edge ports. The top has six chains of 1,436 to 1,437 flops,
+and the second copy of the broadcast adds about 43 flops to each. The TAP's flops and every
+synchronizer stay out of the chains. IEEE 1149.1 needs ``trst_n`` to clear the TAP
+asynchronously, also with ``tck`` stopped, and ASAP7's scan flops have no asynchronous reset.
+The TAP also runs on ``tck``, not on the scan clock.
 
 Memory BIST runs March C- on all 40 macros at ``clk_geo`` in mode ``bist`` (``test_mode`` at 1),
 started and read through the TAP.

@@ -168,6 +168,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - 2 markers
      - see record
+   * - cluster-synth-1 (cluster_synth_1.rst)
+     - 3ddb953
+     - mvr_cluster
+     - synthesis
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 4,664
 
 Records
 -------
@@ -185,3 +195,4 @@ Records
    cluster_route_3
    ir_maps_1
    flat_timing_1
+   cluster_synth_1
