@@ -101,6 +101,38 @@ foreach blockage $blockages {
   odb::dbObstruction_destroy $blockage
 }
 
+# Rail via end caps
+# The kit's via rule leaves only 2 nm of M2 beyond the end cuts of each M1 to M2 array under an M5 strap, and the
+# deck then wants 30 nm corner to corner from such a cut to any other V1 without a cap. Cells' own V1 and the
+# router's came closer at 171 places (V1.S.3, run cluster-signoff-4), so each array's M2 is drawn 8 nm longer at
+# both ends. In the slice the M2 rails cover every cut.
+set rail_cap [ord::microns_to_dbu 0.008]
+set m2 [$tech findLayer M2]
+set capped 0
+foreach net {VDD VSS} {
+  set caps {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] || [$box getBlockVia] eq "NULL" } {
+        continue
+      }
+      if { [[[$box getBlockVia] getBottomLayer] getName] eq "M1" } {
+        lappend caps [list $swire [expr { [$box xMin] - $rail_cap }] [$box yMin] [expr { [$box xMax] + $rail_cap }] \
+          [$box yMax]]
+      }
+    }
+  }
+  foreach cap $caps {
+    lassign $cap swire x_min y_min x_max y_max
+    odb::dbSBox_create $swire $m2 $x_min $y_min $x_max $y_max NONE
+    incr capped
+  }
+}
+if { $capped == 0 } {
+  error "no M1 to M2 rail vias found to cap"
+}
+puts "Power grid: $capped rail via arrays capped on M2"
+
 # Feed points for sign-off's drop analysis
 # Each bump feeds the M9 straps under its pad, one point a strap at the bump's centre.
 set pad_straps [expr { int(($bump_pad - $m9_width) / $m9_pitch) + 1 }]
