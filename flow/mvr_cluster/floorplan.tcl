@@ -124,6 +124,43 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 # Power grid
 source flow/mvr_cluster/pdn.tcl
 
+# Edge keep-outs
+# At the west end the first M5 pair's via stacks stand about 2 um from the 346 stream, test and clock pins, and
+# the input and hold buffers that filled the rows beneath them left the router a VSS short on M3 at
+# (2.17, 184.14) um (run cluster-route-3). Cells therefore stay 0.5 um clear of the outermost pair at both
+# ends, which leaves that strip to the pins' wires.
+set m5_boxes {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [[$box getTechLayer] getName] eq "M5" } {
+        lappend m5_boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+      }
+    }
+  }
+}
+set strap_west [tcl::mathfunc::min {*}[lmap box $m5_boxes { lindex $box 0 }]]
+set strap_east [tcl::mathfunc::max {*}[lmap box $m5_boxes { lindex $box 1 }]]
+set west_pair_end 0
+set east_pair_start $die_width
+foreach box $m5_boxes {
+  lassign $box x_min x_max
+  if { $x_min < $strap_west + 1.0 } {
+    set west_pair_end [expr { max($west_pair_end, $x_max) }]
+  }
+  if { $x_max > $strap_east - 1.0 } {
+    set east_pair_start [expr { min($east_pair_start, $x_min) }]
+  }
+}
+set edge_keepout [expr { ceil(($west_pair_end + 0.5) / $site_width) * $site_width }]
+set east_keepout [expr { ceil(($die_width - $east_pair_start + 0.5) / $site_width) * $site_width }]
+set edge_keepout [expr { max($edge_keepout, $east_keepout) }]
+foreach {west east} [list 0 $edge_keepout [expr { $die_width - $edge_keepout }] $die_width] {
+  odb::dbBlockage_create $block [ord::microns_to_dbu $west] [ord::microns_to_dbu $spine_low] \
+    [ord::microns_to_dbu $east] [ord::microns_to_dbu $spine_high]
+}
+puts [format "Floorplan: no cells within %.3f um of the west and east edges" $edge_keepout]
+
 # Pins
 # The input stream enters the west end of the spine and the view ports leave its east end. clk_geo enters at
 # the middle of the west end, where the clock trunk starts, with the reset beside it, and the TAP and scan pins
@@ -169,6 +206,9 @@ foreach net {VDD VSS} {
   }
 }
 puts "Floorplan: [expr { [llength $excludes] / 2 }] strap ends kept free of pins"
+# The stream pins stay four tracks from clk_geo and rst_n as from each other. place_pins had put in_data[13] on
+# the track next to clk_geo, and their wires broke M4 spacing at the edge (run cluster-route-3).
+lappend excludes -exclude [format "left:%.3f-%.3f" [expr { $clock_y - 4 * $track - 0.2 }] [expr { $clock_y + 0.2 }]]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 4 -min_distance_in_tracks {*}$excludes
 
 # Registers held in place
@@ -178,7 +218,7 @@ place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 4 -min_distance
 # legalization in one ran for over half an hour. Synthesis names a register that drives a unit's output
 # after the wire it drives, so registers are found by those names as well as by their unit's instance name.
 proc hold_registers { label prefixes centre } {
-  global block site_width row_height
+  global block site_width row_height edge_keepout
   set cells {}
   set area 0.0
   foreach inst [$block getInsts] {
@@ -196,7 +236,8 @@ proc hold_registers { label prefixes centre } {
 
   set width [expr { ceil(sqrt(2 * $area) / $site_width) * $site_width }]
   set row_count [expr { int(ceil(2 * $area / $width / $row_height)) }]
-  set centre [expr { min(max($centre, $width / 2 + 2), [ord::dbu_to_microns [[$block getDieArea] xMax]] - $width / 2 - 2) }]
+  set margin [expr { $edge_keepout + $site_width }]
+  set centre [expr { min(max($centre, $width / 2 + $margin), [ord::dbu_to_microns [[$block getDieArea] xMax]] - $width / 2 - $margin) }]
   set west [ord::microns_to_dbu [expr { round(($centre - $width / 2) / $site_width) * $site_width }]]
   set east [expr { $west + [ord::microns_to_dbu $width] }]
   set rows {}
