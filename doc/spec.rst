@@ -367,15 +367,32 @@ the shared broadcast once and each slice's own signals once per slice, 1,810 wir
 crossbar's west edge, where every return has arrived and the broadcast still runs on to the
 eastern slices. M2, M4 and M6 give 64.2 tracks a micron, of which only 30% are counted on,
 since the spine's own logic, the turns down to the slice pins and the supply vias take the
-rest. That needs 93.9 um, and rounding the outline to 2:1 gives a die of 684.72 x 342.36 um
-with a spine of 100.44 um. The top's logic lies in the spine only: the distributor at the west
-end by the input pins, the crossbar at the east end by the view-port pins, and the BIST
-controller, TAP and configuration in the middle.
+rest. That needs 93.9 um. The height is the larger of two slices plus that spine and half
+the row of slices with one 1.728 um step at each end, rounded up to whole pairs of rows
+(0.54 um), and the width is twice the height, which keeps it on the 0.054 um site grid. With the
+present slice this gives a die of 684.72 x 342.36 um with a spine of 100.44 um. The top's logic
+lies in the spine only: the distributor at the west end by the input pins, the crossbar at the
+east end by the view-port pins, and the BIST controller, TAP and configuration in the middle.
+
+At the slice's freeze outline of 167.35 x 125.28 um the same steps, worked by hand from the
+floorplan script and not yet built, give slice origins
+177.984 um apart (channels of 10.63 um), a row of 701.30 um and a die of 705.24 x 352.62 um
+(248,682 um2) with a spine of 102.06 um. That is within the goal of 248,756 um2. The freeze
+figure of 705.35 x 352.67 um is slightly larger because it halves the row's width with its
+margins and does not round to the row and site grids. The outline stays within the goal as long
+as the spine needs no more than 102.06 um, that is up to 1,966 spine wires (1,810 now).
 
 The input stream enters on the west edge and the four view ports leave on the east edge.
 ``clk_geo`` enters at the middle of the west end, where the clock trunk starts, with ``rst_n``
-beside it, and the TAP and scan pins take the rest of the west edge. The top routes signals on
+beside it, and the TAP and scan pins take the rest of the west edge. Pins on one layer stand at
+least four tracks apart (0.192 um on M4), ``clk_geo`` and ``rst_n`` included. The top routes signals on
 M1 to M7. M8 and M9 carry power only.
+
+No cell is placed within 0.5 um of the outermost M5 strap pair at either end of the spine
+(3.24 um from the edge in the floorplan of commit d5558a2 on the present slice). There the pairs' via stacks down to the rails stand
+next to the pins, and the input and hold buffers that had filled those rows left the router a
+short on M3 at the west edge (run cluster-route-3). The strip is left to the pins' wires, and
+the held stream and view-port registers start one site further in.
 
 Clocking
 --------
