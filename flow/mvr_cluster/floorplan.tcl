@@ -26,20 +26,32 @@ set slice_height [ord::dbu_to_microns [$master getHeight]]
 puts [format "Floorplan: %d slices of %.2f x %.2f um" $slice_count $slice_width $slice_height]
 
 # Wires along the spine
-# Every net that reaches a slice runs east-west in the spine, the shared broadcast once and each slice's own
-# signals once per slice. That is the count at the crossbar's west edge, where the eight returns arrive and the
-# broadcast still runs on to the eastern slices, so it bounds every cut through the spine.
-set spine_nets [dict create]
+# Every net that reaches a slice runs east-west in the spine: each slice's own signals once per slice, and the
+# broadcast once per half, each half's copy reaching only its own four slices. A cut through the spine crosses
+# every slice's own nets, which run to the distributor at the west end or the crossbar at the east end, and
+# the broadcast copy of its own half, so the larger copy bounds every cut.
+set slice_nets [dict create]
+set index 0
 foreach name $slice_names {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
     if { $net ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL" &&
          [[$iterm getMTerm] getName] ne $clock_port } {
-      dict set spine_nets [$net getName] 1
+      dict lappend slice_nets [$net getName] $index
     }
   }
+  incr index
 }
-set spine_wires [dict size $spine_nets]
+set own_nets 0
+set shared_nets [dict create west 0 east 0]
+dict for {net slices} $slice_nets {
+  if { [llength $slices] == 1 } {
+    incr own_nets
+  } else {
+    dict incr shared_nets [expr { [lindex $slices 0] < [llength $slice_names] / 2 ? "west" : "east" }]
+  }
+}
+set spine_wires [expr { $own_nets + max([dict get $shared_nets west], [dict get $shared_nets east]) }]
 
 # Spine height from the wires
 # Only 30% of the bus layers' tracks are counted on. The spine's own logic, the turns down to the slice pins
@@ -292,8 +304,35 @@ proc hold_registers { label prefixes centre } {
 # generator and the spine's retiming registers serve both ends and every slice, so they are held at the
 # middle. The distributor and the crossbar follow their port registers.
 hold_registers "stream input" {u_distributor.u_input. u_distributor.head_ stream_ready} 0
-hold_registers "middle" {u_bist. u_tap. u_config. u_reset. u_spine. bc_ west_ mbist_result sync_rst_n core_rst_n} \
+hold_registers "middle" {u_bist. u_tap. u_config. u_reset. u_spine. west_ mbist_result sync_rst_n core_rst_n} \
   [expr { $die_width / 2 }]
+
+# Broadcast copies
+# Each half's copy of the broadcast, with the valid and wake registers of its four slices, stands midway
+# between the broadcast pins of its two columns. One copy at the middle had to reach the west slices' pins
+# about 340 um away, and flat timing read -66.4 ps into slice 1 (run flat-timing-1).
+set half_count [expr { $slice_count / 2 }]
+foreach half {west east} slices [list [lrange $slice_names 0 $half_count-1] [lrange $slice_names $half_count end]] \
+    first [list 0 $half_count] {
+  set pin_xs {}
+  foreach name $slices {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if { [string match {bc_data*} [[$iterm getMTerm] getName]] } {
+        set box [$iterm getBBox]
+        lappend pin_xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      }
+    }
+  }
+  set pin_xs [lsort -integer $pin_xs]
+  set centre [ord::dbu_to_microns [expr { ([lindex $pin_xs 0] + [lindex $pin_xs end]) / 2 }]]
+  set prefixes [list bc_${half}_]
+  for { set slice $first } { $slice < $first + $half_count } { incr slice } {
+    lappend prefixes [format {bc_valid\[%d\]} $slice] [format {bc_wake\[%d\]} $slice]
+  }
+  puts [format "Floorplan: %s broadcast copy at x = %.2f um, pins from %.2f to %.2f um" $half $centre \
+    [ord::dbu_to_microns [lindex $pin_xs 0]] [ord::dbu_to_microns [lindex $pin_xs end]]]
+  hold_registers "$half broadcast" $prefixes $centre
+}
 hold_registers "view ports" {vp0_ vp1_ vp2_ vp3_} $die_width
 
 global_connect
