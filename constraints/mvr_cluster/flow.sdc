@@ -14,6 +14,12 @@ set_clock_uncertainty -hold 8 [get_clocks tck]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# The slice's view gives each output its latest clock-to-output at nominal delay. The earliest, derated, is
+# 0.86 of it at SS and 0.89 at FF (rv_data[121] and rv_data[7] on the slice of run slice-route-3), so the
+# slices' early delays take 0.85 in place of 0.95, or hold into the crossbar reads up to 33 ps better than
+# flat timing does. Flat timing has no such cell, and the line does nothing there.
+set_timing_derate -early -cell_delay 0.85 [get_lib_cells -quiet */mvr_slice]
+
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs]
 set_load 4 [all_outputs]
