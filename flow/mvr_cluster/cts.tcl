@@ -261,7 +261,8 @@ puts "Clock: [llength $port_registers] port registers"
 # shortened until the sinks arrive within a window of their target. The stages stand evenly along the way to
 # the sinks, so they serve as repeaters too. Targets are late arrivals at SS, the mean that sign-off takes
 # times the SDC's late derate of 1.05.
-proc ungated_taps { root } {
+# With registers set, the taps include the register tree below the stages that delay it.
+proc ungated_taps { root { registers 0 } } {
   set taps {}
   set nets [list $root]
   while { [llength $nets] > 0 } {
@@ -269,15 +270,23 @@ proc ungated_taps { root } {
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if { [$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]] &&
-           ![string match register_delay_* [$inst getName]] && ![string match slice_clock_* [$inst getName]] } {
-        set output [[$inst findITerm Y] getNet]
-        if { $output ne "NULL" } {
-          lassign [[$inst findITerm Y] getAvgXY] found x y
-          lappend taps [list $output [pin_arrival $inst Y] $x $y]
+      if { ![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]] ||
+           [string match slice_clock_* [$inst getName]] || [string match port_* [$inst getName]] } {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if { $output eq "NULL" } {
+        continue
+      }
+      if { [string match register_delay_* [$inst getName]] } {
+        if { $registers } {
           lappend nets $output
         }
+        continue
       }
+      lassign [[$inst findITerm Y] getAvgXY] found x y
+      lappend taps [list $output [pin_arrival $inst Y] $x $y]
+      lappend nets $output
     }
   }
   return $taps
@@ -338,19 +347,35 @@ proc remove_chain { chain pins } {
   }
 }
 
-# Returns {pins target tap x y name chain}
-proc hang_on_tap { pins target taps master name } {
+# Returns {pins target tap x y name chain}. The slices take the nearest tap that is early enough. Port
+# registers take the latest such tap that no other group uses, so that their chain holds few stages,
+# where trunk taps had needed up to 38. Sixteen groups on one tap loaded it 120 ps late.
+proc hang_on_tap { pins target taps master name { latest 0 } } {
+  global used_taps
   set stage_ps 30.0
   set max_stage_um 60.0
   lassign [sinks_centre $pins] sink_x sink_y
   set best ""
-  foreach tap $taps {
-    lassign $tap net arrival x y
-    set distance [ord::dbu_to_microns [expr { abs($x - $sink_x) + abs($y - $sink_y) }]]
-    set spare [expr { $target - $arrival - $stage_ps * (ceil($distance / $max_stage_um) + 1) }]
-    if { $spare >= 0 && ($best eq "" || $distance < [lindex $best 0]) } {
-      set best [list $distance $net $arrival $x $y]
+  # Unused taps first, then any
+  foreach shared [expr { $latest ? {0 1} : {1} }] {
+    foreach tap $taps {
+      lassign $tap net arrival x y
+      if { !$shared && [info exists used_taps] && [lsearch -exact $used_taps $net] >= 0 } {
+        continue
+      }
+      set distance [ord::dbu_to_microns [expr { abs($x - $sink_x) + abs($y - $sink_y) }]]
+      set spare [expr { $target - $arrival - $stage_ps * (ceil($distance / $max_stage_um) + 1) }]
+      set cost [expr { $latest ? $spare : $distance }]
+      if { $spare >= ($shared ? 0 : $stage_ps) && ($best eq "" || $cost < [lindex $best 5]) } {
+        set best [list $distance $net $arrival $x $y $cost]
+      }
     }
+    if { $best ne "" } {
+      break
+    }
+  }
+  if { $latest && $best ne "" } {
+    lappend used_taps [lindex $best 1]
   }
   if { $best eq "" } {
     error "no clock tap early enough for $name, target $target ps"
@@ -646,9 +671,10 @@ proc late_port_leaves { registers limit } {
   return $late
 }
 
+set port_taps [ungated_taps $root_net 1]
 set number 0
 dict for {leaf pins} [late_port_leaves $port_registers [expr { $mean_ps + $port_skew_late_ps }]] {
-  lappend hung [hang_on_tap $pins $mean_ps $taps $delay_master port_tap_$number]
+  lappend hung [hang_on_tap $pins $mean_ps $port_taps $delay_master port_tap_$number 1]
   incr number
 }
 set hung [adjust_chains $hung $slice_clock_window_ps $delay_master]
@@ -705,11 +731,12 @@ for { set round 0 } { $round < 6 } { incr round } {
 # A leaf that the early stages loaded late is hung on a tap too
 set late {}
 set number 0
+set port_taps [ungated_taps $root_net 1]
 dict for {leaf pins} [late_port_leaves $port_registers [expr { $mean_ps + $port_skew_late_ps }]] {
   while { [$block findNet port_tap_${number}_1] ne "NULL" } {
     incr number
   }
-  lappend late [hang_on_tap $pins $mean_ps $taps $delay_master port_tap_$number]
+  lappend late [hang_on_tap $pins $mean_ps $port_taps $delay_master port_tap_$number 1]
   incr number
 }
 if { [llength $late] > 0 } {
@@ -724,6 +751,146 @@ for { set round 0 } { $round < 2 } { incr round } {
     break
   }
 }
+time_clock_tree
+slice_clock_error
+
+# Clock gates at their leaves
+# A gate near the root samples its enable a whole tree's insertion ahead of the registers that launch it,
+# about 400 ps at SS. A gate whose enable has less than the margin below, or that drives registers itself,
+# is copied onto every leaf below it in the place of the leaf's buffer, so its enable is due with the
+# registers' own clock and each copy drives one leaf. The buffers above the leaves then run ungated.
+# The root gates of mvr_clock_gate keep their place, since the idle limit needs them there.
+set gate_slack_margin_ps 100
+set gate_leaf_size 16
+set leaf_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set gate_buffer_master [[ord::get_db] findMaster $slice_clock_buffer]
+
+proc is_buffer { inst } {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+
+# Nets below a gate's output where the first sink other than a buffer hangs
+proc gate_leaves { net } {
+  set leaves {}
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set below {}
+    set sinks 0
+    foreach inst [net_loads $net] {
+      if { [is_buffer $inst] && [[$inst findITerm Y] getNet] ne "NULL" } {
+        lappend below [[$inst findITerm Y] getNet]
+      } elseif { ![is_buffer $inst] } {
+        incr sinks
+      }
+    }
+    if { $sinks > 0 } {
+      lappend leaves $net
+    } else {
+      lappend nets {*}$below
+    }
+  }
+  return $leaves
+}
+
+proc leaf_gate { gate name clock x y output } {
+  global leaf_gate_master
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block $leaf_gate_master $name]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  foreach pin {ENA SE} {
+    [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+  }
+  [$copy findITerm CLK] connect $clock
+  [$copy findITerm GCLK] connect $output
+  return $copy
+}
+
+proc move_gate_to_leaves { gate } {
+  global gate_leaf_size gate_buffer_master
+  set block [ord::get_db_block]
+  set name [$gate getName]
+  set clock [[$gate findITerm CLK] getNet]
+  set output [[$gate findITerm GCLK] getNet]
+  set copies 0
+  foreach leaf [gate_leaves $output] {
+    set driver [net_driver $leaf]
+    if { $driver ne $gate } {
+      # The leaf's buffer becomes a gate
+      lassign [$driver getLocation] x y
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      leaf_gate $gate ${name}_leaf_$copies $input $x $y $leaf
+      incr copies
+      continue
+    }
+    # Registers on the gate's own net, in groups of a leaf's size, each group behind a copy beside it
+    set items {}
+    foreach iterm [$leaf getITerms] {
+      if { [$iterm isInputSignal] && ![is_buffer [$iterm getInst]] } {
+        lassign [$iterm getAvgXY] found x y
+        lappend items [list $iterm $x $y]
+      }
+    }
+    foreach group [cluster_pins $items $gate_leaf_size] {
+      set pins [lmap item $group { lindex $item 0 }]
+      lassign [sinks_centre $pins] x y
+      set net [odb::dbNet_create $block ${name}_leaf_$copies]
+      $net setSigType CLOCK
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+      }
+      leaf_gate $gate ${name}_leaf_${copies}_gate $clock $x $y $net
+      incr copies
+    }
+  }
+  # The gate's own place takes a buffer for what is left on its net
+  lassign [$gate getLocation] x y
+  odb::dbInst_destroy $gate
+  if { [llength [net_loads $output]] > 0 } {
+    set buffer [odb::dbInst_create $block $gate_buffer_master ${name}_ungated]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $clock
+    [$buffer findITerm Y] connect $output
+  } else {
+    odb::dbNet_destroy $output
+  }
+  return $copies
+}
+
+set moved {}
+foreach inst [$block getInsts] {
+  if { ![string match ICG* [[$inst getMaster] getName]] || [string match *u_gate* [$inst getName]] } {
+    continue
+  }
+  if { [[$inst findITerm CLK] getNet] eq "NULL" } {
+    continue
+  }
+  set slack [get_property [get_pins [$inst getName]/ENA] slack_max]
+  set direct 0
+  foreach load [net_loads [[$inst findITerm GCLK] getNet]] {
+    if { ![is_buffer $load] } {
+      incr direct
+    }
+  }
+  if { $slack < $gate_slack_margin_ps || $direct > 0 } {
+    lappend moved [list $inst $slack $direct]
+  }
+}
+set copies 0
+foreach entry $moved {
+  lassign $entry inst slack direct
+  set name [$inst getName]
+  set count [move_gate_to_leaves $inst]
+  incr copies $count
+  puts [format "Clock: gate %s, enable slack %.1f ps, %d registers on its own net, %d copies at its leaves" \
+    $name $slack $direct $count]
+}
+puts "Clock: [llength $moved] gates moved to their leaves as $copies copies"
 time_clock_tree
 slice_clock_error
 

@@ -4,7 +4,7 @@ source flow/lib/common.tcl
 source flow/mvr_cluster/views.tcl
 source flow/mvr_cluster/clock.tcl
 
-set corners {SS FF}
+set corners {SS TT FF}
 read_cluster_physical_views
 read_db $out/cts.odb
 source $platform_dir/liberty_suppressions.tcl
@@ -39,15 +39,15 @@ report_corner_slack $reports/groute_before_repair.rpt $corners
 # Setup repair works on half the violating endpoints with a margin. With 20% and none, it spent its passes
 # on the slices' scan inputs and left bc_data into slices 0 and 1 on BUFx2 stages, 44.8 ps short after
 # extraction (run cluster-route-2).
-repair_design
+repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin 10 -repair_tns 50
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $route_hold_margin_ps
 
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
-estimate_parasitics -global_routing
+estimate_parasitics -global_routing -spef_file $out/groute.spef
 report_corner_slack $reports/groute_slack.rpt $corners
 set hold_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
