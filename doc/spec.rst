@@ -380,24 +380,102 @@ M1 to M7. M8 and M9 carry power only.
 Clocking
 --------
 
-``clk_geo`` runs from its pin on the west edge as a trunk to a root at the spine centre, from
-which it is balanced to the eight slice clock pins and the top's registers, allowing for each
-slice's insertion delay from its timing view. Port budgets count from the mean clock arrival
-of all registers of the level, so insertion delay cancels, and the registers of ``in_*`` at
-the west end and of ``vp*`` at the east end must lie within 47 ps (5% of the period) of that
-mean (design review R10). The same holds for the slice's port registers against the slice's
-own mean. The tree builder pads the slice root gate's own registers with delay buffers to
-match the inferred gates' branches and overshoots by about 45 ps, so the flow takes buffers
-out of each delay chain until the registers below it come out at the mean.
+``clk_geo`` runs from its pin on the west edge as a trunk of three repeaters to the spine
+centre. There it splits into the slice tree, which clocks the eight slice pins, and the register
+tree, which clocks the top's 8,155 registers. Port budgets count from the mean clock arrival of
+the top's registers, so insertion delay cancels, and the registers of ``in_*`` at the west end
+and of ``vp*`` at the east end must lie within 47 ps (5% of the period) of that mean at every
+corner and in every mode (design review R10). The same holds for the slice's port registers
+against the slice's own mean.
 
-Each slice and the crossbar has a root clock gate whose enable comes from a flop beside it on
-the ungated branch, and 157 gates that synthesis infers for registers with a common enable.
-The root gates take ``test_mode`` as their test enable, so they are open in scan and BIST. The
-inferred gates take ``scan_en``, so they are open in scan shift and follow their enables in BIST
-and scan capture, because the registers behind them have lost their own enables. The idle limit stops the clocks near the roots, so
-each enable must reach its gate within one 938 ps period. A slice gate is open from
-``bc_wake``, two cycles before the first beat, until ``st_done``. The crossbar gate is open
-while any meshlet is outstanding or any port register holds a beat.
+Clock gates
+~~~~~~~~~~~
+
+Each slice and the crossbar has a root clock gate behind ``mvr_clock_gate``, whose enable comes
+from a flop on the ungated branch. Synthesis infers a further gate for every group of four or
+more registers with a common enable, except where an input port drives the enable through logic
+alone (the crossbar section above). The root gates take ``test_mode`` as their test enable, so
+they are open in scan and BIST. The inferred gates take ``scan_en``, so they are open in scan
+shift and follow their enables in BIST and scan capture, because the registers behind them have
+lost their own enables. The idle limit stops the clocks near the roots, so each root gate's
+enable must reach its gate within one 938 ps period.
+
+.. list-table:: Registers of ``clk_geo`` in the top, by gate (synthesis of commit 4bd822f)
+   :header-rows: 1
+
+   * - group
+     - registers
+     - gate
+   * - input skid and distributor registers with port enables, configuration, BIST
+       controller, reset synchronizers, crossbar gate enable and ``push_valid``
+     - 713
+     - none
+   * - broadcast, order entries, BIST address and result, configuration address
+     - 622
+     - 8 inferred gates on the ungated tree
+   * - crossbar registers without a shared enable, the view-port registers among them
+     - 1,732
+     - crossbar root gate ``u_xbar.u_gate``
+   * - crossbar return buffers and order queues
+     - 5,088
+     - 80 inferred gates behind the crossbar root gate
+
+The TAP's 74 registers run on ``tck``, 46 of them behind two inferred gates.
+
+A slice gate is open from ``bc_wake``, two cycles before the first beat, until ``st_done``.
+The crossbar gate is open while any meshlet is outstanding or any port register holds a beat.
+
+Tree
+~~~~
+
+The tree is built in the clock stage to late arrivals at SS, that is to sign-off's mean times
+the late derate of 1.05. Each branch is built to the arrival below.
+
+.. list-table:: Branches of ``clk_geo`` (run cluster-clock-2, placement parasitics, means midway between early and late as sign-off takes them)
+   :header-rows: 1
+
+   * - branch
+     - built to
+     - measured mean at SS, TT, FF (ps)
+   * - slice pins
+     - the top's late mean less 1.05 times the slice's lead from its view (386 ps), 578.3 ps
+       late at SS
+     - 577.9 late at SS, the eight pins within 2.1 ps
+   * - ungated registers
+     - the top's mean
+     - 918.6, 664.8, 521.2
+   * - crossbar root gate, its own registers
+     - the top's mean
+     - 927.3, 669.5, 524.1
+   * - inferred gates near the root
+     - the top's mean
+     - 925.2, 669.5, 526.0
+   * - inferred gates moved to their leaves
+     - the top's mean
+     - 906.9, 657.7, 517.3
+   * - all registers
+     -
+     - 919.7, 665.6, 522.6
+
+The tree builder balances the gated branches against the ungated ones with delay buffers, and
+overshoots, so the flow takes stages out of each delay chain, or adds them, until the registers
+below it come out at the median of all. The whole register tree is then delayed at the end of the
+trunk until the slices can be clocked their lead ahead of it from a trunk tap, through a chain and
+a tree of their own that is symmetric over the 4 x 2 array.
+
+An inferred gate near the root samples its enable a whole tree's insertion ahead of the
+registers that launch that enable, about 400 ps at SS. Every inferred gate whose enable has less
+than 100 ps of setup slack on the built tree, and every gate that drives registers itself, is
+therefore copied onto each leaf net below it in the place of the leaf's buffer. The copy drives
+one leaf of at most 20 registers, and a gated register keeps the depth of its ungated
+neighbours. The mean of each branch, gated or not, then lies within 13 ps of the mean of all at
+SS, TT and FF (table above). In run cluster-clock-2, 39 gates went to their leaves as 302 copies.
+The root gates stay where they are.
+
+Port registers whose leaf comes out more than 32 ps late are hung through a short chain on a
+later tap of the ungated tree, and early ones get a stage fed from their own leaf. The chain
+counts only a few stages, so that it scales over the corners as the rest of the tree does. The
+port registers do not yet meet the 47 ps limit (run cluster-clock-2).
 
 ``tck`` is a separate domain of 20 ns, asynchronous to ``clk_geo``. Its start bit and the
 status bits cross through two-flop synchronizers, and the BIST fail flags are quasi-static and
