@@ -138,6 +138,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - 2 markers
      - see record
+   * - cluster-clock-2 (cluster_clock_2.rst)
+     - eae03d3
+     - mvr_cluster
+     - global route, before its repair
+     - -25.1 (clock stage), -172.9 (global route)
+     - -2,404 (clock stage)
+     - -138.9 (FF, clock stage)
+     - 0
+     - not run
+     - 6,984 (clock stage)
 
 Records
 -------
@@ -152,3 +162,4 @@ Records
    cluster_route_1
    cluster_route_2
    cluster_route_3
+   cluster_clock_2
