@@ -72,15 +72,17 @@ with placement parasitics.
      - -91,103
      - -158.4 SS, -169.0 TT, -185.6 FF
      -
-   * - global route, after repair
-     - not read
-     - not read
-     - not read
+   * - global route, after setup repair
+     - -45.0
+     - -2,414
+     - -188.6 (worst of the three corners)
      - not measured
 
-Global routing had no overflow (M2 29.3%, 15.0% overall). Its repair, now at three corners with
-the 30 ps hold margin, was still in setup repair after 20 minutes on three threads and is not
-read here.
+Global routing had no overflow (M2 29.3%, 15.0% overall). Its repair, now at three corners,
+took 27 minutes of setup repair on three threads to reach -45.0 ps (worst at
+``g_slice[7].u_slice/scan_in[3]``, 555 endpoints). The stage was stopped in hold repair, which
+started from -188.6 ps on ``u_distributor.head_data[117]``, so the routing stage's 30 ps hold
+margin and 20% slew margin were not seen to work, and no database of the stage was written.
 
 The worst hold miss at the clock stage is the scan path into ``u_xbar.gate_enable``, the
 crossbar root gate's enable flop: the builder clustered it with distant registers, and its clock

@@ -141,8 +141,8 @@ macros. The records below the table give the cause and the fix.
    * - cluster-clock-2 (cluster_clock_2.rst)
      - eae03d3
      - mvr_cluster
-     - global route, before its repair
-     - -25.1 (clock stage), -172.9 (global route)
+     - global route, stopped in hold repair
+     - -25.1 (clock stage), -45.0 (global route after setup repair)
      - -2,404 (clock stage)
      - -138.9 (FF, clock stage)
      - 0
