@@ -178,6 +178,16 @@ macros. The records below the table give the cause and the fix.
      - not run
      - not run
      - 4,664
+   * - cluster-clock-2 (cluster_clock_2.rst)
+     - eae03d3
+     - mvr_cluster
+     - global route, stopped in hold repair
+     - -25.1 (clock stage), -45.0 (global route after setup repair)
+     - -2,404 (clock stage)
+     - -138.9 (FF, clock stage)
+     - 0
+     - not run
+     - 6,984 (clock stage)
 
 Records
 -------
@@ -196,3 +206,4 @@ Records
    ir_maps_1
    flat_timing_1
    cluster_synth_1
+   cluster_clock_2
