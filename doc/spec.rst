@@ -453,8 +453,10 @@ its 140 ps edge (-12.9 ps at the top, -66.4 ps flat). We therefore write the vie
 input at a 150 ps edge and replace its setup and hold values with derated ones (setup at that
 edge, hold at an ideal one). Each input pin also takes 150 ps as its transition limit, so the top's
 own checks and repair hold the spine's wires to it. The clock-to-output arcs still give the latest
-arrival, 43 ps later at SS than the earliest on ``rv_data[52]``, so hold from the slice returns
-into the crossbar is judged by flat timing (``make flat-timing``) and not by the top's own run.
+arrival, 43 ps later at SS than the earliest on ``rv_data[52]``. Across all outputs the earliest
+derated arrival is 0.86 of the view's delay at SS and 0.89 at FF (slice of run slice-route-3), so
+the top's constraints derate the slices' early delays to 0.85 in place of 0.95. Hold from the slice
+returns into the crossbar is then judged at the top, and flat timing (``make flat-timing``) checks it.
 
 Each slice and the crossbar has a root clock gate whose enable comes from a flop beside it on
 the ungated branch, and 157 gates that synthesis infers for registers with a common enable.
