@@ -162,3 +162,66 @@ Faults that a layout run showed after the reviews, kept in the same form.
        the credit loop and the slice ports are unchanged (specification, section "Spine").
      - every ``test=`` run of the cluster testbench with its coverage and mutants, and flat
        timing of the next routed cluster
+
+Review of the closure changes
+-----------------------------
+
+The broadcast copies, the slice grid, the outlines and the top's clock plan were reviewed from
+the requirements and the changed sections of the specification alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The grid plan table is read from the final slice of run slice-route-3 and shows M5 at
+       5.4 um and M6 and M7 at 10.8 um, while the specification gives 2.7, 5.4 and 5.4 um. That
+       grid read 1.17% and 1.64% at peak against the slice's 0.8%.
+     - medium
+     - The table is generated again from the final slice built with the new grid.
+     - ``make grid-plan`` on the next routed slice and cluster (open)
+   * - C2
+     - The slice's drop budget counts 30.2 mW in its five macros, where the requirements give
+       15.2 mW (four 3.5 mW and one 1.2 mW macros at full rate). The shares are taken of 0.70 V,
+       while the targets stand at SS and 0.63 V.
+     - low
+     - None in the design. Sign-off adds the requirements' macro figures to the macros' own
+       Liberty power under the workload, so the load is larger than the requirements' and the
+       drop pessimistic. A static drop in percent is nearly the same at 0.63 V, since the load
+       current falls with the supply.
+     - the slice's sign-off ir check (load printed in its log)
+   * - C3
+     - The top's M5 straps stop 12 to 20 um short of the spine's ends, where the stream and
+       view-port registers stand, so their rails run that far to a strap.
+     - medium
+     - Open. The drop at both ends is read from the cluster's next sign-off map before any
+       change.
+     - ``make ir-maps`` on the next routed cluster (open)
+   * - C4
+     - The broadcast copies' places were worked out on the old slice outline. On the freeze
+       outline the slices stand 177.984 um apart, so a copy at x = 465 um lies about 148 um
+       from the farthest broadcast pin.
+     - medium
+     - The floorplan derives each copy's place from the placed slices' broadcast pins and
+       prints it, so it follows the outline.
+     - the floorplan log of the next cluster run, and flat timing on it (open)
+   * - C5
+     - The east copy is loaded from the distributor's broadcast register at the west end, about
+       465 um away, in one cycle, and its enable drives 257 registers, probably through an
+       inferred clock gate whose enable is due ahead of the data.
+     - medium
+     - Open. The clock stage copies a gate whose enable has under 100 ps of slack onto its
+       leaves, next to its registers.
+     - setup of both paths at SS on the next placed cluster (open)
+   * - C6
+     - Where the return and credit registers of the west slices stand is not stated: returns of
+       slices 0 and 1 run 450 to 600 um to the crossbar at the east end.
+     - question
+     - The returns are timed as slice outputs against the 535 ps budget at the top and in
+       flat timing. No register is added.
+     - flat timing on the next routed cluster (open)
