@@ -1,25 +1,31 @@
-# mvr_cluster detailed routing stage: detailed route on the guides of the global routing stage, fill
+# mvr_cluster detailed routing: detailed route and fill on the guides of the global routing stage, or of the ECO
+# stage with ROUTE_STAGE=eco
 
 source flow/lib/common.tcl
 source flow/mvr_cluster/views.tcl
 source flow/mvr_cluster/clock.tcl
 
+set stage route
+if { [info exists ::env(ROUTE_STAGE)] } {
+  set stage $::env(ROUTE_STAGE)
+}
+set global_route [dict get {route groute eco eco_groute} $stage]
 read_cluster_physical_views
-read_db $out/groute.odb
+read_db $out/$global_route.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-read_guides $out/route.guide
+read_guides $out/$stage.guide
 
 # Detailed route
 # Run in a session of its own from the saved global route: in the routing stage's own session the first
 # repair iteration had not finished a tenth of its regions after 35 minutes (run cluster-route-1). One repair
 # iteration left 3,258 markers (run cluster-route-2), so the router goes on until its eighth.
 set detailed_route_iterations 8
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1
+detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1
 
 # Saved before fill, in case fill fails after hours of detailed routing
-write_db $out/route_unfilled.odb
+write_db $out/${stage}_unfilled.odb
 
-check_antennas -report_file $reports/route_antennas.rpt
+check_antennas -report_file $reports/${stage}_antennas.rpt
 
 # Fill
 # Each Vt's cells take fill of their own implant, and the placer stops without it (DPL-0050).
@@ -29,5 +35,5 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-report_utilization $reports/route_utilization.rpt
-write_db $out/route.odb
+report_utilization $reports/${stage}_utilization.rpt
+write_db $out/$stage.odb
