@@ -1,0 +1,184 @@
+# mvr_cluster ECO stage: hold repair of the routed top against its extracted timing, then a new global route
+
+source flow/lib/common.tcl
+source flow/mvr_cluster/views.tcl
+source flow/mvr_cluster/clock.tcl
+
+# Prints the seconds since the last step
+set step_start [clock seconds]
+proc step_done { name } {
+  global step_start
+  set now [clock seconds]
+  puts [format "ECO: %s took %d s" $name [expr { $now - $step_start }]]
+  set step_start $now
+}
+
+set corners {SS TT FF}
+read_cluster_physical_views
+read_db $out/route.odb
+source $platform_dir/liberty_suppressions.tcl
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat [cell_libs $corner $vts] [list $slice_views/${slice_master}_$corner.lib]] {
+    read_liberty -corner $corner $lib
+  }
+}
+set block [ord::get_db_block]
+step_done "reading"
+
+# Extracted timing, as the finish stage reads it
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out/eco_route.spef
+foreach corner $corners {
+  read_spef -corner $corner $out/eco_route.spef
+}
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+bound_test_controls
+limit_transitions
+foreach corner $corners {
+  read_spef -corner $corner $out/eco_route.spef
+}
+report_corner_slack $reports/eco_extracted.rpt $corners
+step_done "extraction"
+
+# Endpoints inside the hold margin on extracted parasitics
+set extracted [dict create]
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $hold_margin_ps] {
+  dict set extracted [get_full_name [get_property $path endpoint]] [get_property $path slack]
+}
+puts "ECO: [dict size $extracted] endpoints inside the hold margin on extracted parasitics"
+
+# Every signal wire goes, and detailed routing lays them all again from a new global route in a
+# session of its own (detail.tcl). With the old wires kept on untouched nets, the router laid every net
+# again over them, and its markers grew from 308,548 to 492,529 in the first pass. The global route
+# must start without them too: on the routed block it built trees that missed pins (RSZ-0074).
+set destroyed 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "ECO: wires of $destroyed nets removed"
+
+# Global route
+remove_fillers
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt
+step_done "global route"
+
+# Repair times on the extracted parasitics of every net that it leaves alone, and on global-route
+# estimates for the nets that it changes. On a new global route's parasitics alone, cluster-route-3's
+# layout read hold at SS -26.6 ps with a TNS of -3,618 ps, where extraction reads -41.1 ps, and repair
+# would have buffered hundreds of endpoints that are met. repair_timing selects this mode only on a
+# block that still has its wires, so it is set here. The global route puts its own parasitics on some
+# nets (scan_in[29] into slice 7 then read 2,323 fF), so the extracted ones are read again after it.
+est::set_parasitics_src detailed_routing
+foreach corner $corners {
+  read_spef -corner $corner $out/eco_route.spef
+}
+report_corner_slack $reports/eco_groute.rpt $corners
+
+set unchanged {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    lappend unchanged [list [$inst getName] [[$inst getMaster] getName]]
+  }
+}
+
+# Repair
+# Setup repair goes first and removes no buffer, since the worst clock gate enable path runs through
+# four of the routing stage's hold buffers (head_valid into _43070_/ENA, run cluster-signoff-4). Hold
+# repair then leaves setup no worse than it finds it.
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_buffer_removal -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin_ps
+report_corner_slack $reports/eco_repair.rpt $corners
+step_done "repair"
+
+# Endpoint buffers
+# Hold repair leaves a few endpoints inside its margin (RSZ-0064). Each gets a chain of buffers at
+# its pin, as long as its slack needs at the fast corner's buffer delay (BUFx2 RVT 11.8 ps at FF on a
+# short wire) and as setup leaves room for at the slow corner's (25.9 ps).
+set eco_buffer BUFx2_ASAP7_75t_R
+set fast_buffer_ps 11.0
+set slow_buffer_ps 26.0
+set setup_guard_ps 20.0
+set endpoints {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                -slack_max $hold_margin_ps] {
+  lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+set number 0
+foreach entry $endpoints {
+  lassign $entry name slack
+  # Output ports end hold paths too, and get no buffer here
+  set pin [get_pins -quiet $name]
+  if { [llength $pin] != 1 } {
+    puts "ECO: $name is not an instance pin, left alone"
+    continue
+  }
+  set needed [expr { int(ceil(($hold_margin_ps - $slack) / $fast_buffer_ps)) }]
+  set room [expr { int(floor(([get_property $pin slack_max] - $setup_guard_ps) / $slow_buffer_ps)) }]
+  set count [expr { min($needed, $room) }]
+  puts [format "ECO: %s hold %.1f ps, %d buffers needed, room for %d" $name $slack $needed $room]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  for { set stage 0 } { $stage < $count } { incr stage } {
+    insert_buffer -buffer_cell $eco_buffer -load_pins [get_pins $name] -location $location \
+      -buffer_name hold_eco_$number -net_name hold_eco_net_$number
+    incr number
+  }
+}
+puts "ECO: $number endpoint buffers"
+step_done "endpoint buffers"
+
+# Only new and resized cells move in legalization
+set locked {}
+foreach entry $unchanged {
+  lassign $entry name master
+  set inst [$block findInst $name]
+  if { $inst ne "NULL" && [[$inst getMaster] getName] eq $master } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+set moved 0
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    incr moved
+  }
+}
+puts "ECO: $moved cells new or resized, [llength $locked] held in place"
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/eco_congestion_repair.rpt
+report_corner_slack $reports/eco_legalized.rpt $corners
+step_done "legalization"
+
+set stream [open $reports/eco_endpoints.rpt w]
+puts $stream [format "%-64s %10s %10s" endpoint extracted after_eco]
+foreach name [lsort -dictionary [dict keys $extracted]] {
+  set object [get_pins -quiet $name]
+  if { [llength $object] != 1 } {
+    set object [get_ports $name]
+  }
+  set slack [get_property $object slack_min]
+  puts $stream [format "%-64s %10.1f %10.1f" $name [dict get $extracted $name] $slack]
+}
+close $stream
+
+write_guides $out/eco.guide
+write_db $out/eco_groute.odb
