@@ -148,7 +148,7 @@ else
 SLICE_VIEWS_DONE := $(SLICE)/views/mvr_slice.lef
 endif
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-groute cluster-route cluster-final
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-groute cluster-route cluster-eco cluster-final
 
 cluster-synth: $(CLUSTER)/synth.v
 cluster-floorplan: $(CLUSTER)/floorplan.odb
@@ -156,6 +156,7 @@ cluster-place: $(CLUSTER)/place.odb
 cluster-cts: $(CLUSTER)/cts.odb
 cluster-groute: $(CLUSTER)/groute.odb
 cluster-route: $(CLUSTER)/route.odb
+cluster-eco: $(CLUSTER)/eco.odb
 cluster-final: $(CLUSTER)/final.gds
 
 # The slice is a black box from its slow-corner Liberty view; its RTL gives only its ports
@@ -203,9 +204,25 @@ $(CLUSTER)/stamps/route: $(CLUSTER)/groute.odb FORCE
 $(CLUSTER)/route.odb: $(CLUSTER)/stamps/route
 	$(CLUSTER_TIMED) env $(CLUSTER_ENV) $(OPENROAD) -log $(CLUSTER)/logs/route.log flow/mvr_cluster/detail.tcl
 
+# Repair on the extracted timing of the routed top, with a new global route for every net
+$(CLUSTER)/stamps/eco_groute: $(CLUSTER)/route.odb FORCE
+	$(call stamp,$(CLUSTER)/route.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/mvr_cluster/eco.tcl flow/mvr_cluster/clock.tcl \
+	  $(CLUSTER_OPENROAD_LIB))
+
+$(CLUSTER)/eco_groute.odb: $(CLUSTER)/stamps/eco_groute
+	$(CLUSTER_TIMED) env $(CLUSTER_ENV) $(OPENROAD) -log $(CLUSTER)/logs/eco.log flow/mvr_cluster/eco.tcl
+
+# Every wire laid again from the ECO's guides, in a session of its own as in the routing stage
+$(CLUSTER)/stamps/eco: $(CLUSTER)/eco_groute.odb FORCE
+	$(call stamp,$(CLUSTER)/eco_groute.odb $(CLUSTER)/eco.guide flow/mvr_cluster/detail.tcl flow/mvr_cluster/clock.tcl \
+	  $(CLUSTER_OPENROAD_LIB))
+
+$(CLUSTER)/eco.odb: $(CLUSTER)/stamps/eco
+	$(CLUSTER_TIMED) env $(CLUSTER_ENV) ROUTE_STAGE=eco $(OPENROAD) -log $(CLUSTER)/logs/eco_detail.log flow/mvr_cluster/detail.tcl
+
 # The GDS takes the slice's own layout in place of its abstract
-$(CLUSTER)/stamps/final: $(CLUSTER)/route.odb FORCE
-	$(call stamp,$(CLUSTER)/route.odb $(SLICE_VIEWS) $(SLICE)/views/mvr_slice.gds $(CLUSTER_SDC) flow/mvr_cluster/final.tcl \
+$(CLUSTER)/stamps/final: $(CLUSTER)/eco.odb FORCE
+	$(call stamp,$(CLUSTER)/eco.odb $(SLICE_VIEWS) $(SLICE)/views/mvr_slice.gds $(CLUSTER_SDC) flow/mvr_cluster/final.tcl \
 	  flow/mvr_cluster/gds.py flow/mvr_cluster/layout_image.py $(CLUSTER_OPENROAD_LIB))
 
 $(CLUSTER)/final.gds: $(CLUSTER)/stamps/final
