@@ -83,9 +83,11 @@ $(SLICE)/eco.odb: $(SLICE)/stamps/eco
 	$(TIMED) env $(SLICE_ENV) $(OPENROAD) -log $(SLICE)/logs/eco.log flow/lib/eco.tcl
 
 $(SLICE)/stamps/final: $(SLICE)/eco.odb FORCE
-	$(call stamp,$(SLICE)/eco.odb $(SLICE_SDC) flow/lib/final.tcl flow/lib/gds.py flow/lib/layout_image.py $(OPENROAD_LIB))
+	$(call stamp,$(SLICE)/eco.odb $(SLICE_SDC) flow/lib/slew_trim.tcl flow/lib/final.tcl flow/lib/gds.py \
+	  flow/lib/layout_image.py $(OPENROAD_LIB))
 
 $(SLICE)/final.gds: $(SLICE)/stamps/final
+	$(TIMED) env $(SLICE_ENV) $(OPENROAD) -log $(SLICE)/logs/slew_trim.log flow/lib/slew_trim.tcl
 	$(TIMED) env $(SLICE_ENV) $(OPENROAD) -log $(SLICE)/logs/final.log flow/lib/final.tcl
 	klayout -zz -rd design=mvr_slice -rd def_file=$(SLICE)/final.def -rd gds_file=$@ -r flow/lib/gds.py \
 	  > $(SLICE)/logs/gds.log 2>&1 || { cat $(SLICE)/logs/gds.log; exit 1; }

@@ -4,6 +4,19 @@ source flow/lib/common.tcl
 set corners {SS FF}
 open_stage_corners $out/eco.odb $corners
 
+# Drivers that extraction read near the slew limit, chosen by the slew trim session
+set stream [open $out/slew_trim_swaps.tcl]
+foreach line [split [string trim [read $stream]] "\n"] {
+  if { $line eq "" } {
+    continue
+  }
+  lassign $line name master
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  puts "Finish: $name now $master"
+}
+close $stream
+
 # Nets named after a port that they do not reach
 # Synthesis names the tie net of the constant outputs after one of them (scan_out[0]), and once
 # that port has a buffer of its own, a netlist writer reads the name as the port and ties the
