@@ -168,6 +168,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - 2 markers
      - see record
+   * - slice-route-5 (slice_route_5.rst)
+     - 5b0bf75, finish and views 9b3d464
+     - mvr_slice
+     - GDS, whole sign-off run (slice-signoff-9, SIGNOFF PASS)
+     - +19.1
+     - 0
+     - met (+0.4 at TT)
+     - 0
+     - 0 markers
+     - 4,265
    * - cluster-synth-1 (cluster_synth_1.rst)
      - 3ddb953
      - mvr_cluster
@@ -204,6 +214,7 @@ Records
    cluster_route_2
    cluster_route_3
    ir_maps_1
+   slice_route_5
    flat_timing_1
    cluster_synth_1
    cluster_clock_2

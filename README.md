@@ -12,21 +12,17 @@ crossbar, configuration, memory BIST and TAP. It is built in ASAP7 at 1,066 MHz.
 
 ![Routed mvr_cluster](runs/mvr_cluster_final.png)
 
-The design is **not signed off**. The slice is routed to GDS (0 markers) and its whole
-sign-off run ends SIGNOFF OPEN with every check passing but static IR drop (run slice-signoff-7
-on the slice of run slice-route-4, whose ECO stage of commit fd66d6c takes hold endpoints from
-extracted timing and moves a register off a branch net of the clock tree;
-runs/slice_signoff_2.rst). The grid of commit f0424ea brings that drop to 0.35% on each rail
-on the same routed database (run slice-grid-1, runs/slice_grid_1.rst), but the slice has not
-yet been routed with it at its frozen outline of 167.35 x 125.28 um. The slice of commit e0db213 (slice-signoff-4) also missed
-hold by 2.6 ps at TT on one endpoint and clock slew on one pin. The cluster has not yet been built
-on the slice of fd66d6c: the cluster figures below are on e0db213's slice. The cluster is routed
-to GDS with 2 router markers left (run cluster-route-3 on commit e0db213,
-runs/cluster_route_3.rst). Its whole sign-off run on that layout, cluster-signoff-5, ends
-SIGNOFF OPEN, 22 checks passing; open: setup (-58.5 ps at SS) and hold (-25.5 ps at FF), port register skew and clock
-pin slew, 2 data pins over the slew limit, the router's one short, lvs (that short and 8 joins of
-the slices' constant outputs through their shared tie cell), drc (V1.S.3) and the slice's own open
-run. Every open item stands with its figure in `signoff/pending`.
+The design is **not signed off**. The slice is signed off: built by `make` at its freeze
+outline of 167.35 x 125.28 um with the strengthened grid, its whole sign-off run ends SIGNOFF PASS
+with 28 checks (run slice-signoff-9 on run slice-route-5, commit 9b3d464, runs/slice_route_5.rst).
+The cluster has not yet been built on this slice. Its last layout is run cluster-route-3 (commit
+e0db213, on the older slice, runs/cluster_route_3.rst), whose whole sign-off run cluster-signoff-5
+ends SIGNOFF OPEN with 22 checks passing. Open there: setup (-58.5 ps at SS) and hold (-25.5 ps at
+FF), port register skew and clock pin slew, 2 data pins over the slew limit, the router's one short,
+lvs and drc. The fixes made since (the port-enable selection, gates moved to their leaves, one tie
+cell per constant, a broadcast copy for each half of the spine, V1.S.3 caps on the spine's rail vias,
+the west-edge pin and blockage fixes and the cluster ECO stage) have not yet been through a cluster
+layout. Every open item stands with its figure in `signoff/pending`.
 
 ## Targets and measured results
 
@@ -35,12 +31,12 @@ run. Every open item stands with its figure in `signoff/pending`.
 | throughput, unculled four-view meshlets | at most 512 cycles a meshlet | 512 cycles, no gap between vertex beats | 8d6905a, bench `test=workload` |
 | input occupancy of the largest meshlet | below 512 cycles | 484 to 487 cycles | 8d6905a, bench `test=workload` |
 | clk_geo setup at SS, placed slice | WNS within 47 ps of met at placement | WNS 0 (worst path +87 ps) | d7ddabb, `make slice-place` |
-| clk_geo setup and hold, routed slice | met at every corner | met: setup +5.6 ps at SS; hold +20.0 ps at SS, +15.9 at TT, +2.4 at FF (e0db213's slice had hold -2.6 ps at TT on bc_wake) | fd66d6c, slice-route-4, slice-signoff-7 |
-| port registers of the slice | within 47 ps of the mean | all 444 within (34.0 ps), every corner | fd66d6c, slice-signoff-7 |
-| slice DRC after routing | clean | 0 router markers; signoff drc passes | e0db213, slice-signoff-4 |
-| slice equivalence, RTL, gate simulation, crossings, power | pass | pass | e0db213, slice-signoff-4 |
-| slice clock pin slew at TT | at most 60 ps | met; u_assemble.read_view[0], which the tree builder had hung on a branch net (109 ps), reads 35.0 ps on a leaf net | fd66d6c, slice-signoff-7 |
-| slice static IR drop at peak | at most 0.8% (its share of 3% at 1.25 times peak) | VDD 0.35%, VSS 0.35% with the new grid on slice-route-4's routed database (1.17% and 1.64% with the old grid); not yet read on a slice routed with it | f0424ea, slice-grid-1 (`signoff run --only ir`) |
+| clk_geo setup and hold, routed slice | met at every corner | met: setup +19.1 ps at SS; hold +1.9 ps at SS, +0.4 at TT, +3.6 at FF (below the 4 to 6 ps that flat timing can lose on bc_wake and the attribute bank writes) | 9b3d464, slice-route-5, slice-signoff-9 |
+| port registers of the slice | within 47 ps of the mean | all within (39.9 ps), every corner | 9b3d464, slice-signoff-9 |
+| slice DRC after routing | clean | 0 router markers; signoff drc and lvs pass | 9b3d464, slice-signoff-9 |
+| slice sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF PASS, 28 checks (equivalence, RTL, gate simulation, crossings, power, electrical, ir among them) | 9b3d464, slice-route-5, slice-signoff-9 |
+| slice clock pin slew at TT | at most 60 ps | met, worst 33.5 ps | 9b3d464, slice-signoff-9 |
+| slice static IR drop at peak | at most 0.8% (its share of 3% at 1.25 times peak) | VDD 0.35%, VSS 0.35% at 37.7 mW (1.17% and 1.64% with the old grid) | 9b3d464, slice-route-5, slice-signoff-9 |
 | cluster static IR drop at peak | at most 1.6% (its share of 3% at 1.25 times peak) | VDD 1.22%, VSS 1.08%, fed at the bump points (passes) | e0db213, cluster-signoff-4 |
 | clk_geo, cluster | 1,066 MHz | sign-off: SS setup -58.5 ps on 53 endpoints (TNS -1,129 ps, clock gate enables behind head_valid and vp*_vtx_ready), hold -24.9 ps at SS, -24.1 at TT, -25.5 at FF on scan paths into registers behind a clock gate; the flow's own extraction read the same (runs/cluster_route_3.rst) | e0db213, cluster-signoff-4 |
 | cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF OPEN, 22 checks pass (ir among them: VDD 1.22%, VSS 1.08%); open on the pending list: slack, clocks, electrical, routing, drc, lvs, levels | e0db213's layout, 9f4eeb0's pending list, cluster-signoff-5 |
@@ -51,26 +47,25 @@ run. Every open item stands with its figure in `signoff/pending`.
 | cells, top's own logic | about 16,000 | about 28,000 (8,795 flops) at the top's own synthesis, above the estimate | |
 | cells, cluster with eight slices | about 200,000 | about 207,000 with eight slices | |
 | flat timing across both levels | met at SS and FF in every mode | setup -129.6 ps at SS in func (133 endpoints, slice 7's scan input and the west and east slices' broadcast) and -129.1 in bist; hold -29.0 ps at SS (625 endpoints) and -25.5 at FF (941) in every mode, mostly slice returns into the crossbar; 3 drivers without parasitics | cluster-route-3, run flat-timing-1, `make flat-timing` |
-| slice utilization | 52% at RTL freeze | frozen outline: 49.5% placed, 52.1% after the clock tree; old outline: 55.6% routed (hold and repair buffers) | f0424ea, `make slice-cts`; 18537b5, slice-route-2 |
-| SLVT share | at most 25% of cells | 7.2% of the placed slice | d7ddabb, `make slice-place` |
+| slice utilization | 52% at RTL freeze | 52.4% of the 19,720 um2 core on the routed slice | 9b3d464, slice-route-5, `make layout-targets` |
+| SLVT share | at most 25% of cells | 7.2% of the routed slice | 9b3d464, slice-route-5, `make layout-targets` |
 | SRAM read to view-port beat | at most 7 cycles | 6 edges by design (3 in the slice, 3 in the spine and crossbar) | see doc/spec.rst |
-| static IR drop at 1.25 times peak | at most 3% per rail | VDD 2.81%, VSS 3.40%: the slice 1.46% and 2.05%, the cluster 1.35% at a slice copy's pins (1.52% and 1.35% at its worst pin), from the sign-off runs' voltage files | slice-route-3 and cluster-route-3, run ir-maps-1, `make ir-maps` |
+| static IR drop at 1.25 times peak | at most 3% per rail | VDD 1.79%, VSS 1.78%: the slice 0.44% on each rail, the cluster 1.35% at a slice copy's pins, from the voltage files of slice-signoff-9 and of cluster-signoff-4, whose layout holds the older slice | 9b3d464, slice-route-5 with cluster-route-3, `ir_maps.py` (runs/slice_route_5.rst) |
 | idle standard-cell power | at most 15% of full load | 8.58% (5.32 of 62.04 mW standard cells at SS), final netlists of both levels with their parasitics | e0db213, cluster-route-3, `make idle-ratio` |
 | memory BIST on all 40 macros through the TAP | passes on the final netlist | passes on the final netlists of both levels | e0db213, cluster-route-3, `make bist-sim` |
 
 ## RTL freeze
 
-The RTL is frozen at commit dc833ed, the last change to `rtl/`. After freeze an RTL change needs
-a reason from a report, a review or a failing test. The routed slice (run slice-route-2) holds
-4,272 um2 of standard cells, with its hold and repair buffers, and 5,979 um2 of macros. At the
-specification's 52% utilization that needs a core of 19,714 um2, which in the slice's aspect and
-on its 2.16 um height grid is 163.03 x 120.96 um. With the 2.16 um margin the slice outline
-becomes 167.35 x 125.28 um, which the slice's floorplan now takes (the slice of the last
-full build was 162.27 x 120.96 um). The cluster follows from it as the
-specification derives it: slice origins 177.98 um apart on the 1.728 um grid leave channels of
-10.64 um, four slices and the margins make 705.35 um, and the 2:1 outline is 705.35 x 352.67 um
-with a spine of 102.11 um, above the 93.9 um that the east-west wires need. The cluster has yet to
-take its outline.
+The RTL is frozen at commit dc833ed. After freeze an RTL change needs a reason from a report, a
+review or a failing test. One such change has been made since: the spine keeps a copy of the
+broadcast for each half (commit 3ddb953, for flat timing's broadcast misses, design review L1). The
+routed slice of run slice-route-2 held 4,272 um2 of standard cells, with its hold and repair buffers,
+and 5,979 um2 of macros. At the specification's 52% utilization that needs a core of 19,714 um2,
+which in the slice's aspect and on its 2.16 um height grid is 163.03 x 120.96 um, so the slice
+outline is 167.35 x 125.28 um, as built in run slice-route-5. The cluster's floorplan derives
+705.24 x 352.62 um (248,682 um2) from it, within the 248,756 um2 goal; the specification's cluster
+floorplan section says why it differs from the 705.35 x 352.67 um worked by hand. The cluster has
+not yet been built at that outline.
 
 ## Building
 
