@@ -167,7 +167,11 @@ foreach box $m5_boxes {
 set edge_keepout [expr { ceil(($west_pair_end + 0.5) / $site_width) * $site_width }]
 set east_keepout [expr { ceil(($die_width - $east_pair_start + 0.5) / $site_width) * $site_width }]
 set edge_keepout [expr { max($edge_keepout, $east_keepout) }]
-foreach {west east} [list 0 $edge_keepout [expr { $die_width - $edge_keepout }] $die_width] {
+# The blockages begin inside the row-end caps, which sit on the edge: under a blockage, check_placement
+# takes every cap as out of its row (DPL-0004 on 712 caps).
+set endcap_width [ord::dbu_to_microns [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]]
+foreach {west east} [list $endcap_width $edge_keepout [expr { $die_width - $edge_keepout }] \
+                       [expr { $die_width - $endcap_width }]] {
   odb::dbBlockage_create $block [ord::microns_to_dbu $west] [ord::microns_to_dbu $spine_low] \
     [ord::microns_to_dbu $east] [ord::microns_to_dbu $spine_high]
 }
