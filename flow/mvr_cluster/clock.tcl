@@ -49,12 +49,18 @@ set slice_clock_window_ps 10
 
 # Port registers
 # The registers of in_* at the west end and of vp* at the east end must lie within 47 ps (5% of the
-# period) of their mean arrival. Early ones are delayed until all lie within 12 ps below the mean, and
-# groups more than 32 ps late are hung on earlier taps, which leaves 15 ps for the other corners.
+# period) of the mean arrival of all registers. The port registers within a quarter of the die's width of
+# either end are split by location into groups of at most 160, each with a tree of its own below a root
+# buffer, and each root's chain of delay stages brings its group's mean within the window of the mean at SS.
 set port_skew_skip_ports {clk_geo tck tms tdi trst_n scan_en test_mode}
-set port_skew_window_ps 12
-set port_skew_late_ps 32
-set port_skew_buffer BUFx4f_ASAP7_75t_R
+set port_group_buffer BUFx12f_ASAP7_75t_R
+set port_group_end_fraction 0.25
+set port_group_size 160
+set port_group_window_ps 5
+
+# Crossbar root gate and the flop that gives its enable
+set crossbar_gate_name u_xbar.u_gate.u_icg
+set crossbar_enable_pattern {u_xbar.gate_enable*}
 
 # Hold repair margin at the fast corner, as the slice keeps for flat timing
 set hold_margin_ps 10

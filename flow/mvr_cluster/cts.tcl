@@ -43,6 +43,119 @@ foreach inst [instances_of $slice_master] {
 
 repair_clock_inverters
 
+proc is_register { master } {
+  return [expr { [string match SDFH* $master] || [string match DFF* $master] }]
+}
+
+# Port registers of clk_geo, by their database names
+proc cluster_port_registers { skip_ports } {
+  set inputs {}
+  foreach port [all_inputs] {
+    if { [lsearch -exact $skip_ports [get_name $port]] < 0 } {
+      lappend inputs $port
+    }
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if { [lsearch -exact $skip_ports [get_name $port]] < 0 } {
+      lappend outputs $port
+    }
+  }
+  set pins {}
+  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 \
+                  -unique_paths_to_endpoint -slack_max 1e9] {
+    lappend pins [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max 1e9] {
+    lappend pins [get_property $path startpoint]
+  }
+  set registers {}
+  foreach pin $pins {
+    if { [get_property $pin is_port] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if { [is_register [[$inst getMaster] getName]] } {
+      lappend registers [$inst getName]
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# Port registers on trees of their own
+# The port registers of each end get a root buffer at their centre before the builder runs, which then gives
+# each group a balanced tree of its own below that buffer: the ungated ones of each end on clk_geo, and those
+# of the view ports behind the crossbar root gate below that gate. A port register away from the ends, such as
+# the reset synchronizer in the middle of the spine, stays on the builder's tree: in the west group it came
+# out 128 ps late at SS behind 340 um of repeated wire. Hung on taps of the register tree by leaf,
+# they had spread from -65 to +97 ps around the mean at SS (run cluster-clock-2), since the chains of many
+# groups loaded one tap and a chain's end drove up to 323 clock pins. The few behind inferred gates stay with
+# their gates.
+set root_net [[$block findBTerm $clock_port] getNet]
+set crossbar_gate [$block findInst $crossbar_gate_name]
+set crossbar_clock [[$crossbar_gate findITerm GCLK] getNet]
+set port_registers [cluster_port_registers [concat $port_skew_skip_ports tdo]]
+set die_west [[$block getDieArea] xMin]
+set die_east [[$block getDieArea] xMax]
+set end_width [expr { ($die_east - $die_west) * $port_group_end_fraction }]
+set port_sides {}
+foreach name $port_registers {
+  set pin [[$block findInst $name] findITerm CLK]
+  lassign [$pin getAvgXY] found x y
+  if { $x < $die_west + $end_width } {
+    set side west
+  } elseif { $x > $die_east - $end_width } {
+    set side east
+  } else {
+    continue
+  }
+  if { [$pin getNet] eq $root_net } {
+    dict lappend port_sides $side [list $pin $x $y]
+  } elseif { [$pin getNet] eq $crossbar_clock } {
+    dict lappend port_sides ${side}_crossbar [list $pin $x $y]
+  }
+}
+
+# Groups by location
+# One tree over the 1,252 view-port registers, 165 um by 100 um, spread 115 ps at SS: the builder's H-tree
+# reached the inner ones through a repeater, 60 ps after the rest.
+set port_groups {}
+dict for {side items} $port_sides {
+  set index 0
+  foreach cluster [cluster_pins $items $port_group_size] {
+    dict set port_groups ${side}_$index [lmap item $cluster { lindex $item 0 }]
+    incr index
+  }
+}
+set port_group_master [[ord::get_db] findMaster $port_group_buffer]
+dict for {group pins} $port_groups {
+  set source [expr { [string match *_crossbar_* $group] ? $crossbar_clock : $root_net }]
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set buffer [odb::dbInst_create $block $port_group_master port_group_${group}_buf]
+  $buffer setLocation [expr { $x / [llength $pins] }] [expr { $y / [llength $pins] }]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block port_group_$group]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $net
+  }
+  puts "Clock: port group $group, [llength $pins] registers on [$source getName]"
+}
+if { ![dict exists $port_sides west] || ![dict exists $port_sides east_crossbar] } {
+  error "port registers by end [dict keys $port_sides]: the west end's ungated registers or the view ports' are missing"
+}
+puts "Clock: [llength $port_registers] port registers"
+
 # Tree from the west pin
 # The builder roots its tree at the centre of its sinks, the spine centre here, and buffers the
 # trunk from the west pin to that root (-repair_clock_nets). Inverters are barred while it runs,
@@ -68,10 +181,6 @@ time_clock_tree
 
 proc pin_arrival { inst pin } {
   return [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
-}
-
-proc is_register { master } {
-  return [expr { [string match SDFH* $master] || [string match DFF* $master] }]
 }
 
 # Clock pins of the registers below a clock net, through buffers and clock gates
@@ -216,44 +325,6 @@ if { $trimmed > 0 } {
   time_clock_tree
 }
 
-# Port registers of clk_geo, by their database names
-proc cluster_port_registers { skip_ports } {
-  set inputs {}
-  foreach port [all_inputs] {
-    if { [lsearch -exact $skip_ports [get_name $port]] < 0 } {
-      lappend inputs $port
-    }
-  }
-  set outputs {}
-  foreach port [all_outputs] {
-    if { [lsearch -exact $skip_ports [get_name $port]] < 0 } {
-      lappend outputs $port
-    }
-  }
-  set pins {}
-  foreach path [find_timing_paths -from $inputs -group_path_count 100000 -endpoint_path_count 1 \
-                  -unique_paths_to_endpoint -slack_max 1e9] {
-    lappend pins [get_property $path endpoint]
-  }
-  foreach path [find_timing_paths -to $outputs -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max 1e9] {
-    lappend pins [get_property $path startpoint]
-  }
-  set registers {}
-  foreach pin $pins {
-    if { [get_property $pin is_port] } {
-      continue
-    }
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if { [is_register [[$inst getMaster] getName]] } {
-      lappend registers [$inst getName]
-    }
-  }
-  return [lsort -unique $registers]
-}
-
-set port_registers [cluster_port_registers [concat $port_skew_skip_ports tdo]]
-puts "Clock: [llength $port_registers] port registers"
 
 # Sinks on early taps
 # A slice pin, or a group of port registers that its leaf clocks late, is hung through a chain of delay
@@ -349,7 +420,9 @@ proc remove_chain { chain pins } {
 
 # Returns {pins target tap x y name chain}. The slices take the nearest tap that is early enough. Port
 # registers take the latest such tap that no other group uses, so that their chain holds few stages,
-# where trunk taps had needed up to 38. Sixteen groups on one tap loaded it 120 ps late.
+# where trunk taps had needed up to 38. Sixteen groups on one tap loaded it 120 ps late. An unused tap keeps
+# three stages in hand, since the mean moves as the groups are hung: with one, a west group stood 99 ps
+# late on its shortest chain.
 proc hang_on_tap { pins target taps master name { latest 0 } } {
   global used_taps
   set stage_ps 30.0
@@ -366,7 +439,7 @@ proc hang_on_tap { pins target taps master name { latest 0 } } {
       set distance [ord::dbu_to_microns [expr { abs($x - $sink_x) + abs($y - $sink_y) }]]
       set spare [expr { $target - $arrival - $stage_ps * (ceil($distance / $max_stage_um) + 1) }]
       set cost [expr { $latest ? $spare : $distance }]
-      if { $spare >= ($shared ? 0 : $stage_ps) && ($best eq "" || $cost < [lindex $best 5]) } {
+      if { $spare >= ($shared ? 0 : 3 * $stage_ps) && ($best eq "" || $cost < [lindex $best 5]) } {
         set best [list $distance $net $arrival $x $y $cost]
       }
     }
@@ -393,7 +466,7 @@ proc hang_on_tap { pins target taps master name { latest 0 } } {
 
 # Rounds of lengthening or shortening the chains, each with its timing afresh
 proc adjust_chains { hung window_ps master } {
-  for { set round 0 } { $round < 4 } { incr round } {
+  for { set round 0 } { $round < 8 } { incr round } {
     time_clock_tree
     set changed 0
     set adjusted {}
@@ -636,124 +709,6 @@ lassign [slice_pins_arrival $slice_clocks] pins_mean pins_min pins_max
 puts [format "Clock: slice pins from %.1f to %.1f ps, mean %.1f against a target of %.1f ps" \
   $pins_min $pins_max $pins_mean $slice_target]
 
-# Late port registers, by leaf
-# A register behind a clock gate keeps its gate: the taps are on the ungated tree, and a gated register
-# hung there loaded on every edge (1,248 registers of the skids and port registers differed from the
-# synthesized netlist in run cluster-route-1)
-proc behind_clock_gate { inst } {
-  set net [[$inst findITerm CLK] getNet]
-  while { $net ne "NULL" } {
-    set driver [net_driver $net]
-    if { $driver eq "" } {
-      return 0
-    }
-    set master [[$driver getMaster] getName]
-    if { [string match ICG* $master] } {
-      return 1
-    }
-    if { ![string match BUF* $master] } {
-      return 0
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return 0
-}
-
-proc late_port_leaves { registers limit } {
-  set block [ord::get_db_block]
-  set late {}
-  foreach name $registers {
-    set inst [$block findInst $name]
-    if { [pin_arrival $inst CLK] > $limit && ![behind_clock_gate $inst] } {
-      dict lappend late [[[$inst findITerm CLK] getNet] getName] [$inst findITerm CLK]
-    }
-  }
-  return $late
-}
-
-set port_taps [ungated_taps $root_net 1]
-set number 0
-dict for {leaf pins} [late_port_leaves $port_registers [expr { $mean_ps + $port_skew_late_ps }]] {
-  lappend hung [hang_on_tap $pins $mean_ps $port_taps $delay_master port_tap_$number 1]
-  incr number
-}
-set hung [adjust_chains $hung $slice_clock_window_ps $delay_master]
-
-# Early port registers
-# The early registers of a leaf net get delay stages of their own fed from that net, one for each eight
-# registers nearby, about 25 ps each, over rounds until all lie within the window below the mean.
-for { set round 0 } { $round < 6 } { incr round } {
-  set early {}
-  set values {}
-  foreach name $port_registers {
-    set inst [$block findInst $name]
-    set arrival [pin_arrival $inst CLK]
-    lappend values $arrival
-    if { $arrival < $mean_ps - $port_skew_window_ps } {
-      dict lappend early [[[$inst findITerm CLK] getNet] getName] [$inst findITerm CLK]
-    }
-  }
-  set sorted [lsort -real -index 0 [lmap value $values name $port_registers { list $value $name }]]
-  puts [format "Clock: port registers from %.1f (%s) to %.1f ps (%s) late at SS against a mean of %.1f, %d leaf nets early" \
-    {*}[lindex $sorted 0] {*}[lindex $sorted end] $mean_ps [dict size $early]]
-  if { [dict size $early] == 0 } {
-    break
-  }
-  dict for {leaf pins} $early {
-    set items {}
-    foreach pin $pins {
-      lassign [$pin getAvgXY] found x y
-      lappend items [list $pin $x $y]
-    }
-    foreach group [cluster_pins $items 8] {
-      set number 0
-      while { [$block findNet port_clock_$number] ne "NULL" } {
-        incr number
-      }
-      set group_pins [lmap item $group { lindex $item 0 }]
-      lassign [sinks_centre $group_pins] x y
-      set buffer [odb::dbInst_create $block $delay_master port_clock_${number}_buf]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block port_clock_$number]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect [$block findNet $leaf]
-      [$buffer findITerm Y] connect $net
-      foreach pin $group_pins {
-        $pin disconnect
-        $pin connect $net
-      }
-    }
-  }
-  time_clock_tree
-}
-
-# A leaf that the early stages loaded late is hung on a tap too
-set late {}
-set number 0
-set port_taps [ungated_taps $root_net 1]
-dict for {leaf pins} [late_port_leaves $port_registers [expr { $mean_ps + $port_skew_late_ps }]] {
-  while { [$block findNet port_tap_${number}_1] ne "NULL" } {
-    incr number
-  }
-  lappend late [hang_on_tap $pins $mean_ps $port_taps $delay_master port_tap_$number 1]
-  incr number
-}
-if { [llength $late] > 0 } {
-  adjust_chains $late $slice_clock_window_ps $delay_master
-}
-
-# The port registers' stages load the trunk under the slice chain, which left the slices 50 ps late;
-# the chain is set again on the finished tree
-for { set round 0 } { $round < 2 } { incr round } {
-  time_clock_tree
-  if { [retune_slice_chain $slice_clock_window_ps] == 0 } {
-    break
-  }
-}
-time_clock_tree
-slice_clock_error
-
 # Clock gates at their leaves
 # A gate near the root samples its enable a whole tree's insertion ahead of the registers that launch it,
 # about 400 ps at SS. A gate whose enable has less than the margin below, or that drives registers itself,
@@ -892,7 +847,84 @@ foreach entry $moved {
 }
 puts "Clock: [llength $moved] gates moved to their leaves as $copies copies"
 time_clock_tree
+
+# Port groups to the mean
+# Each group's root buffer is hung through a chain of delay stages on the latest free tap of its own branch,
+# the ungated tree or the tree below the crossbar gate, so that the group's mean lands on the mean of all
+# registers at SS. Eight chains from the gate's own output moved one another's arrival by up to 60 ps as
+# each was rebuilt. The groups' trees have the builder's own buffers and wires,
+# so they scale over the corners as the rest of the tree does.
+time_clock_tree
+set mean_ps [expr { [mean_clock_arrival clk_geo SS] * 1.05 }]
+set port_taps [ungated_taps $root_net 1]
+set crossbar_taps [ungated_taps $crossbar_clock 1]
+set hung {}
+dict for {group pins} $port_groups {
+  set root_pin [[$block findInst port_group_${group}_buf] findITerm A]
+  set tree_ps [expr { [sinks_arrival $pins] - [pin_arrival [$root_pin getInst] A] }]
+  set target [expr { $mean_ps - $tree_ps }]
+  puts [format "Clock: port group %s %+.1f ps from the mean late arrival %.1f ps at SS, its tree %.1f ps" $group \
+    [expr { [sinks_arrival $pins] - $mean_ps }] $mean_ps $tree_ps]
+  set taps [expr { [string match *_crossbar_* $group] ? $crossbar_taps : $port_taps }]
+  lappend hung [hang_on_tap [list $root_pin] $target $taps $delay_master port_group_${group}_chain 1]
+}
+set hung [adjust_chains $hung $port_group_window_ps $delay_master]
+
+# The chains move the mean of all, so the targets are taken again once
+set mean_ps [expr { [mean_clock_arrival clk_geo SS] * 1.05 }]
+set retargeted {}
+foreach entry $hung group [dict keys $port_groups] {
+  lset entry 1 [expr { [lindex $entry 1] + $mean_ps - [sinks_arrival [dict get $port_groups $group]] }]
+  lappend retargeted $entry
+}
+set hung [adjust_chains $retargeted $port_group_window_ps $delay_master]
+set mean_ps [expr { [mean_clock_arrival clk_geo SS] * 1.05 }]
+dict for {group pins} $port_groups {
+  puts [format "Clock: port group %s %+.1f ps from the mean late arrival %.1f ps at SS" $group \
+    [expr { [sinks_arrival $pins] - $mean_ps }] $mean_ps]
+}
+
+# Crossbar gate's enable flop
+# The builder took u_xbar.gate_enable as one more ungated register and clustered it with distant ones, 240 ps
+# after the mean through a slow leaf (run cluster-clock-2), so it gets a chain of its own to the mean. On the
+# gate's own clock net it stood 645 ps ahead of the mean at SS, since the gate heads a tree of its own, and
+# the logic into the flop then missed setup by 310 ps.
+set enable_flops {}
+foreach inst [$block getInsts] {
+  if { [string match $crossbar_enable_pattern [$inst getName]] && [is_register [[$inst getMaster] getName]] } {
+    lappend enable_flops $inst
+  }
+}
+if { [llength $enable_flops] != 1 } {
+  error "[llength $enable_flops] registers match $crossbar_enable_pattern, one expected"
+}
+set enable_clock [[lindex $enable_flops 0] findITerm CLK]
+set mean_ps [expr { [mean_clock_arrival clk_geo SS] * 1.05 }]
+set enable_chain [hang_on_tap [list $enable_clock] $mean_ps [ungated_taps $root_net 1] $delay_master \
+  crossbar_enable_chain 1]
+adjust_chains [list $enable_chain] $port_group_window_ps $delay_master
+
+# The port registers' stages load the trunk under the slice chain, which left the slices 50 ps late;
+# the chain is set again on the finished tree
+for { set round 0 } { $round < 2 } { incr round } {
+  time_clock_tree
+  if { [retune_slice_chain $slice_clock_window_ps] == 0 } {
+    break
+  }
+}
+time_clock_tree
 slice_clock_error
+
+# Port registers against the mean
+set mean_ps [expr { [mean_clock_arrival clk_geo SS] * 1.05 }]
+set values {}
+foreach name $port_registers {
+  lappend values [list [pin_arrival [$block findInst $name] CLK] $name]
+}
+set values [lsort -real -index 0 $values]
+puts [format "Clock: port registers from %+.1f (%s) to %+.1f ps (%s) of the mean late arrival %.1f ps at SS" \
+  [expr { [lindex $values 0 0] - $mean_ps }] [lindex $values 0 1] [expr { [lindex $values end 0] - $mean_ps }] \
+  [lindex $values end 1] $mean_ps]
 
 stitch_scan_chains_by_leaf $scan_in_ports 5.0
 detailed_placement
