@@ -551,10 +551,23 @@ neighbours. The mean of each branch, gated or not, then lies within 13 ps of the
 SS, TT and FF (table above). In run cluster-clock-2, 39 gates went to their leaves as 302 copies.
 The root gates stay where they are.
 
-Port registers whose leaf comes out more than 32 ps late are hung through a short chain on a
-later tap of the ungated tree, and early ones get a stage fed from their own leaf. The chain
-counts only a few stages, so that it scales over the corners as the rest of the tree does. The
-port registers do not yet meet the 47 ps limit (run cluster-clock-2).
+The port registers get trees of their own. Before the builder runs, the port registers within a
+quarter of the die's width of either end are split by location into groups of at most 160, and
+each group gets a root buffer at its centre. The builder then gives each group a balanced tree
+below that buffer. The west end's groups (the input skid and the stream registers, all ungated)
+hang on ``clk_geo``, and the east end's (the view-port registers) below the crossbar root gate,
+so that they stay gated. Once the tree is built, each group's root is moved onto a chain of delay
+stages from the latest free tap of its own branch, and the chain gains or loses stages until the
+group's mean lies within half a stage of the mean of all registers at SS. Since each tree is the
+builder's own, it scales over the corners as the rest of the tree does. A single tree over all
+view-port registers (165 by 100 um) spread 115 ps at SS, and one chain per leaf, as in run
+cluster-clock-2, loaded the shared taps until the registers spread from -65 to +97 ps.
+
+The crossbar gate's enable flop (``u_xbar.gate_enable``) is hung on a chain of its own to the
+mean. The builder had clustered it with distant registers, 240 ps late, which broke hold on its
+scan input. On the gate's own clock net it stands about 645 ps ahead of the mean at SS, because
+the gate heads a gated tree of its own, and the logic into the flop then misses setup by 310 ps
+(run cluster-clock-3).
 
 ``tck`` is a separate domain of 20 ns, asynchronous to ``clk_geo``. Its start bit and the
 status bits cross through two-flop synchronizers, and the BIST fail flags are quasi-static and

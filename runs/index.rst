@@ -188,6 +188,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - not run
      - 6,984 (clock stage)
+   * - cluster-clock-3 (cluster_clock_3.rst)
+     - 276c787
+     - mvr_cluster
+     - clock tree
+     - -21.8 (clock stage, old slice views), -51.6 (new views)
+     - -1,025 (old views), -19,186 (new views)
+     - met at SS, TT and FF (old views), met at SS and FF (new views)
+     - not run
+     - not run
+     - not measured
 
 Records
 -------
@@ -207,3 +217,4 @@ Records
    flat_timing_1
    cluster_synth_1
    cluster_clock_2
+   cluster_clock_3
