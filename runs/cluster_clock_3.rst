@@ -100,7 +100,7 @@ Open
 - The new slice views (outline 167.35 x 125.28 um) arrived during this run. The flow of this
   commit was started again from synthesis on them (die 705.24 x 352.62 um, the bumps file
   rewritten from its grid); its clock stage set every port group within 13.7 ps of the mean at
-  SS, and its figures are below where they were read.
+  SS, and its figures follow.
 
 .. list-table:: Clock stage on the new slice views (flow's own reports, SS and FF)
    :header-rows: 1
@@ -120,3 +120,12 @@ Open
    * - hold buffers
      -
      - 4,490
+
+Read in the judging session, the new views' clock stage has setup -50.2 ps at SS (TNS -17,795 ps),
+hold met at SS, TT and FF, and 2,588 clock pins over 60 ps at TT (worst 238.0 ps on
+``u_distributor.state[4]``). The port registers lie from -91.1 to +55.9 ps of the mean at SS and
+-50.7 to +52.1 at TT (4 beyond 46.9 at each, the crossbar skid registers behind leaf gates), but
+from -55.0 to +50.0 ps at FF with 350 beyond: the four west groups, set to the mean at SS with
+chains of delay stages, come out 36 to 55 ps early at FF, while the view-port groups stay within
+22 ps. The chains are set at SS alone, so the next step is to set each chain's length against
+the group's error at both SS and FF.
