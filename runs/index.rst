@@ -208,6 +208,16 @@ macros. The records below the table give the cause and the fix.
      - not run
      - not run
      - not measured
+   * - cluster-groute-4 (cluster_groute_4.rst)
+     - 25ebcd9
+     - mvr_cluster
+     - global route, setup repair
+     - -51.6 (clock stage), -174.2 (global route after setup repair)
+     - -19,186 (clock stage)
+     - -185.8 at SS before global-route repair (met at the clock stage)
+     - 0
+     - not run
+     - not read
 
 Records
 -------
@@ -225,6 +235,7 @@ Records
    cluster_route_3
    ir_maps_1
    slice_route_5
+   cluster_groute_4
    flat_timing_1
    cluster_synth_1
    cluster_clock_2

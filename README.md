@@ -21,8 +21,10 @@ ends SIGNOFF OPEN with 22 checks passing. Open there: setup (-58.5 ps at SS) and
 FF), port register skew and clock pin slew, 2 data pins over the slew limit, the router's one short,
 lvs and drc. The fixes made since (the port-enable selection, gates moved to their leaves, one tie
 cell per constant, a broadcast copy for each half of the spine, V1.S.3 caps on the spine's rail vias,
-the west-edge pin and blockage fixes and the cluster ECO stage) have not yet been through a cluster
-layout. Every open item stands with its figure in `signoff/pending`.
+the west-edge pin and blockage fixes and the cluster ECO stage) have not yet been through a routed
+cluster. The first cluster run on the signed-off slice reached global routing without overflow
+but with setup at -174.2 ps and hold at -186 ps before its repair, since the clock stage's balance
+does not hold once the clock nets are routed (run cluster-groute-4, runs/cluster_groute_4.rst). Every open item stands with its figure in `signoff/pending`.
 
 ## Targets and measured results
 
