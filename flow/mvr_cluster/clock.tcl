@@ -7,7 +7,10 @@
 set clock_wire_layer M5
 set clock_routing_layers M4-M7
 set clock_root_buffer BUFx16f_ASAP7_75t_R
-set clock_buffers {BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx4f_ASAP7_75t_R}
+
+# The builder's leaves take the BUFx12f alone, as in the slice. Given the BUFx8 too, it drove leaves of up to
+# 150 um at 118 to 238 ps of slew at TT (run cluster-clock-3), where the limit is 60.
+set clock_buffers {BUFx12f_ASAP7_75t_R}
 set clock_sink_cluster_size 20
 set clock_sink_cluster_diameter 40
 

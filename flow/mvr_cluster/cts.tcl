@@ -713,10 +713,11 @@ puts [format "Clock: slice pins from %.1f to %.1f ps, mean %.1f against a target
 # A gate near the root samples its enable a whole tree's insertion ahead of the registers that launch it,
 # about 400 ps at SS. A gate whose enable has less than the margin below, or that drives registers itself,
 # is copied onto every leaf below it in the place of the leaf's buffer, so its enable is due with the
-# registers' own clock and each copy drives one leaf. The buffers above the leaves then run ungated.
+# registers' own clock and each copy drives at most eight loads of a leaf. The buffers above the leaves
+# then run ungated.
 # The root gates of mvr_clock_gate keep their place, since the idle limit needs them there.
 set gate_slack_margin_ps 100
-set gate_leaf_size 16
+set gate_leaf_size 8
 set leaf_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
 set gate_buffer_master [[ord::get_db] findMaster $slice_clock_buffer]
 
@@ -773,12 +774,31 @@ proc move_gate_to_leaves { gate } {
   foreach leaf [gate_leaves $output] {
     set driver [net_driver $leaf]
     if { $driver ne $gate } {
-      # The leaf's buffer becomes a gate
-      lassign [$driver getLocation] x y
+      # The leaf's buffer gives way to copies of the gate, one for each group of its loads by location.
+      # One ICGx4 in the place of a 20-sink leaf drove up to 100 um of wire at 130 to 156 ps of slew at TT
+      # (run cluster-clock-3), where the limit is 60.
       set input [[$driver findITerm A] getNet]
       odb::dbInst_destroy $driver
-      leaf_gate $gate ${name}_leaf_$copies $input $x $y $leaf
-      incr copies
+      set items {}
+      foreach iterm [$leaf getITerms] {
+        if { [$iterm isInputSignal] } {
+          lassign [$iterm getAvgXY] found x y
+          lappend items [list $iterm $x $y]
+        }
+      }
+      foreach group [cluster_pins $items $gate_leaf_size] {
+        set pins [lmap item $group { lindex $item 0 }]
+        lassign [sinks_centre $pins] x y
+        set net [odb::dbNet_create $block ${name}_leaf_$copies]
+        $net setSigType CLOCK
+        foreach pin $pins {
+          $pin disconnect
+          $pin connect $net
+        }
+        leaf_gate $gate ${name}_leaf_${copies}_gate $input $x $y $net
+        incr copies
+      }
+      odb::dbNet_destroy $leaf
       continue
     }
     # Registers on the gate's own net, in groups of a leaf's size, each group behind a copy beside it
@@ -882,6 +902,69 @@ set mean_ps [expr { [mean_clock_arrival clk_geo SS] * 1.05 }]
 dict for {group pins} $port_groups {
   puts [format "Clock: port group %s %+.1f ps from the mean late arrival %.1f ps at SS" $group \
     [expr { [sinks_arrival $pins] - $mean_ps }] $mean_ps]
+}
+
+# Port groups at SS and FF together
+# Set at SS alone, the west groups came out 36 to 55 ps early at FF (run cluster-clock-3): their path from
+# the west pin is nearly all cells, which speed up more from SS to FF than the wires in the mean's paths.
+# Each chain therefore takes the stage count that makes the larger of its errors at SS and FF least, in
+# sign-off's own measure of the mean.
+proc group_errors { port_groups } {
+  lassign [::clock_arrival::measure clk_geo] name latencies means
+  set errors {}
+  dict for {group pins} $port_groups {
+    set totals {SS 0.0 FF 0.0}
+    foreach pin $pins {
+      set sta_pin [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+      if { ![dict exists $latencies $sta_pin] } {
+        error "port group $group: no clock latency at [get_full_name $sta_pin]"
+      }
+      foreach corner {SS FF} {
+        dict set totals $corner [expr { [dict get $totals $corner] + [dict get $latencies $sta_pin $corner] }]
+      }
+    }
+    set values {}
+    foreach corner {SS FF} {
+      lappend values [expr { 1e12 * ([dict get $totals $corner] / [llength $pins] - [dict get $means $corner]) }]
+    }
+    dict set errors $group $values
+  }
+  return $errors
+}
+
+for { set round 0 } { $round < 3 } { incr round } {
+  set errors [group_errors $port_groups]
+  set changed 0
+  set balanced {}
+  foreach entry $hung group [dict keys $port_groups] {
+    lassign $entry pins target net x y name chain
+    lassign [dict get $errors $group] error_ss error_ff
+    set stages [llength $chain]
+    set stage_ss [expr { ([pin_arrival [lindex $chain end] Y] - [pin_arrival [lindex $chain 0] A]) / $stages / 1.05 }]
+    set stage_ff [expr { $stage_ss * [mean_clock_arrival clk_geo FF] / [mean_clock_arrival clk_geo SS] }]
+    set best 0
+    set best_error [expr { max(abs($error_ss), abs($error_ff)) }]
+    for { set change [expr { 1 - $stages }] } { $change <= 4 } { incr change } {
+      set worst [expr { max(abs($error_ss + $change * $stage_ss), abs($error_ff + $change * $stage_ff)) }]
+      if { $worst < $best_error - 2.0 } {
+        set best $change
+        set best_error $worst
+      }
+    }
+    puts [format "Clock: port group %s %+.1f ps from the mean at SS and %+.1f at FF, %d stages %+d" $group \
+      $error_ss $error_ff $stages $best]
+    if { $best != 0 } {
+      remove_chain $chain $pins
+      set chain [build_chain $net $x $y $pins [expr { $stages + $best }] $delay_master $name]
+      incr changed
+    }
+    lappend balanced [list $pins $target $net $x $y $name $chain]
+  }
+  set hung $balanced
+  time_clock_tree
+  if { $changed == 0 } {
+    break
+  }
 }
 
 # Crossbar gate's enable flop
