@@ -208,6 +208,16 @@ macros. The records below the table give the cause and the fix.
      - not run
      - not run
      - not measured
+   * - cluster-clock-4 (cluster_clock_4.rst)
+     - 363d467
+     - mvr_cluster
+     - clock tree
+     - -62.3 (clock stage)
+     - -20,278 (clock stage)
+     - met at SS, TT and FF
+     - not run
+     - not run
+     - not measured
 
 Records
 -------
@@ -229,3 +239,4 @@ Records
    cluster_synth_1
    cluster_clock_2
    cluster_clock_3
+   cluster_clock_4
