@@ -62,4 +62,6 @@ parasitics, or build the chains after global routing of the clock nets. The wors
 after repair end at the enables of gates copied to their leaves (``_53031__leaf_1/ENA``) and at
 slice 6's ``scan_in[1]``, which the slice's new 150 ps transition limit now exposes at the top.
 
-Not run: detailed routing, the ECO stage, sign-off, flat timing on this cluster.
+Hold repair at global routing had printed no iteration after 30 minutes and was stopped, so no
+global-route database was written. Not run: detailed routing, the ECO stage, sign-off, flat timing
+on this cluster. Run cluster-clock-4 (commit 363d467) changed the clock stage after this run.
