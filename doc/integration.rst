@@ -1,0 +1,509 @@
+Muscovite-MVR integration notes
+===============================
+
+``mvr_cluster`` is one replicator of a geometry cluster, delivered as a hard block with eight
+copies of the hardened slice ``mvr_slice`` inside it. It takes the mesh-shader stream on its west
+edge and drives the four per-view setup queues from its east edge. Its ports and their behaviour
+are specified in the interface document (Muscovite-MVR interface), and its floorplan, clocking and
+power grid in the specification (Muscovite-MVR specification).
+
+The cluster is not signed off, and it is being rebuilt on the signed-off slice. Its last routed
+database, run cluster-route-3 (commit e0db213), holds the older slice and a smaller outline, so its
+figures, and those of the later unrouted runs, will change with the next routed cluster.
+
+Outline and slices
+------------------
+
+The cluster is a 2:1 rectangle of 705.24 x 352.62 um (248,682 um2), its freeze outline as the
+cluster floorplan derives it from the slice's outline (floorplan of run cluster-groute-4, commit
+25ebcd9). It is delivered in R0 with its origin at the lower left corner, and its core equals its
+die. The input stream enters on the west edge and the view ports leave on the east edge. No pins
+lie on the north or south edge.
+
+The slice is 167.35 x 125.28 um (run slice-route-5, commit 9b3d464). Even slices form the south
+row as drawn, and odd slices the north row mirrored about the x axis (MX), so every slice has its
+pin edge and its logic on the spine and its SRAMs along the cluster's outer edge. The spine between
+the rows runs from y = 125.28 to 227.34 um (102.06 um) and holds all of the top's logic. The
+channels between slices are 10.638 um wide and hold no rows.
+
+.. list-table:: Slice placement (lower left corner of the placed slice)
+   :header-rows: 1
+
+   * - slices
+     - x (um)
+     - y (um)
+     - orientation
+   * - 0, 2, 4, 6
+     - 1.728, 179.712, 357.696, 535.680
+     - 0
+     - R0
+   * - 1, 3, 5, 7
+     - 1.728, 179.712, 357.696, 535.680
+     - 227.340
+     - MX
+
+The top routes signals on M1 to M7 and the slices on M1 to M6. M8 and M9 carry the supply grid
+over the whole cluster, so no GPU signal routing over the cluster is planned.
+
+Pins
+----
+
+All 1,020 signal pins stand on the spine's ends, between y = 127.28 and 225.34 um. The floorplan
+fixes the edge of each group and leaves the order within an edge to the pin placer, which keeps
+four tracks between pins on one layer. Pins therefore stand 0.192 um apart on M4 (shape 0.084 x
+0.024 um) and 0.256 um apart on M6 (shape 0.069 x 0.032 um), with wider gaps only where a pin
+would come within 0.2 um of a supply strap's end. The positions below are those of the floorplan
+of run cluster-groute-4 (commit 25ebcd9). The floorplan script has not changed since, but the
+placer orders pins by the netlist's wire length, so a new synthesis can move them. The LEF that ``make handoff HANDOFF_RUN=<run>`` writes with
+the other hand-off views, from the delivered run's final databases, is the reference for pin
+coordinates.
+
+Note that the placer orders the bits of a bus by the text of their names, not by bit number. The
+M4 run of ``in_data``, for example, reads ``in_data[0]``, ``[100]`` to ``[109]``, ``[10]``,
+``[110]`` from north to south. The GPU top's wiring to these pins must cross over accordingly.
+
+.. list-table:: West edge (x = 0), from north to south
+   :header-rows: 1
+
+   * - layer
+     - y (um)
+     - ports
+   * - M4
+     - 225.180 to 218.076
+     - ``scan_in`` and ``scan_out`` of chains 4 to 7, 12 to 15, 20 to 23 and 28 to 31 (the
+       north row's slices), mixed
+   * - M4
+     - 217.884 to 216.540
+     - ``scan_en``, ``scan_in[32]`` to ``scan_in[37]``, ``test_mode``
+   * - M4
+     - 186.780 to 176.604
+     - 48 bits of ``in_data``, from ``in_data[0]`` to ``in_data[142]`` in text order
+   * - M4
+     - 176.316, 176.124
+     - ``clk_geo``, ``rst_n``
+   * - M4
+     - 175.836 to 148.572
+     - 133 bits of ``in_data``, from ``in_data[143]`` to ``in_data[31]`` in text order
+   * - M4
+     - 133.404 to 127.452
+     - ``scan_in`` and ``scan_out`` of chains 0 to 3, 8 to 11, 16 to 19 and 24 to 27 (the
+       south row's slices), mixed
+   * - M6
+     - 200.656
+     - ``in_data[32]``
+   * - M6
+     - 199.376 to 198.352
+     - ``trst_n``, ``tms``, ``tdo``, ``tdi``, ``tck``
+   * - M6
+     - 198.096 to 196.816
+     - ``scan_out[37]`` down to ``scan_out[32]``
+   * - M6
+     - 196.560 to 196.048
+     - ``in_valid``, ``in_ready``, ``in_last``
+   * - M6
+     - 195.792 to 174.288
+     - the other 74 bits of ``in_data`` (``[3]`` to ``[9]`` and ``[33]`` to ``[99]``)
+
+.. list-table:: East edge (x = 705.24 um), from north to south
+   :header-rows: 1
+
+   * - layer
+     - y (um)
+     - ports
+   * - M4
+     - 204.060 to 202.524
+     - ``vp1_tri_data``, 9 bits (``[17]`` to ``[10]``, ``[0]``)
+   * - M4
+     - 202.332 to 173.532
+     - view port 0's vertex channel: ``valid``, ``slot[2:0]``, ``ready``, ``last``, ``data``
+   * - M4
+     - 173.340 to 165.852
+     - view port 0's triangle channel: ``valid``, ``ready``, ``last``, ``data``
+   * - M4
+     - 165.660 to 162.588
+     - 14 bits of ``vp3_tri_data``, then ``vp3_tri_last``, ``ready``, ``valid``
+   * - M4
+     - 162.396 to 133.596
+     - view port 3's vertex channel: ``data``, ``last``, ``ready``, ``slot[2:0]``, ``valid``
+   * - M4
+     - 133.404
+     - ``vp3_tri_data[25]``
+   * - M6
+     - 225.232 to 220.112
+     - the other 17 bits of ``vp3_tri_data``
+   * - M6
+     - 219.856 to 182.736
+     - view port 2's vertex channel, in view port 0's order
+   * - M6
+     - 182.480 to 172.496
+     - view port 2's triangle channel, in view port 0's order
+   * - M6
+     - 172.240 to 134.096
+     - view port 1's vertex channel, in view port 0's order
+   * - M6
+     - 133.840 to 127.440
+     - ``vp1_tri_valid``, ``ready``, ``last`` and the other 23 bits of ``vp1_tri_data``
+
+Bits 6, 7, 14, 15 and 22 to 31 of every ``vp*_tri_data`` are constant 0 (interface, view ports).
+
+Supply
+------
+
+The cluster takes VDD and VSS from bumps on a 50 um grid of 14 columns and 7 rows, centred on the
+outline, with the first bump at (27.62, 26.31) um. Columns alternate from the west, VDD at
+x = 27.62 + 100k um and VSS at x = 77.62 + 100k um (k = 0 to 6), and rows stand at
+y = 26.31 + 50j um (j = 0 to 6), so each rail has 49 bumps. Each pad is 16 um. The GPU's flip-chip
+map must put its bumps on these points, because the cluster's M9 straps stand only under them.
+
+Under each bump column M9 carries 15 straps of 2.0 um at 3.0 um pitch, a bundle 44 um wide centred
+on the column, so five straps lie under each pad. M8 runs east-west over the whole cluster as
+0.48 um straps at 1.2 um pitch, and the slices join it from their M7 straps. Sign-off's drop
+analysis feeds each rail at the centre of the five straps under each of its bumps, 245 points a
+rail, listed in ``signoff/mvr_cluster.bumps.toml``. The rest of the grid is in the specification's
+Power grid section.
+
+.. list-table:: Supply current at peak
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - peak power
+     - 335.3 mW
+     - run cluster-signoff-4 on cluster-route-3 (commit e0db213), TT
+   * - current per rail at 0.70 V
+     - 479 mA
+     - peak power over the supply voltage of the drop analysis
+   * - mean current per bump at peak
+     - 9.8 mA
+     - current per rail over its 49 bumps
+   * - mean current per bump at 1.25 times peak
+     - 12.2 mA
+     - the load of the IR limit
+
+The per-bump figure is a mean. A bump over the spine carries more than one at the outline's edge,
+and the drop analysis does not report the current of each bump. All three figures will change with
+the next routed cluster.
+
+The cluster's own static drop at peak reads VDD 1.22% and VSS 1.08% against its share of 1.6%
+(cluster-signoff-4). With the slice's drop of run slice-route-5 added, the total at 1.25 times peak
+is VDD 1.79% and VSS 1.78% against the specification's 3% per rail (``make ir-maps`` on the voltage
+files of slice-signoff-9 and cluster-signoff-4, whose layout holds the older slice).
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - standard cells
+     - SRAMs
+     - total
+     - run, corner
+   * - peak: all eight slices expanding unculled four-view meshlets
+     - see total
+     - see total
+     - 335.3 mW, of which the top's own logic 29.3 mW
+     - cluster-signoff-4 and ir-maps-1 on cluster-route-3, TT
+   * - sustained: the workload's load window (5,829 to 9,670 ns)
+     - 62.04 mW
+     - 89.52 mW
+     - 151.56 mW
+     - ``make idle-ratio`` on cluster-route-3, SS
+   * - idle: clock running, no meshlets
+     - 5.32 mW
+     - 5.16 mW
+     - 10.48 mW
+     - ``make idle-ratio`` on cluster-route-3, SS
+
+For the peak, each slice copy counts at the power of its own run over a window in which it expands,
+so all eight count as expanding at once, and the top's logic is taken over the workload's load
+window (specification, Power grid). The sustained figure is the mean over that window, in which
+not every slice expands at once. The idle ratio of 8.58% counts standard cells alone, against
+the specification's 15%. Every SRAM figure rests on the macros' typical-only abstract model and the
+specification's estimates of 3.5 mW and 1.2 mW a macro, so it is an estimate. All rows will change
+with the next routed cluster, and the slice alone reads 37.66 mW at its own sign-off (slice-signoff-9).
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - uncertainty, setup / hold
+     - notes
+   * - ``clk_geo``
+     - ``clk_geo``
+     - 938 ps (1,066 MHz), 10 ns in scan shift
+     - 30 / 8 ps
+     - ratio-locked to the memory fabric
+   * - ``tck``
+     - ``tck``
+     - 20 ns (50 MHz) or longer
+     - 30 / 8 ps
+     - asynchronous to ``clk_geo``
+
+Timing runs with 5% on-chip variation (derates 0.95 and 1.05). The cluster's port budgets count
+from the mean clock arrival at its port registers, which must lie within 47 ps of that mean at
+every corner (not yet met, see the open items). The GPU top must therefore clock the mesh-shader buffer's and the setup queues' registers
+at the cluster's insertion delay below, or the difference comes out of the budgets in the next
+section.
+
+.. list-table:: Insertion delay from the clock pin (ps)
+   :header-rows: 1
+
+   * - level
+     - SS
+     - TT
+     - FF
+     - run
+   * - ``mvr_slice``, min to max clock tree path
+     - 318.9 to 470.1
+     - 229.3 to 349.5
+     - 177.9 to 282.9
+     - slice-route-5, the views of commit 9b3d464
+   * - ``mvr_cluster``, mean arrival at the top's registers
+     - 919.7
+     - 665.6
+     - 522.6
+     - cluster-clock-2 (commit eae03d3), placement parasitics
+
+The slice figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its Liberty
+views, rise and fall. The cluster figure is not final. It comes from a clock stage on placement
+parasitics, and the later stages of runs cluster-clock-3 and cluster-clock-4 did not record it at
+every corner (cluster-clock-3 read a late mean of 922.0 ps at SS on the older slice views). The
+routed cluster's views will give it.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - what it resets alone
+   * - ``rst_n``, active low
+     - ``clk_geo``
+     - every slice with the meshlet it holds, the distributor, the crossbar with its buffers and
+       order queues, the configuration registers and the BIST controller, which abandons a run and
+       clears its result. Beats in flight are lost. The TAP is not reset.
+   * - ``trst_n``, active low
+     - ``tck``
+     - the TAP: controller to Test-Logic-Reset, instruction register to IDCODE, MBIST_CTRL to 0.
+       It works with ``tck`` stopped. A BIST run in progress completes, and meshlet traffic goes on.
+
+``rst_n`` is asserted asynchronously and must stay low for at least one ``clk_geo`` cycle, with
+``clk_geo`` running through its release. Inside, it passes a two-flop synchronizer and is then held
+for 16 more cycles, during which every root clock gate is open. The synchronizer's output forces
+``in_ready`` and every ``vp*_valid`` low, so no transfer completes at the edge after ``rst_n``
+falls, whatever its phase, and none while the cluster is in reset. ``in_ready`` rises within 40 ``clk_geo`` cycles after ``rst_n`` rises, and a beat offered
+in the first cycle in which it is high is taken as the header of a new packet. ``trst_n`` should
+be released with ``tck`` stopped or TMS high, so that the controller stays in Test-Logic-Reset
+over the release. TMS held high for five ``tck`` cycles has the same effect on the TAP as
+``trst_n``.
+
+The two resets are independent. At power-up the ``clk_geo`` domain needs ``rst_n`` and the TAP
+needs ``trst_n`` or five ``tck`` cycles with TMS high. Functional operation needs ``test_mode`` and
+``scan_en`` at 0, and while ``test_mode`` is 1, ``in_ready`` stays low.
+
+Port budgets
+------------
+
+Delays are outside the cluster, from the mean clock arrival at its port registers, as written in
+the cluster's SDC for each mode. Every input is driven by a ``BUFx4_ASAP7_75t_R``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - func and bist, max / min (ps)
+     - shift, max / min (ps)
+     - output load
+   * - ``in_valid``, ``in_data``, ``in_last``
+     - ``clk_geo``
+     - 375 / 0
+     - 2,500 / 0
+     -
+   * - ``in_ready``
+     - ``clk_geo``
+     - 375 / 0
+     - 2,500 / 0
+     - 4 fF
+   * - ``vp*_vtx_ready``, ``vp*_tri_ready``
+     - ``clk_geo``
+     - 420 / 0
+     - 2,500 / 0
+     -
+   * - ``vp*_vtx_valid``, ``_data``, ``_slot``, ``_last``, ``vp*_tri_valid``, ``_data``, ``_last``
+     - ``clk_geo``
+     - 420 / 0
+     - 2,500 / 0
+     - 10 fF
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - ``clk_geo``
+     - 94 / 0
+     - 2,500 / 0 (``scan_in``); ``scan_en`` and ``test_mode`` held at 1
+     -
+   * - ``scan_out``
+     - ``clk_geo``
+     - 94 / 0
+     - 2,500 / 0
+     - 4 fF
+   * - ``tms``, ``tdi``
+     - ``tck``
+     - 5,000 / 0
+     - 5,000 / 0
+     -
+   * - ``tdo``
+     - ``tck``
+     - 5,000 / 0
+     - 5,000 / 0
+     - 4 fF
+   * - ``rst_n``, ``trst_n``
+     - none
+     - at most 938 ps from the pin to the clear pins, no hold check
+     - as in func
+     -
+
+The scan and test inputs get a nominal tenth of the period in the functional modes only so that
+their paths stay timed, since the tester drives them in shift alone. The minimum of 0 ps means
+that the GPU top's own hold margin must cover its wire to the pin. Every port is registered at the
+boundary, and no ready path is combinational.
+
+Fixed latencies
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - latency
+     - limit
+   * - 8-way grant and select of a view port at the crossbar
+     - one cycle, from registered heads
+     - one cycle
+   * - SRAM read (the macro samples the address) to the beat at ``vp<v>_vtx_*`` or ``vp<v>_tri_*``,
+       without contention
+     - 5 cycles
+     - 7 cycles
+
+The read passes the slice's read register, return FIFO and output register, the crossbar's return
+buffer and the view-port register (specification, Latency). The crossbar's assertions
+``vertex_latency`` and ``triangle_latency`` check the last two edges in every bench run. The
+setup queues' credit loop can count on both figures.
+
+Test
+----
+
+Scan runs in mode ``shift`` with ``test_mode`` and ``scan_en`` at 1 and ``clk_geo`` at 100 MHz.
+There are 38 chains. ASAP7's scan flops have only an inverted output, so a chain inverts its data
+when its length is odd. The TAP's flops and every synchronizer are outside the chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ports
+     - flops a chain
+     - run
+   * - 4 in each slice s (s = 0 to 7)
+     - ``scan_in[4s]`` to ``scan_in[4s+3]``, ``scan_out`` alike
+     - 1,310 to 1,311
+     - slice-route-5
+   * - 6 in the top
+     - ``scan_in[32]`` to ``scan_in[37]``, ``scan_out`` alike
+     - 1,401 to 1,402
+     - placement of cluster-groute-4, not yet routed
+
+A full load takes as many shift cycles as the longest chain, 1,402 cycles or 14.02 us at 10 ns.
+``make scan-sim`` shifted every chain of the final netlists of cluster-route-3.
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register, which Capture-IR loads with 4'b0101.
+Data registers shift towards TDO, bit 0 first. TDO changes on the falling edge of ``tck`` and is
+driven 0, not released, outside Shift-IR and Shift-DR. There is no boundary-scan register.
+
+.. list-table:: Instructions
+   :header-rows: 1
+
+   * - code
+     - instruction
+     - data register
+   * - 4'h1
+     - IDCODE, selected in Test-Logic-Reset
+     - 32 bits, 32'h14D56001
+   * - 4'h8
+     - MBIST_CTRL
+     - 1 bit, the start bit
+   * - 4'h9
+     - MBIST_STATUS
+     - 42 bits, read only: [0] busy, [1] done, [41:2] fail, bit 2 + 5s + k for macro k of slice s
+   * - 4'hA
+     - ERROR_STATUS
+     - 4 bits, read only: HEADER, LENGTH, INDEX, MASK
+   * - 4'hF and every other code
+     - BYPASS
+     - 1 bit
+
+Macro k of a slice is 0 and 1 for the shared-attribute banks, 2 and 3 for the per-view banks and
+4 for the triangle store. The memory BIST runs March C- on all 40 macros at once at ``clk_geo``:
+
+1. Let the cluster drain, then set ``test_mode`` to 1 with ``scan_en`` at 0. The BIST overwrites
+   the macros, and ``in_ready`` is low from here on.
+2. Load MBIST_CTRL and write the start bit 0, then 1. Only a change from 0 to 1 seen in the
+   ``clk_geo`` domain starts a run, and a change while a run is busy is ignored.
+3. Load MBIST_STATUS and read it until done is 1 and busy 0. Any fail bit set names its macro.
+4. Set ``test_mode`` to 0 to resume functional traffic. ``rst_n`` clears done and the fail bits.
+
+A run is 2,560 operations, one a cycle, and 10 more cycles to clear the flags, let the last
+compares settle and raise done. Done rises 2,570 ``clk_geo`` cycles after busy (2.41 us at
+938 ps) and 2,573 after the start bit reaches the controller, as counted from the BIST
+controller's RTL and read in an RTL simulation of the BIST bench of commit 6fe818c with a probe on
+the controller's busy and done. That simulation saw 123 ``tck`` cycles from the start bit's
+Update-DR to the synchronized done in the TAP. ``make bist-sim`` passed on the final netlists of
+cluster-route-3, and no run on the final netlist of the present slice has been made.
+
+Open items
+----------
+
+The cluster is not signed off. Every open item stands with its figure in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - latest figure
+     - run, commit
+   * - routed cluster at the freeze outline
+     - none yet. Global routing had no overflow, but setup read -174.2 ps at SS after repair and
+       hold -186 ps at SS before it, and hold repair was stopped without a database
+     - cluster-groute-4, 25ebcd9
+   * - clock stage
+     - setup -62.3 ps at SS; port registers within 46.9 ps of the mean at SS and TT, 227 beyond at
+       FF; 1,471 clock pins over 60 ps of slew at TT
+     - cluster-clock-4, 363d467
+   * - setup and hold of the last routed cluster
+     - setup -58.5 ps at SS on 53 endpoints; hold -24.9 ps at SS, -24.1 ps at TT, -25.5 ps at FF
+     - cluster-signoff-4 on cluster-route-3, e0db213
+   * - port registers and clock slew
+     - 53.4 ps from the mean at SS, 70.1 ps at FF, against 46.9 ps; clock pin slew 130.6 ps at TT
+       against 60 ps
+     - cluster-signoff-4
+   * - data pin slew
+     - 2 pins over 320 ps at SS
+     - cluster-signoff-4
+   * - routing, LVS and DRC
+     - 1 router short; 9 LVS shorts; 171 V1.S.3 places over the spine
+     - cluster-signoff-4
+   * - flat timing across both levels
+     - setup -129.6 ps at SS; hold -29.0 ps at SS and -25.5 ps at FF
+     - flat-timing-1 on slice-route-4 and cluster-route-3
+
+The fixes made since cluster-route-3 (one tie cell for each constant slice output, a broadcast copy
+for each half of the spine, caps on the spine's rail vias, the west-edge pin and keep-out fixes,
+the new clock stage and the cluster ECO stage) have not yet been through a routed cluster.
