@@ -51,7 +51,7 @@ does not hold once the clock nets are routed (run cluster-groute-4, runs/cluster
 | flat timing across both levels | met at SS and FF in every mode | setup -129.6 ps at SS in func (133 endpoints, slice 7's scan input and the west and east slices' broadcast) and -129.1 in bist; hold -29.0 ps at SS (625 endpoints) and -25.5 at FF (941) in every mode, mostly slice returns into the crossbar; 3 drivers without parasitics | cluster-route-3, run flat-timing-1, `make flat-timing` |
 | slice utilization | 52% at RTL freeze | 52.4% of the 19,720 um2 core on the routed slice | 9b3d464, slice-route-5, `make layout-targets` |
 | SLVT share | at most 25% of cells | 7.2% of the routed slice | 9b3d464, slice-route-5, `make layout-targets` |
-| SRAM read to view-port beat | at most 7 cycles | 6 edges by design (3 in the slice, 3 in the spine and crossbar) | see doc/spec.rst |
+| SRAM read to view-port beat | at most 7 cycles | 5 cycles (3 registers in the slice, 2 in the crossbar; the spine does not retime the return), the crossbar's latency assertions in every bench run | specification, latency section |
 | static IR drop at 1.25 times peak | at most 3% per rail | VDD 1.79%, VSS 1.78%: the slice 0.44% on each rail, the cluster 1.35% at a slice copy's pins, from the voltage files of slice-signoff-9 and of cluster-signoff-4, whose layout holds the older slice | 9b3d464, slice-route-5 with cluster-route-3, `ir_maps.py` (runs/slice_route_5.rst) |
 | idle standard-cell power | at most 15% of full load | 8.58% (5.32 of 62.04 mW standard cells at SS), final netlists of both levels with their parasitics | e0db213, cluster-route-3, `make idle-ratio` |
 | memory BIST on all 40 macros through the TAP | passes on the final netlist | passes on the final netlists of both levels | e0db213, cluster-route-3, `make bist-sim` |
