@@ -6,6 +6,9 @@
 # branches at global routing, and hold at FF failed on 2,593 endpoints there.
 set clock_wire_layer M5
 set clock_routing_layers M4-M7
+# Global-route capacity kept back on each signal layer, in the clock stage as in the routing stage
+set route_layer_adjustment 0.25
+
 set clock_root_buffer BUFx16f_ASAP7_75t_R
 
 # The builder's leaves take the BUFx12f alone, as in the slice. Given the BUFx8 too, it drove leaves of up to

@@ -168,7 +168,11 @@ unset_dont_use {INV* CKINV*}
 set_dont_use $dont_use
 
 # Timing of the built tree
-# The estimate is made again after the SDC, as in the slice: timed without it, leaf buffers read far slow.
+# The tree is timed on placement estimates with clock wires as M5. On the routed cluster of run
+# cluster-route-3 these read every register's clock arrival within -2 to +61 ps (median +17) of sign-off's
+# extraction at SS, and its slews within 10 ps, while global-route parasitics put the same tree's arrivals
+# up to 311 ps later (run cluster-clock-5). The SDC is read before the last estimate: read after it, leaf
+# buffers read far slow.
 proc time_clock_tree { } {
   estimate_parasitics -placement
   set ::clock_tree_built 1
@@ -176,6 +180,119 @@ proc time_clock_tree { } {
   bound_test_controls
   limit_transitions
   estimate_parasitics -placement
+}
+
+# Clock net split
+# A buffer's loads in groups of eight by location, each group behind a buffer of its own at its centre.
+# Returns the buffers added.
+proc split_clock_net { net } {
+  global slice_clock_buffer
+  set block [ord::get_db_block]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend items [list $iterm $x $y]
+    }
+  }
+  if { [llength $items] <= 2 } {
+    return 0
+  }
+  set master [[ord::get_db] findMaster $slice_clock_buffer]
+  set added 0
+  foreach group [cluster_pins $items 8] {
+    set pins [lmap item $group { lindex $item 0 }]
+    lassign [sinks_centre $pins] x y
+    set name [$net getName]_split_$added
+    set buffer [odb::dbInst_create $block $master ${name}_buf]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    incr added
+  }
+  return $added
+}
+
+# Clock drivers by slew
+# Each clock net whose loads see more than the limit at SS takes the next stronger driver of its kind,
+# for at most four rounds. Sign-off's limit is 60 ps at TT, where slews are about three quarters of those
+# at SS; the limit here leaves 10 ps for extraction.
+set clock_slew_limit_ss 65
+proc fix_clock_slews { limit_ps } {
+  set ladders {
+    ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+    BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+  }
+  set block [ord::get_db_block]
+  for { set round 0 } { $round < 4 } { incr round } {
+    set resized 0
+    set strongest {}
+    set failed 0
+    foreach net [$block getNets] {
+      if { [$net getSigType] ne "CLOCK" } {
+        continue
+      }
+      if { [catch { resize_clock_driver $net $limit_ps $ladders } result] } {
+        puts "Clock: slew fix failed on [$net getName]: $result"
+        incr failed
+      } elseif { $result eq "resized" } {
+        incr resized
+      } elseif { $result ne "" } {
+        lappend strongest $result
+      }
+    }
+    puts "Clock: slew round $round, $resized clock drivers resized or split, [llength $strongest] nets over $limit_ps ps at SS on the strongest driver, $failed failed"
+    foreach entry [lrange $strongest 0 19] {
+      puts "Clock:   $entry"
+    }
+    time_clock_tree
+    if { $resized == 0 } {
+      break
+    }
+  }
+}
+
+# Returns "resized", the net and its slew if its driver is the strongest, or nothing
+proc resize_clock_driver { net limit_ps ladders } {
+      set driver ""
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        } elseif { [$iterm isInputSignal] } {
+          set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          set worst [expr { max($worst, [get_property $pin slew_max]) }]
+        }
+      }
+      if { $driver eq "" || $worst <= $limit_ps } {
+        return ""
+      }
+      if { ![regexp {^((ICG|BUF)x[0-9p]+f?)_(ASAP7_75t_.*)$} [[$driver getMaster] getName] -> size kind suffix] } {
+        return ""
+      }
+      set ladder [dict get $ladders $kind]
+      set index [lsearch -exact $ladder $size]
+      if { $index < 0 } {
+        return ""
+      }
+      if { $index == [llength $ladder] - 1 } {
+        if { $kind eq "BUF" && [split_clock_net $net] > 0 } {
+          return resized
+        }
+        return [format "%s %.1f ps" [$net getName] $worst]
+      }
+      set master [[ord::get_db] findMaster [lindex $ladder [expr { $index + 1 }]]_$suffix]
+      if { $master eq "NULL" || ![$driver swapMaster $master] } {
+        error "no swap of [$driver getName] to [lindex $ladder [expr { $index + 1 }]]_$suffix"
+      }
+      return resized
 }
 time_clock_tree
 
@@ -224,11 +341,6 @@ proc mean_arrival { registers } {
 }
 
 set root_net [[$block findBTerm $clock_port] getNet]
-set clock_registers [registers_below $root_net]
-set arrivals [lsort -real [lmap inst $clock_registers { pin_arrival $inst CLK }]]
-set register_target [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
-puts [format "Clock: %d registers on clk_geo from %.1f to %.1f ps, median %.1f" [llength $arrivals] \
-  [lindex $arrivals 0] [lindex $arrivals end] $register_target]
 
 # Builder's delay chains adjusted
 # The builder delays the ungated register tree to meet the gated branches, and from placement it put 17
@@ -264,66 +376,77 @@ proc chain_of { head } {
   }
 }
 
-set heads {}
-foreach inst [$block getInsts] {
-  if { ![string match delaybuf_* [$inst getName]] } {
-    continue
-  }
-  set driver [net_driver [[$inst findITerm A] getNet]]
-  if { $driver eq "" || ![string match delaybuf_* [$driver getName]] } {
-    lappend heads $inst
-  }
-}
-set trimmed 0
-foreach head $heads {
-  set chain [chain_of $head]
-  set tail [lindex $chain end]
-  set registers [registers_below [[$tail findITerm Y] getNet]]
-  if { [llength $registers] == 0 || [lsearch -exact $clock_registers [lindex $registers 0]] < 0 } {
-    continue
-  }
-  set excess [expr { [mean_arrival $registers] - $register_target }]
-  set stage [expr { ([pin_arrival $tail Y] - [pin_arrival $head A]) / [llength $chain] }]
-  set count [expr { max(-4, min([llength $chain], int(round($excess / $stage)))) }]
-  puts [format "Clock: delay chain from %s, %d stages of %.1f ps, %d registers %+.1f ps from the median, %+d stages" \
-    [$head getName] [llength $chain] $stage [llength $registers] $excess [expr { -$count }]]
-  for { set index 0 } { $index < $count } { incr index } {
-    set inst [lindex $chain end-$index]
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if { [$iterm isInputSignal] } {
-        $iterm disconnect
-        $iterm connect $input
-      }
+proc trim_builder_chains { } {
+  global clock_port
+  set block [ord::get_db_block]
+  set root_net [[$block findBTerm $clock_port] getNet]
+  set clock_registers [registers_below $root_net]
+  set arrivals [lsort -real [lmap inst $clock_registers { pin_arrival $inst CLK }]]
+  set register_target [lindex $arrivals [expr { [llength $arrivals] / 2 }]]
+  puts [format "Clock: %d registers on clk_geo from %.1f to %.1f ps, median %.1f" [llength $arrivals] \
+    [lindex $arrivals 0] [lindex $arrivals end] $register_target]
+  set heads {}
+  foreach inst [$block getInsts] {
+    if { ![string match delaybuf_* [$inst getName]] } {
+      continue
     }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
-    incr trimmed
-  }
-  for { set index 0 } { $index < -$count } { incr index } {
-    set output [[$tail findITerm Y] getNet]
-    set name [$tail getName]_delay_$index
-    set buffer [odb::dbInst_create $block [$tail getMaster] ${name}_buf]
-    $buffer setLocation {*}[$tail getLocation]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
-    $net setSigType CLOCK
-    foreach iterm [$output getITerms] {
-      if { [$iterm isInputSignal] } {
-        $iterm disconnect
-        $iterm connect $net
-      }
+    set driver [net_driver [[$inst findITerm A] getNet]]
+    if { $driver eq "" || ![string match delaybuf_* [$driver getName]] } {
+      lappend heads $inst
     }
-    [$buffer findITerm A] connect $output
-    [$buffer findITerm Y] connect $net
-    set tail $buffer
-    incr trimmed
+  }
+  set trimmed 0
+  foreach head $heads {
+    set chain [chain_of $head]
+    set tail [lindex $chain end]
+    set registers [registers_below [[$tail findITerm Y] getNet]]
+    if { [llength $registers] == 0 || [lsearch -exact $clock_registers [lindex $registers 0]] < 0 } {
+      continue
+    }
+    set excess [expr { [mean_arrival $registers] - $register_target }]
+    set stage [expr { ([pin_arrival $tail Y] - [pin_arrival $head A]) / [llength $chain] }]
+    set count [expr { max(-8, min([llength $chain], int(round($excess / $stage)))) }]
+    puts [format "Clock: delay chain from %s, %d stages of %.1f ps, %d registers %+.1f ps from the median, %+d stages" \
+      [$head getName] [llength $chain] $stage [llength $registers] $excess [expr { -$count }]]
+    for { set index 0 } { $index < $count } { incr index } {
+      set inst [lindex $chain end-$index]
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if { [$iterm isInputSignal] } {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr trimmed
+    }
+    for { set index 0 } { $index < -$count } { incr index } {
+      set output [[$tail findITerm Y] getNet]
+      set name [$tail getName]_delay_$index
+      set buffer [odb::dbInst_create $block [$tail getMaster] ${name}_buf]
+      $buffer setLocation {*}[$tail getLocation]
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      foreach iterm [$output getITerms] {
+        if { [$iterm isInputSignal] } {
+          $iterm disconnect
+          $iterm connect $net
+        }
+      }
+      [$buffer findITerm A] connect $output
+      [$buffer findITerm Y] connect $net
+      set tail $buffer
+      incr trimmed
+    }
+  }
+  if { $trimmed > 0 } {
+    time_clock_tree
   }
 }
-if { $trimmed > 0 } {
-  time_clock_tree
-}
+trim_builder_chains
 
 
 # Sinks on early taps
@@ -867,6 +990,12 @@ foreach entry $moved {
 }
 puts "Clock: [llength $moved] gates moved to their leaves as $copies copies"
 time_clock_tree
+fix_clock_slews $clock_slew_limit_ss
+
+# The gate copies and the stronger drivers move the branches under the builder's delay chains, which
+# left the gated leaves 380 ps ahead of the ungated register tree at SS (run cluster-clock-6), so the
+# chains are trimmed to the median again
+trim_builder_chains
 
 # Port groups to the mean
 # Each group's root buffer is hung through a chain of delay stages on the latest free tap of its own branch,
@@ -986,6 +1115,8 @@ set mean_ps [expr { [mean_clock_arrival clk_geo SS] * 1.05 }]
 set enable_chain [hang_on_tap [list $enable_clock] $mean_ps [ungated_taps $root_net 1] $delay_master \
   crossbar_enable_chain 1]
 adjust_chains [list $enable_chain] $port_group_window_ps $delay_master
+
+fix_clock_slews $clock_slew_limit_ss
 
 # The port registers' stages load the trunk under the slice chain, which left the slices 50 ps late;
 # the chain is set again on the finished tree

@@ -25,15 +25,21 @@ set_dont_use $dont_use
 
 # Signals on M2 to M7, M8 and M9 left to the supplies
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-set routing_adjustment 0.25
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
 
 # Global route
 # Without -allow_congestion the router stops on overflow, and the stage with it.
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 
+# Timing and repair on placement estimates
+# Global-route parasitics put the clock tree of run cluster-clock-4 75 to 311 ps later than its placement
+# estimate (hold -186 ps at SS on 11,120 endpoints, run cluster-groute-4), while on the routed cluster of
+# run cluster-route-3 the placement estimate came within -2 to +61 ps of sign-off's extraction (run
+# cluster-clock-5). The route is kept for its congestion and as the guides of detailed routing.
 estimate_parasitics -global_routing
+report_corner_slack $reports/groute_parasitics.rpt $corners
+estimate_parasitics -placement
 report_corner_slack $reports/groute_before_repair.rpt $corners
 
 # Setup repair works on half the violating endpoints with a margin. With 20% and none, it spent its passes
@@ -47,7 +53,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
-estimate_parasitics -global_routing -spef_file $out/groute.spef
+estimate_parasitics -placement
 report_corner_slack $reports/groute_slack.rpt $corners
 set hold_buffers 0
 foreach inst [[ord::get_db_block] getInsts] {
