@@ -228,6 +228,36 @@ macros. The records below the table give the cause and the fix.
      - not run
      - not run
      - not measured
+   * - cluster-clock-5 (cluster_clock_5.rst)
+     - not committed (taken back)
+     - mvr_cluster
+     - clock tree, stopped in repair
+     - -670.8 (global-route estimate, before repair)
+     - not read
+     - -295.4 at SS before repair
+     - not read
+     - not run
+     - not measured
+   * - cluster-clock-6 (cluster_clock_5.rst)
+     - not committed (superseded by cluster-clock-7)
+     - mvr_cluster
+     - clock tree, stopped in repair
+     - -483.2 (before repair)
+     - -237,564 (before repair)
+     - -266.6 at SS before repair
+     - not run
+     - not run
+     - not measured
+   * - cluster-clock-7 (cluster_clock_5.rst)
+     - aa2f04a
+     - mvr_cluster
+     - clock tree
+     - -49.9 (clock stage)
+     - -9,855 (clock stage)
+     - met at SS and FF (4,286 hold buffers)
+     - not run
+     - not run
+     - not measured
 
 Records
 -------
@@ -251,3 +281,4 @@ Records
    cluster_clock_2
    cluster_clock_3
    cluster_clock_4
+   cluster_clock_5

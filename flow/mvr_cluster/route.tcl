@@ -47,7 +47,9 @@ report_corner_slack $reports/groute_before_repair.rpt $corners
 # extraction (run cluster-route-2).
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin 10 -repair_tns 50
-repair_timing -hold -hold_margin $route_hold_margin_ps
+# Hold is repaired on the clock stage's estimate with its margin. With 30 ps the repair set out to buffer
+# 9,859 endpoints that were met (run cluster-groute-5); the ECO stage repairs on extraction what is left.
+repair_timing -hold -hold_margin $hold_margin_ps
 
 global_route -start_incremental
 detailed_placement
