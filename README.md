@@ -23,8 +23,14 @@ lvs and drc. The fixes made since (the port-enable selection, gates moved to the
 cell per constant, a broadcast copy for each half of the spine, V1.S.3 caps on the spine's rail vias,
 the west-edge pin and blockage fixes and the cluster ECO stage) have not yet been through a routed
 cluster. The first cluster run on the signed-off slice reached global routing without overflow
-but with setup at -174.2 ps and hold at -186 ps before its repair, since the clock stage's balance
-does not hold once the clock nets are routed (run cluster-groute-4, runs/cluster_groute_4.rst). Every open item stands with its figure in `signoff/pending`.
+but with hold at -186 ps before its repair (run cluster-groute-4, runs/cluster_groute_4.rst). Most of it
+came from the estimate: on the routed cluster of cluster-route-3, placement estimates follow
+sign-off's extracted clock arrivals within -2 to +61 ps while global-route parasitics are up to 311 ps
+off, so the clock and routing stages now time and repair on placement estimates. The clock stage
+also steps up clock drivers by slew and trims the builder's chains again after the gate copies (run
+cluster-clock-7, commit aa2f04a: setup -49.9 ps at SS after repair, hold met, 4,286 hold buffers;
+runs/cluster_clock_5.rst). Clock pin slew (133 nets over 65 ps at SS on the strongest driver) and
+the west port groups at FF (-35 to -54 ps) are still open there, and the cluster is being routed. Every open item stands with its figure in `signoff/pending`.
 
 ## Targets and measured results
 
