@@ -42,6 +42,10 @@ report_corner_slack $reports/groute_parasitics.rpt $corners
 estimate_parasitics -placement
 report_corner_slack $reports/groute_before_repair.rpt $corners
 
+# The router follows the repair's edits from here: started after it, it crashed on the repair's new nets
+# in detailed_placement (addDirtyNet, signal 11, run cluster-groute-5)
+global_route -start_incremental
+
 # Setup repair works on half the violating endpoints with a margin. With 20% and none, it spent its passes
 # on the slices' scan inputs and left bc_data into slices 0 and 1 on BUFx2 stages, 44.8 ps short after
 # extraction (run cluster-route-2).
@@ -51,7 +55,6 @@ repair_timing -setup -setup_margin 10 -repair_tns 50
 # 9,859 endpoints that were met (run cluster-groute-5); the ECO stage repairs on extraction what is left.
 repair_timing -hold -hold_margin $hold_margin_ps
 
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
