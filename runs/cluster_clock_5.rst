@@ -127,3 +127,32 @@ SS to FF than the wires in the mean's paths, and no stage count brings both corn
 The 133 clock nets over 65 ps on the strongest driver are open too; the gate copies need their
 input nets buffered, not stronger copies. Neither clock pin slew at TT nor port skew was judged in a
 session of sign-off's measure for this run.
+
+Run cluster-groute-5: global routing on cluster-clock-7
+-------------------------------------------------------
+
+The routing stage on cluster-clock-7's database, timing and repairing on placement estimates,
+routed globally without overflow (15.2% of all capacity, 1,190,976 um) and read:
+
+.. list-table:: Routing stage (ps)
+   :header-rows: 1
+
+   * - point
+     - setup WNS / TNS at SS
+     - hold WNS SS / TT / FF
+   * - global-route parasitics, for comparison
+     - -219.3 / -124,194
+     - met / -12.8 / -38.7
+   * - placement estimates, before repair
+     - -46.2 / -7,544
+     - met / met / met
+   * - after setup repair
+     - -1.1 / -1.1 (5 endpoints, slice 6's ``scan_in[0]``)
+     - 47 endpoints within the 10 ps margin, 35 hold buffers
+
+Its first try, with the 30 ps hold margin of the global-route estimate, set out to buffer 9,859
+endpoints that were met and was stopped. The second crashed after the repair, in
+``detailed_placement`` under the incremental global route (``GlobalRouter::addDirtyNet``, signal 11),
+since the incremental route was started after the repair and did not know its new nets. The stage
+now starts it before the repair; the third try and detailed routing were running when this record
+was written.

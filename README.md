@@ -30,7 +30,7 @@ off, so the clock and routing stages now time and repair on placement estimates.
 also steps up clock drivers by slew and trims the builder's chains again after the gate copies (run
 cluster-clock-7, commit aa2f04a: setup -49.9 ps at SS after repair, hold met, 4,286 hold buffers;
 runs/cluster_clock_5.rst). Clock pin slew (133 nets over 65 ps at SS on the strongest driver) and
-the west port groups at FF (-35 to -54 ps) are still open there, and the cluster is being routed. Every open item stands with its figure in `signoff/pending`.
+the west port groups at FF (-35 to -54 ps) are still open there. Global routing of that tree has no overflow and, after its repair, setup at -1.1 ps at SS and hold met on placement estimates (run cluster-groute-5); detailed routing is running. Every open item stands with its figure in `signoff/pending`.
 
 ## Targets and measured results
 
