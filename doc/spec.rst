@@ -439,7 +439,8 @@ tree, which clocks the top's 8,155 registers. Port budgets count from the mean c
 the top's registers, so insertion delay cancels, and the registers of ``in_*`` at the west end
 and of ``vp*`` at the east end must lie within 47 ps (5% of the period) of that mean at every
 corner and in every mode (design review R10). The same holds for the slice's port registers
-against the slice's own mean.
+against the slice's own mean. ``tck`` is a separate domain, asynchronous to ``clk_geo``, whose
+crossings are described in section "Configuration, BIST and TAP".
 
 The top times each slice by the slice's Liberty view, so the view must hold what the slice's own
 timing assumes at its pins. The model that ``write_timing_model`` gives is nominal, because it sets
@@ -507,71 +508,114 @@ The crossbar gate is open while any meshlet is outstanding or any port register 
 Tree
 ~~~~
 
-The tree is built in the clock stage to late arrivals at SS, that is to sign-off's mean times
-the late derate of 1.05. Each branch is built to the arrival below.
+The clock stage builds the tree to late arrivals at SS, that is, to sign-off's mean times the late
+derate of 1.05.
 
-.. list-table:: Branches of ``clk_geo`` (run cluster-clock-2, placement parasitics, means midway between early and late as sign-off takes them)
+Before the builder runs, the port registers within a quarter of the die's width of either end are
+split by location into groups of at most 160, and each group gets a root buffer at its centre. The
+west groups (the input skid and the stream registers, all ungated) hang on ``clk_geo``, and the east
+groups (the view-port registers) below the crossbar root gate, so that they stay gated. A single tree
+over all view-port registers (165 by 100 um) spread 115 ps at SS (run cluster-clock-3).
+
+The builder then roots the tree at the spine centre, buffers the trunk from the west pin, gives each
+port group a balanced tree below its root buffer, and drives every leaf of at most 20 sinks within
+40 um with a BUFx12f alone, as in the slice. Given the BUFx8 as well, it drove leaves of up to 150 um
+at 118 to 238 ps of slew at TT (run cluster-clock-3).
+
+The builder balances the gated branches against the ungated ones with chains of delay buffers and
+overshoots. The flow therefore takes stages out of each chain, or adds up to eight, until the
+registers below it come out at the median of all registers on ``clk_geo``.
+
+The slice pins get a tree of their own, symmetric over the 4 x 2 array: a root at the centre of the
+pins, a buffer for each half of the spine, and a BUFx16f for each column that drives the two slice
+pins facing each other across the spine. One chain of BUFx12f stages from the nearest trunk tap that
+is early enough sets their common arrival, the top's late mean less 1.05 times the slice's lead. The
+lead is the midpoint of the earliest and latest clock tree path in the slice's view (386 ps at SS in
+run c3), so that both levels count from one edge. Where no trunk tap is early enough, the whole
+register tree is delayed by stages at the end of the trunk.
+
+An inferred gate near the root samples its enable a whole tree's insertion ahead of the registers
+that launch that enable, about 400 ps at SS (run cluster-clock-2). Every inferred gate whose enable
+has less than 100 ps of setup slack on the built tree, or that drives registers itself, is
+therefore copied onto each leaf below it in the place of the leaf's buffer. The leaf's loads are
+split by location into groups of at most eight, each behind an ICGx4 copy of the gate at the
+group's centre, and the buffers above the leaves then run ungated. One ICGx4 in the place of a
+20-sink leaf drove up to 100 um at 130 to 156 ps of slew at TT (run cluster-clock-3). The root
+gates keep their place, since the idle limit needs them near the roots.
+
+Every clock net whose loads then see more than 65 ps at SS takes the next stronger driver of its
+kind, from ICGx1 up to ICGx5 and from BUFx2 up to BUFx24, for at most four rounds. A net that is
+still slow on a BUFx24 has its loads split into groups of eight by location, each behind a BUFx12f
+at its centre. Sign-off's limit is 60 ps at TT, where slews are about three quarters of those at
+SS, so 65 ps at SS leaves about 10 ps for extraction. This step runs again once the port groups and
+the enable flop below have their chains.
+
+The gate copies and the stronger drivers move the branches under the builder's delay chains, so the
+chains are trimmed to the median a second time. Without that, the gated leaves stood 380 ps ahead of
+the ungated register tree at SS (run cluster-clock-6).
+
+Each port group's root buffer is then hung on the latest free tap of its own branch, the ungated
+tree or the tree below the crossbar gate, through a chain of BUFx4f delay stages (about 20 ps each
+at SS). The chain gains or loses stages until the group's mean lies within 5 ps of the mean of all
+registers at SS, and the targets are taken once more after every chain is set. Each chain then
+takes the stage count that makes the larger of its group's errors at SS and FF least, in
+sign-off's own measure of the mean. Set at SS alone, the west groups came out 36 to 55 ps early at
+FF (run cluster-clock-3), because their path from the west pin is nearly all cells, which speed up
+more from SS to FF than the wires in the mean's paths. Since each group's tree is the builder's own,
+it scales over the corners as the rest of the tree does.
+
+The crossbar gate's enable flop (``u_xbar.gate_enable``) is hung on a chain of its own to the mean.
+The builder had clustered it with distant registers 240 ps late (run cluster-clock-2), which broke
+hold on its scan input, and on the gate's own clock net it stands about 645 ps ahead of the mean at
+SS and misses setup (run cluster-clock-3). Last, the slice chain is set again, since the port
+groups' stages load the trunk under it, until the slice pins lie within 10 ps of their target.
+
+The clock stage times each step on placement estimates with the clock wires taken as M5, and the
+routing stage times and repairs on the same estimates. On the routed database of run
+cluster-route-3 the placement estimates put every register's clock arrival within -2 to +61 ps of
+sign-off's extracted arrivals at SS, while a global route of that database read them 19 to 347 ps
+early (run cluster-clock-5). The routing stage keeps its global route for congestion and as the
+guides of detailed routing.
+
+.. list-table:: Branches of ``clk_geo`` (clock stage of run cluster-clock-7, ps from the mean)
    :header-rows: 1
 
    * - branch
      - built to
-     - measured mean at SS, TT, FF (ps)
+     - at SS
+     - at TT
+     - at FF
    * - slice pins
-     - the top's late mean less 1.05 times the slice's lead from its view (386 ps), 578.3 ps
-       late at SS
-     - 577.9 late at SS, the eight pins within 2.1 ps
-   * - ungated registers
-     - the top's mean
-     - 918.6, 664.8, 521.2
-   * - crossbar root gate, its own registers
-     - the top's mean
-     - 927.3, 669.5, 524.1
-   * - inferred gates near the root
-     - the top's mean
-     - 925.2, 669.5, 526.0
-   * - inferred gates moved to their leaves
-     - the top's mean
-     - 906.9, 657.7, 517.3
-   * - all registers
-     -
-     - 919.7, 665.6, 522.6
+     - the top's late mean less 1.05 times the slice's lead, within 10 ps at SS
+     - not measured
+     - not measured
+     - not measured
+   * - ungated and gated register branches, gate copies included
+     - the median of all registers, by trimming the builder's delay chains
+     - not measured
+     - not measured
+     - not measured
+   * - west port groups, on ``clk_geo``
+     - the mean within 5 ps at SS, then the least larger error at SS and FF
+     - group means within 33
+     - not measured
+     - group means -34.8 to -54.4
+   * - view-port groups, below the crossbar root gate
+     - as the west groups
+     - group means within 33
+     - not measured
+     - not measured
+   * - crossbar gate's enable flop
+     - the mean within 5 ps at SS
+     - not measured
+     - not measured
+     - not measured
 
-The tree builder balances the gated branches against the ungated ones with delay buffers, and
-overshoots, so the flow takes stages out of each delay chain, or adds them, until the registers
-below it come out at the median of all. The whole register tree is then delayed at the end of the
-trunk until the slices can be clocked their lead ahead of it from a trunk tap, through a chain and
-a tree of their own that is symmetric over the 4 x 2 array.
-
-An inferred gate near the root samples its enable a whole tree's insertion ahead of the
-registers that launch that enable, about 400 ps at SS. Every inferred gate whose enable has less
-than 100 ps of setup slack on the built tree, and every gate that drives registers itself, is
-therefore copied onto each leaf net below it in the place of the leaf's buffer. The copy drives
-one leaf of at most 20 registers, and a gated register keeps the depth of its ungated
-neighbours. The mean of each branch, gated or not, then lies within 13 ps of the mean of all at
-SS, TT and FF (table above). In run cluster-clock-2, 39 gates went to their leaves as 302 copies.
-The root gates stay where they are.
-
-The port registers get trees of their own. Before the builder runs, the port registers within a
-quarter of the die's width of either end are split by location into groups of at most 160, and
-each group gets a root buffer at its centre. The builder then gives each group a balanced tree
-below that buffer. The west end's groups (the input skid and the stream registers, all ungated)
-hang on ``clk_geo``, and the east end's (the view-port registers) below the crossbar root gate,
-so that they stay gated. Once the tree is built, each group's root is moved onto a chain of delay
-stages from the latest free tap of its own branch, and the chain gains or loses stages until the
-group's mean lies within half a stage of the mean of all registers at SS. Since each tree is the
-builder's own, it scales over the corners as the rest of the tree does. A single tree over all
-view-port registers (165 by 100 um) spread 115 ps at SS, and one chain per leaf, as in run
-cluster-clock-2, loaded the shared taps until the registers spread from -65 to +97 ps.
-
-The crossbar gate's enable flop (``u_xbar.gate_enable``) is hung on a chain of its own to the
-mean. The builder had clustered it with distant registers, 240 ps late, which broke hold on its
-scan input. On the gate's own clock net it stands about 645 ps ahead of the mean at SS, because
-the gate heads a gated tree of its own, and the logic into the flop then misses setup by 310 ps
-(run cluster-clock-3).
-
-``tck`` is a separate domain of 20 ns, asynchronous to ``clk_geo``. Its start bit and the
-status bits cross through two-flop synchronizers, and the BIST fail flags are quasi-static and
-qualified by the synchronized done. In scan shift, ``clk_geo`` runs at 10 ns.
+Two items are still open after run cluster-clock-7. In that run 133 clock nets stay over 65 ps at
+SS on the strongest driver. The gate copies among them need buffers on their input nets, since a
+stronger copy only loads the net above it. The west port groups stand -34.8 to -54.4 ps from the
+mean at FF, partly outside the window, and no stage count brings both corners within it. That
+run did not judge clock-pin slew at TT or the port registers' skew in sign-off's measure.
 
 Power grid
 ----------
