@@ -1,10 +1,10 @@
 Muscovite-MVR interface
 =======================
 
-This document gives everything that can be seen at the ports of ``mvr_cluster`` and of its
-hardened partition ``mvr_slice``: the signals, the packet and beat formats, the registers,
-and the outcome wherever two requests meet on one resource. The testbench and the reference
-model are written from it. All data signals are active high unless the name ends in ``_n``.
+``mvr_cluster`` takes meshlets and configuration packets on one input stream and sends each
+view of a meshlet on its own view port, with a TAP for memory BIST and status and a scan port.
+Its eight slices are copies of the hardened partition ``mvr_slice``, whose ports are given last.
+All data signals are active high unless the name ends in ``_n``.
 
 Clocks and resets
 -----------------
@@ -17,7 +17,7 @@ Clocks and resets
      - description
    * - ``clk_geo``
      - in
-     - functional clock, 1,066 MHz (0.938 ns); 10 ns in scan shift
+     - functional clock, 1,066 MHz (0.938 ns), 10 ns (100 MHz) in scan shift
    * - ``rst_n``
      - in
      - reset of the ``clk_geo`` domain, active low, asserted asynchronously, released
@@ -74,8 +74,8 @@ Input stream
      - last beat of a packet
 
 A beat is transferred at a rising edge of ``clk_geo`` at which ``in_valid`` and ``in_ready``
-are both high. ``in_ready`` does not depend on ``in_valid`` in the same cycle. Every packet
-begins with a header beat, whose bits [7:0] give its type.
+are both high. ``in_ready`` does not depend on ``in_valid`` in the same cycle, and it is low
+while ``test_mode`` is 1. Every packet begins with a header beat, whose bits [7:0] give its type.
 
 .. list-table:: Packet types
    :header-rows: 1
@@ -88,8 +88,6 @@ begins with a header beat, whose bits [7:0] give its type.
      - configuration
    * - any other
      - discarded up to and including its ``in_last`` beat, ERR.HEADER set
-
-While ``test_mode`` is 1, ``in_ready`` is low.
 
 Meshlet packet
 ~~~~~~~~~~~~~~
@@ -298,7 +296,7 @@ Test access port
      - IEEE 1149.1
    * - ``tdo``
      - out
-     - changes on the falling edge of ``tck``; 0 outside Shift-IR and Shift-DR
+     - changes on the falling edge of ``tck``, 0 outside Shift-IR and Shift-DR
 
 The controller follows IEEE 1149.1. TMS and TDI are sampled on the rising edge of ``tck``.
 The instruction register has 4 bits, and Capture-IR loads 4'b0101. Data registers shift
@@ -334,9 +332,9 @@ towards TDO, bit 0 first.
    * - [0]
      - busy, a run is in progress
    * - [1]
-     - done, the last run has finished; cleared when a run starts and by ``rst_n``
+     - done, the last run has finished, cleared when a run starts and by ``rst_n``
    * - [41:2]
-     - fail, bit 2 + 5 * s + k for macro k of slice s; 0 for slices at or above ``NUM_SLICES``
+     - fail, bit 2 + 5 * s + k for macro k of slice s, 0 for slices at or above ``NUM_SLICES``
 
 Macro k of a slice: 0 and 1 are the shared-attribute banks 0 and 1, 2 and 3 the per-view
 banks 0 and 1, and 4 the triangle store.
@@ -371,7 +369,7 @@ Scan
      - 1 shifts every scan chain
    * - ``test_mode``
      - in
-     - 0 in functional mode, 1 in scan and BIST; holds the root clock gates open
+     - 0 in functional mode, 1 in scan and BIST, when it holds the root clock gates open
    * - ``scan_in[SCAN_CHAINS-1:0]``
      - in
      - chain inputs
@@ -381,13 +379,13 @@ Scan
 
 ``SCAN_CHAINS`` is 4 * ``NUM_SLICES`` + 6. Chains 4s to 4s + 3 run through slice s, and
 chains 4 * ``NUM_SLICES`` to 4 * ``NUM_SLICES`` + 5 through the top. The TAP, the reset and
-clock-crossing synchronizers stay out of the chains. Scan shifts at 100 MHz.
+clock-crossing synchronizers stay out of the chains.
 
 Slice interface
 ---------------
 
-The ports of ``mvr_slice``, the hardened partition. Every input is registered inside the
-slice at the boundary and every output comes from a register. ``bc_data`` and ``bc_last``
+Every input of ``mvr_slice`` is registered inside the slice at its boundary, and every output
+comes from a register. ``bc_data`` and ``bc_last``
 are shared by the slices of one half of the cluster (0 to 3 or 4 to 7), and every other signal
 belongs to one slice. A slice must use ``bc_data`` and ``bc_last`` only in a cycle in which its
 own ``bc_valid`` is high, because at other times they may hold another slice's beat or an older
@@ -479,8 +477,8 @@ the slice may present in the cycle two later. Every cycle with ``rv_valid`` high
 one beat, and the crossbar must take it. The slice sends views in ascending order, all of
 view v (or its marker) before any of view v + 1, and only views below N. A view with no
 surviving triangle gets one beat with ``rv_empty`` and ``rv_last`` set on the vertex return
-and one with ``rt_empty`` and ``rt_last`` set on the triangle return; the crossbar consumes
-them. The triangle return works alike.
+and one with ``rt_empty`` and ``rt_last`` set on the triangle return, and the crossbar
+consumes both. The triangle return works alike.
 
 ``st_done`` pulses once the last return beat or marker of the meshlet has been presented on
 both returns and every input beat has been taken from the FIFO.

@@ -6,9 +6,8 @@ from the mesh-shader output buffer, stores each one in one of eight slices, and 
 up to four views its own compacted copy: only the vertices that the view's surviving
 triangles reference, renumbered in ascending order, followed by the renumbered triangles. The
 block runs at 1,066 MHz (``clk_geo``, 0.938 ns) in ASAP7, with a 50 MHz IEEE 1149.1 TAP for
-memory BIST and status. What is seen at the ports is specified in the project's interface
-document (Muscovite-MVR interface). This document explains how the design delivers it and
-derives its sizes and margins.
+memory BIST and status. What is seen at its ports is specified in the Muscovite-MVR interface
+document.
 
 Data flow
 ---------
@@ -231,18 +230,17 @@ and one feeding slices 4 to 7 in the east half (``NUM_SLICES`` / 2 to a half). A
 in a cycle in which the distributor sends a beat to one of its own slices.
 
 The slices take the broadcast at their west ends, at x = 1.7, 174.5, 347.3 and 520.1 um. A
-single copy at the spine centre (x = 334 to 350 um) fed slices 0 and 1 from about 330 um away,
-and flat timing of run flat-timing-1 read setup at SS of -56.6, -66.4, -21.2 and -37.3 ps into
-slices 0, 1, 6 and 7, while slices 2 to 5 kept +82 to +125 ps. On slice 1 the top's part of the
-path was 597 ps against its 535 ps budget. No single place serves both ends, so each copy must
-stand between the west ends of its own slices, near x = 120 um and x = 465 um, and no slice is
-then fed from more than about 120 um. The distributor's bus runs from the west end to the east
-copy, a path inside the top with a whole period to cross about 465 um.
+single copy at the spine centre fed slices 0 and 1 from about 330 um away and failed setup into
+the four end slices (run flat-timing-1, slice 1's top part 597 ps against its 535 ps budget). No
+single place serves both ends, so each copy must stand between the west ends of its own slices,
+near x = 120 um and x = 465 um, and no slice is then fed from more than about 120 um. The
+distributor's bus runs from the west end to the east copy, a path inside the top with a whole
+period to cross about 465 um.
 
-Note that a slice's ``bc_data`` and ``bc_last`` may hold another slice's beat, or an older one
-when the other half has been sending. The slice writes them into its input FIFO only in a
-cycle with its own ``bc_valid`` set, so a stale copy is never used. Synthesis would merge two
-copies with the same enable, and the separate enables keep them apart.
+Since a copy serves four slices, a slice sees another slice's beat, or an older one, on
+``bc_data`` and ``bc_last`` whenever its own ``bc_valid`` is low, and must ignore them then
+(Muscovite-MVR interface, section "Slice interface"). Synthesis would merge two copies with the
+same enable, and the separate enables keep them apart.
 
 Crossbar
 ~~~~~~~~
@@ -259,8 +257,8 @@ port, in input order. The vertex channel reads it through its own pointer. An en
 until the port's triangle channel has retired its meshlet, and the triangle channel may serve
 an entry only once the vertex channel has retired it (design review R3). The heads of both
 channels are kept decoded in flops, so the 8-way grant and the select of each port start from
-registers and close in one cycle (requirement 7). The port registers have a two-entry skid, so
-``vp*_ready`` only feeds flops.
+registers and close in one cycle (the requirements' fixed latencies). The port registers have a
+two-entry skid, so ``vp*_ready`` only feeds flops.
 
 Eight entries suffice for the rate. With the largest meshlets a queue fills only when every
 slice holds a meshlet for its port, and the distributor stalls before it assigns a meshlet
@@ -289,9 +287,9 @@ Latency
      - view-port register, after the grant and select from registers in one cycle
 
 The beat is visible at ``vp<v>_vtx_*`` after E5, five cycles after the read, against the
-limit of seven (requirement 7). The crossbar's assertions ``vertex_latency`` and
-``triangle_latency`` check in every bench run that an uncontended beat at a slice port reaches
-its view port two edges later with the same data. The triangle path has the same depth.
+limit of seven (the requirements' fixed latencies). The crossbar's assertions
+``vertex_latency`` and ``triangle_latency`` check in every bench run that an uncontended beat at a
+slice port reaches its view port two edges later with the same data. The triangle path has the same depth.
 
 Configuration, BIST and TAP
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -300,10 +298,10 @@ The configuration registers sit beside the distributor, which applies a write be
 the next packet. The BIST controller steps March C- over all 40 macros at once, one operation a
 cycle on a registered bus to all slices, waits eight cycles for the last compares to reach the
 fail flags, and then raises done. The TAP's controller, instruction register and data
-registers are cleared asynchronously by ``trst_n``, as IEEE 1149.1 requires, and stay out of
-the scan chains, since ASAP7's scan flops have no asynchronous reset. Start, busy, done and
-the error bits cross between ``tck`` and ``clk_geo`` through two-flop synchronizers. The fail
-flags are static while the synchronized done is set and are captured only then.
+registers are cleared asynchronously by ``trst_n`` and stay out of the scan chains (section
+"Test"). Start, busy, done and the error bits cross between ``tck`` and ``clk_geo`` through
+two-flop synchronizers. The fail flags are static while the synchronized done is set and are
+captured only then.
 
 Reset
 ~~~~~
@@ -354,9 +352,8 @@ buffer. Eight slices give the cluster about 207,000 cells, the nearest of the al
 eight slices to the requirements' 200,000, so ``NUM_SLICES`` stays at 8. Six slices would
 give about 163,000.
 
-The second copy of the broadcast data (section "Spine") adds 257 flops to the top. In run
-cluster-synth-1 the top's netlist has 8,492 flops and 31,664 cells, against 8,235 and 31,496
-with a single copy under the same flow, and the spine holds 546 flops.
+The second copy of the broadcast data (section "Spine") adds 257 flops to the top (run
+cluster-synth-1).
 
 Floorplan
 ---------
@@ -421,14 +418,15 @@ than 102.06 um, that is up to 1,966 spine wires.
 The input stream enters on the west edge and the four view ports leave on the east edge.
 ``clk_geo`` enters at the middle of the west end, where the clock trunk starts, with ``rst_n``
 beside it, and the TAP and scan pins take the rest of the west edge. Pins on one layer stand at
-least four tracks apart (0.192 um on M4), ``clk_geo`` and ``rst_n`` included. The top routes signals on
-M1 to M7. M8 and M9 carry power only.
+least four tracks apart (0.192 um on M4), ``clk_geo`` and ``rst_n`` included. The top routes
+signals on M1 to M7. M8 and M9 carry power only.
 
 No cell is placed within 0.5 um of the outermost M5 strap pair at either end of the spine
-(3.24 um from the edge in the floorplan of commit d5558a2 on the present slice). There the pairs' via stacks down to the rails stand
-next to the pins, and the input and hold buffers that had filled those rows left the router a
-short on M3 at the west edge (run cluster-route-3). The strip is left to the pins' wires, and
-the held stream and view-port registers start one site further in.
+(3.24 um from the edge in the floorplan of commit d5558a2 on the present slice). There the
+pairs' via stacks down to the rails stand next to the pins, and the input and hold buffers that
+had filled those rows left the router a short on M3 at the west edge (run cluster-route-3). The
+strip is left to the pins' wires, and the held stream and view-port registers start one site
+further in.
 
 Clocking
 --------
@@ -442,43 +440,21 @@ corner and in every mode (design review R10). The same holds for the slice's por
 against the slice's own mean. ``tck`` is a separate domain, asynchronous to ``clk_geo``, whose
 crossings are described in section "Configuration, BIST and TAP".
 
-The top times each slice by the slice's Liberty view, so the view must hold what the slice's own
-timing assumes at its pins. The model that ``write_timing_model`` gives is nominal, because it sets
-the derates aside, and is timed from an ideal edge at each input. It also has one clock-to-output
-delay for each output, the latest, which the top then uses for hold too. On the final netlists of
-run cluster-route-3, flat timing found paths that neither level saw. Slice 7's ``scan_in[1]``
-is fed over about 350 um of spine wire with no repeater and gets a 1.03 ns edge, which adds
-155 ps to the slice's own path from that pin. Its setup read +51.5 ps at the top and -129.6 ps
-flat. The broadcast into slice 1 (``bc_data[120]``) lost 30 ps to the missing OCV and 40 ps to
-its 140 ps edge (-12.9 ps at the top, -66.4 ps flat). We therefore write the view with every data
-input at a 150 ps edge and replace its setup and hold values with derated ones (setup at that
-edge, hold at an ideal one). Each input pin also takes 150 ps as its transition limit, so the top's
-own checks and repair hold the spine's wires to it. The clock-to-output arcs still give the latest
-arrival, 43 ps later at SS than the earliest on ``rv_data[52]``. Across all outputs the earliest
-derated arrival is 0.86 of the view's delay at SS and 0.89 at FF (slice of run slice-route-3), so
-the top's constraints derate the slices' early delays to 0.85 in place of 0.95. Hold from the slice
-returns into the crossbar is then judged at the top, and flat timing (``make flat-timing``) checks it.
-
-Each slice and the crossbar has a root clock gate whose enable comes from a flop beside it on
-the ungated branch, and 157 gates that synthesis infers for registers with a common enable.
-The root gates take ``test_mode`` as their test enable, so they are open in scan and BIST. The
-inferred gates take ``scan_en``, so they are open in scan shift and follow their enables in BIST
-and scan capture, because the registers behind them have lost their own enables. The idle limit stops the clocks near the roots, so
-each enable must reach its gate within one 938 ps period. A slice gate is open from
-``bc_wake``, two cycles before the first beat, until ``st_done``. The crossbar gate is open
-while any meshlet is outstanding or any port register holds a beat.
-
 Clock gates
 ~~~~~~~~~~~
 
 Each slice and the crossbar has a root clock gate behind ``mvr_clock_gate``, whose enable comes
-from a flop on the ungated branch. Synthesis infers a further gate for every group of four or
-more registers with a common enable, except where an input port drives the enable through logic
-alone (the crossbar section above). The root gates take ``test_mode`` as their test enable, so
-they are open in scan and BIST. The inferred gates take ``scan_en``, so they are open in scan
-shift and follow their enables in BIST and scan capture, because the registers behind them have
-lost their own enables. The idle limit stops the clocks near the roots, so each root gate's
-enable must reach its gate within one 938 ps period.
+from a flop beside it on the ungated branch. Synthesis infers a further gate for every group of
+four or more registers with a common enable (157 in each slice). A register whose enable an input
+port drives through logic alone keeps its own enable, because a gate's enable is due ahead of the
+gate's early clock, which the port's budget does not allow for. The root gates take ``test_mode``
+as their test enable, so they are open in scan and BIST. The inferred gates take ``scan_en``, so
+they are open in scan shift and follow their enables in BIST and scan capture, because the
+registers behind them have lost their own enables.
+
+The idle limit stops the clocks near the roots, so each root gate's enable must reach its gate
+within one clock period. A slice gate is open from ``bc_wake`` until ``st_done``. The crossbar
+gate is open while any meshlet is outstanding or any port register holds a beat.
 
 .. list-table:: Registers of ``clk_geo`` in the top, by gate (synthesis of commit 4bd822f)
    :header-rows: 1
@@ -502,8 +478,24 @@ enable must reach its gate within one 938 ps period.
 
 The TAP's 74 registers run on ``tck``, 46 of them behind two inferred gates.
 
-A slice gate is open from ``bc_wake``, two cycles before the first beat, until ``st_done``.
-The crossbar gate is open while any meshlet is outstanding or any port register holds a beat.
+Slice timing view
+~~~~~~~~~~~~~~~~~
+
+The top times each slice by the slice's Liberty view, so the view must hold what the slice's own
+timing assumes at its pins. The model that ``write_timing_model`` gives is nominal, because it
+sets the derates aside, and is timed from an ideal edge at each input. It also has one
+clock-to-output delay for each output, the latest, which the top then uses for hold too. Flat
+timing of run flat-timing-1 therefore failed paths that neither level saw, such as slice 7's
+``scan_in[1]`` behind 350 um of unrepeated spine wire (+51.5 ps at the top, -129.6 ps flat).
+
+We write the view with every data input at a 150 ps edge and replace its setup and hold values
+with derated ones (setup at that edge, hold at an ideal one). Each input pin also takes 150 ps as
+its transition limit, so the top's own checks and repair hold the spine's wires to it. The
+clock-to-output arcs still give the latest arrival. Across all outputs the earliest derated
+arrival is 0.86 of the view's delay at SS and 0.89 at FF (slice of run slice-route-3), so the
+top's constraints derate the slices' early delays to 0.85 in place of 0.95. Hold from the slice
+returns into the crossbar is then judged at the top, and flat timing (``make flat-timing``)
+checks it.
 
 Tree
 ~~~~
@@ -775,7 +767,8 @@ Each component over its share was strengthened as follows.
 Sign-off's drop check reads 0.35% on each rail with this grid (run slice-grid-1), against
 1.17% (VDD) and 1.64% (VSS) with the old one. The straps take about 14% of the M5 and M6 tracks,
 where global routing of the slice fills about 8%. At global route the slice does not overflow,
-and after repair its setup is within 1 ps of the old grid's on the same placement.
+and after repair its setup is within 1 ps of the old grid's on the same placement (runs
+slice-groute-1 and slice-groute-2).
 
 The grid plan below is read from the final databases of both levels. Offsets are measured from the
 core's lower or left edge to the centre of the first strap, and spacing is the gap between the
@@ -795,8 +788,8 @@ synchronizer stay out of the chains. IEEE 1149.1 needs ``trst_n`` to clear the T
 asynchronously, also with ``tck`` stopped, and ASAP7's scan flops have no asynchronous reset.
 The TAP also runs on ``tck``, not on the scan clock.
 
-Memory BIST runs March C- on all 40 macros at ``clk_geo`` in mode ``bist`` (``test_mode`` at 1),
-started and read through the TAP.
+Memory BIST runs in mode ``bist`` (``test_mode`` at 1), as the Muscovite-MVR interface gives it
+in section "Memory BIST".
 
 Verification
 ------------
