@@ -229,13 +229,15 @@ The broadcast data and ``bc_last`` have two copies, one feeding slices 0 to 3 in
 and one feeding slices 4 to 7 in the east half (``NUM_SLICES`` / 2 to a half). A copy loads only
 in a cycle in which the distributor sends a beat to one of its own slices.
 
-The slices take the broadcast at their west ends, at x = 1.7, 174.5, 347.3 and 520.1 um. A
+The slices take the broadcast near their west ends, which stand at x = 1.7, 179.7, 357.7 and
+535.7 um at the freeze outline (Muscovite-MVR integration notes, section "Outline and slices"). A
 single copy at the spine centre fed slices 0 and 1 from about 330 um away and failed setup into
 the four end slices (run flat-timing-1, slice 1's top part 597 ps against its 535 ps budget). No
 single place serves both ends, so each copy must stand between the west ends of its own slices,
-near x = 120 um and x = 465 um, and no slice is then fed from more than about 120 um. The
-distributor's bus runs from the west end to the east copy, a path inside the top with a whole
-period to cross about 465 um.
+midway between the broadcast pins of its two columns. The floorplan of the freeze outline puts
+them at x = 132.3 and 488.3 um (floorplan of run cluster-clock-7), and no slice is then
+fed from more than about 130 um. The distributor's bus runs from the west end to the east copy, a
+path inside the top with a whole period to cross about 490 um.
 
 Since a copy serves four slices, a slice sees another slice's beat, or an older one, on
 ``bc_data`` and ``bc_last`` whenever its own ``bc_valid`` is low, and must ignore them then
@@ -433,7 +435,7 @@ Clocking
 
 ``clk_geo`` runs from its pin on the west edge as a trunk of three repeaters to the spine
 centre. There it splits into the slice tree, which clocks the eight slice pins, and the register
-tree, which clocks the top's 8,155 registers. Port budgets count from the mean clock arrival of
+tree, which clocks the top's registers. Port budgets count from the mean clock arrival of
 the top's registers, so insertion delay cancels, and the registers of ``in_*`` at the west end
 and of ``vp*`` at the east end must lie within 47 ps (5% of the period) of that mean at every
 corner and in every mode (design review R10). The same holds for the slice's port registers
