@@ -232,8 +232,7 @@ $(CLUSTER)/final.gds: $(CLUSTER)/stamps/final
 	klayout -zz -rd design=mvr_cluster -rd def_file=$(CLUSTER)/final.def -rd gds_file=$@ \
 	  -rd slice_gds=$(SLICE)/views/mvr_slice.gds -r flow/mvr_cluster/gds.py > $(CLUSTER)/logs/gds.log 2>&1 \
 	  || { cat $(CLUSTER)/logs/gds.log; exit 1; }
-	klayout -zz -rd def_file=$(CLUSTER)/final.def -rd slice_lef=$(SLICE)/views/mvr_slice.lef \
-	  -rd png_file=$(CLUSTER)/final.png -r flow/mvr_cluster/layout_image.py
+	klayout -zz -rd gds_file=$@ -rd png_file=$(CLUSTER)/final.png -r flow/mvr_cluster/layout_image.py
 
 -include signoff/signoff.mk
 -include scripts/checks.mk
