@@ -89,8 +89,11 @@ $(SLICE)/stamps/final: $(SLICE)/eco.odb FORCE
 $(SLICE)/final.gds: $(SLICE)/stamps/final
 	$(TIMED) env $(SLICE_ENV) $(OPENROAD) -log $(SLICE)/logs/slew_trim.log flow/lib/slew_trim.tcl
 	$(TIMED) env $(SLICE_ENV) $(OPENROAD) -log $(SLICE)/logs/final.log flow/lib/final.tcl
+	# klayout exits 0 on a script's sys.exit, so the GDS must be seen written
+	rm -f $@
 	klayout -zz -rd design=mvr_slice -rd def_file=$(SLICE)/final.def -rd gds_file=$@ -r flow/lib/gds.py \
 	  > $(SLICE)/logs/gds.log 2>&1 || { cat $(SLICE)/logs/gds.log; exit 1; }
+	test -s $@ || { cat $(SLICE)/logs/gds.log; echo "$@ not written"; exit 1; }
 	klayout -zz -rd def_file=$(SLICE)/final.def -rd png_file=$(SLICE)/final.png -r flow/lib/layout_image.py
 
 # One session for each corner, so every view keeps its own clock-to-output. The hand-off views
@@ -229,9 +232,11 @@ $(CLUSTER)/stamps/final: $(CLUSTER)/eco.odb FORCE
 
 $(CLUSTER)/final.gds: $(CLUSTER)/stamps/final
 	$(CLUSTER_TIMED) env $(CLUSTER_ENV) $(OPENROAD) -log $(CLUSTER)/logs/final.log flow/mvr_cluster/final.tcl
+	rm -f $@
 	klayout -zz -rd design=mvr_cluster -rd def_file=$(CLUSTER)/final.def -rd gds_file=$@ \
 	  -rd slice_gds=$(SLICE)/views/mvr_slice.gds -r flow/mvr_cluster/gds.py > $(CLUSTER)/logs/gds.log 2>&1 \
 	  || { cat $(CLUSTER)/logs/gds.log; exit 1; }
+	test -s $@ || { cat $(CLUSTER)/logs/gds.log; echo "$@ not written"; exit 1; }
 	klayout -zz -rd gds_file=$@ -rd png_file=$(CLUSTER)/final.png -r flow/mvr_cluster/layout_image.py
 
 -include signoff/signoff.mk

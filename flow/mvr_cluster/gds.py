@@ -25,7 +25,7 @@ relative = [os.path.relpath(platform + "/lef/" + name, def_folder) for name in l
 relative.append(os.path.relpath(slice_lef, def_folder))
 for path in relative:
     if not os.path.isfile(os.path.join(def_folder, path)):
-        sys.exit("gds: LEF %s not found from %s" % (path, def_folder))
+        raise RuntimeError("gds: LEF %s not found from %s" % (path, def_folder))
 options.lefdef_config.lef_files = relative
 options.lefdef_config.read_lef_with_def = False
 
@@ -61,7 +61,7 @@ def signature(cell):
 slice_layout = pya.Layout()
 slice_layout.read(slice_gds)
 if not slice_layout.has_cell(slice_name):
-    sys.exit("gds: %s holds no cell %s" % (slice_gds, slice_name))
+    raise RuntimeError("gds: %s holds no cell %s" % (slice_gds, slice_name))
 renamed = 0
 for cell in list(slice_layout.each_cell()):
     if cell.name == slice_name or cell.name in kit_cells or black_boxes.match(cell.name):
@@ -93,7 +93,7 @@ if not output.has_cell(slice_name) or output.cell(slice_name).is_empty():
     print("gds: the slice has no layout")
     errors += 1
 if errors:
-    sys.exit("gds: %d errors" % errors)
+    raise RuntimeError("gds: %d errors" % errors)
 
 output.write(gds_file)
 print("gds: %s written, %d cells, %d slice vias renamed" % (gds_file, output.cells(), renamed))
