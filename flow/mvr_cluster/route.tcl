@@ -1,4 +1,4 @@
-# mvr_cluster global routing stage: global route that stops on overflow, repair on its parasitics
+# mvr_cluster global routing stage: repair on placement estimates, then a global route that stops on overflow
 
 source flow/lib/common.tcl
 source flow/mvr_cluster/views.tcl
@@ -27,24 +27,14 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
 
-# Global route
-# Without -allow_congestion the router stops on overflow, and the stage with it.
-pin_access
-global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
-
 # Timing and repair on placement estimates
 # Global-route parasitics put the clock tree of run cluster-clock-4 75 to 311 ps later than its placement
 # estimate (hold -186 ps at SS on 11,120 endpoints, run cluster-groute-4), while on the routed cluster of
 # run cluster-route-3 the placement estimate came within -2 to +61 ps of sign-off's extraction (run
-# cluster-clock-5). The route is kept for its congestion and as the guides of detailed routing.
-estimate_parasitics -global_routing
-report_corner_slack $reports/groute_parasitics.rpt $corners
-estimate_parasitics -placement
+# cluster-clock-5). So repair needs no global route, which is made once, after it. With the router
+# following the repair incrementally, OpenROAD crashed (signal 11) in detailed_placement (addDirtyNet)
+# and, started before repair, in its buffer removal (GlobalRouter::removeNet), run cluster-groute-5 and -6.
 report_corner_slack $reports/groute_before_repair.rpt $corners
-
-# The router follows the repair's edits from here: started after it, it crashed on the repair's new nets
-# in detailed_placement (addDirtyNet, signal 11, run cluster-groute-5)
-global_route -start_incremental
 
 # Setup repair works on half the violating endpoints with a margin. With 20% and none, it spent its passes
 # on the slices' scan inputs and left bc_data into slices 0 and 1 on BUFx2 stages, 44.8 ps short after
@@ -54,9 +44,14 @@ repair_timing -setup -setup_margin 10 -repair_tns 50
 # Hold is repaired on the clock stage's estimate with its margin. With 30 ps the repair set out to buffer
 # 9,859 endpoints that were met (run cluster-groute-5); the ECO stage repairs on extraction what is left.
 repair_timing -hold -hold_margin $hold_margin_ps
-
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+
+# Global route
+# Without -allow_congestion the router stops on overflow, and the stage with it.
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_slack $reports/groute_parasitics.rpt $corners
 
 estimate_parasitics -placement
 report_corner_slack $reports/groute_slack.rpt $corners
