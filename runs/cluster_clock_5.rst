@@ -153,6 +153,38 @@ routed globally without overflow (15.2% of all capacity, 1,190,976 um) and read:
 Its first try, with the 30 ps hold margin of the global-route estimate, set out to buffer 9,859
 endpoints that were met and was stopped. The second crashed after the repair, in
 ``detailed_placement`` under the incremental global route (``GlobalRouter::addDirtyNet``, signal 11),
-since the incremental route was started after the repair and did not know its new nets. The stage
-now starts it before the repair; the third try and detailed routing were running when this record
-was written.
+since the incremental route was started after the repair and did not know its new nets.
+
+Runs cluster-groute-6 and -7
+----------------------------
+
+Run cluster-groute-6 (commit 0e4b3f2) started the incremental global route before the repair. The
+setup repair then crashed in its first buffer removal, inside the router's own bookkeeping::
+
+    Signal 11 received
+     2# grt::GlobalRouter::removeNet(odb::dbNet*)
+     3# odb::dbNet::destroy(odb::dbNet*)
+     4# odb::dbNet::mergeNet(odb::dbNet*)
+     5# rsz::UnbufferMove::removeBuffer(sta::Instance*)
+
+Since the stage repairs on placement estimates, the repair needs no global route at all. Run
+cluster-groute-7 (commit d9f3967) repairs first, legalizes, and then routes globally once, with no
+incremental routing. Its repair repeated cluster-groute-5's to the picosecond (setup -46.2 to -1.1 ps
+at SS, 35 hold buffers, 4,324 hold buffers in all), and the global route after it has no overflow
+(15.3% of capacity, 1 min 55 s). The stage took 641 s at eight threads.
+
+.. list-table:: Run cluster-groute-7 (ps)
+   :header-rows: 1
+
+   * - point
+     - setup WNS / TNS at SS
+     - hold WNS SS / TT / FF
+   * - placement estimates, before repair
+     - -46.2 / -7,542
+     - met / met / met
+   * - placement estimates, after repair and legalization
+     - -4.0 / -6.0
+     - met / met / met
+   * - global-route parasitics after repair, for comparison
+     - -187.0 / -83,284
+     - -13.5 / -27.1 / -47.1

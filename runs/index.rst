@@ -258,6 +258,36 @@ macros. The records below the table give the cause and the fix.
      - not run
      - not run
      - not measured
+   * - cluster-groute-5 (cluster_clock_5.rst)
+     - a675edd
+     - mvr_cluster
+     - global route, crashed in legalization after repair
+     - -1.1 (placement estimates, after repair)
+     - -1.1
+     - met (35 hold buffers)
+     - 0
+     - not run
+     - not measured
+   * - cluster-groute-6 (cluster_clock_5.rst)
+     - 0e4b3f2
+     - mvr_cluster
+     - global route, crashed in setup repair
+     - -46.2 (before repair)
+     - -7,413 (the repair's count, before repair)
+     - not run
+     - 0
+     - not run
+     - not measured
+   * - cluster-groute-7 (cluster_clock_5.rst)
+     - d9f3967
+     - mvr_cluster
+     - global route
+     - -4.0 (placement estimates)
+     - -6.0
+     - met (4,324 hold buffers)
+     - 0
+     - not run
+     - not measured
 
 Records
 -------
