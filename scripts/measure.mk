@@ -66,8 +66,8 @@ flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	rm -f $(FLAT_DIR)/*.txt $(FLAT_DIR)/boundary.spef
 	$(foreach mode,func shift bist,$(foreach corner,SS FF,$(call flat_session,$(FLAT_DIR),$(mode),$(corner))))
-	env FLAT_OUT=$(FLAT_DIR) $(FLAT_TIMING) > $(FLAT_DIR)/verdict.log 2>&1 || { grep -E "^(PASS|OPEN|FAIL|FLAT|Error)" $(FLAT_DIR)/verdict.log; exit 1; }
-	grep -E "^(PASS|OPEN|FAIL|FLAT)" $(FLAT_DIR)/verdict.log
+	env FLAT_OUT=$(FLAT_DIR) $(FLAT_TIMING) > $(FLAT_DIR)/verdict.log 2>&1 || { grep -E "^(PASS|OPEN|FAIL|FLAT|BROADCAST|Error)" $(FLAT_DIR)/verdict.log; exit 1; }
+	grep -E "^(PASS|OPEN|FAIL|FLAT|BROADCAST)" $(FLAT_DIR)/verdict.log
 
 # The check must fail on a slice copy whose cells are three times slower on the late side, as a
 # tree that reaches one copy late would make them
@@ -76,7 +76,7 @@ flat-timing-bad:
 	@mkdir -p $(MEASURE)/flat_timing_bad
 	$(call flat_session,$(MEASURE)/flat_timing_bad,func,FF,FLAT_EDIT=$(FLAT_BAD_CASE)/late_slice.tcl)
 	! env FLAT_OUT=$(MEASURE)/flat_timing_bad FLAT_SESSIONS=func_FF $(FLAT_TIMING) > $(MEASURE)/flat_timing_bad/verdict.log 2>&1
-	grep -E "^(PASS|OPEN|FAIL)" $(MEASURE)/flat_timing_bad/verdict.log
+	grep -E "^(PASS|OPEN|FAIL|BROADCAST)" $(MEASURE)/flat_timing_bad/verdict.log
 	grep -qE -f $(FLAT_BAD_CASE)/expected.txt $(MEASURE)/flat_timing_bad/verdict.log
 
 # ---------------------------------------------------------------------------------------------

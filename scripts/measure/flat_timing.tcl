@@ -282,9 +282,11 @@ if { [info exists ::env(FLAT_MODE)] } {
   link_design mvr_cluster
 
   set copies {}
+  set copy_cells [dict create]
   foreach cell [get_cells *] {
     if { [get_property $cell ref_name] eq "mvr_slice" } {
       lappend copies [get_full_name $cell]
+      dict set copy_cells [get_full_name $cell] $cell
     }
   }
   if { [llength $copies] == 0 } {
@@ -429,6 +431,46 @@ if { [info exists ::env(FLAT_MODE)] } {
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
     > $out/${mode}_${corner}_hold.rpt
 
+  # Broadcast into each slice copy
+  # Each copy is timed through its own bc_* input pins, since every slice takes the broadcast at its
+  # own west end, away from the spine's retiming registers. A copy without such a pin or path gets a
+  # line with no figure, which the verdict fails.
+  set broadcast_started [clock milliseconds]
+  foreach copy $copies {
+    set through {}
+    set ports {}
+    foreach pin [get_pins -of_objects [dict get $copy_cells $copy]] {
+      set port [string range [get_full_name $pin] [string length $copy/] end]
+      if { [regexp {^(bc_valid|bc_data|bc_last|bc_wake)(\[\d+\])?$} $port -> name] && [get_property $pin direction] eq "input" } {
+        lappend through $pin
+        lappend ports $name
+      }
+    }
+    set absent {}
+    foreach name {bc_valid bc_data bc_last bc_wake} {
+      if { $name ni $ports } {
+        lappend absent $name
+      }
+    }
+    foreach side {max min} {
+      set check [expr { $side eq "max" ? "setup" : "hold" }]
+      if { [llength $absent] > 0 } {
+        lappend figures [list broadcast $copy $check none "no input pin [join $absent {, }]"]
+        continue
+      }
+      set paths [find_timing_paths -through $through -path_delay $side -group_path_count 1 -sort_by_slack]
+      if { [llength $paths] == 0 } {
+        lappend figures [list broadcast $copy $check none "no path through its [llength $through] broadcast pins"]
+        continue
+      }
+      set path_end [lindex $paths 0]
+      lappend figures [list broadcast $copy $check [ps [$path_end slack]] [get_full_name [$path_end pin]] \
+        [get_full_name [get_property $path_end startpoint]]]
+    }
+  }
+  puts [format "Broadcast paths into %d slice copies took %.1f s" [llength $copies] \
+    [expr { ([clock milliseconds] - $broadcast_started) / 1000.0 }]]
+
   lappend figures [list seconds [expr { ([clock milliseconds] - $started) / 1000.0 }]]
   set stream [open $out/${mode}_${corner}.txt w]
   puts $stream [list session $mode $corner [llength $copies]]
@@ -500,6 +542,7 @@ foreach session $sessions {
   lassign $header -> mode corner copies
   array unset found
   array unset regions
+  array unset broadcast
   foreach line [lrange $lines 1 end] {
     switch -- [lindex $line 0] {
       missing {
@@ -521,6 +564,10 @@ foreach session $sessions {
       region {
         lassign $line -> side region worst total failing
         set regions($side,$region) [list $worst $total $failing]
+      }
+      broadcast {
+        lassign $line -> copy check
+        set broadcast($copy,$check) [lrange $line 3 end]
       }
       seconds {
         set seconds [expr { $seconds + [lindex $line 1] }]
@@ -566,6 +613,35 @@ foreach session $sessions {
       $wns $tns $failing $worst_pin $worst_region $slice_worst $slice_copy $top_worst [join $alone ", "] \
       [lindex $found(internal,$check) 0] [lindex $found(arrival) 1] [lindex $found(arrival) 0]]
     result ${check}_$session [expr { $wns >= 0.0 }] $text
+  }
+
+  # Broadcast into each slice copy, a line each. These figures judge nothing, but every copy must
+  # have them.
+  set broadcast_copies [lsort -unique [lmap key [array names broadcast] { lindex [split $key ,] 0 }]]
+  set unmeasured {}
+  if { [llength $broadcast_copies] != $copies } {
+    lappend unmeasured "[llength $broadcast_copies] of $copies slice copies"
+  }
+  foreach copy [lsort -dictionary $broadcast_copies] {
+    set text {}
+    foreach check {setup hold} {
+      if { ![info exists broadcast($copy,$check)] } {
+        lappend unmeasured "$copy $check no line"
+        lappend text "$check none"
+        continue
+      }
+      lassign $broadcast($copy,$check) slack endpoint startpoint
+      if { ![string is double -strict $slack] } {
+        lappend unmeasured "$copy $check $endpoint"
+        lappend text "$check none ($endpoint)"
+        continue
+      }
+      lappend text [format "%s %+.1f ps at %s from %s" $check $slack $endpoint $startpoint]
+    }
+    puts "BROADCAST $mode $corner $copy [join $text {, }]"
+  }
+  if { [llength $unmeasured] > 0 } {
+    result broadcast_$session 0 "no broadcast figures for [join $unmeasured {; }]"
   }
 }
 
