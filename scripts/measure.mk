@@ -70,7 +70,7 @@ flat-timing:
 	grep -E "^(PASS|OPEN|FAIL|FLAT|BROADCAST)" $(FLAT_DIR)/verdict.log
 
 # The check must fail on a slice copy whose cells are three times slower on the late side, as a
-# tree that reaches one copy late would make them
+# tree that reaches one copy late would make them, and on a copy that no broadcast path reaches
 flat-timing-bad:
 	rm -rf $(MEASURE)/flat_timing_bad
 	@mkdir -p $(MEASURE)/flat_timing_bad
@@ -78,6 +78,7 @@ flat-timing-bad:
 	! env FLAT_OUT=$(MEASURE)/flat_timing_bad FLAT_SESSIONS=func_FF $(FLAT_TIMING) > $(MEASURE)/flat_timing_bad/verdict.log 2>&1
 	grep -E "^(PASS|OPEN|FAIL|BROADCAST)" $(MEASURE)/flat_timing_bad/verdict.log
 	grep -qE -f $(FLAT_BAD_CASE)/expected.txt $(MEASURE)/flat_timing_bad/verdict.log
+	grep -qE -f $(FLAT_BAD_CASE)/expected_broadcast.txt $(MEASURE)/flat_timing_bad/verdict.log
 
 # ---------------------------------------------------------------------------------------------
 # Static drop of each rail through both levels at 1.25 times peak power, and its maps, from the
