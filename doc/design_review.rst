@@ -209,7 +209,8 @@ the requirements and the changed sections of the specification alone.
      - medium
      - The floorplan derives each copy's place from the placed slices' broadcast pins and
        prints it, so it follows the outline.
-     - the floorplan log of the next cluster run, and flat timing on it (open)
+     - the floorplan log of run cluster-clock-7: copies at x = 132.30 and 488.27 um, each at most
+       125.7 um from its farthest broadcast pin; flat timing on the next routed cluster (open)
    * - C5
      - The east copy is loaded from the distributor's broadcast register at the west end, about
        465 um away, in one cycle, and its enable drives 257 registers, probably through an
