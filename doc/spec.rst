@@ -836,3 +836,29 @@ valid/ready rules, the order rule between the channels of a port, and a watchdog
      - traffic in the first cycle after reset, the latency of a one-vertex meshlet, the order
        queue filled on each port with triangles held (S1), and a long meshlet right behind a
        three-beat one that took the last free slice, which must wait for that slice (S2)
+
+Sign-off's mutants of the cluster leave three survivors, each read against the RTL and simulated
+with the mutant against the original in every run (run cluster-signoff-6):
+
+.. list-table:: Surviving mutants of the cluster
+   :header-rows: 1
+
+   * - mutant
+     - why no port sees it
+   * - ``u_slice_ctrl`` enters emit one cycle after ``meshlet_start`` without waiting for
+       ``loaded`` (``rtl/mvr_slice_ctrl.sv``, line 66)
+     - Load and emit look the same from outside, and ``done`` needs ``finished``, which rises
+       at least two cycles after ``loaded``. The state differed in 59,392 cycles of the twelve
+       runs, ``busy`` and ``done`` never.
+   * - the triangle word's ``rt_view``, ``rt_last`` and ``rt_empty`` load on every cycle, not
+       only on a pop (``rtl/mvr_assemble.sv``, line 289)
+     - They follow the FIFO head while ``rt_valid`` is low and are right in every valid cycle,
+       and the crossbar reads them only with ``rt_valid``.
+   * - slice 3's root gate enable held at 1 (``rtl/mvr_clock_gate.sv``, line 9)
+     - Only clock activity changes: the gated registers are reset or read only with a valid.
+       A bench probe on the gate's output caught it, but sign-off's design check forbids a bench
+       that reaches inside the design. The idle ratio (``make idle-ratio``) measures what the
+       gate saves; it has not been run on this mutant.
+
+The first two are equivalent at the cluster's ports by this reading, not by a proof: sign-off's
+prover gave up on them at this size.

@@ -288,6 +288,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - not run
      - not measured
+   * - cluster-route-4 (cluster_route_4.rst)
+     - d9f3967
+     - mvr_cluster
+     - GDS from the routed database before the ECO, whole sign-off run cluster-signoff-6
+     - -54.7 (-98.6 at an output port)
+     - -4,552
+     - -28.3 (FF)
+     - 0
+     - 0 markers; signoff drc, lvs and routing pass
+     - 7,551
 
 Records
 -------
@@ -312,3 +322,4 @@ Records
    cluster_clock_3
    cluster_clock_4
    cluster_clock_5
+   cluster_route_4
