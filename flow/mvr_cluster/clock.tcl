@@ -22,8 +22,8 @@ set clock_sink_cluster_diameter 40
 set clock_delay_buffer BUFx4f_ASAP7_75t_R
 set slice_clock_buffer BUFx12f_ASAP7_75t_R
 
-# Each column buffer of the slice tree drives two slice pins across the spine, 38 fF, which a BUFx12f
-# passed at 65 ps of slew at TT against 60 (run cluster-route-2)
+# Each column buffer of the slice tree drives a buffer beside each of the two slice pins across the
+# spine, and those drive a slice pin of 19 fF each
 set slice_column_buffer BUFx16f_ASAP7_75t_R
 
 # Slice clock pins

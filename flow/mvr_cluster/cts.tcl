@@ -183,27 +183,69 @@ proc time_clock_tree { } {
 }
 
 # Clock net split
-# A buffer's loads in groups of eight by location, each group behind a buffer of its own at its centre.
-# Returns the buffers added.
+# A clock net's loads in groups of eight by location, each group behind a buffer of its own. A group more
+# than 60 um from the driver gets its buffer halfway there, so that the buffer repeats the long wire too:
+# the builder's upper nets ran up to 146 um from a BUFx24 at 118 ps of slew at SS (run cluster-clock-7),
+# and a buffer at the group's centre would have left that wire on the split net. Returns the buffers added.
 proc split_clock_net { net } {
   global slice_clock_buffer
   set block [ord::get_db_block]
+  set driver ""
   set items {}
+  set farthest 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "" } {
+    return 0
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
   foreach iterm [$net getITerms] {
     if { [$iterm isInputSignal] } {
       lassign [$iterm getAvgXY] found x y
       lappend items [list $iterm $x $y]
+      set farthest [expr { max($farthest, [ord::dbu_to_microns [expr { abs($x - $driver_x) + abs($y - $driver_y) }]]) }]
     }
   }
-  if { [llength $items] <= 2 } {
+  # A split of two near loads gains nothing
+  if { [llength $items] == 0 || ([llength $items] <= 2 && $farthest < 30.0) } {
+    return 0
+  }
+  # Far loads go in halves at least, so that loads on opposite sides of the driver, as at a node of the
+  # builder's H-tree, do not share a buffer at the driver's own place
+  set size 8
+  if { $farthest > 60.0 } {
+    set size [expr { min(8, ([llength $items] + 1) / 2) }]
+  }
+  set groups [cluster_pins $items $size]
+  set places {}
+  foreach group $groups {
+    lassign [sinks_centre [lmap item $group { lindex $item 0 }]] x y
+    if { [ord::dbu_to_microns [expr { abs($x - $driver_x) + abs($y - $driver_y) }]] > 60.0 } {
+      set x [expr { ($x + $driver_x) / 2 }]
+      set y [expr { ($y + $driver_y) / 2 }]
+    }
+    lappend places [list $x $y]
+  }
+  # One buffer beside the driver would only repeat it
+  if { [llength $groups] == 1 &&
+       [ord::dbu_to_microns [expr { abs($x - $driver_x) + abs($y - $driver_y) }]] < 10.0 } {
     return 0
   }
   set master [[ord::get_db] findMaster $slice_clock_buffer]
   set added 0
-  foreach group [cluster_pins $items 8] {
+  set index 0
+  foreach group $groups place $places {
     set pins [lmap item $group { lindex $item 0 }]
-    lassign [sinks_centre $pins] x y
-    set name [$net getName]_split_$added
+    lassign $place x y
+    # A net split before keeps the names of its first split
+    while { [$block findNet [$net getName]_split_$index] ne "NULL" ||
+            [$block findInst [$net getName]_split_${index}_buf] ne "NULL" } {
+      incr index
+    }
+    set name [$net getName]_split_$index
     set buffer [odb::dbInst_create $block $master ${name}_buf]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -220,25 +262,69 @@ proc split_clock_net { net } {
   return $added
 }
 
+# Gate copy split
+# A leaf's gate copy whose loads are still slow on the strongest ICG becomes two copies side by side, each
+# with half its loads by location. A buffer behind the copy would clock its registers a stage later than
+# the other registers of the gate. Returns the copies added.
+proc split_gate_copy { net gate } {
+  set block [ord::get_db_block]
+  set items {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend items [list $iterm $x $y]
+    }
+  }
+  if { [llength $items] < 2 } {
+    return 0
+  }
+  set groups [cluster_pins $items [expr { ([llength $items] + 1) / 2 }]]
+  set clock [[$gate findITerm CLK] getNet]
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    while { [$block findNet [$gate getName]_split_$index] ne "NULL" ||
+            [$block findInst [$gate getName]_split_${index}_gate] ne "NULL" } {
+      incr index
+    }
+    set pins [lmap item $group { lindex $item 0 }]
+    lassign [sinks_centre $pins] x y
+    set output [odb::dbNet_create $block [$gate getName]_split_$index]
+    $output setSigType CLOCK
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $output
+    }
+    set copy [leaf_gate $gate [$gate getName]_split_${index}_gate $clock $x $y $output]
+    $copy swapMaster [$gate getMaster]
+  }
+  lassign [sinks_centre [lmap item [lindex $groups 0] { lindex $item 0 }]] x y
+  $gate setLocation $x $y
+  return [expr { [llength $groups] - 1 }]
+}
+
 # Clock drivers by slew
 # Each clock net whose loads see more than the limit at SS takes the next stronger driver of its kind,
-# for at most four rounds. Sign-off's limit is 60 ps at TT, where slews are about three quarters of those
-# at SS; the limit here leaves 10 ps for extraction.
-set clock_slew_limit_ss 65
+# for at most six rounds. Sign-off's limit is 60 ps at TT. Where the wire sets the slew it hardly
+# changes with the corner: the builder's upper nets read 0.97 of their SS slew at TT, the gate copies
+# 0.79 (run cluster-clock-7). The limit at SS is therefore the 50 ps that the tree aims at for TT,
+# which leaves 10 ps for extraction.
+set clock_slew_limit_ss 50
 proc fix_clock_slews { limit_ps } {
   set ladders {
     ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
     BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
   }
   set block [ord::get_db_block]
-  for { set round 0 } { $round < 4 } { incr round } {
+  for { set round 0 } { $round < 6 } { incr round } {
     set resized 0
     set strongest {}
     set failed 0
+    set over 0
     foreach net [$block getNets] {
       if { [$net getSigType] ne "CLOCK" } {
         continue
       }
+      remove_far_dummy_loads $net
       if { [catch { resize_clock_driver $net $limit_ps $ladders } result] } {
         puts "Clock: slew fix failed on [$net getName]: $result"
         incr failed
@@ -249,7 +335,7 @@ proc fix_clock_slews { limit_ps } {
       }
     }
     puts "Clock: slew round $round, $resized clock drivers resized or split, [llength $strongest] nets over $limit_ps ps at SS on the strongest driver, $failed failed"
-    foreach entry [lrange $strongest 0 19] {
+    foreach entry $strongest {
       puts "Clock:   $entry"
     }
     time_clock_tree
@@ -257,42 +343,132 @@ proc fix_clock_slews { limit_ps } {
       break
     }
   }
+  report_clock_slews $limit_ps
 }
 
-# Returns "resized", the net and its slew if its driver is the strongest, or nothing
+# Clock nets whose loads see more than the limit at SS, with their slew and driver
+proc report_clock_slews { limit_ps } {
+  set block [ord::get_db_block]
+  set rows {}
+  foreach net [$block getNets] {
+    if { [$net getSigType] ne "CLOCK" } {
+      continue
+    }
+    set worst 0.0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [[$iterm getInst] getMaster]
+      } elseif { [$iterm isInputSignal] } {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr { max($worst, [get_property $pin slew_max]) }]
+      }
+    }
+    if { $worst > $limit_ps } {
+      lappend rows [list $worst [$net getName] [expr { $driver eq "" ? "port" : [$driver getName] }]]
+    }
+  }
+  puts "Clock: [llength $rows] clock nets over $limit_ps ps at SS"
+  foreach row [lsort -real -decreasing -index 0 $rows] {
+    puts [format "Clock:   %.1f ps %s (%s)" {*}$row]
+  }
+}
+
+# Dummy loads of the builder more than 20 um from their net's driver
+# The builder's dummy loads balance a leaf with a small load beside its buffer. Legalized far off, as
+# several were, 80 um away (run cluster-clock-7), they load the leaf with that wire instead.
+proc remove_far_dummy_loads { net } {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "" } {
+    return
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { ![string match BUF* [[$inst getMaster] getName]] || [[$inst findITerm Y] getNet] ne "NULL" } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if { [ord::dbu_to_microns [expr { abs($x - $driver_x) + abs($y - $driver_y) }]] > 20.0 } {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
+
+# Returns "resized", the net and its slew if its driver is the strongest, or nothing. A buffer whose loads
+# lie more than 60 um away is split at once, since the wire and not the driver sets its slew there: a
+# stronger buffer only loads the net above it.
 proc resize_clock_driver { net limit_ps ladders } {
-      set driver ""
-      set worst 0.0
-      foreach iterm [$net getITerms] {
-        if { [$iterm isOutputSignal] } {
-          set driver [$iterm getInst]
-        } elseif { [$iterm isInputSignal] } {
-          set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-          set worst [expr { max($worst, [get_property $pin slew_max]) }]
-        }
-      }
-      if { $driver eq "" || $worst <= $limit_ps } {
-        return ""
-      }
-      if { ![regexp {^((ICG|BUF)x[0-9p]+f?)_(ASAP7_75t_.*)$} [[$driver getMaster] getName] -> size kind suffix] } {
-        return ""
-      }
-      set ladder [dict get $ladders $kind]
-      set index [lsearch -exact $ladder $size]
-      if { $index < 0 } {
-        return ""
-      }
-      if { $index == [llength $ladder] - 1 } {
-        if { $kind eq "BUF" && [split_clock_net $net] > 0 } {
-          return resized
-        }
-        return [format "%s %.1f ps" [$net getName] $worst]
-      }
-      set master [[ord::get_db] findMaster [lindex $ladder [expr { $index + 1 }]]_$suffix]
-      if { $master eq "NULL" || ![$driver swapMaster $master] } {
-        error "no swap of [$driver getName] to [lindex $ladder [expr { $index + 1 }]]_$suffix"
-      }
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } elseif { [$iterm isInputSignal] } {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set worst [expr { max($worst, [get_property $pin slew_max]) }]
+    }
+  }
+  if { $driver eq "" || $worst <= $limit_ps } {
+    return ""
+  }
+  if { ![regexp {^((ICG|BUF)x[0-9p]+f?)_(ASAP7_75t_.*)$} [[$driver getMaster] getName] -> size kind suffix] } {
+    return ""
+  }
+  set ladder [dict get $ladders $kind]
+  set index [lsearch -exact $ladder $size]
+  if { $index < 0 } {
+    return ""
+  }
+  if { $kind eq "BUF" && [farthest_load $net] > 60.0 && [split_clock_net $net] > 0 } {
+    return resized
+  }
+  if { $index == [llength $ladder] - 1 } {
+    if { $kind eq "ICG" && [string match *_leaf_* [$driver getName]] } {
+      set added [split_gate_copy $net $driver]
+    } else {
+      set added [split_clock_net $net]
+    }
+    if { $added > 0 } {
       return resized
+    }
+    return [format "%s %.1f ps" [$net getName] $worst]
+  }
+  set master [[ord::get_db] findMaster [lindex $ladder [expr { $index + 1 }]]_$suffix]
+  if { $master eq "NULL" || ![$driver swapMaster $master] } {
+    error "no swap of [$driver getName] to [lindex $ladder [expr { $index + 1 }]]_$suffix"
+  }
+  return resized
+}
+
+# Distance from a net's driver to its farthest load, in um
+proc farthest_load { net } {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "" } {
+    return 0.0
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set farthest 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      set farthest [expr { max($farthest, [ord::dbu_to_microns [expr { abs($x - $driver_x) + abs($y - $driver_y) }]]) }]
+    }
+  }
+  return $farthest
 }
 time_clock_tree
 
@@ -755,10 +931,14 @@ proc build_slice_tree { slice_clocks master column_master } {
       lassign $point x y items
       set net [tree_leg $half_net $half_x $half_y $x $y $master slice_clock_h${side}c${column}_leg $leg_um]
       lassign [tree_buffer $column_master slice_clock_h${side}c$column $x $y $net] buffer column_net
-      foreach item $items {
-        set pin [lindex $item 0]
+      # Each slice pin takes a buffer of its own beside it: the column buffer that drove both pins across
+      # the spine, 52 um each way, read 94.3 ps at SS on a BUFx24 (run cluster-clock-7)
+      foreach item $items index {0 1} {
+        lassign $item pin pin_x pin_y
+        lassign [tree_buffer $column_master slice_clock_h${side}c${column}p$index $pin_x $pin_y $column_net] \
+          buffer pin_net
         $pin disconnect
-        $pin connect $column_net
+        $pin connect $pin_net
       }
     }
   }
@@ -897,17 +1077,24 @@ proc move_gate_to_leaves { gate } {
   foreach leaf [gate_leaves $output] {
     set driver [net_driver $leaf]
     if { $driver ne $gate } {
-      # The leaf's buffer gives way to copies of the gate, one for each group of its loads by location.
-      # One ICGx4 in the place of a 20-sink leaf drove up to 100 um of wire at 130 to 156 ps of slew at TT
-      # (run cluster-clock-3), where the limit is 60.
-      set input [[$driver findITerm A] getNet]
-      odb::dbInst_destroy $driver
+      # The leaf's loads are split by location into groups, each behind a copy of the gate, and the leaf's
+      # buffer stays to drive the copies, so the net above keeps the one load that the builder sized it
+      # for. One ICGx4 in the place of a 20-sink leaf drove up to 100 um of wire at 130 to 156 ps of slew
+      # at TT (run cluster-clock-3). The builder's dummy loads balanced the leaf's buffer and go with it:
+      # left in a copy's group, legalized 80 um away, they held copies at 85 to 107 ps at SS (run
+      # cluster-clock-7).
       set items {}
       foreach iterm [$leaf getITerms] {
-        if { [$iterm isInputSignal] } {
-          lassign [$iterm getAvgXY] found x y
-          lappend items [list $iterm $x $y]
+        if { ![$iterm isInputSignal] } {
+          continue
         }
+        set inst [$iterm getInst]
+        if { [is_buffer $inst] && [[$inst findITerm Y] getNet] eq "NULL" } {
+          odb::dbInst_destroy $inst
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend items [list $iterm $x $y]
       }
       foreach group [cluster_pins $items $gate_leaf_size] {
         set pins [lmap item $group { lindex $item 0 }]
@@ -918,13 +1105,13 @@ proc move_gate_to_leaves { gate } {
           $pin disconnect
           $pin connect $net
         }
-        leaf_gate $gate ${name}_leaf_${copies}_gate $input $x $y $net
+        leaf_gate $gate ${name}_leaf_${copies}_gate $leaf $x $y $net
         incr copies
       }
-      odb::dbNet_destroy $leaf
       continue
     }
-    # Registers on the gate's own net, in groups of a leaf's size, each group behind a copy beside it
+    # Registers on the gate's own net, in groups of a leaf's size, each group behind a copy beside it. The
+    # copies hang on a buffer in the gate's place, so that the net above carries one load as before.
     set items {}
     foreach iterm [$leaf getITerms] {
       if { [$iterm isInputSignal] && ![is_buffer [$iterm getInst]] } {
@@ -932,6 +1119,14 @@ proc move_gate_to_leaves { gate } {
         lappend items [list $iterm $x $y]
       }
     }
+    lassign [$gate getLocation] x y
+    set copies_buffer [odb::dbInst_create $block $gate_buffer_master ${name}_copies_buf]
+    $copies_buffer setLocation $x $y
+    $copies_buffer setPlacementStatus PLACED
+    set copies_net [odb::dbNet_create $block ${name}_copies]
+    $copies_net setSigType CLOCK
+    [$copies_buffer findITerm A] connect $clock
+    [$copies_buffer findITerm Y] connect $copies_net
     foreach group [cluster_pins $items $gate_leaf_size] {
       set pins [lmap item $group { lindex $item 0 }]
       lassign [sinks_centre $pins] x y
@@ -941,7 +1136,7 @@ proc move_gate_to_leaves { gate } {
         $pin disconnect
         $pin connect $net
       }
-      leaf_gate $gate ${name}_leaf_${copies}_gate $clock $x $y $net
+      leaf_gate $gate ${name}_leaf_${copies}_gate $copies_net $x $y $net
       incr copies
     }
   }
