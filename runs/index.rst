@@ -258,6 +258,16 @@ macros. The records below the table give the cause and the fix.
      - not run
      - not run
      - not measured
+   * - cluster-clock-8 (cluster_clock_8.rst)
+     - c1cb918
+     - mvr_cluster
+     - clock tree
+     - -67.6 (clock stage)
+     - -26,563 (clock stage)
+     - met at SS and FF (4,833 hold buffers)
+     - not run
+     - not run
+     - not measured
    * - cluster-groute-5 (cluster_clock_5.rst)
      - a675edd
      - mvr_cluster
@@ -312,3 +322,4 @@ Records
    cluster_clock_3
    cluster_clock_4
    cluster_clock_5
+   cluster_clock_8
