@@ -521,8 +521,8 @@ overshoots. The flow therefore takes stages out of each chain, or adds up to eig
 registers below it come out at the median of all registers on ``clk_geo``.
 
 The slice pins get a tree of their own, symmetric over the 4 x 2 array: a root at the centre of the
-pins, a buffer for each half of the spine, and a BUFx16f for each column that drives the two slice
-pins facing each other across the spine. One chain of BUFx12f stages from the nearest trunk tap that
+pins, a buffer for each half of the spine, and a BUFx16f for each column that drives a BUFx16f
+beside each of the two slice pins facing each other across the spine. One chain of BUFx12f stages from the nearest trunk tap that
 is early enough sets their common arrival, the top's late mean less 1.05 times the slice's lead. The
 lead is the midpoint of the earliest and latest clock tree path in the slice's view (386 ps at SS in
 run c3), so that both levels count from one edge. Where no trunk tap is early enough, the whole
@@ -531,18 +531,21 @@ register tree is delayed by stages at the end of the trunk.
 An inferred gate near the root samples its enable a whole tree's insertion ahead of the registers
 that launch that enable, about 400 ps at SS (run cluster-clock-2). Every inferred gate whose enable
 has less than 100 ps of setup slack on the built tree, or that drives registers itself, is
-therefore copied onto each leaf below it in the place of the leaf's buffer. The leaf's loads are
-split by location into groups of at most eight, each behind an ICGx4 copy of the gate at the
-group's centre, and the buffers above the leaves then run ungated. One ICGx4 in the place of a
+therefore copied onto each leaf below it. The leaf's loads are split by location into groups of
+at most eight, each behind an ICGx4 copy of the gate at the group's centre, the leaf's buffer drives
+the copies, and the buffers above the leaves then run ungated. One ICGx4 in the place of a
 20-sink leaf drove up to 100 um at 130 to 156 ps of slew at TT (run cluster-clock-3). The root
 gates keep their place, since the idle limit needs them near the roots.
 
-Every clock net whose loads then see more than 65 ps at SS takes the next stronger driver of its
-kind, from ICGx1 up to ICGx5 and from BUFx2 up to BUFx24, for at most four rounds. A net that is
-still slow on a BUFx24 has its loads split into groups of eight by location, each behind a BUFx12f
-at its centre. Sign-off's limit is 60 ps at TT, where slews are about three quarters of those at
-SS, so 65 ps at SS leaves about 10 ps for extraction. This step runs again once the port groups and
-the enable flop below have their chains.
+Every clock net whose loads then see more than 50 ps at SS takes the next stronger driver of its
+kind, from ICGx1 up to ICGx5 and from BUFx2 up to BUFx24, for at most six rounds. A buffer whose loads
+lie more than 60 um away, or a net still slow on the strongest buffer, has its loads split by
+location into groups of at most eight (halves at least for far loads), each behind a BUFx12f at the
+group's centre or, for a far group, halfway to it. A gate copy still slow on ICGx5 becomes two
+copies side by side. The builder's dummy loads that legalization left more than 20 um from their
+driver are removed. Sign-off's limit is 60 ps at TT, and slews that the wire sets are nearly the
+same at TT as at SS, so 50 ps at SS leaves 10 ps for extraction (run cluster-clock-8). This step runs
+again once the port groups and the enable flop below have their chains.
 
 The gate copies and the stronger drivers move the branches under the builder's delay chains, so the
 chains are trimmed to the median a second time. Without that, the gated leaves stood 380 ps ahead of
@@ -605,11 +608,9 @@ guides of detailed routing.
      - not measured
      - not measured
 
-Two items are still open after run cluster-clock-7. In that run 133 clock nets stay over 65 ps at
-SS on the strongest driver. The gate copies among them need buffers on their input nets, since a
-stronger copy only loads the net above it. The west port groups stand -34.8 to -54.4 ps from the
-mean at FF, partly outside the window, and no stage count brings both corners within it. That
-run did not judge clock-pin slew at TT or the port registers' skew in sign-off's measure.
+In run cluster-clock-8 no clock pin of ``clk_geo`` is over 50 ps at TT on placement estimates, and
+the port groups' means lie from -15.4 to +26.6 ps of the mean at SS and from -35.5 to +5.6 ps at FF.
+Single port registers behind gate copies still spread from -52.5 to +58.0 ps at SS.
 
 Power grid
 ----------
