@@ -160,8 +160,9 @@ Faults that a layout run showed after the reviews, kept in the same form.
      - A copy of ``bc_data`` and ``bc_last`` for each half of the spine, enabled only by its
        own slices' ``bc_valid``, standing between the west ends of its own slices. Latency,
        the credit loop and the slice ports are unchanged (specification, section "Spine").
-     - every ``test=`` run of the cluster testbench with its coverage and mutants, and flat
-       timing of the next routed cluster
+     - every ``test=`` run of the cluster testbench with its coverage and mutants; flat timing
+       of run flat-timing-2 on cluster-route-4: setup through every copy's broadcast pins +159.1
+       to +238.4 ps at SS
 
 Review of the closure changes
 -----------------------------
@@ -201,7 +202,8 @@ the requirements and the changed sections of the specification alone.
      - medium
      - Open. The drop at both ends is read from the cluster's next sign-off map before any
        change.
-     - ``make ir-maps`` on the next routed cluster (open)
+     - run cluster-signoff-6 on cluster-route-4: both rails' worst drop lies at a spine end
+       (VDD 2.32% at x = 701.9 um, VSS 2.21% at x = 4.7 um, against 1.6%); the fix is open
    * - C4
      - The broadcast copies' places were worked out on the old slice outline. On the freeze
        outline the slices stand 177.984 um apart, so a copy at x = 465 um lies about 148 um

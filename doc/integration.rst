@@ -7,9 +7,9 @@ edge and drives the four per-view setup queues from its east edge. Its ports and
 are specified in the interface document (Muscovite-MVR interface), and its floorplan, clocking and
 power grid in the specification (Muscovite-MVR specification).
 
-The cluster is not signed off, and it is being rebuilt on the signed-off slice. Its last routed
-database, run cluster-route-3 (commit e0db213), holds the older slice and a smaller outline, so its
-figures, and those of the later unrouted runs, will change with the next routed cluster.
+The cluster is not signed off. Its latest routed database is run cluster-route-4 (commit d9f3967),
+at the freeze outline on the signed-off slice, read by the whole sign-off run cluster-signoff-6
+before the ECO stage. Figures from older runs are marked with their run.
 
 Outline and slices
 ------------------
@@ -169,26 +169,25 @@ Power grid section.
      - value
      - source
    * - peak power
-     - 335.3 mW
-     - run cluster-signoff-4 on cluster-route-3 (commit e0db213), TT
+     - 340.0 mW
+     - run cluster-signoff-6 on cluster-route-4 (commit d9f3967), TT
    * - current per rail at 0.70 V
-     - 479 mA
+     - 486 mA
      - peak power over the supply voltage of the drop analysis
    * - mean current per bump at peak
-     - 9.8 mA
+     - 9.9 mA
      - current per rail over its 49 bumps
    * - mean current per bump at 1.25 times peak
-     - 12.2 mA
+     - 12.4 mA
      - the load of the IR limit
 
 The per-bump figure is a mean. A bump over the spine carries more than one at the outline's edge,
-and the drop analysis does not report the current of each bump. All three figures will change with
-the next routed cluster.
+and the drop analysis does not report the current of each bump.
 
-The cluster's own static drop at peak reads VDD 1.22% and VSS 1.08% against its share of 1.6%
-(cluster-signoff-4). With the slice's drop of run slice-route-5 added, the total at 1.25 times peak
-is VDD 1.79% and VSS 1.78% against the specification's 3% per rail (``make ir-maps`` on the voltage
-files of slice-signoff-9 and cluster-signoff-4, whose layout holds the older slice).
+The cluster's own static drop at peak reads VDD 2.32% and VSS 2.21% against its share of 1.6%
+(cluster-signoff-6), worst at the spine's two ends; on cluster-route-3 it read 1.22% and 1.08%. The
+total at 1.25 times peak has not been drawn for cluster-route-4 (``make ir-maps``); with
+cluster-route-3 it was VDD 1.79% and VSS 1.78% against the specification's 3% per rail.
 
 Power
 -----
@@ -479,31 +478,23 @@ The cluster is not signed off. Every open item stands with its figure in ``signo
    * - item
      - latest figure
      - run, commit
-   * - routed cluster at the freeze outline
-     - none yet. Global routing had no overflow, but setup read -174.2 ps at SS after repair and
-       hold -186 ps at SS before it, and hold repair was stopped without a database
-     - cluster-groute-4, 25ebcd9
-   * - clock stage
-     - setup -62.3 ps at SS; port registers within 46.9 ps of the mean at SS and TT, 227 beyond at
-       FF; 1,471 clock pins over 60 ps of slew at TT
-     - cluster-clock-4, 363d467
-   * - setup and hold of the last routed cluster
-     - setup -58.5 ps at SS on 53 endpoints; hold -24.9 ps at SS, -24.1 ps at TT, -25.5 ps at FF
-     - cluster-signoff-4 on cluster-route-3, e0db213
+   * - setup and hold, routed before the ECO stage
+     - setup -54.7 ps at SS on 340 endpoints, -98.6 ps at ``scan_out[28]``; hold -26.4 ps at SS,
+       -24.1 ps at TT, -28.3 ps at FF
+     - cluster-signoff-6 on cluster-route-4, d9f3967
    * - port registers and clock slew
-     - 53.4 ps from the mean at SS, 70.1 ps at FF, against 46.9 ps; clock pin slew 130.6 ps at TT
-       against 60 ps
-     - cluster-signoff-4
+     - 54.9 ps from the mean at SS, 55.4 ps at TT, 81.8 ps at FF, against 46.9 ps; clock pin slew
+       92.1 ps at TT against 60 ps
+     - cluster-signoff-6
    * - data pin slew
-     - 2 pins over 320 ps at SS
-     - cluster-signoff-4
-   * - routing, LVS and DRC
-     - 1 router short; 9 LVS shorts; 171 V1.S.3 places over the spine
-     - cluster-signoff-4
+     - 47 pins over 320 ps, the clock gate copies' test enables at 391.5 ps
+     - cluster-signoff-6
+   * - static drop at peak
+     - VDD 2.32%, VSS 2.21% against 1.6%
+     - cluster-signoff-6
    * - flat timing across both levels
-     - setup -129.6 ps at SS; hold -29.0 ps at SS and -25.5 ps at FF
-     - flat-timing-1 on slice-route-4 and cluster-route-3
+     - setup -90.8 ps at SS, hold -16.1 ps at SS and -35.0 ps at FF; broadcast into every slice
+       copy met (+159.1 to +238.4 ps at SS)
+     - flat-timing-2 on slice-route-5 and cluster-route-4
 
-The fixes made since cluster-route-3 (one tie cell for each constant slice output, a broadcast copy
-for each half of the spine, caps on the spine's rail vias, the west-edge pin and keep-out fixes,
-the new clock stage and the cluster ECO stage) have not yet been through a routed cluster.
+Routing, LVS and DRC pass on cluster-route-4.

@@ -144,3 +144,39 @@ New failures
 
 Not checked on this layout: the project's own scan, BIST and idle-ratio simulations and the IR
 maps; flat timing is in run flat-timing-2.
+
+Flat timing
+-----------
+
+Run flat-timing-2 (``make flat-timing``, 31 min at two threads) timed the final netlists of
+slice-route-5 and of this layout flat, each slice copy with its own parasitics:
+
+.. list-table:: Run flat-timing-2 against the levels alone (ps)
+   :header-rows: 1
+
+   * - figure
+     - flat
+     - top alone
+     - inside the slice copies
+   * - setup at SS, func and bist
+     - -90.8 (``scan_out[28]``)
+     - -95.8
+     - -41.2 on 2 endpoints of copy 6
+   * - hold at SS, every mode
+     - -16.1
+     - -25.3
+     - +31.2
+   * - hold at FF, every mode
+     - -35.0 (``u_xbar.g_port[1].u_vertex_out.spare_valid``)
+     - -28.3
+     - -5.7, copy 6, ``bc_wake[6]`` into ``u_ctrl.wake_sampled``
+   * - setup at FF
+     - +139.1
+     - met
+     - +257.8
+
+The broadcast copy for each half (design review L1) works: setup into every slice copy through its
+broadcast pins reads +159.1 to +238.4 ps at SS, where the single copy of flat-timing-1 read down to
+-66.4 ps. Two flat-only misses remain inside slice copy 6: setup -41.2 ps at SS, whose paths have not
+been read yet, and hold -5.7 ps at FF on the wake input, the margin that the slice's +3.6 ps of hold
+at FF does not leave for the boundary.
