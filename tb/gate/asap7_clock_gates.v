@@ -24,5 +24,32 @@ module ICGx2_ASAP7_75t_R (GCLK, CLK, ENA, SE);
   ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .CLK(CLK), .ENA(ENA), .SE(SE));
 endmodule
 
+module ICGx3_ASAP7_75t_R (GCLK, CLK, ENA, SE);
+  output GCLK;
+  input CLK;
+  input ENA;
+  input SE;
+
+  ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .CLK(CLK), .ENA(ENA), .SE(SE));
+endmodule
+
+module ICGx4_ASAP7_75t_R (GCLK, CLK, ENA, SE);
+  output GCLK;
+  input CLK;
+  input ENA;
+  input SE;
+
+  ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .CLK(CLK), .ENA(ENA), .SE(SE));
+endmodule
+
+module ICGx5_ASAP7_75t_R (GCLK, CLK, ENA, SE);
+  output GCLK;
+  input CLK;
+  input ENA;
+  input SE;
+
+  ICGx1_ASAP7_75t_R gate (.GCLK(GCLK), .CLK(CLK), .ENA(ENA), .SE(SE));
+endmodule
+
 module TAPCELL_ASAP7_75t_R ();
 endmodule
