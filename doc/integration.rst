@@ -185,9 +185,11 @@ The per-bump figure is a mean. A bump over the spine carries more than one at th
 and the drop analysis does not report the current of each bump.
 
 The cluster's own static drop at peak reads VDD 2.32% and VSS 2.21% against its share of 1.6%
-(cluster-signoff-6), worst at the spine's two ends; on cluster-route-3 it read 1.22% and 1.08%. The
-total at 1.25 times peak has not been drawn for cluster-route-4 (``make ir-maps``); with
-cluster-route-3 it was VDD 1.79% and VSS 1.78% against the specification's 3% per rail.
+(cluster-signoff-6), worst at the spine's two ends; on cluster-route-3 it read 1.22% and 1.08%. With the
+slice's drop of run slice-route-5 added, the total at 1.25 times peak is VDD 1.60% and VSS 1.59% at
+the slice copies against the specification's 3% per rail, and 3.34% and 3.20% if the cluster's
+worst drop at the spine's ends is taken (``make ir-maps`` on the voltage files of slice-signoff-9 and
+cluster-signoff-6).
 
 Power
 -----

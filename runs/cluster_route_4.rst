@@ -180,3 +180,34 @@ broadcast pins reads +159.1 to +238.4 ps at SS, where the single copy of flat-ti
 -66.4 ps. Two flat-only misses remain inside slice copy 6: setup -41.2 ps at SS, whose paths have not
 been read yet, and hold -5.7 ps at FF on the wake input, the margin that the slice's +3.6 ps of hold
 at FF does not leave for the boundary.
+
+Static drop through both levels
+-------------------------------
+
+``make ir-maps`` on the voltage files of slice-signoff-9 and cluster-signoff-6, at 1.25 times peak:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - slice worst
+     - cluster at the slice copy's pins
+     - total
+     - with the cluster's worst instead
+   * - VDD
+     - 0.44%
+     - 1.16% (slice copy 7)
+     - 1.60%
+     - 3.34% (``clkbuf_0_port_group_east_crossbar_7``, x = 701.95 um)
+   * - VSS
+     - 0.44%
+     - 1.16% (slice copy 0)
+     - 1.59%
+     - 3.20% (``clkbuf_0_port_group_west_0``, x = 4.70 um)
+
+.. image:: mvr_cluster_ir_vdd.png
+
+The cluster's map shows one hot spot at each end of the spine, around the port groups' clock root
+buffers, with the drop fanning out from the edge; the body of the spine and the slice copies' pins
+stay near 1%. The sign-off ir check, judged on the cluster's worst drop at peak, fails (2.32% and
+2.21% against 1.6%).

@@ -44,7 +44,7 @@ static drop. Flat timing across both levels is open too. Every open item stands 
 | cluster data pin slew | at most 320 ps | 391.5 ps on the gate copies' test enables, 47 pins | d9f3967, cluster-signoff-6 |
 | cluster static IR drop at peak | at most 1.6% per rail | VDD 2.32%, VSS 2.21% | d9f3967, cluster-signoff-6 |
 | cluster power at peak | | 340.0 mW | d9f3967, cluster-signoff-6 |
-| static IR drop at 1.25 times peak, both levels | at most 3% per rail | not measured on cluster-route-4; 1.79%/1.78% with the older cluster of cluster-route-3 | 9b3d464 with e0db213, `ir_maps.py` |
+| static IR drop at 1.25 times peak, both levels | at most 3% per rail | VDD 1.60%, VSS 1.59%: the slice's 0.44% and the cluster's 1.16% at a slice copy's pins; 3.34% and 3.20% with the cluster's worst drop at the spine's ends (maps in `runs/`) | 9b3d464 with d9f3967, slice-signoff-9 and cluster-signoff-6, `make ir-maps` |
 | flat timing across both levels | met at SS and FF in every mode | setup -90.8 ps at SS in func and bist (the top's scan_out[28], -95.8 ps alone; -41.2 ps on 2 endpoints inside slice copy 6 that neither level sees); hold -16.1 ps at SS and -35.0 ps at FF in every mode (top alone -28.3; -5.7 ps inside slice copy 6 at FF, bc_wake[6] into u_ctrl.wake_sampled); setup FF met; the broadcast meets setup into every copy, +159.1 to +238.4 ps at SS; 4 drivers without parasitics | d9f3967, cluster-route-4 with slice-route-5, `make flat-timing` |
 | idle standard-cell power | at most 15% of full load | 8.58%, not measured on cluster-route-4 | e0db213, cluster-route-3, `make idle-ratio` |
 | memory BIST on all 40 macros through the TAP | passes on the final netlist | passes on cluster-route-3's netlists, not run on cluster-route-4 | e0db213, `make bist-sim` |
