@@ -47,8 +47,8 @@ static drop. Flat timing across both levels is open too. Every open item stands 
 | static IR drop at 1.25 times peak, both levels | at most 3% per rail | VDD 1.60%, VSS 1.59%: the slice's 0.44% and the cluster's 1.16% at a slice copy's pins; 3.34% and 3.20% with the cluster's worst drop at the spine's ends (maps in `runs/`) | 9b3d464 with d9f3967, slice-signoff-9 and cluster-signoff-6, `make ir-maps` |
 | flat timing across both levels | met at SS and FF in every mode | setup -90.8 ps at SS in func and bist (the top's scan_out[28], -95.8 ps alone; -41.2 ps on 2 endpoints inside slice copy 6 that neither level sees); hold -16.1 ps at SS and -35.0 ps at FF in every mode (top alone -28.3; -5.7 ps inside slice copy 6 at FF, bc_wake[6] into u_ctrl.wake_sampled); setup FF met; the broadcast meets setup into every copy, +159.1 to +238.4 ps at SS; 4 drivers without parasitics | d9f3967, cluster-route-4 with slice-route-5, `make flat-timing` |
 | idle standard-cell power | at most 15% of full load | 8.58%, not measured on cluster-route-4 | e0db213, cluster-route-3, `make idle-ratio` |
-| memory BIST on all 40 macros through the TAP | passes on the final netlist | passes on cluster-route-3's netlists, not run on cluster-route-4 | e0db213, `make bist-sim` |
-| scan shift through every chain | all chains shift | passes on cluster-route-3's netlists, not run on cluster-route-4 | e0db213, `make scan-sim` |
+| memory BIST on all 40 macros through the TAP | passes on the final netlist | passes on the netlists of cluster-route-4 and slice-route-5, clean and with slice 3's macro 2 faulted | d9f3967, `make bist-sim bist-sim-fault` |
+| scan shift through every chain | all chains shift | slice 4 chains, cluster 38 chains (up to 1,402 flops) pass on the netlists of cluster-route-4 and slice-route-5 | d9f3967, `make scan-sim` |
 | cells, cluster with eight slices | about 200,000 | about 207,000 at synthesis; the top's own logic about 28,000 against an estimate of 16,000 | specification, size section |
 
 ## RTL freeze
