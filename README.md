@@ -23,6 +23,12 @@ hold, port register skew, clock pin slew, the slew of the clock gate copies' tes
 static drop. Flat timing across both levels is open too. Every open item stands with its figure in
 `signoff/pending`. No release run has been made.
 
+Two things differ from what `make` builds at this commit. Run cluster-signoff-6 read the routed
+database through the finish stage run by hand, since the ECO stage's full re-route was still
+running. And the clock stage has changed since run cluster-route-4 (run cluster-clock-8, commit
+c1cb918, which brings every clock pin of the top under 50 ps at TT on placement estimates), so
+`make` rebuilds the cluster from its clock stage; that layout has not been routed yet.
+
 ## Targets and measured results
 
 | target | specification | measured | commit, run |
