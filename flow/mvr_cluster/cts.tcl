@@ -1335,6 +1335,14 @@ puts [format "Clock: port registers from %+.1f (%s) to %+.1f ps (%s) of the mean
   [expr { [lindex $values 0 0] - $mean_ps }] [lindex $values 0 1] [expr { [lindex $values end 0] - $mean_ps }] \
   [lindex $values end 1] $mean_ps]
 
+# Test controls as trees again
+# Each gate copy takes its test enable from its gate's net, so the tree leaf that had driven one gate
+# drove every copy across the die: their SE pins read up to 391.5 ps of slew at SS against 320 (run
+# cluster-signoff-6). The trees are built again by location over all their pins.
+foreach port [list $scan_enable_port $test_mode_port] {
+  buffer_fanout_tree $port BUFx12f_ASAP7_75t_R 16
+}
+
 stitch_scan_chains_by_leaf $scan_in_ports 5.0
 detailed_placement
 puts "Clock: tree placed"
