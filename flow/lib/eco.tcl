@@ -143,10 +143,16 @@ foreach name $endpoints {
     puts "ECO: $name is not an instance pin, left alone"
     continue
   }
-  if { [get_property $pin slack_max] > 60 } {
+  # A BUFx2 takes about 30 ps of setup at SS, and global-route parasitics read setup 12 ps better than
+  # extraction, so 50 ps of room is enough. At 60 ps, the input ports' paths into u_ctrl.wake_sampled and
+  # the attribute banks got no buffer (run slice-route-5).
+  set setup_slack [get_property $pin slack_max]
+  if { $setup_slack > 50 } {
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
       -buffer_name hold_eco_$number -net_name hold_eco_net_$number
     incr number
+  } else {
+    puts [format "ECO: %s left without a hold buffer, setup slack %.1f ps" $name $setup_slack]
   }
 }
 puts "ECO: $number hold buffers at endpoints"

@@ -47,10 +47,21 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $model
 
 # write_timing_model sets the derates aside, so its setup and hold values leave out the slice's own OCV
 # (30 ps on a broadcast input). Each input's worst derated setup and hold are written over the model's,
-# setup at the slow edge and hold at an ideal one.
+# setup at the slow data edge and an ideal clock edge, hold at an ideal data edge and the 60 ps clock slew
+# that the top may deliver. The clock edge moves the capture registers' latency: hold at bc_wake read
+# 9.3 ps worse at FF from a 40 ps edge than from an ideal one (clock stage of run slice-route-6), and flat
+# timing had lost 9.4 ps there against the view (run flat-timing-2).
+set clock_edge 60
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_ports [get_full_name $source]]
+  }
+}
 set_input_delay 0 -clock clk_geo $data_inputs
-foreach side {max min} check {setup hold} transition [list $boundary_transition 0] {
+foreach side {max min} check {setup hold} transition [list $boundary_transition 0] edge [list 0 $clock_edge] {
   set_input_transition $transition $data_inputs
+  set_input_transition $edge $clock_ports
   foreach port $data_inputs {
     set name [get_full_name $port]
     set ends [find_timing_paths -from $port -path_delay $side -group_path_count 1 -sort_by_slack]
