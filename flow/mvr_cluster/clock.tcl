@@ -71,10 +71,6 @@ set crossbar_enable_pattern {u_xbar.gate_enable*}
 # Hold repair margin at the fast corner, as the slice keeps for flat timing
 set hold_margin_ps 10
 
-# Global-route parasitics read hold at FF 19 ps better than extraction did (run cluster-route-3), so
-# repair at the routing stage keeps that much more
-set route_hold_margin_ps 30
-
 # Repair at the routing stage works to a fifth below the slew limit: two data pins that it left at
 # 280 ps read 325.1 and 320.6 ps at SS after extraction (run cluster-route-3)
 set route_slew_margin 20

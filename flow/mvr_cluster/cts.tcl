@@ -170,8 +170,8 @@ set_dont_use $dont_use
 # Timing of the built tree
 # The tree is timed on placement estimates with clock wires as M5. On the routed cluster of run
 # cluster-route-3 these read every register's clock arrival within -2 to +61 ps (median +17) of sign-off's
-# extraction at SS, and its slews within 10 ps, while global-route parasitics put the same tree's arrivals
-# up to 311 ps later (run cluster-clock-5). The SDC is read before the last estimate: read after it, leaf
+# extraction at SS, and its slews within -10 to +26 ps, while a fresh global route of the same database
+# read the arrivals 19 to 347 ps off. The SDC is read before the last estimate: read after it, leaf
 # buffers read far slow.
 proc time_clock_tree { } {
   estimate_parasitics -placement
