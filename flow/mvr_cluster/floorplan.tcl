@@ -179,8 +179,8 @@ puts [format "Floorplan: no cells within %.3f um of the west and east edges" $ed
 
 # Pins
 # The input stream enters the west end of the spine and the view ports leave its east end. clk_geo enters at
-# the middle of the west end, where the clock trunk starts, with the reset beside it, and the TAP and scan pins
-# take the rest of the west end.
+# the middle of the west end, where the clock trunk starts, with the reset beside it, and the TAP and the top's
+# own scan pins take the rest of the west end.
 set spine_middle [expr { ($spine_low + $spine_high) / 2 }]
 set pin_low [expr { $spine_low + 2 }]
 set pin_high [expr { $spine_high - 2 }]
@@ -191,14 +191,31 @@ place_pin -pin_name $clock_port -layer M4 -location [list 0 $clock_y] -pin_size 
   -force_to_die_boundary
 place_pin -pin_name rst_n -layer M4 -location [list 0 [expr { $clock_y - 4 * $track }]] \
   -pin_size {0.084 0.024} -force_to_die_boundary
-set_io_pin_constraint -region left:$pin_low-$pin_high -pin_names [concat \
-  {in_valid in_ready in_last tck tms tdi tdo trst_n scan_en test_mode} \
-  [get_ports {in_data[*] scan_in[*] scan_out[*]}]]
-set view_pins {}
-foreach view {0 1 2 3} {
-  lappend view_pins {*}[get_ports "vp${view}_*"]
+
+# Each slice's scan pins go to the end of the spine nearer the slice's own scan pins. All at the west end,
+# slice 7's scan_out[0] crossed 540 um of the spine to scan_out[28] and missed setup by 98.6 ps in the
+# functional mode (run cluster-signoff-6).
+set west_pins [get_ports {in_data[*]}]
+set east_pins {}
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  set side west
+  foreach iterm [[[$block findBTerm [get_full_name $port]] getNet] getITerms] {
+    if { [[$iterm getInst] getMaster] eq $master } {
+      lassign [$iterm getAvgXY] found x y
+      if { [ord::dbu_to_microns $x] > $die_width / 2 } {
+        set side east
+      }
+    }
+  }
+  lappend ${side}_pins $port
 }
-set_io_pin_constraint -region right:$pin_low-$pin_high -pin_names $view_pins
+puts "Floorplan: [llength $east_pins] scan pins at the east end"
+set_io_pin_constraint -region left:$pin_low-$pin_high -pin_names [concat \
+  {in_valid in_ready in_last tck tms tdi tdo trst_n scan_en test_mode} $west_pins]
+foreach view {0 1 2 3} {
+  lappend east_pins {*}[get_ports "vp${view}_*"]
+}
+set_io_pin_constraint -region right:$pin_low-$pin_high -pin_names $east_pins
 
 # The grid's M6 straps run out to both ends of the spine, and view port pins placed on them shorted to the
 # supplies (run cluster-route-2), so the pins keep 0.2 um clear of every strap end. Four tracks between
