@@ -40,6 +40,21 @@ add_pdn_stripe -grid top -layer M5 -width 0.312 -spacing 0.096 -pitch $spine_pit
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch $spine_pitch -offset $spine_offset
 
+# End zones
+# The port groups' clock root buffers stand at the spine's ends, beside the stream registers in the west and
+# the view-port registers in the east, and their current ran up to 2.7 um along the rails to the next M5
+# strap. The outer eight pitches at each end, 43 um, therefore carry a second M5 and M7 pair midway between
+# the spine's pairs, which halves that run.
+set end_zone_pairs 8
+set spine_pairs [expr { int(floor(($die_width - 1.8) / $spine_pitch)) }]
+foreach first [list 0 [expr { $spine_pairs - $end_zone_pairs }]] {
+  set offset [expr { $spine_offset + ($first + 0.5) * $spine_pitch }]
+  add_pdn_stripe -grid top -layer M5 -width 0.312 -spacing 0.096 -pitch $spine_pitch -offset $offset \
+    -number_of_straps $end_zone_pairs
+  add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch $spine_pitch -offset $offset \
+    -number_of_straps $end_zone_pairs
+}
+
 # M8 across the whole cluster
 # Straps under 0.5 um may stand 0.12 um apart in the kit's deck, and wider ones need 0.5 to 1 um, so narrow
 # straps cover the most of the layer, 80%.
@@ -55,6 +70,22 @@ set m9_width 2.0
 set m9_pitch 3.0
 set m9_bundle 44.0
 set m9_straps [expr { int(($m9_bundle - $m9_width) / $m9_pitch) + 1 }]
+
+# Spine ends
+# Each end of the spine lies about 55 um from the nearest bundle of one net, VSS in the west and VDD in the
+# east, and its load reached that bundle over the M8 straps at its own height (cluster-signoff-6: VDD 2.32%
+# at x = 701.95 um, VSS 2.21% at x = 4.70 um). So the outer bundles give up their two straps on the edge side,
+# outside the pad, and two straps of the far net stand over each end instead, which spread the end's current
+# over the M8 straps of the whole die height. pdngen dropped such straps at 1 and 2 um from a strap of the
+# other net, so they keep 5 um.
+set end_straps 2
+set end_gap 5.0
+set west_bundle [expr { $bump_west - ($m9_straps - 1) / 2.0 * $m9_pitch + $end_straps * $m9_pitch }]
+set east_bundle [expr { $bump_west + ($bump_columns - 1) * $bump_pitch + ($m9_straps - 1) / 2.0 * $m9_pitch \
+  - $end_straps * $m9_pitch }]
+set west_end [expr { $west_bundle - $m9_width - $end_gap - ($end_straps - 1) * $m9_pitch }]
+set east_end [expr { $east_bundle + $m9_width + $end_gap }]
+
 for { set column 0 } { $column < $bump_columns } { incr column } {
   set first [expr { $bump_west + $column * $bump_pitch - ($m9_straps - 1) / 2.0 * $m9_pitch }]
   set count $m9_straps
@@ -65,9 +96,20 @@ for { set column 0 } { $column < $bump_columns } { incr column } {
   while { $first + ($count - 1) * $m9_pitch > $die_width - $m9_width / 2 } {
     incr count -1
   }
+  if { $column == 0 } {
+    set first [expr { $first + $end_straps * $m9_pitch }]
+    incr count -$end_straps
+  }
+  if { $column == $bump_columns - 1 } {
+    incr count -$end_straps
+  }
   add_pdn_stripe -grid top -layer M9 -nets [expr { $column % 2 ? "VSS" : "VDD" }] -width $m9_width \
     -spacing 1.0 -pitch $m9_pitch -offset $first -number_of_straps $count -extend_to_boundary
 }
+add_pdn_stripe -grid top -layer M9 -nets VSS -width $m9_width -spacing 1.0 -pitch $m9_pitch -offset $west_end \
+  -number_of_straps $end_straps -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -nets [expr { $bump_columns % 2 ? "VSS" : "VDD" }] -width $m9_width -spacing 1.0 \
+  -pitch $m9_pitch -offset $east_end -number_of_straps $end_straps -extend_to_boundary
 
 # The rails are M1 alone, which leaves every M2 track to the spine's wiring, and reach M5 by stacked vias
 # under each strap.
