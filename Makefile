@@ -10,6 +10,9 @@ export NUM_CORES
 FLOW_THREADS := 8
 export FLOW_THREADS
 
+# The cluster's detailed routing, about two hours, has the machine to itself and runs on 14 threads
+ROUTE_THREADS := 14
+
 # RTL of the slice, from its design file once it exists
 ifneq ($(wildcard designs/mvr_slice.json),)
 SLICE_RTL ?= $(shell jq -r '.files[]' designs/mvr_slice.json)
@@ -207,7 +210,8 @@ $(CLUSTER)/stamps/route: $(CLUSTER)/groute.odb FORCE
 	  $(CLUSTER_OPENROAD_LIB))
 
 $(CLUSTER)/route.odb: $(CLUSTER)/stamps/route
-	$(CLUSTER_TIMED) env $(CLUSTER_ENV) $(OPENROAD) -log $(CLUSTER)/logs/route.log flow/mvr_cluster/detail.tcl
+	$(CLUSTER_TIMED) env $(CLUSTER_ENV) FLOW_THREADS=$(ROUTE_THREADS) openroad -no_init -threads $(ROUTE_THREADS) -exit \
+	  -log $(CLUSTER)/logs/route.log flow/mvr_cluster/detail.tcl
 
 # Repair on the extracted timing of the routed top, with a new global route for every net
 $(CLUSTER)/stamps/eco_groute: $(CLUSTER)/route.odb FORCE
@@ -223,7 +227,8 @@ $(CLUSTER)/stamps/eco: $(CLUSTER)/eco_groute.odb FORCE
 	  $(CLUSTER_OPENROAD_LIB))
 
 $(CLUSTER)/eco.odb: $(CLUSTER)/stamps/eco
-	$(CLUSTER_TIMED) env $(CLUSTER_ENV) ROUTE_STAGE=eco $(OPENROAD) -log $(CLUSTER)/logs/eco_detail.log flow/mvr_cluster/detail.tcl
+	$(CLUSTER_TIMED) env $(CLUSTER_ENV) ROUTE_STAGE=eco FLOW_THREADS=$(ROUTE_THREADS) \
+	  openroad -no_init -threads $(ROUTE_THREADS) -exit -log $(CLUSTER)/logs/eco_detail.log flow/mvr_cluster/detail.tcl
 
 # The GDS takes the slice's own layout in place of its abstract
 $(CLUSTER)/stamps/final: $(CLUSTER)/eco.odb FORCE
