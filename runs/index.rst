@@ -308,6 +308,26 @@ macros. The records below the table give the cause and the fix.
      - 0
      - 0 markers; signoff drc, lvs and routing pass
      - 7,551
+   * - slice-route-6 (slice_route_6.rst)
+     - de4ead6
+     - mvr_slice
+     - GDS, whole sign-off run slice-signoff-10
+     - +12.0
+     - 0
+     - met (+1.2 at TT)
+     - 0
+     - 0 markers
+     - 4,269
+   * - cluster-grid-1 (cluster_grid_1.rst)
+     - 911a33f
+     - mvr_cluster
+     - placement and the builder's tree, scratch drop solve
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not measured
 
 Records
 -------
@@ -334,3 +354,5 @@ Records
    cluster_clock_5
    cluster_route_4
    cluster_clock_8
+   slice_route_6
+   cluster_grid_1

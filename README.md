@@ -36,10 +36,10 @@ c1cb918, which brings every clock pin of the top under 50 ps at TT on placement 
 | throughput, unculled four-view meshlets | at most 512 cycles a meshlet | 512 cycles, no gap between vertex beats | d9f3967, cluster-signoff-6 bench |
 | input occupancy of the largest meshlet | below 512 cycles | 484 to 487 cycles | d9f3967, cluster-signoff-6 bench |
 | SRAM read to view-port beat | at most 7 cycles | 5 cycles, the crossbar's latency assertions in every bench run | specification, latency section |
-| slice sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 9b3d464, slice-route-5, slice-signoff-9 |
-| slice clk_geo setup and hold | met at every corner | setup +19.1 ps at SS; hold +1.9 ps at SS, +0.4 at TT, +3.6 at FF, below the 4 to 6 ps that flat timing can lose | 9b3d464, slice-signoff-9 |
-| slice port registers, clock pin slew | within 46.9 ps of the mean; 60 ps at TT | all within (39.9 ps); 33.5 ps | 9b3d464, slice-signoff-9 |
-| slice static IR drop at peak | at most 0.8% per rail | VDD 0.35%, VSS 0.35% | 9b3d464, slice-signoff-9 |
+| slice sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF PASS, 28 checks | de4ead6, slice-route-6, slice-signoff-10 |
+| slice clk_geo setup and hold | met at every corner | setup +12.0 ps at SS; hold +5.3 ps at SS, +1.2 at TT, +4.9 at FF (`bc_wake`); its views now take hold at the clock pin's 60 ps slew, 8.2 to 11.8 ps more at FF, which flat timing had lost against them | de4ead6, slice-signoff-10 |
+| slice port registers, clock pin slew | within 46.9 ps of the mean; 60 ps at TT | all within (39.9 ps at SS); 32.1 ps | de4ead6, slice-signoff-10 |
+| slice static IR drop at peak | at most 0.8% per rail | VDD 0.35%, VSS 0.35% | de4ead6, slice-signoff-10 |
 | slice utilization | 52% at RTL freeze | 52.4% | 9b3d464, slice-route-5, `make layout-targets` |
 | cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass; open: slack, clocks, electrical, ir | d9f3967, cluster-route-4, cluster-signoff-6 |
 | cluster detailed routing, drc, lvs | clean | 0 router markers; signoff drc, lvs and routing pass | d9f3967, cluster-route-4, cluster-signoff-6 |
