@@ -48,101 +48,23 @@ over the whole cluster, so no GPU signal routing over the cluster is planned.
 Pins
 ----
 
-All 1,020 signal pins stand on the spine's ends, between y = 127.28 and 225.34 um. The floorplan
-fixes the edge of each group and leaves the order within an edge to the pin placer, which keeps
-four tracks between pins on one layer. Pins therefore stand 0.192 um apart on M4 (shape 0.084 x
-0.024 um) and 0.256 um apart on M6 (shape 0.069 x 0.032 um), with wider gaps only where a pin
-would come within 0.2 um of a supply strap's end. The positions below are those of the floorplan
-of run cluster-groute-4 (commit 25ebcd9). The floorplan script has not changed since, but the
-placer orders pins by the netlist's wire length, so a new synthesis can move them. The LEF that ``make handoff HANDOFF_RUN=<run>`` writes with
-the other hand-off views, from the delivered run's final databases, is the reference for pin
-coordinates.
+All signal pins stand on the spine's two ends, between y = 127.28 and 225.34 um. The input
+stream, ``clk_geo``, ``rst_n``, the TAP, ``scan_en``, ``test_mode`` and the scan chains of slices
+0 to 3 and of the top's own chains (32 to 37) enter the west edge. The view ports and the scan
+chains of slices 4 to 7 stand on the east edge, beside their slices. ``clk_geo`` sits at the middle
+of the west edge with ``rst_n`` four tracks below it. The floorplan fixes the edge of each group
+and leaves the order within an edge to the pin placer, which keeps four tracks between pins on one
+layer. Pins therefore stand 0.192 um apart on M4 (shape 0.084 x 0.024 um) and 0.256 um apart on M6
+(shape 0.069 x 0.032 um), with wider gaps only where a pin would come within 0.2 um of a supply
+strap's end.
 
-Note that the placer orders the bits of a bus by the text of their names, not by bit number. The
-M4 run of ``in_data``, for example, reads ``in_data[0]``, ``[100]`` to ``[109]``, ``[10]``,
-``[110]`` from north to south. The GPU top's wiring to these pins must cross over accordingly.
+The placer orders pins by the netlist's wire length, so a new synthesis can move them, and it
+orders the bits of a bus by the text of their names, not by bit number (``in_data[0]``, ``[100]``
+to ``[109]``, ``[10]``, ``[110]``). The GPU top's wiring to these pins must cross over
+accordingly. The tables below are written by ``make pin-map`` from the named run's final database.
+The LEF that ``make handoff`` writes from the same database is the reference for coordinates.
 
-.. list-table:: West edge (x = 0), from north to south
-   :header-rows: 1
-
-   * - layer
-     - y (um)
-     - ports
-   * - M4
-     - 225.180 to 218.076
-     - ``scan_in`` and ``scan_out`` of chains 4 to 7, 12 to 15, 20 to 23 and 28 to 31 (the
-       north row's slices), mixed
-   * - M4
-     - 217.884 to 216.540
-     - ``scan_en``, ``scan_in[32]`` to ``scan_in[37]``, ``test_mode``
-   * - M4
-     - 186.780 to 176.604
-     - 48 bits of ``in_data``, from ``in_data[0]`` to ``in_data[142]`` in text order
-   * - M4
-     - 176.316, 176.124
-     - ``clk_geo``, ``rst_n``
-   * - M4
-     - 175.836 to 148.572
-     - 133 bits of ``in_data``, from ``in_data[143]`` to ``in_data[31]`` in text order
-   * - M4
-     - 133.404 to 127.452
-     - ``scan_in`` and ``scan_out`` of chains 0 to 3, 8 to 11, 16 to 19 and 24 to 27 (the
-       south row's slices), mixed
-   * - M6
-     - 200.656
-     - ``in_data[32]``
-   * - M6
-     - 199.376 to 198.352
-     - ``trst_n``, ``tms``, ``tdo``, ``tdi``, ``tck``
-   * - M6
-     - 198.096 to 196.816
-     - ``scan_out[37]`` down to ``scan_out[32]``
-   * - M6
-     - 196.560 to 196.048
-     - ``in_valid``, ``in_ready``, ``in_last``
-   * - M6
-     - 195.792 to 174.288
-     - the other 74 bits of ``in_data`` (``[3]`` to ``[9]`` and ``[33]`` to ``[99]``)
-
-.. list-table:: East edge (x = 705.24 um), from north to south
-   :header-rows: 1
-
-   * - layer
-     - y (um)
-     - ports
-   * - M4
-     - 204.060 to 202.524
-     - ``vp1_tri_data``, 9 bits (``[17]`` to ``[10]``, ``[0]``)
-   * - M4
-     - 202.332 to 173.532
-     - view port 0's vertex channel: ``valid``, ``slot[2:0]``, ``ready``, ``last``, ``data``
-   * - M4
-     - 173.340 to 165.852
-     - view port 0's triangle channel: ``valid``, ``ready``, ``last``, ``data``
-   * - M4
-     - 165.660 to 162.588
-     - 14 bits of ``vp3_tri_data``, then ``vp3_tri_last``, ``ready``, ``valid``
-   * - M4
-     - 162.396 to 133.596
-     - view port 3's vertex channel: ``data``, ``last``, ``ready``, ``slot[2:0]``, ``valid``
-   * - M4
-     - 133.404
-     - ``vp3_tri_data[25]``
-   * - M6
-     - 225.232 to 220.112
-     - the other 17 bits of ``vp3_tri_data``
-   * - M6
-     - 219.856 to 182.736
-     - view port 2's vertex channel, in view port 0's order
-   * - M6
-     - 182.480 to 172.496
-     - view port 2's triangle channel, in view port 0's order
-   * - M6
-     - 172.240 to 134.096
-     - view port 1's vertex channel, in view port 0's order
-   * - M6
-     - 133.840 to 127.440
-     - ``vp1_tri_valid``, ``ready``, ``last`` and the other 23 bits of ``vp1_tri_data``
+.. include:: pin_map.rst
 
 Bits 6, 7, 14, 15 and 22 to 31 of every ``vp*_tri_data`` are constant 0 (interface, view ports).
 
@@ -156,7 +78,9 @@ y = 26.31 + 50j um (j = 0 to 6), so each rail has 49 bumps. Each pad is 16 um. T
 map must put its bumps on these points, because the cluster's M9 straps stand only under them.
 
 Under each bump column M9 carries 15 straps of 2.0 um at 3.0 um pitch, a bundle 44 um wide centred
-on the column, so five straps lie under each pad. M8 runs east-west over the whole cluster as
+on the column, so five straps lie under each pad. The outermost bundles, VDD in the west and VSS in
+the east, give up their two straps nearest the edge, and two straps of the other net stand there
+instead, so each end of the spine has both rails overhead. M8 runs east-west over the whole cluster as
 0.48 um straps at 1.2 um pitch, and the slices join it from their M7 straps. Sign-off's drop
 analysis feeds each rail at the centre of the five straps under each of its bumps, 245 points a
 rail, listed in ``signoff/mvr_cluster.bumps.toml``. The rest of the grid is in the specification's

@@ -419,7 +419,10 @@ than 102.06 um, that is up to 1,966 spine wires.
 
 The input stream enters on the west edge and the four view ports leave on the east edge.
 ``clk_geo`` enters at the middle of the west end, where the clock trunk starts, with ``rst_n``
-beside it, and the TAP and scan pins take the rest of the west edge. Pins on one layer stand at
+beside it, and the TAP and the top's own scan pins take the rest of the west edge. Each slice's
+scan pins stand on the edge nearer its own scan pins: slices 0 to 3 on the west edge and 4 to 7 on
+the east edge. All on the west edge, slice 7's ``scan_out[0]`` crossed 540 um of the spine and
+missed setup by 98.6 ps in the functional mode (run cluster-signoff-6). Pins on one layer stand at
 least four tracks apart (0.192 um on M4), ``clk_geo`` and ``rst_n`` included. The top routes
 signals on M1 to M7. M8 and M9 carry power only.
 
@@ -491,7 +494,11 @@ timing of run flat-timing-1 therefore failed paths that neither level saw, such 
 ``scan_in[1]`` behind 350 um of unrepeated spine wire (+51.5 ps at the top, -129.6 ps flat).
 
 We write the view with every data input at a 150 ps edge and replace its setup and hold values
-with derated ones (setup at that edge, hold at an ideal one). Each input pin also takes 150 ps as
+with derated ones: setup at that edge and an ideal clock edge, hold at an ideal data edge and the
+60 ps clock slew that the top may deliver at the slice's clock pin. The clock edge moves the
+slice's capture latency, and from an ideal one the view's hold at FF read 8.2 to 11.8 ps less than
+the routed slice needs (run slice-route-6), which flat timing had lost on ``bc_wake`` (run
+flat-timing-2). Each input pin also takes 150 ps as
 its transition limit, so the top's own checks and repair hold the spine's wires to it. The
 clock-to-output arcs still give the latest arrival. Across all outputs the earliest derated
 arrival is 0.86 of the view's delay at SS and 0.89 at FF (slice of run slice-route-3), so the
@@ -632,6 +639,14 @@ rail at the bumps, at the centre of every M9 strap under a pad (signoff/mvr_clus
 Fed so, the routed database of cluster-route-2 with this grid dropped 8.4 mV on VDD and 7.6 mV
 on VSS at the sign-off peak of 335.2 mW, against 35.3 mV with the earlier grid of M5 and M7
 straps every 10.8 um.
+
+The columns alternate from the west, so each end of the spine lies about 55 um from the nearest
+bundle of one net, VSS in the west and VDD in the east, and the clock root buffers and port
+registers that crowd the ends pulled that net's current along M8 and along the rails (2.32% on VDD
+and 2.21% on VSS at the two ends in run cluster-signoff-6). In the outer 43 um of each end a second
+M5 and M7 pair stands midway between the spine's pairs, and the outermost bundle of each end gives
+up its two edge-side straps to two straps of the other net. On the placed cluster this halved the
+drop at the ends and left the rest of the die as it was (run cluster-grid-1).
 
 The IR limit of 3% per rail at 1.25 times peak power is shared between the levels, since
 their drops add: 1.0% for the slice and 2.0% for the top, which are 0.8% and 1.6% at the
