@@ -203,7 +203,8 @@ the requirements and the changed sections of the specification alone.
      - Open. The drop at both ends is read from the cluster's next sign-off map before any
        change.
      - run cluster-signoff-6 on cluster-route-4: both rails' worst drop lies at a spine end
-       (VDD 2.32% at x = 701.9 um, VSS 2.21% at x = 4.7 um, against 1.6%); the fix is open
+       (VDD 2.32% at x = 701.9 um, VSS 2.21% at x = 4.7 um, against 1.6%); fixed by the end
+       zones of review item D2 (run cluster-grid-1)
    * - C4
      - The broadcast copies' places were worked out on the old slice outline. On the freeze
        outline the slices stand 177.984 um apart, so a copy at x = 465 um lies about 148 um
@@ -228,3 +229,99 @@ the requirements and the changed sections of the specification alone.
      - The returns are timed as slice outputs against the 535 ps budget at the top and in
        flat timing. No register is added.
      - flat timing on the next routed cluster (open)
+
+Review of the spine ends, scan pins and slice views
+---------------------------------------------------
+
+The grid at the spine ends, the scan pins of slices 4 to 7 on the east edge and the slice view's
+clock edge were reviewed from the requirements and the changed sections alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The integration notes describe the new grid while their supply and drop figures come from
+       the routed cluster of the old grid.
+     - medium
+     - The figures are taken again from the first routed cluster with the new grid.
+     - sign-off of the next routed cluster (open)
+   * - D2
+     - The drop at the ends was judged on a placed cluster, while its cause, the clock root
+       buffers, comes with the clock tree.
+     - medium
+     - The solve of run cluster-grid-1 ran on placement with the builder's tree, whose root
+       buffers held the hot spots. The text now says so.
+     - sign-off ir on the next routed cluster, at both ends and at the pins of slices 0, 1, 6
+       and 7 (open)
+   * - D3
+     - The second M5 and M7 pair doubles the via stacks down to the rails in the outer 43 um,
+       where the pins, stream registers and view-port registers crowd; an earlier stack there
+       gave a short on M3.
+     - medium
+     - None yet. Global route of the placed cluster had no overflow.
+     - detailed routing and sign-off routing and lvs of the next routed cluster (open)
+   * - D4
+     - The grid plan table does not yet give the new pairs' count, width and via arrays.
+     - low
+     - The table is generated from the final database.
+     - ``make grid-plan`` on the next routed cluster (open)
+   * - D5
+     - The two M9 straps over each end carry no bump and could be read as a feed point. The bump
+       map's column phase is fixed by the cluster's outline and orientation.
+     - low
+     - The integration notes say that those straps only tie M8 together. The cluster stands in R0
+       with its bumps at the points listed there.
+     - none needed
+   * - D6
+     - The IR total adds the slice's worst drop to the cluster's worst, which lies at the spine's
+       ends where no slice stands.
+     - low
+     - The total per slice copy is the figure against 3%; the sum with the cluster's worst is
+       printed only as an upper bound.
+     - ``make ir-maps`` (its report prints both)
+   * - D7
+     - The scan ports are timed in the functional modes against a nominal tenth of the period,
+       although they carry no functional data; slices 2 to 5 still reach their edge over up to
+       350 um of spine.
+     - medium
+     - None. The budget stays, and the pins are placed so that it is met.
+     - sign-off slack and ``make flat-timing`` on the next routed cluster (open)
+   * - D8
+     - The east chains' wires are now a few micrometres long, which raises hold in scan shift at
+       FF; the integrator must reach scan on both edges.
+     - low
+     - Hold repair covers the shift paths, since the flow leaves ``scan_en`` free. The chains of
+       each edge are listed in the integration notes.
+     - sign-off hold in shift at FF and ``make scan-sim`` on the next routed cluster (open)
+   * - D9
+     - "Beside their slices" does not hold for slices 4 and 5, about 180 um from the east edge.
+     - low
+     - The text now says "the edge nearer those slices".
+     - none needed
+   * - D10
+     - The view's hold assumes at most 60 ps of clock slew at each slice pin; more would make it
+       optimistic.
+     - medium
+     - Each slice pin has a clock buffer of its own beside it (clock stage), and the slew is
+       lower at FF, where hold binds. Whether sign-off's 60 ps limit at TT covers the slice pins
+       is not yet read.
+     - the slew at the eight slice clock pins in every mode at SS and FF on the next routed
+       cluster (open)
+   * - D11
+     - No run yet shows the new view's hold against what the slice needs at its pins.
+     - medium
+     - None in the design.
+     - ``make flat-timing`` on the next routed cluster (open)
+   * - D12
+     - The clock-to-output arcs assume an ideal clock edge, so the slices' outputs read early at
+       the top, and the 0.85 early derate for the slice returns was measured on slice-route-3.
+     - medium
+     - None yet.
+     - ``make flat-timing`` on the next routed cluster; the ratio measured again on slice-route-6
+       (open)

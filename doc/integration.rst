@@ -49,9 +49,10 @@ Pins
 ----
 
 All signal pins stand on the spine's two ends, between y = 127.28 and 225.34 um. The input
-stream, ``clk_geo``, ``rst_n``, the TAP, ``scan_en``, ``test_mode`` and the scan chains of slices
-0 to 3 and of the top's own chains (32 to 37) enter the west edge. The view ports and the scan
-chains of slices 4 to 7 stand on the east edge, beside their slices. ``clk_geo`` sits at the middle
+stream, ``clk_geo``, ``rst_n``, the TAP, ``scan_en``, ``test_mode``, the scan chains of slices
+0 to 3 (chains 0 to 15) and the top's own chains (32 to 37) enter the west edge. The view ports
+and the scan chains of slices 4 to 7 (chains 16 to 31) stand on the east edge, the edge nearer
+those slices. ``clk_geo`` sits at the middle
 of the west edge with ``rst_n`` four tracks below it. The floorplan fixes the edge of each group
 and leaves the order within an edge to the pin placer, which keeps four tracks between pins on one
 layer. Pins therefore stand 0.192 um apart on M4 (shape 0.084 x 0.024 um) and 0.256 um apart on M6
@@ -80,7 +81,8 @@ map must put its bumps on these points, because the cluster's M9 straps stand on
 Under each bump column M9 carries 15 straps of 2.0 um at 3.0 um pitch, a bundle 44 um wide centred
 on the column, so five straps lie under each pad. The outermost bundles, VDD in the west and VSS in
 the east, give up their two straps nearest the edge, and two straps of the other net stand there
-instead, so each end of the spine has both rails overhead. M8 runs east-west over the whole cluster as
+instead. Those two straps have no bump of their own and only tie the end's M8 straps together.
+M8 runs east-west over the whole cluster as
 0.48 um straps at 1.2 um pitch, and the slices join it from their M7 straps. Sign-off's drop
 analysis feeds each rail at the centre of the five straps under each of its bumps, 245 points a
 rail, listed in ``signoff/mvr_cluster.bumps.toml``. The rest of the grid is in the specification's

@@ -420,8 +420,9 @@ than 102.06 um, that is up to 1,966 spine wires.
 The input stream enters on the west edge and the four view ports leave on the east edge.
 ``clk_geo`` enters at the middle of the west end, where the clock trunk starts, with ``rst_n``
 beside it, and the TAP and the top's own scan pins take the rest of the west edge. Each slice's
-scan pins stand on the edge nearer its own scan pins: slices 0 to 3 on the west edge and 4 to 7 on
-the east edge. All on the west edge, slice 7's ``scan_out[0]`` crossed 540 um of the spine and
+scan chains (chains 4s to 4s+3 of slice s) leave on the cluster edge nearer the slice's own scan
+pins: slices 0 to 3 (chains 0 to 15) on the west edge and slices 4 to 7 (chains 16 to 31) on the
+east edge. All on the west edge, slice 7's ``scan_out[0]`` crossed 540 um of the spine and
 missed setup by 98.6 ps in the functional mode (run cluster-signoff-6). Pins on one layer stand at
 least four tracks apart (0.192 um on M4), ``clk_geo`` and ``rst_n`` included. The top routes
 signals on M1 to M7. M8 and M9 carry power only.
@@ -645,8 +646,10 @@ bundle of one net, VSS in the west and VDD in the east, and the clock root buffe
 registers that crowd the ends pulled that net's current along M8 and along the rails (2.32% on VDD
 and 2.21% on VSS at the two ends in run cluster-signoff-6). In the outer 43 um of each end a second
 M5 and M7 pair stands midway between the spine's pairs, and the outermost bundle of each end gives
-up its two edge-side straps to two straps of the other net. On the placed cluster this halved the
-drop at the ends and left the rest of the die as it was (run cluster-grid-1).
+up its two edge-side straps to two straps of the other net. These two straps have no bump of their
+own and tie the end's M8 straps together over the die's height. On the placed cluster with the
+builder's clock tree this halved the drop at the ends in a solve of our own and left the rest of the
+die as it was (run cluster-grid-1). Sign-off's figure needs the routed cluster.
 
 The IR limit of 3% per rail at 1.25 times peak power is shared between the levels, since
 their drops add: 1.0% for the slice and 2.0% for the top, which are 0.8% and 1.6% at the
