@@ -309,10 +309,10 @@ clock edge were reviewed from the requirements and the changed sections alone.
        optimistic.
      - medium
      - Each slice pin has a clock buffer of its own beside it (clock stage), and the slew is
-       lower at FF, where hold binds. Whether sign-off's 60 ps limit at TT covers the slice pins
-       is not yet read.
-     - the slew at the eight slice clock pins in every mode at SS and FF on the next routed
-       cluster (open)
+       lower at FF, where hold binds.
+     - the global-routing stage of run cluster-route-5 on placement estimates: 13.6 ps at FF,
+       16.8 at TT and 23.3 at SS at all eight slice pins; extracted figures on its routed
+       database (open)
    * - D11
      - No run yet shows the new view's hold against what the slice needs at its pins.
      - medium
