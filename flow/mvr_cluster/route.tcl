@@ -1,4 +1,4 @@
-# mvr_cluster global routing stage: repair on placement estimates, then a global route that stops on overflow
+# mvr_cluster global routing stage: repair on placement estimates, global route, repair on its data wires, global route again
 
 source flow/lib/common.tcl
 source flow/mvr_cluster/views.tcl
@@ -27,13 +27,10 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
 
-# Timing and repair on placement estimates
-# Global-route parasitics put the clock tree of run cluster-clock-4 75 to 311 ps later than its placement
-# estimate (hold -186 ps at SS on 11,120 endpoints, run cluster-groute-4), while on the routed cluster of
-# run cluster-route-3 the placement estimate came within -2 to +61 ps of sign-off's extraction (run
-# cluster-clock-5). So repair needs no global route, which is made once, after it. With the router
-# following the repair incrementally, OpenROAD crashed (signal 11) in detailed_placement (addDirtyNet)
-# and, started before repair, in its buffer removal (GlobalRouter::removeNet), run cluster-groute-5 and -6.
+# First repair on placement estimates
+# With the router following the repair incrementally, OpenROAD crashed (signal 11) in detailed_placement
+# (addDirtyNet) and, started before repair, in its buffer removal (GlobalRouter::removeNet), runs
+# cluster-groute-5 and -6. So each global route below is a full one.
 report_corner_slack $reports/groute_before_repair.rpt $corners
 
 # Setup repair works on half the violating endpoints with a margin. With 20% and none, it spent its passes
@@ -52,6 +49,35 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_slack $reports/groute_parasitics.rpt $corners
+
+# Clock nets on placement estimates, data nets on global-route parasitics
+# The router lays about half the spine's long data nets on M2 and M3, where their wire delay is 1.4 to
+# 2.5 times the placement estimate's, as extraction found at scan_out[28] (run cluster-route-4). On its
+# parasitics the clock tree reads 19 to 155 ps late (run cluster-groute-8), where the placement estimate
+# lies within -2 to +61 ps of extraction (run cluster-clock-5), so clock nets keep that estimate.
+proc estimate_clock_nets_by_placement { } {
+  foreach db_net [sta::find_all_clk_nets] {
+    est::estimate_parasitic_net [sta::find_net [$db_net getName]]
+  }
+  sta::delays_invalid
+  est::set_parasitics_src placement
+}
+
+estimate_clock_nets_by_placement
+report_corner_slack $reports/groute_mixed.rpt $corners
+set cells_before [llength [[ord::get_db_block] getInsts]]
+repair_design -slew_margin $route_slew_margin
+repair_timing -setup -setup_margin 10 -repair_tns 50
+repair_timing -hold -hold_margin $hold_margin_ps
+detailed_placement
+puts "Route: [expr { [llength [[ord::get_db_block] getInsts]] - $cells_before }] cells added in repair on global-route parasitics"
+
+# Second global route
+global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_repair.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_slack $reports/groute_parasitics_repair.rpt $corners
+estimate_clock_nets_by_placement
+report_corner_slack $reports/groute_mixed_repair.rpt $corners
 
 estimate_parasitics -placement
 report_corner_slack $reports/groute_slack.rpt $corners
