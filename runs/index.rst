@@ -298,6 +298,26 @@ macros. The records below the table give the cause and the fix.
      - 0
      - not run
      - not measured
+   * - cluster-groute-8 (cluster_groute_8.rst)
+     - fea88b1
+     - mvr_cluster, slice placement views
+     - global route
+     - -98.3 (data nets on global route, clock on placement estimates)
+     - -44,651
+     - met (4,845 hold buffers)
+     - 0
+     - not run
+     - not measured
+   * - cluster-groute-9 (cluster_groute_8.rst)
+     - 0e2b3a3
+     - mvr_cluster, slice placement views
+     - global route
+     - -92.1 (data nets on global route, clock on placement estimates)
+     - -12,238
+     - met (4,883 hold buffers)
+     - 0
+     - not run
+     - not measured
    * - cluster-route-4 (cluster_route_4.rst)
      - d9f3967
      - mvr_cluster
@@ -334,3 +354,4 @@ Records
    cluster_clock_5
    cluster_route_4
    cluster_clock_8
+   cluster_groute_8
