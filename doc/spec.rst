@@ -568,11 +568,14 @@ SS and misses setup (run cluster-clock-3). Last, the slice chain is set again, s
 groups' stages load the trunk under it, until the slice pins lie within 10 ps of their target.
 
 The clock stage times each step on placement estimates with the clock wires taken as M5, and the
-routing stage times and repairs on the same estimates. On the routed database of run
+routing stage keeps the clock nets on the same estimates. On the routed database of run
 cluster-route-3 the placement estimates put every register's clock arrival within -2 to +61 ps of
 sign-off's extracted arrivals at SS, while a global route of that database read them 19 to 347 ps
-early (run cluster-clock-5). The routing stage keeps its global route for congestion and as the
-guides of detailed routing.
+early (run cluster-clock-5), and a global route of a new tree 19 to 155 ps late (run
+cluster-groute-8). The routing stage repairs once on placement estimates, routes globally, and
+repairs again with the data nets on global-route parasitics, since the router lays about half the
+spine's long wires on M2 and M3, where they are slower than the estimate. A second global route
+then gives the guides of detailed routing.
 
 .. list-table:: Branches of ``clk_geo`` (clock stage of run cluster-clock-7, ps from the mean)
    :header-rows: 1
