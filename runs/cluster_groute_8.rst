@@ -156,6 +156,11 @@ which the repair left at -19.1 ps: it cloned the buffer of the ``vp0_vtx_ready``
 global route. The nets that repair builds are judged on the placement estimate, which the router
 does not keep for them.
 
+A third try, not committed, estimated the nets that the second repair changes as M2 and M3 wire
+(``set_wire_rc -signal -layers {M2 M3}`` during that repair only). Its setup repair started at
+-104.9 ps and after 3,400 moves (1,726 resizes, 186 buffers, 101 clones) in 16 minutes stood at
+-68.4 ps, where cluster-groute-9 had reached -42.4 ps after 1,554. It was stopped as not converging.
+
 Not run: detailed routing, the ECO stage and sign-off on either database, so the effect on extracted
 slack is not measured. The ECO stage was not changed. It repairs on extraction for every net it
 leaves alone, the clock nets included, so the clock estimate that this change works around does
