@@ -348,6 +348,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - not run
      - not measured
+   * - cluster-route-5 (cluster_route_5.rst)
+     - 7904588
+     - mvr_cluster
+     - GDS from the routed database before the ECO, sign-off run cluster-signoff-7 (some checks)
+     - -84.3
+     - -7,557
+     - -30.0 (TT)
+     - 0
+     - 19 markers, all M3 to a supply; lvs 2 shorts
+     - not measured
 
 Records
 -------

@@ -10,24 +10,24 @@ crossbar, configuration, memory BIST and TAP. It is built in ASAP7 at 1,066 MHz.
 
 ![Routed mvr_cluster with its eight slices](runs/mvr_cluster_final.png)
 
-The routed cluster of run cluster-route-4 (commit d9f3967), drawn from its merged GDS: eight slices
+The routed cluster of run cluster-route-5 (commit 7904588), drawn from its merged GDS: eight slices
 with their five SRAMs each, the spine between the two rows, M4 to M7. The routed slice alone is
 in `runs/mvr_slice_final.png`.
 
 **The design is not signed off.** The slice is: its whole sign-off run ends SIGNOFF PASS with 28
-checks (run slice-signoff-9 on run slice-route-5, commit 9b3d464). The cluster is routed at its
-freeze outline on that slice with no router markers (run cluster-route-4), and its whole sign-off
-run on the routed database, before the ECO stage, passes 22 checks, lvs, drc and routing among them,
-but ends SIGNOFF FAIL (run cluster-signoff-6, `runs/cluster_route_4.rst`). Open there: setup and
-hold, port register skew, clock pin slew, the slew of the clock gate copies' test enables and
-static drop. Flat timing across both levels is open too. Every open item stands with its figure in
-`signoff/pending`. No release run has been made.
+checks (run slice-signoff-10 on run slice-route-6, commit de4ead6). The cluster is routed on that
+slice at its freeze outline (run cluster-route-5), with 19 router markers left on M3 at supply
+via stacks, and sign-off run cluster-signoff-7 read the routed database before the ECO stage with
+some of its checks (`runs/cluster_route_5.rst`). Open there: setup and hold, data pin slew and two
+shorts in lvs; the other open items stand with the figures of run cluster-signoff-6. Flat timing
+across both levels is open too. Every open item stands with its figure in `signoff/pending`. No
+release run has been made.
 
-Two things differ from what `make` builds at this commit. Run cluster-signoff-6 read the routed
-database through the finish stage run by hand, since the ECO stage's full re-route was still
-running. And the clock stage has changed since run cluster-route-4 (run cluster-clock-8, commit
-c1cb918, which brings every clock pin of the top under 50 ps at TT on placement estimates), so
-`make` rebuilds the cluster from its clock stage; that layout has not been routed yet.
+Two things differ from what `make` builds at this commit. Run cluster-signoff-7 read the routed
+database through the finish stage run by hand, before the ECO stage. And the routing stage has
+changed since run cluster-route-5 (a second repair on the data nets' global-route parasitics, run
+cluster-groute-9), so `make` rebuilds the cluster from its global-routing stage; that version has
+not been routed yet.
 
 ## Targets and measured results
 
@@ -41,13 +41,13 @@ c1cb918, which brings every clock pin of the top under 50 ps at TT on placement 
 | slice port registers, clock pin slew | within 46.9 ps of the mean; 60 ps at TT | all within (39.9 ps at SS); 32.1 ps | de4ead6, slice-signoff-10 |
 | slice static IR drop at peak | at most 0.8% per rail | VDD 0.35%, VSS 0.35% | de4ead6, slice-signoff-10 |
 | slice utilization | 52% at RTL freeze | 52.4% | 9b3d464, slice-route-5, `make layout-targets` |
-| cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass; open: slack, clocks, electrical, ir | d9f3967, cluster-route-4, cluster-signoff-6 |
-| cluster detailed routing, drc, lvs | clean | 0 router markers; signoff drc, lvs and routing pass | d9f3967, cluster-route-4, cluster-signoff-6 |
-| cluster clk_geo setup at SS | met | -54.7 ps on 340 endpoints; -98.6 ps at the port scan_out[28] | d9f3967, cluster-signoff-6 |
-| cluster hold | met at every corner | -26.4 ps at SS, -24.1 at TT, -28.3 at FF (before the ECO stage) | d9f3967, cluster-signoff-6 |
+| cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass; open: slack, clocks, electrical, ir (whole run on the older layout) | d9f3967, cluster-route-4, cluster-signoff-6 |
+| cluster detailed routing, drc, lvs | clean | 19 router markers on M3 at supply via stacks (13 at the spine's ends); lvs 2 shorts; drc not run | 7904588, cluster-route-5, cluster-signoff-7 |
+| cluster clk_geo setup at SS | met | -84.3 ps on 392 endpoints (view-port data behind the `vertex_slice` selects), before the ECO stage; no scan port among them | 7904588, cluster-signoff-7 |
+| cluster hold | met at every corner | -29.6 ps at SS, -30.0 at TT, -28.5 at FF (before the ECO stage) | 7904588, cluster-signoff-7 |
 | cluster port registers | within 46.9 ps of the mean | 54.9 ps at SS, 55.4 at TT, 81.8 at FF | d9f3967, cluster-signoff-6 |
 | cluster clock pin slew | at most 60 ps at TT | 92.1 ps on 184 of 8,492 pins | d9f3967, cluster-signoff-6 |
-| cluster data pin slew | at most 320 ps | 391.5 ps on the gate copies' test enables, 47 pins | d9f3967, cluster-signoff-6 |
+| cluster data pin slew | at most 320 ps | 342.5 ps, 13 pins at SS (before the ECO stage); the gate copies' test enables now pass | 7904588, cluster-signoff-7 |
 | cluster static IR drop at peak | at most 1.6% per rail | VDD 2.32%, VSS 2.21% | d9f3967, cluster-signoff-6 |
 | cluster power at peak | | 340.0 mW | d9f3967, cluster-signoff-6 |
 | static IR drop at 1.25 times peak, both levels | at most 3% per rail | VDD 1.60%, VSS 1.59%: the slice's 0.44% and the cluster's 1.16% at a slice copy's pins; 3.34% and 3.20% with the cluster's worst drop at the spine's ends (maps in `runs/`) | 9b3d464 with d9f3967, slice-signoff-9 and cluster-signoff-6, `make ir-maps` |
