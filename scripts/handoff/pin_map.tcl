@@ -82,7 +82,7 @@ foreach edge {west east} {
   if { ![dict exists $edges $edge] } {
     continue
   }
-  set x [expr { $edge eq "west" ? [microns [$die xMin]] : [microns [$die xMax]] }]
+  set x [microns [expr { $edge eq "west" ? [$die xMin] : [$die xMax] }]]
   set pins [lsort -index 1 -integer -decreasing [lsort -index 0 [dict get $edges $edge]]]
   set pins [lsort -index 0 $pins]
   set runs {}
