@@ -77,9 +77,17 @@ Sign-off run cluster-signoff-7
    * - lvs
      - pass
      - 2 shorts, from the router's markers above
-   * - clocks, ir, power, routing
+   * - port registers from the mean at SS, TT, FF
+     - 54.9, 55.4, 81.8 ps
+     - 109.6, 66.6, 62.5 ps (14, 134 and 158 of 1,780 over 46.9 ps), worst the crossbar's
+       ``u_xbar.g_slice[7].u_vertex.place`` registers behind clock gate copies (SS, TT) and the
+       input skid's ``spare_data`` registers (FF), all early
+   * - clock pin slew at TT
+     - 92.1 ps, 184 of 8,492 pins over 60
+     - 64.1 ps, 17 pins over (``u_xbar.g_port[0].u_vertex_out.spare_data[64]``)
+   * - ir, power, routing
      - see cluster_route_4.rst
-     - CLOCKS_IR
+     - IR_POWER
 
 Both runs read the routed layout before the ECO stage, whose repair on the extracted parasitics
 is meant to take the hold misses. The setup misses are the view ports' data registers behind the

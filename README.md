@@ -18,8 +18,9 @@ in `runs/mvr_slice_final.png`.
 checks (run slice-signoff-10 on run slice-route-6, commit de4ead6). The cluster is routed on that
 slice at its freeze outline (run cluster-route-5), with 19 router markers left on M3 at supply
 via stacks, and sign-off run cluster-signoff-7 read the routed database before the ECO stage with
-some of its checks (`runs/cluster_route_5.rst`). Open there: setup and hold, data pin slew and two
-shorts in lvs; the other open items stand with the figures of run cluster-signoff-6. Flat timing
+some of its checks (`runs/cluster_route_5.rst`). Open there: setup and hold, port register skew,
+clock pin slew, data pin slew and two shorts in lvs; static drop stands with the figure of run
+cluster-signoff-6 until this layout is read. Flat timing
 across both levels is open too. Every open item stands with its figure in `signoff/pending`. No
 release run has been made.
 
@@ -45,8 +46,8 @@ not been routed yet.
 | cluster detailed routing, drc, lvs | clean | 19 router markers on M3 at supply via stacks (13 at the spine's ends); lvs 2 shorts; drc not run | 7904588, cluster-route-5, cluster-signoff-7 |
 | cluster clk_geo setup at SS | met | -84.3 ps on 392 endpoints (view-port data behind the `vertex_slice` selects), before the ECO stage; no scan port among them | 7904588, cluster-signoff-7 |
 | cluster hold | met at every corner | -29.6 ps at SS, -30.0 at TT, -28.5 at FF (before the ECO stage) | 7904588, cluster-signoff-7 |
-| cluster port registers | within 46.9 ps of the mean | 54.9 ps at SS, 55.4 at TT, 81.8 at FF | d9f3967, cluster-signoff-6 |
-| cluster clock pin slew | at most 60 ps at TT | 92.1 ps on 184 of 8,492 pins | d9f3967, cluster-signoff-6 |
+| cluster port registers | within 46.9 ps of the mean | 109.6 ps at SS (14 of 1,780, crossbar registers behind gate copies), 66.6 at TT, 62.5 at FF | 7904588, cluster-signoff-7 |
+| cluster clock pin slew | at most 60 ps at TT | 64.1 ps on 17 of 8,492 pins | 7904588, cluster-signoff-7 |
 | cluster data pin slew | at most 320 ps | 342.5 ps, 13 pins at SS (before the ECO stage); the gate copies' test enables now pass | 7904588, cluster-signoff-7 |
 | cluster static IR drop at peak | at most 1.6% per rail | VDD 2.32%, VSS 2.21% | d9f3967, cluster-signoff-6 |
 | cluster power at peak | | 340.0 mW | d9f3967, cluster-signoff-6 |
