@@ -85,15 +85,23 @@ Sign-off run cluster-signoff-7
    * - clock pin slew at TT
      - 92.1 ps, 184 of 8,492 pins over 60
      - 64.1 ps, 17 pins over (``u_xbar.g_port[0].u_vertex_out.spare_data[64]``)
-   * - ir, power, routing
-     - see cluster_route_4.rst
-     - IR_POWER
+   * - static drop at peak
+     - VDD 2.32%, VSS 2.21%, at the spine's ends
+     - VDD 1.79% (``clkbuf_0__29899_``, x = 535.3 um), VSS 1.82% (x = 533.0 um), at the crossbar's
+       clump of clock root buffers; the ends no longer lead
+   * - power
+     - pass
+     - pass
 
 Both runs read the routed layout before the ECO stage, whose repair on the extracted parasitics
 is meant to take the hold misses. The setup misses are the view ports' data registers behind the
 ``vertex_slice`` selects, whose nets of 30 to 40 loads the router lays over M2 and M3 (run
 cluster-groute-8 on the same logic). The pin move took the scan port out of the worst paths, and
 the scan_en trees took the SE pins off the slew list.
+
+The end-zone grid took the ends out of the worst drop, as run cluster-grid-1 had found, and the
+next spot that it named, the crossbar's clock root buffers at x = 500 to 535 um, now leads. The
+routing check had not finished when this record was written.
 
 Not run: the ECO stage, drc, flat timing, scan and BIST simulation, the idle ratio and the IR
 maps on this layout.

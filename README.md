@@ -19,8 +19,7 @@ checks (run slice-signoff-10 on run slice-route-6, commit de4ead6). The cluster 
 slice at its freeze outline (run cluster-route-5), with 19 router markers left on M3 at supply
 via stacks, and sign-off run cluster-signoff-7 read the routed database before the ECO stage with
 some of its checks (`runs/cluster_route_5.rst`). Open there: setup and hold, port register skew,
-clock pin slew, data pin slew and two shorts in lvs; static drop stands with the figure of run
-cluster-signoff-6 until this layout is read. Flat timing
+clock pin slew, data pin slew, static drop and two shorts in lvs. Flat timing
 across both levels is open too. Every open item stands with its figure in `signoff/pending`. No
 release run has been made.
 
@@ -49,7 +48,7 @@ not been routed yet.
 | cluster port registers | within 46.9 ps of the mean | 109.6 ps at SS (14 of 1,780, crossbar registers behind gate copies), 66.6 at TT, 62.5 at FF | 7904588, cluster-signoff-7 |
 | cluster clock pin slew | at most 60 ps at TT | 64.1 ps on 17 of 8,492 pins | 7904588, cluster-signoff-7 |
 | cluster data pin slew | at most 320 ps | 342.5 ps, 13 pins at SS (before the ECO stage); the gate copies' test enables now pass | 7904588, cluster-signoff-7 |
-| cluster static IR drop at peak | at most 1.6% per rail | VDD 2.32%, VSS 2.21% | d9f3967, cluster-signoff-6 |
+| cluster static IR drop at peak | at most 1.6% per rail | VDD 1.79%, VSS 1.82%, at the crossbar's clock root buffers (x = 533 to 535 um); the spine ends no longer lead | 7904588, cluster-signoff-7 |
 | cluster power at peak | | 340.0 mW | d9f3967, cluster-signoff-6 |
 | static IR drop at 1.25 times peak, both levels | at most 3% per rail | VDD 1.60%, VSS 1.59%: the slice's 0.44% and the cluster's 1.16% at a slice copy's pins; 3.34% and 3.20% with the cluster's worst drop at the spine's ends (maps in `runs/`) | 9b3d464 with d9f3967, slice-signoff-9 and cluster-signoff-6, `make ir-maps` |
 | flat timing across both levels | met at SS and FF in every mode | setup -90.8 ps at SS in func and bist (the top's scan_out[28], -95.8 ps alone; -41.2 ps on 2 endpoints inside slice copy 6 that neither level sees); hold -16.1 ps at SS and -35.0 ps at FF in every mode (top alone -28.3; -5.7 ps inside slice copy 6 at FF, bc_wake[6] into u_ctrl.wake_sampled); setup FF met; the broadcast meets setup into every copy, +159.1 to +238.4 ps at SS; 4 drivers without parasitics | d9f3967, cluster-route-4 with slice-route-5, `make flat-timing` |
