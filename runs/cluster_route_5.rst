@@ -100,8 +100,9 @@ cluster-groute-8 on the same logic). The pin move took the scan port out of the 
 the scan_en trees took the SE pins off the slew list.
 
 The end-zone grid took the ends out of the worst drop, as run cluster-grid-1 had found, and the
-next spot that it named, the crossbar's clock root buffers at x = 500 to 535 um, now leads. The
-routing check had not finished when this record was written.
+next spot that it named, the crossbar's clock root buffers at x = 500 to 535 um, now leads. Sign-off's
+routing check reads the router's 19 markers as 14 shorts and 5 spacing violations on M3, and the
+run ends SIGNOFF FAIL on routing and lvs, with slack, clocks, electrical and ir open.
 
 Not run: the ECO stage, drc, flat timing, scan and BIST simulation, the idle ratio and the IR
 maps on this layout.
