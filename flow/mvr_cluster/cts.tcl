@@ -1343,6 +1343,71 @@ foreach port [list $scan_enable_port $test_mode_port] {
   buffer_fanout_tree $port BUFx12f_ASAP7_75t_R 16
 }
 
+# Each tree buffer stands at its group's centre, and four of them stood under M5 pairs, where the router
+# left six markers on M3 between their 16-load nets and the straps' via stacks (run cluster-route-5). A
+# buffer that overlaps a strap, or comes within 0.1 um of one, moves to the nearer side of the pair.
+set strap_spans {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [[$box getTechLayer] getName] eq "M5" } {
+        lappend strap_spans [list [expr { [$box xMin] - [ord::microns_to_dbu 0.1] }] \
+          [expr { [$box xMax] + [ord::microns_to_dbu 0.1] }]]
+      }
+    }
+  }
+}
+set merged {}
+foreach span [lsort -integer -index 0 $strap_spans] {
+  lassign $span low high
+  if { [llength $merged] > 0 && $low <= [lindex $merged end 1] } {
+    lset merged end 1 [expr { max($high, [lindex $merged end 1]) }]
+  } else {
+    lappend merged $span
+  }
+}
+set strap_spans $merged
+set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
+set moved_buffers 0
+foreach port [list $scan_enable_port $test_mode_port] {
+  foreach inst [$block getInsts] {
+    if { ![string match ${port}_tree_*_buf [$inst getName]] } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    # A move clear of one pair can land on the next one only where pairs stand closer than the buffer
+    for { set pass 0 } { $pass < 4 } { incr pass } {
+      set hit {}
+      foreach span $strap_spans {
+        lassign $span low high
+        if { $x < $high && $x + $width > $low } {
+          set hit $span
+          break
+        }
+      }
+      if { $hit eq {} } {
+        break
+      }
+      lassign $hit low high
+      set centre [expr { $x + $width / 2 }]
+      if { $centre - $low < $high - $centre } {
+        set x [expr { int(floor(double($low - $width) / $site_dbu)) * $site_dbu }]
+      } else {
+        set x [expr { int(ceil(double($high) / $site_dbu)) * $site_dbu }]
+      }
+    }
+    if { $hit ne {} } {
+      error "tree buffer [$inst getName] found no place clear of the straps"
+    }
+    if { $x != [lindex [$inst getLocation] 0] } {
+      $inst setLocation $x $y
+      incr moved_buffers
+    }
+  }
+}
+puts "Clock: $moved_buffers test control tree buffers moved off the straps"
+
 stitch_scan_chains_by_leaf $scan_in_ports 5.0
 detailed_placement
 puts "Clock: tree placed"

@@ -177,6 +177,107 @@ foreach {west east} [list $endcap_width $edge_keepout [expr { $die_width - $edge
 }
 puts [format "Floorplan: no cells within %.3f um of the west and east edges" $edge_keepout]
 
+# Rail stacks in the edge strips
+# The strips hold no cells, so the M1 to M5 via stacks of the straps that lie wholly inside them feed nothing,
+# and the pins' wires must pass between them. With the end-zone grid each strip holds five such pairs, and
+# the router left 8 of its 19 markers on M3 beside their stacks (run cluster-route-5). Those stacks and their
+# M2 caps go; the straps keep their vias to M6 and above.
+set strip_west [ord::microns_to_dbu $edge_keepout]
+set strip_east [ord::microns_to_dbu [expr { $die_width - $edge_keepout }]]
+set stack_layers {M1 M2 M3 M4}
+set removed 0
+foreach net {VDD VSS} {
+  set doomed {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if { [$box xMax] > $strip_west && [$box xMin] < $strip_east } {
+        continue
+      }
+      if { [$box isVia] } {
+        set via [$box getTechVia]
+        if { $via eq "NULL" } {
+          set via [$box getBlockVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$box getTechLayer] getName]
+        if { $layer eq "M1" } {
+          continue
+        }
+      }
+      if { $layer in $stack_layers } {
+        lappend doomed $box
+      }
+    }
+  }
+  foreach box $doomed {
+    odb::dbSBox_destroy $box
+    incr removed
+  }
+}
+if { $removed == 0 } {
+  error "no rail stacks found in the edge strips"
+}
+puts "Floorplan: $removed rail vias and caps removed from the edge strips"
+
+# End-zone keep-outs
+# Inside the end zones the straps stand 2.7 um apart, and the router's other five markers near the ends lay
+# on M3 beside stacks under which cells had been placed (run cluster-route-5). There no cell stands under a
+# strap: each M5 strap of the end zones gets a blockage 0.1 um wider on each side, about a third of the
+# zones' rows, which placement filled to 15% (same run).
+set end_zone_width [expr { $spine_offset + ($end_zone_pairs + 0.5) * $spine_pitch + 1.0 }]
+set strap_ranges {}
+foreach box $m5_boxes {
+  lassign $box x_min x_max
+  if { $x_max <= $edge_keepout || $x_min >= $die_width - $edge_keepout } {
+    continue
+  }
+  if { $x_max > $end_zone_width && $x_min < $die_width - $end_zone_width } {
+    continue
+  }
+  set range [list [expr { floor(($x_min - 0.1) / $site_width) * $site_width }] \
+    [expr { ceil(($x_max + 0.1) / $site_width) * $site_width }]]
+  if { $range ni $strap_ranges } {
+    lappend strap_ranges $range
+  }
+}
+# A tap under a keep-out counts as out of its row in check_placement (DPL-0004 on 364 taps), so each such
+# tap moves out to the keep-out's west side, or its east side where the west is taken.
+set moved_taps 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] ne "TAPCELL_ASAP7_75t_R" } {
+    continue
+  }
+  set box [$inst getBBox]
+  set tap_west [ord::dbu_to_microns [$box xMin]]
+  set tap_east [ord::dbu_to_microns [$box xMax]]
+  set tap_width [expr { $tap_east - $tap_west }]
+  foreach range $strap_ranges {
+    lassign $range west east
+    if { $tap_west < $east && $tap_east > $west } {
+      set target [expr { $west - $tap_width }]
+      foreach other $strap_ranges {
+        if { $target < [lindex $other 1] && $target + $tap_width > [lindex $other 0] } {
+          set target $east
+        }
+      }
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [ord::microns_to_dbu $target] [$box yMin]
+      $inst setPlacementStatus $status
+      incr moved_taps
+      break
+    }
+  }
+}
+foreach range $strap_ranges {
+  lassign $range west east
+  odb::dbBlockage_create $block [ord::microns_to_dbu $west] [ord::microns_to_dbu $spine_low] \
+    [ord::microns_to_dbu $east] [ord::microns_to_dbu $spine_high]
+}
+puts "Floorplan: $moved_taps taps moved out of the end-zone keep-outs"
+puts "Floorplan: [llength $strap_ranges] end-zone straps kept free of cells"
+
 # Pins
 # The input stream enters the west end of the spine and the view ports leave its east end. clk_geo enters at
 # the middle of the west end, where the clock trunk starts, with the reset beside it, and the TAP and the top's
@@ -302,6 +403,14 @@ proc hold_registers { label prefixes centre } {
         if { [$tap yMin] == $y && [$tap xMin] < $x + $cell_width && $x < [$tap xMax] } {
           set clear 0
           set x [$tap xMax]
+        }
+      }
+      # The end zones' strap keep-outs hold no register either
+      foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if { [$box yMin] <= $y && $y < [$box yMax] && [$box xMin] < $x + $cell_width && $x < [$box xMax] } {
+          set clear 0
+          set x [$box xMax]
         }
       }
       if { $clear } {
