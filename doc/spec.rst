@@ -651,8 +651,17 @@ and 2.21% on VSS at the two ends in run cluster-signoff-6). In the outer 43 um o
 M5 and M7 pair stands midway between the spine's pairs, and the outermost bundle of each end gives
 up its two edge-side straps to two straps of the other net. These two straps have no bump of their
 own and tie the end's M8 straps together over the die's height. On the placed cluster with the
-builder's clock tree this halved the drop at the ends in a solve of our own and left the rest of the
-die as it was (run cluster-grid-1). Sign-off's figure needs the routed cluster.
+builder's clock tree this halved the drop at the ends in a scratch solve and left the rest of the
+die as it was (run cluster-grid-1). On the routed cluster the ends no longer hold the worst drop
+(run cluster-signoff-7).
+
+The doubled straps crowd the end zones' M2 to M4 with via stacks every 2.7 um, and the router
+left its last markers on M3 beside them where cells stood under a strap (run cluster-route-5).
+In the end zones no cell stands under an M5 strap: each strap has a placement blockage 0.1 um
+wider on each side, and a tap that fell under one stands beside it. The rows within 2.7 um of the
+die edge hold no cells, so the outermost pair at each end has no stack down to the rails there,
+and that strip is left to the pins' wires. The test control trees' buffers, which stand at the
+centres of their loads, move off the straps for the same reason.
 
 The IR limit of 3% per rail at 1.25 times peak power is shared between the levels, since
 their drops add: 1.0% for the slice and 2.0% for the top, which are 0.8% and 1.6% at the
