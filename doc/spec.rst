@@ -195,7 +195,7 @@ The triangle beats are the slow part of the load. Each is written as four pairs,
 so once the FIFO has filled, the input takes one beat every four cycles. The FIFO takes the
 first eight triangle beats at full rate, and the remaining eight take about 32 cycles. A
 largest meshlet therefore occupies the input for about 1 + 448 + 8 + 32 = 489 cycles, below
-the 512 cycles that the output needs. The sustained bench run measures 484 to 487.
+the 512 cycles that the output needs. The sustained bench run measures it (run cluster-synth-1).
 
 Clock gating and reset
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -229,15 +229,14 @@ The broadcast data and ``bc_last`` have two copies, one feeding slices 0 to 3 in
 and one feeding slices 4 to 7 in the east half (``NUM_SLICES`` / 2 to a half). A copy loads only
 in a cycle in which the distributor sends a beat to one of its own slices.
 
-The slices take the broadcast near their west ends, which stand at x = 1.7, 179.7, 357.7 and
-535.7 um at the freeze outline (Muscovite-MVR integration notes, section "Outline and slices"). A
-single copy at the spine centre fed slices 0 and 1 from about 330 um away and failed setup into
-the four end slices (run flat-timing-1, slice 1's top part 597 ps against its 535 ps budget). No
-single place serves both ends, so each copy must stand between the west ends of its own slices,
-midway between the broadcast pins of its two columns. The floorplan of the freeze outline puts
-them at x = 132.3 and 488.3 um (floorplan of run cluster-clock-7), and no slice is then
-fed from more than about 130 um. The distributor's bus runs from the west end to the east copy, a
-path inside the top with a whole period to cross about 490 um.
+The slices take the broadcast near their west ends (Muscovite-MVR integration notes, section
+"Outline and slices"). A single copy at the spine centre is too far from the end slices and fails
+setup into them (runs flat-timing-1 and cluster-synth-1). No single place serves both ends, so each
+copy must stand between the west ends of its own slices, midway between the broadcast pins of its
+two columns. The floorplan of the freeze outline puts them at x = 132.3 and 488.3 um (floorplan of
+run cluster-clock-7), and no slice is then fed from more than about 130 um. The distributor's bus
+runs from the west end to the east copy, a path inside the top with a whole period to cross about
+490 um.
 
 Since a copy serves four slices, a slice sees another slice's beat, or an older one, on
 ``bc_data`` and ``bc_last`` whenever its own ``bc_valid`` is low, and must ignore them then
@@ -252,7 +251,7 @@ from the slice port. Ready high in cycle x lets the slice present a beat in x + 
 a place from x + 3 and can leave then. The place that it frees shows in the ready register in
 x + 4, so the loop is four cycles and four places keep one beat a cycle flowing. Ready is
 granted while the beats held after this cycle's pop, plus the permits of the last three
-cycles, are at most three. The plan's three-beat skid would give three quarters of the rate.
+cycles, are at most three. A three-beat skid would give only three quarters of the rate.
 
 Each port has an order queue of eight entries holding the slice of every meshlet that uses the
 port, in input order. The vertex channel reads it through its own pointer. An entry stays
@@ -291,7 +290,8 @@ Latency
 The beat is visible at ``vp<v>_vtx_*`` after E5, five cycles after the read, against the
 limit of seven (the requirements' fixed latencies). The crossbar's assertions
 ``vertex_latency`` and ``triangle_latency`` check in every bench run that an uncontended beat at a
-slice port reaches its view port two edges later with the same data. The triangle path has the same depth.
+slice port reaches its view port two edges later with the same data. The triangle path has the
+same depth.
 
 Configuration, BIST and TAP
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -354,8 +354,8 @@ buffer. Eight slices give the cluster about 207,000 cells, the nearest of the al
 eight slices to the requirements' 200,000, so ``NUM_SLICES`` stays at 8. Six slices would
 give about 163,000.
 
-The second copy of the broadcast data (section "Spine") adds 257 flops to the top (run
-cluster-synth-1).
+The second copy of the broadcast data (section "Spine") came after the first synthesis. Run
+cluster-synth-1 gives its cost.
 
 Floorplan
 ---------
@@ -490,18 +490,18 @@ Slice timing view
 The top times each slice by the slice's Liberty view, so the view must hold what the slice's own
 timing assumes at its pins. The model that ``write_timing_model`` gives is nominal, because it
 sets the derates aside, and is timed from an ideal edge at each input. It also has one
-clock-to-output delay for each output, the latest, which the top then uses for hold too. Flat
-timing of run flat-timing-1 therefore failed paths that neither level saw, such as slice 7's
-``scan_in[1]`` behind 350 um of unrepeated spine wire (+51.5 ps at the top, -129.6 ps flat).
+clock-to-output delay for each output, the latest, which the top then uses for hold too. With
+that model, flat timing fails paths that neither level sees, such as slice 7's ``scan_in[1]``
+behind unrepeated spine wire (run flat-timing-1).
 
-We write the view with every data input at a 150 ps edge and replace its setup and hold values
-with derated ones: setup at that edge and an ideal clock edge, hold at an ideal data edge and the
-60 ps clock slew that the top may deliver at the slice's clock pin. The clock edge moves the
-slice's capture latency, and from an ideal one the view's hold at FF read 8.2 to 11.8 ps less than
-the routed slice needs (run slice-route-6), which flat timing had lost on ``bc_wake`` (run
-flat-timing-2). Each input pin also takes 150 ps as
-its transition limit, so the top's own checks and repair hold the spine's wires to it. The
-clock-to-output arcs still give the latest arrival. Across all outputs the earliest derated
+The view is therefore written with every data input at a 150 ps edge, and its setup and hold
+values are replaced by derated ones. Setup is taken at that edge and an ideal clock edge, hold at
+an ideal data edge and the 60 ps clock slew that the top may deliver at the slice's clock pin. The
+clock edge moves the slice's capture latency, so hold taken at an ideal clock edge is too small at
+FF (runs flat-timing-2 and slice-route-6). Each input pin also takes 150 ps as its transition
+limit, so the top's own checks and repair hold the spine's wires to it.
+
+The clock-to-output arcs still give the latest arrival. Across all outputs the earliest derated
 arrival is 0.86 of the view's delay at SS and 0.89 at FF (slice of run slice-route-3), so the
 top's constraints derate the slices' early delays to 0.85 in place of 0.95. Hold from the slice
 returns into the crossbar is then judged at the top, and flat timing (``make flat-timing``)
@@ -516,13 +516,14 @@ derate of 1.05.
 Before the builder runs, the port registers within a quarter of the die's width of either end are
 split by location into groups of at most 160, and each group gets a root buffer at its centre. The
 west groups (the input skid and the stream registers, all ungated) hang on ``clk_geo``, and the east
-groups (the view-port registers) below the crossbar root gate, so that they stay gated. A single tree
-over all view-port registers (165 by 100 um) spread 115 ps at SS (run cluster-clock-3).
+groups (the view-port registers) below the crossbar root gate, so that they stay gated. A single
+tree over all view-port registers spreads too far, since the builder reaches the inner ones through
+a repeater (run cluster-clock-3).
 
 The builder then roots the tree at the spine centre, buffers the trunk from the west pin, gives each
 port group a balanced tree below its root buffer, and drives every leaf of at most 20 sinks within
-40 um with a BUFx12f alone, as in the slice. Given the BUFx8 as well, it drove leaves of up to 150 um
-at 118 to 238 ps of slew at TT (run cluster-clock-3).
+40 um with a BUFx12f alone, as in the slice. Given the BUFx8 as well, it builds long leaves whose
+slew is far over the limit (run cluster-clock-3).
 
 The builder balances the gated branches against the ungated ones with chains of delay buffers and
 overshoots. The flow therefore takes stages out of each chain, or adds up to eight, until the
@@ -530,20 +531,20 @@ registers below it come out at the median of all registers on ``clk_geo``.
 
 The slice pins get a tree of their own, symmetric over the 4 x 2 array: a root at the centre of the
 pins, a buffer for each half of the spine, and a BUFx16f for each column that drives a BUFx16f
-beside each of the two slice pins facing each other across the spine. One chain of BUFx12f stages from the nearest trunk tap that
-is early enough sets their common arrival, the top's late mean less 1.05 times the slice's lead. The
-lead is the midpoint of the earliest and latest clock tree path in the slice's view (386 ps at SS in
-run c3), so that both levels count from one edge. Where no trunk tap is early enough, the whole
-register tree is delayed by stages at the end of the trunk.
+beside each of the two slice pins facing each other across the spine. One chain of BUFx12f stages
+from the nearest trunk tap that is early enough sets their common arrival, the top's late mean less
+1.05 times the slice's lead. The lead is the midpoint of the earliest and latest clock tree path in
+the slice's view (run c3), so that both levels count from one edge. Where no trunk tap is early
+enough, the whole register tree is delayed by stages at the end of the trunk.
 
 An inferred gate near the root samples its enable a whole tree's insertion ahead of the registers
-that launch that enable, about 400 ps at SS (run cluster-clock-2). Every inferred gate whose enable
-has less than 100 ps of setup slack on the built tree, or that drives registers itself, is
-therefore copied onto each leaf below it. The leaf's loads are split by location into groups of
-at most eight, each behind an ICGx4 copy of the gate at the group's centre, the leaf's buffer drives
-the copies, and the buffers above the leaves then run ungated. One ICGx4 in the place of a
-20-sink leaf drove up to 100 um at 130 to 156 ps of slew at TT (run cluster-clock-3). The root
-gates keep their place, since the idle limit needs them near the roots.
+that launch that enable (run cluster-clock-2). Every inferred gate whose enable has less than
+100 ps of setup slack on the built tree, or that drives registers itself, is therefore copied onto
+each leaf below it. The leaf's loads are split by location into groups of at most eight, each
+behind an ICGx4 copy of the gate at the group's centre, the leaf's buffer drives the copies, and
+the buffers above the leaves then run ungated. One copy in the place of a whole
+leaf drives its far loads too slowly (run cluster-clock-3). The root gates keep their place, since
+the idle limit needs them near the roots.
 
 Every clock net whose loads then see more than 50 ps at SS takes the next stronger driver of its
 kind, from ICGx1 up to ICGx5 and from BUFx2 up to BUFx24, for at most six rounds. A buffer whose loads
@@ -556,72 +557,51 @@ same at TT as at SS, so 50 ps at SS leaves 10 ps for extraction (run cluster-clo
 again once the port groups and the enable flop below have their chains.
 
 The gate copies and the stronger drivers move the branches under the builder's delay chains, so the
-chains are trimmed to the median a second time. Without that, the gated leaves stood 380 ps ahead of
-the ungated register tree at SS (run cluster-clock-6).
+chains are trimmed to the median a second time. Without it, the gated leaves stand far ahead of the
+ungated register tree and hold fails on the scan paths between them (run cluster-clock-6).
 
 Each port group's root buffer is then hung on the latest free tap of its own branch, the ungated
 tree or the tree below the crossbar gate, through a chain of BUFx4f delay stages (about 20 ps each
 at SS). The chain gains or loses stages until the group's mean lies within 5 ps of the mean of all
 registers at SS, and the targets are taken once more after every chain is set. Each chain then
 takes the stage count that makes the larger of its group's errors at SS and FF least, in
-sign-off's own measure of the mean. Set at SS alone, the west groups came out 36 to 55 ps early at
-FF (run cluster-clock-3), because their path from the west pin is nearly all cells, which speed up
-more from SS to FF than the wires in the mean's paths. Since each group's tree is the builder's own,
+sign-off's own measure of the mean. Set at SS alone, the west groups come out early at FF (run
+cluster-clock-3), because their path from the west pin is nearly all cells, which speed up more
+from SS to FF than the wires in the mean's paths. Since each group's tree is the builder's own,
 it scales over the corners as the rest of the tree does.
 
 The crossbar gate's enable flop (``u_xbar.gate_enable``) is hung on a chain of its own to the mean.
-The builder had clustered it with distant registers 240 ps late (run cluster-clock-2), which broke
-hold on its scan input, and on the gate's own clock net it stands about 645 ps ahead of the mean at
-SS and misses setup (run cluster-clock-3). Last, the slice chain is set again, since the port
+Left to the builder, it is clustered with distant registers and clocked late, which breaks hold on
+its scan input (run cluster-clock-2). On the gate's own clock net it stands far ahead of the mean
+and misses setup (run cluster-clock-3). Last, the slice chain is set again, since the port
 groups' stages load the trunk under it, until the slice pins lie within 10 ps of their target.
 
 The clock stage times each step on placement estimates with the clock wires taken as M5, and the
-routing stage keeps the clock nets on the same estimates. On the routed database of run
-cluster-route-3 the placement estimates put every register's clock arrival within -2 to +61 ps of
-sign-off's extracted arrivals at SS, while a global route of that database read them 19 to 347 ps
-early (run cluster-clock-5), and a global route of a new tree 19 to 155 ps late (run
+routing stage keeps the clock nets on the same estimates, because these follow sign-off's
+extracted clock arrivals closely and a global route does not (runs cluster-clock-5 and
 cluster-groute-8). The routing stage repairs once on placement estimates, routes globally, and
 repairs again with the data nets on global-route parasitics, since the router lays about half the
 spine's long wires on M2 and M3, where they are slower than the estimate. A second global route
 then gives the guides of detailed routing.
 
-.. list-table:: Branches of ``clk_geo`` (clock stage of run cluster-clock-7, ps from the mean)
+.. list-table:: Branches of ``clk_geo``
    :header-rows: 1
 
    * - branch
      - built to
-     - at SS
-     - at TT
-     - at FF
    * - slice pins
      - the top's late mean less 1.05 times the slice's lead, within 10 ps at SS
-     - not measured
-     - not measured
-     - not measured
    * - ungated and gated register branches, gate copies included
      - the median of all registers, by trimming the builder's delay chains
-     - not measured
-     - not measured
-     - not measured
    * - west port groups, on ``clk_geo``
      - the mean within 5 ps at SS, then the least larger error at SS and FF
-     - group means within 33
-     - not measured
-     - group means -34.8 to -54.4
    * - view-port groups, below the crossbar root gate
      - as the west groups
-     - group means within 33
-     - not measured
-     - not measured
    * - crossbar gate's enable flop
      - the mean within 5 ps at SS
-     - not measured
-     - not measured
-     - not measured
 
-In run cluster-clock-8 no clock pin of ``clk_geo`` is over 50 ps at TT on placement estimates, and
-the port groups' means lie from -15.4 to +26.6 ps of the mean at SS and from -35.5 to +5.6 ps at FF.
-Single port registers behind gate copies still spread from -52.5 to +58.0 ps at SS.
+Runs cluster-clock-7 and cluster-clock-8 give each branch's arrivals and the clock slew on the
+built tree.
 
 Power grid
 ----------
