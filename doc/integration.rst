@@ -67,7 +67,7 @@ The LEF that ``make handoff`` writes from the same database is the reference for
 
 .. include:: pin_map.rst
 
-Bits 6, 7, 14, 15 and 22 to 31 of every ``vp*_tri_data`` are constant 0 (interface, view ports).
+Bits 6, 7, 14, 15 and 22 to 31 of every ``vp*_tri_data`` are constant 0 (Muscovite-MVR interface, section "View ports").
 
 Supply
 ------
@@ -78,15 +78,10 @@ x = 27.62 + 100k um and VSS at x = 77.62 + 100k um (k = 0 to 6), and rows stand 
 y = 26.31 + 50j um (j = 0 to 6), so each rail has 49 bumps. Each pad is 16 um. The GPU's flip-chip
 map must put its bumps on these points, because the cluster's M9 straps stand only under them.
 
-Under each bump column M9 carries 15 straps of 2.0 um at 3.0 um pitch, a bundle 44 um wide centred
-on the column, so five straps lie under each pad. The outermost bundles, VDD in the west and VSS in
-the east, give up their two straps nearest the edge, and two straps of the other net stand there
-instead. Those two straps have no bump of their own and only tie the end's M8 straps together.
-M8 runs east-west over the whole cluster as
-0.48 um straps at 1.2 um pitch, and the slices join it from their M7 straps. Sign-off's drop
-analysis feeds each rail at the centre of the five straps under each of its bumps, 245 points a
-rail, listed in ``signoff/mvr_cluster.bumps.toml``. The rest of the grid is in the specification's
-Power grid section.
+The M9 bundles under the bump columns, the M8 straps across the cluster and the rest of the grid
+are given in the specification, section "Power grid". Sign-off's drop analysis feeds each rail at
+the centre of the M9 straps under each of its bumps, 245 points a rail, listed in
+``signoff/mvr_cluster.bumps.toml``.
 
 .. list-table:: Supply current at peak
    :header-rows: 1
@@ -110,11 +105,9 @@ Power grid section.
 The per-bump figure is a mean. A bump over the spine carries more than one at the outline's edge,
 and the drop analysis does not report the current of each bump.
 
-The cluster's own static drop at peak reads VDD 2.32% and VSS 2.21% against its share of 1.6%
-(cluster-signoff-6), worst at the spine's two ends; on cluster-route-3 it read 1.22% and 1.08%. With the
-slice's drop of run slice-route-5 added, the total at 1.25 times peak is VDD 1.60% and VSS 1.59% at
-the slice copies against the specification's 3% per rail, and 3.34% and 3.20% if the cluster's
-worst drop at the spine's ends is taken (``make ir-maps`` on the voltage files of slice-signoff-9 and
+The cluster's own static drop at peak is an open item (section "Open items"). The drop of both
+levels together at 1.25 times peak, against the specification's 3% per rail, is given with its maps
+in the record of run cluster-route-4 (``make ir-maps`` on the voltage files of slice-signoff-9 and
 cluster-signoff-6).
 
 Power
@@ -146,11 +139,11 @@ Power
 
 For the peak, each slice copy counts at the power of its own run over a window in which it expands,
 so all eight count as expanding at once, and the top's logic is taken over the workload's load
-window (specification, Power grid). The sustained figure is the mean over that window, in which
-not every slice expands at once. The idle ratio of 8.58% counts standard cells alone, against
-the specification's 15%. Every SRAM figure rests on the macros' typical-only abstract model and the
-specification's estimates of 3.5 mW and 1.2 mW a macro, so it is an estimate. All rows will change
-with the next routed cluster, and the slice alone reads 37.66 mW at its own sign-off (slice-signoff-9).
+window (specification, section "Power grid"). The sustained figure is the mean over that window, in which
+not every slice expands at once. The idle ratio is taken over standard cells alone, against the
+specification's 15%. Every SRAM figure rests on the macros' typical-only abstract model and the
+specification's estimates of SRAM power, so it is an estimate. All rows will change with the next
+routed cluster. The slice's own power is in the record of run slice-route-5.
 
 Clocks
 ------
@@ -176,9 +169,9 @@ Clocks
 
 Timing runs with 5% on-chip variation (derates 0.95 and 1.05). The cluster's port budgets count
 from the mean clock arrival at its port registers, which must lie within 47 ps of that mean at
-every corner (not yet met, see the open items). The GPU top must therefore clock the mesh-shader buffer's and the setup queues' registers
-at the cluster's insertion delay below, or the difference comes out of the budgets in the next
-section.
+every corner (not yet met, see section "Open items"). The GPU top must therefore clock the
+mesh-shader buffer's and the setup queues' registers at the cluster's insertion delay below, or the
+difference comes out of the budgets in section "Port budgets".
 
 .. list-table:: Insertion delay from the clock pin (ps)
    :header-rows: 1
@@ -202,41 +195,19 @@ section.
 The slice figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its Liberty
 views, rise and fall. The cluster figure is not final. It comes from a clock stage on placement
 parasitics, and the later stages of runs cluster-clock-3 and cluster-clock-4 did not record it at
-every corner (cluster-clock-3 read a late mean of 922.0 ps at SS on the older slice views). The
-routed cluster's views will give it.
+every corner. The routed cluster's views will give it.
 
 Resets
 ------
 
-.. list-table::
-   :header-rows: 1
+``rst_n`` resets the ``clk_geo`` domain and ``trst_n`` the TAP, each alone. What each one clears,
+and what the ports do during and after it, are given in the Muscovite-MVR interface, section
+"Clocks and resets". ``clk_geo`` must keep running through the release of ``rst_n``. ``trst_n``
+should be released with ``tck`` stopped or TMS high, so that the controller stays in
+Test-Logic-Reset over the release.
 
-   * - reset
-     - domain
-     - what it resets alone
-   * - ``rst_n``, active low
-     - ``clk_geo``
-     - every slice with the meshlet it holds, the distributor, the crossbar with its buffers and
-       order queues, the configuration registers and the BIST controller, which abandons a run and
-       clears its result. Beats in flight are lost. The TAP is not reset.
-   * - ``trst_n``, active low
-     - ``tck``
-     - the TAP: controller to Test-Logic-Reset, instruction register to IDCODE, MBIST_CTRL to 0.
-       It works with ``tck`` stopped. A BIST run in progress completes, and meshlet traffic goes on.
-
-``rst_n`` is asserted asynchronously and must stay low for at least one ``clk_geo`` cycle, with
-``clk_geo`` running through its release. Inside, it passes a two-flop synchronizer and is then held
-for 16 more cycles, during which every root clock gate is open. The synchronizer's output forces
-``in_ready`` and every ``vp*_valid`` low, so no transfer completes at the edge after ``rst_n``
-falls, whatever its phase, and none while the cluster is in reset. ``in_ready`` rises within 40 ``clk_geo`` cycles after ``rst_n`` rises, and a beat offered
-in the first cycle in which it is high is taken as the header of a new packet. ``trst_n`` should
-be released with ``tck`` stopped or TMS high, so that the controller stays in Test-Logic-Reset
-over the release. TMS held high for five ``tck`` cycles has the same effect on the TAP as
-``trst_n``.
-
-The two resets are independent. At power-up the ``clk_geo`` domain needs ``rst_n`` and the TAP
-needs ``trst_n`` or five ``tck`` cycles with TMS high. Functional operation needs ``test_mode`` and
-``scan_en`` at 0, and while ``test_mode`` is 1, ``in_ready`` stays low.
+At power-up the ``clk_geo`` domain needs ``rst_n``, and the TAP needs ``trst_n`` or its reset by
+TMS. Functional operation needs ``test_mode`` and ``scan_en`` at 0.
 
 Port budgets
 ------------
@@ -320,10 +291,8 @@ Fixed latencies
      - 5 cycles
      - 7 cycles
 
-The read passes the slice's read register, return FIFO and output register, the crossbar's return
-buffer and the view-port register (specification, Latency). The crossbar's assertions
-``vertex_latency`` and ``triangle_latency`` check the last two edges in every bench run. The
-setup queues' credit loop can count on both figures.
+The specification derives both in section "Latency", and the crossbar's assertions check them in
+every bench run. The setup queues' credit loop can count on both figures.
 
 Test
 ----
@@ -351,39 +320,13 @@ when its length is odd. The TAP's flops and every synchronizer are outside the c
 A full load takes as many shift cycles as the longest chain, 1,402 cycles or 14.02 us at 10 ns.
 ``make scan-sim`` shifted every chain of the final netlists of cluster-route-3.
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register, which Capture-IR loads with 4'b0101.
-Data registers shift towards TDO, bit 0 first. TDO changes on the falling edge of ``tck`` and is
-driven 0, not released, outside Shift-IR and Shift-DR. There is no boundary-scan register.
-
-.. list-table:: Instructions
-   :header-rows: 1
-
-   * - code
-     - instruction
-     - data register
-   * - 4'h1
-     - IDCODE, selected in Test-Logic-Reset
-     - 32 bits, 32'h14D56001
-   * - 4'h8
-     - MBIST_CTRL
-     - 1 bit, the start bit
-   * - 4'h9
-     - MBIST_STATUS
-     - 42 bits, read only: [0] busy, [1] done, [41:2] fail, bit 2 + 5s + k for macro k of slice s
-   * - 4'hA
-     - ERROR_STATUS
-     - 4 bits, read only: HEADER, LENGTH, INDEX, MASK
-   * - 4'hF and every other code
-     - BYPASS
-     - 1 bit
-
-Macro k of a slice is 0 and 1 for the shared-attribute banks, 2 and 3 for the per-view banks and
-4 for the triangle store. The memory BIST runs March C- on all 40 macros at once at ``clk_geo``:
+The TAP's instructions and data registers are given in the Muscovite-MVR interface, section
+"Test access port", and the rules of a BIST run in its section "Memory BIST". There is no
+boundary-scan register. A memory BIST run of all 40 macros goes as follows:
 
 1. Let the cluster drain, then set ``test_mode`` to 1 with ``scan_en`` at 0. The BIST overwrites
-   the macros, and ``in_ready`` is low from here on.
-2. Load MBIST_CTRL and write the start bit 0, then 1. Only a change from 0 to 1 seen in the
-   ``clk_geo`` domain starts a run, and a change while a run is busy is ignored.
+   the macros.
+2. Load MBIST_CTRL and write the start bit 0, then 1.
 3. Load MBIST_STATUS and read it until done is 1 and busy 0. Any fail bit set names its macro.
 4. Set ``test_mode`` to 0 to resume functional traffic. ``rst_n`` clears done and the fail bits.
 
@@ -398,31 +341,24 @@ cluster-route-3, and no run on the final netlist of the present slice has been m
 Open items
 ----------
 
-The cluster is not signed off. Every open item stands with its figure in ``signoff/pending``.
+Every open item stands with its figure in ``signoff/pending``. The figures of the runs named
+below are in the record of run cluster-route-4, which holds sign-off run cluster-signoff-6 and run
+flat-timing-2.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - latest figure
      - run, commit
    * - setup and hold, routed before the ECO stage
-     - setup -54.7 ps at SS on 340 endpoints, -98.6 ps at ``scan_out[28]``; hold -26.4 ps at SS,
-       -24.1 ps at TT, -28.3 ps at FF
      - cluster-signoff-6 on cluster-route-4, d9f3967
    * - port registers and clock slew
-     - 54.9 ps from the mean at SS, 55.4 ps at TT, 81.8 ps at FF, against 46.9 ps; clock pin slew
-       92.1 ps at TT against 60 ps
      - cluster-signoff-6
    * - data pin slew
-     - 47 pins over 320 ps, the clock gate copies' test enables at 391.5 ps
      - cluster-signoff-6
    * - static drop at peak
-     - VDD 2.32%, VSS 2.21% against 1.6%
      - cluster-signoff-6
    * - flat timing across both levels
-     - setup -90.8 ps at SS, hold -16.1 ps at SS and -35.0 ps at FF; broadcast into every slice
-       copy met (+159.1 to +238.4 ps at SS)
      - flat-timing-2 on slice-route-5 and cluster-route-4
 
 Routing, LVS and DRC pass on cluster-route-4.
