@@ -3,7 +3,7 @@ Muscovite-MVR interface
 
 ``mvr_cluster`` takes meshlets and configuration packets on one input stream and sends each
 view of a meshlet on its own view port, with a TAP for memory BIST and status and a scan port.
-Its eight slices are copies of the hardened partition ``mvr_slice``, whose ports are given last.
+Its eight slices are copies of the hardened partition ``mvr_slice``.
 All data signals are active high unless the name ends in ``_n``.
 
 Clocks and resets
@@ -30,9 +30,9 @@ Clocks and resets
      - IEEE 1149.1 test reset, active low, asynchronous
 
 ``rst_n`` must stay low for at least one ``clk_geo`` cycle. Inside the cluster it is
-synchronized and then stretched, so the internal reset lasts at least 16 ``clk_geo`` cycles
-after ``rst_n`` rises, whatever the length of the pulse. During that time every root clock
-gate is held open, so every register, gated or not, is clocked with reset asserted.
+synchronized and stretched, whatever the length of the pulse, and every root clock gate is held
+open meanwhile, so every register, gated or not, is clocked with reset asserted (Muscovite-MVR
+specification, section "Reset").
 
 ``rst_n`` alone resets the whole ``clk_geo`` domain: every slice with the meshlet that it
 holds, the distributor, the crossbar with its buffers and order queues, the configuration
