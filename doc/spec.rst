@@ -195,7 +195,8 @@ The triangle beats are the slow part of the load. Each is written as four pairs,
 so once the FIFO has filled, the input takes one beat every four cycles. The FIFO takes the
 first eight triangle beats at full rate, and the remaining eight take about 32 cycles. A
 largest meshlet therefore occupies the input for about 1 + 448 + 8 + 32 = 489 cycles, below
-the 512 cycles that the output needs. The sustained bench run measures it (run cluster-synth-1).
+the 512 cycles that the output needs. Run cluster-synth-1 gives the occupancy that the sustained
+bench run measures.
 
 Clock gating and reset
 ~~~~~~~~~~~~~~~~~~~~~~
