@@ -395,7 +395,7 @@ The cluster is a 2:1 rectangle with the slices in two rows of four facing the sp
 slices take the bottom row as drawn and odd ones the top row mirrored (MX), so every slice's
 pins lie on the spine edge. Slice origins sit on a 1.728 um grid, the least common multiple of
 the site width and the M1, M3, M5 and M7 pitches, so every slice pin lands on a track of the
-top, and the channels between slices are 10.53 um, within the 12 um limit.
+top, and the channels between slices are 10.638 um, within the 12 um limit.
 
 The spine is sized from its wires. Every net that reaches a slice runs east-west in the spine:
 the broadcast once per half (section "Spine") and each slice's own signals once per slice,
@@ -412,7 +412,7 @@ view-port pins, the BIST controller, TAP and configuration in the middle, and a 
 broadcast in each half.
 
 At the slice's freeze outline of 167.35 x 125.28 um the same steps give slice origins 177.984 um
-apart (channels of 10.63 um), a row of 701.30 um and a die of 705.24 x 352.62 um (248,682 um2)
+apart (channels of 10.638 um), a row of 701.30 um and a die of 705.24 x 352.62 um (248,682 um2)
 with a spine of 102.06 um. That is within the goal of 248,756 um2. The freeze figure of 705.35 x
 352.67 um is slightly larger because it halves the row's width with its margins and does not round
 to the row and site grids. The outline stays within the goal as long as the spine needs no more
@@ -796,8 +796,8 @@ Test
 Every flop that has no asynchronous reset is a scan flop, swapped in at the floorplan (ASAP7's
 scan flops have only an inverted output, so the chains invert). Each slice has four chains,
 stitched by location after global placement, of 1,310 to 1,311 flops, running down and back up a
-stripe so both ends sit by the north-edge ports. The top has six chains of 1,436 to 1,437 flops,
-and the second copy of the broadcast adds about 43 flops to each. The TAP's flops and every
+stripe so both ends sit by the north-edge ports. The top has six chains of 1,401 to 1,402 flops,
+the second copy of the broadcast included (run cluster-route-5). The TAP's flops and every
 synchronizer stay out of the chains. IEEE 1149.1 needs ``trst_n`` to clear the TAP
 asynchronously, also with ``tck`` stopped, and ASAP7's scan flops have no asynchronous reset.
 The TAP also runs on ``tck``, not on the scan clock.
