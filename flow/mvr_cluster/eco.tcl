@@ -101,7 +101,17 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
+report_corner_slack $reports/eco_hold.rpt $corners
+
+# Setup again
+# The hold buffers took setup at SS from +0.2 to -22.7 ps (TNS -2,248 ps) on run cluster-route-5's
+# layout, though hold repair is meant to leave setup alone, so setup repair runs once more behind them.
+repair_timing -setup -skip_buffer_removal -repair_tns 100
 report_corner_slack $reports/eco_repair.rpt $corners
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $reports/eco_repair_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $reports/eco_repair_hold.rpt
 step_done "repair"
 
 # Endpoint buffers
