@@ -358,6 +358,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - 19 markers, all M3 to a supply; lvs 2 shorts
      - not measured
+   * - cluster-eco-1 (cluster_eco_1.rst)
+     - e1ca801
+     - mvr_cluster
+     - ECO stage's repair on cluster-route-5's routed database, not detail-routed
+     - met (estimates)
+     - 0
+     - met (estimates)
+     - not run
+     - not run
+     - not measured
 
 Records
 -------
@@ -388,3 +398,4 @@ Records
    slice_route_6
    cluster_grid_1
    cluster_route_5
+   cluster_eco_1
