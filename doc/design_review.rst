@@ -325,3 +325,69 @@ clock edge were reviewed from the requirements and the changed sections alone.
      - None yet.
      - ``make flat-timing`` on the next routed cluster; the ratio measured again on slice-route-6
        (open)
+
+Review of the end-zone keep-outs
+--------------------------------
+
+The end zones' strap keep-outs, the stack-free edge strips and the test control tree buffers'
+moves were reviewed from the requirements and the changed power grid section alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The M1 rails run the whole row, so the outermost pair's stacks also fed the first cells
+       inside the edge keep-out (2.7 to 4.05 um in the west, 701.6 to 702.5 um in the east),
+       which now draw from one side only; the earlier worst drops lay at x = 4.70 and 701.95 um.
+     - high
+     - The stacks come back in the next run, or the edge keep-out reaches the first end-zone
+       keep-out.
+     - sign-off ir within 5 um of each end on run cluster-route-6 (open)
+   * - E2
+     - Each edge strip holds one pair, not five, and none of the 19 markers of run
+       cluster-route-5 lay in a strip: all stood at straps with cells under or beside them.
+     - medium
+     - The floorplan script's comment and the specification follow the floorplan log (3,630
+       vias and caps removed, four straps).
+     - floorplan log of run cluster-route-6
+   * - E3
+     - Two keep-outs of one pair merge into 0.97 um, leaving slots of 1.73 um, or 1.62 um beside
+       a moved tap, narrower than CKINVDCx20 (2.05 um) and a tap plus SDFHx4.
+     - medium
+     - None unless legalization moves such cells far; the clock stage's displacement report shows
+       it.
+     - check_placement and the displacement of the clock stage of run cluster-route-6
+   * - E4
+     - The held register blocks are sized from area alone, so at the ends they take more rows
+       than planned and their centre moves off the pins.
+     - medium
+     - None yet: the view ports took 87 rows against 81 without the keep-outs.
+     - port budgets and port register spread on run cluster-route-6 (open)
+   * - E5
+     - Later legalization and repair may move a test control tree buffer back under a strap
+       outside the end zones.
+     - low
+     - A count after the last legalization.
+     - router markers at tree buffers on run cluster-route-6 (open)
+   * - E6
+     - Moved taps stretch the tap distance beyond 25 um by up to 1 um.
+     - low
+     - None: the kit's latch-up rule allows 30 um.
+     - drc on the next signed-off cluster (open)
+   * - E7
+     - The grid plan tables come from run cluster-route-3, before the end zones.
+     - low
+     - The tables are generated again from the release build.
+     - ``make grid-plan`` on the release build (open)
+   * - E8
+     - The keep-outs are 0.108 to 0.154 um wider than the straps once rounded to sites, and take
+       about a third of the zones' width, not of their rows.
+     - low
+     - The specification gives the rounded figures.
+     - floorplan log

@@ -638,10 +638,12 @@ die as it was (run cluster-grid-1). On the routed cluster the ends no longer hol
 
 The doubled straps crowd the end zones' M2 to M4 with via stacks every 2.7 um, and the router
 left its last markers on M3 beside them where cells stood under a strap (run cluster-route-5).
-In the end zones no cell stands under an M5 strap: each strap has a placement blockage 0.1 um
-wider on each side, and a tap that fell under one stands beside it. The rows within 2.7 um of the
-die edge hold no cells, so the outermost pair at each end has no stack down to the rails there,
-and that strip is left to the pins' wires. The test control trees' buffers, which stand at the
+In the end zones no cell stands under an M5 strap: each strap has a placement blockage that
+reaches 0.1 um beyond each side, rounded out to the site grid (0.108 to 0.154 um), so a pair's
+two blockages take 0.97 um of every 2.7 um, and a tap that fell under one stands beside it. The
+rows within 2.7 um of the die edge hold no cells. In run cluster-route-6 the outermost pair at
+each end also has no stack down to the rails, which leaves that strip to the pins' wires, but the
+first cells inside the strip then draw from the next pair alone (design review E1). The test control trees' buffers, which stand at the
 centres of their loads, move off the straps for the same reason.
 
 The IR limit of 3% per rail at 1.25 times peak power is shared between the levels, since
