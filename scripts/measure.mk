@@ -23,11 +23,13 @@ layout-targets:
 	$(MEASURE_TIMED) $(LAYOUT_TARGETS) > $(MEASURE)/layout_targets.log 2>&1 || { grep -E "^(PASS|OPEN|FAIL|LAYOUT|Error)" $(MEASURE)/layout_targets.log; exit 1; }
 	grep -E "^(PASS|OPEN|FAIL|LAYOUT)" $(MEASURE)/layout_targets.log
 
-# The check must fail on a cluster whose slices are spread past the channel limit
+# The check must fail on a cluster whose slices are spread past the channel limit. The expected
+# line is a pattern, since the channel widths are those of whichever layout is measured.
 layout-targets-bad:
 	@mkdir -p $(MEASURE)
 	! LAYOUT_EDIT=$(LAYOUT_BAD_CASE)/spread_slices.tcl $(LAYOUT_TARGETS) > $(MEASURE)/layout_targets_bad.log 2>&1
-	grep -qxF -f $(LAYOUT_BAD_CASE)/expected.txt $(MEASURE)/layout_targets_bad.log
+	grep -E "^(FAIL|LAYOUT)" $(MEASURE)/layout_targets_bad.log
+	grep -qE -f $(LAYOUT_BAD_CASE)/expected.txt $(MEASURE)/layout_targets_bad.log
 
 # ---------------------------------------------------------------------------------------------
 # Flat timing of the cluster with every slice copy's own netlist and parasitics, one sta session
