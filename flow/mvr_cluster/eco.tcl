@@ -26,6 +26,40 @@ foreach corner $corners {
 set block [ord::get_db_block]
 step_done "reading"
 
+# Buffers that drive nothing
+# The clock stage left six clock buffers whose nets had lost every load to later splits and gate copies
+# (flat timing of run cluster-route-5 read them as drivers without parasitics). They go, and so does
+# any driver that their removal leaves without a load.
+set removed_buffers {}
+set again 1
+while { $again } {
+  set again 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if { ![string match BUF* $master] && ![string match INV* $master] } {
+      continue
+    }
+    # The tree builder's dummy loads have no output net and stay
+    set net [[$inst findITerm Y] getNet]
+    if { $net eq "NULL" || [llength [$net getBTerms]] > 0 } {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr loads
+      }
+    }
+    if { $loads == 0 } {
+      lappend removed_buffers [$inst getName]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set again 1
+    }
+  }
+}
+puts "ECO: [llength $removed_buffers] buffers without loads removed: [join $removed_buffers {, }]"
+
 # Extracted timing, as the finish stage reads it
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

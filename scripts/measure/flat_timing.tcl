@@ -343,7 +343,7 @@ if { [info exists ::env(FLAT_MODE)] } {
   }
 
   # Drivers without parasitics, and drivers whose wire misses some loads, those across a slice's
-  # edge apart. A driver with no load needs none.
+  # edge apart. A driver whose net has lost every load counts too, as a leftover the flow must remove.
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
