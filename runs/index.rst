@@ -368,6 +368,16 @@ macros. The records below the table give the cause and the fix.
      - not run
      - not run
      - not measured
+   * - project-checks-1 (project_checks_1.rst)
+     - 6ac31c5
+     - both
+     - the project's own checks on slice-route-6 and cluster-route-5 (flat-timing-3, ir-maps-2)
+     - -84.3 (flat)
+     - -7,906 (flat)
+     - -33.5 (flat, SS)
+     - not run
+     - not run
+     - not measured
 
 Records
 -------
@@ -399,3 +409,4 @@ Records
    cluster_grid_1
    cluster_route_5
    cluster_eco_1
+   project_checks_1
