@@ -548,14 +548,17 @@ leaf drives its far loads too slowly (run cluster-clock-3). The root gates keep 
 the idle limit needs them near the roots.
 
 Every clock net whose loads then see more than 50 ps at SS takes the next stronger driver of its
-kind, from ICGx1 up to ICGx5 and from BUFx2 up to BUFx24, for at most six rounds. A buffer whose loads
-lie more than 60 um away, or a net still slow on the strongest buffer, has its loads split by
+kind, from ICGx1 up to ICGx5 and from BUFx2 up to BUFx24, for at most six rounds. A buffer whose
+loads lie more than 60 um away, or a net still slow on the strongest buffer, has its loads split by
 location into groups of at most eight (halves at least for far loads), each behind a BUFx12f at the
-group's centre or, for a far group, halfway to it. A gate copy still slow on ICGx5 becomes two
-copies side by side. The builder's dummy loads that legalization left more than 20 um from their
-driver are removed. Sign-off's limit is 60 ps at TT, and slews that the wire sets are nearly the
-same at TT as at SS, so 50 ps at SS leaves 10 ps for extraction (run cluster-clock-8). This step runs
-again once the port groups and the enable flop below have their chains.
+group's centre or, for a far group, halfway to it. A net whose only load lies within 60 um is not
+split: its wire stays on the driver's net whatever the split, and each round had put one more buffer
+beside the load, nine in series behind the crossbar's root gate (run cluster-route-6). A gate copy
+still slow on ICGx5 becomes two copies side by side. The builder's dummy loads that legalization
+left more than 20 um from their driver are removed. Sign-off's limit is 60 ps at TT, and slews that
+the wire sets are nearly the same at TT as at SS, so 50 ps at SS leaves 10 ps for extraction (run
+cluster-clock-8). This step runs again once the port groups and the enable flop below have their
+chains.
 
 The gate copies and the stronger drivers move the branches under the builder's delay chains, so the
 chains are trimmed to the median a second time. Without it, the gated leaves stand far ahead of the

@@ -229,6 +229,12 @@ proc split_clock_net { net } {
     }
     lappend places [list $x $y]
   }
+  # A lone load within 60 um keeps the wire on the driver's net however often it is split: each slew round
+  # put one more buffer beside it, nine in series behind the crossbar's root gate, 222 ps at SS, which
+  # raised the registers' mean arrival by 117 ps after their port groups had been set (run cluster-route-6)
+  if { [llength $groups] == 1 && [llength [lindex $groups 0]] == 1 && $farthest <= 60.0 } {
+    return 0
+  }
   # One buffer beside the driver would only repeat it
   if { [llength $groups] == 1 &&
        [ord::dbu_to_microns [expr { abs($x - $driver_x) + abs($y - $driver_y) }]] < 10.0 } {
