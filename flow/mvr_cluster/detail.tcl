@@ -31,6 +31,21 @@ check_antennas -report_file $reports/${stage}_antennas.rpt
 # Each Vt's cells take fill of their own implant, and the placer stops without it (DPL-0050).
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+# The end zones' strap keep-outs go first, so that fill closes the rows under the straps. Left open, they
+# cut the n-wells into 1.7 um pieces between them, and 2,251 reached no tap (lvs of run cluster-route-6).
+# The edge strips' keep-outs, which start at the row-end caps, stay.
+set block [ord::get_db_block]
+set endcap_width [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]
+set die [$block getDieArea]
+set opened 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if { [$box xMin] > [$die xMin] + $endcap_width && [$box xMax] < [$die xMax] - $endcap_width } {
+    odb::dbBlockage_destroy $blockage
+    incr opened
+  }
+}
+puts "Fill: $opened end-zone keep-outs opened"
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
