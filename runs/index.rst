@@ -378,6 +378,26 @@ macros. The records below the table give the cause and the fix.
      - not run
      - not run
      - not measured
+   * - cluster-route-6 (cluster_route_6.rst)
+     - e49fe92
+     - mvr_cluster
+     - GDS from the routed database before the ECO, sign-off run cluster-signoff-8 (some checks)
+     - -96.5
+     - -35,400
+     - -42.8 (SS)
+     - 0
+     - 0 markers; lvs no short, 2,251 n-wells without a tap
+     - not measured
+   * - cluster-clock-9 (cluster_clock_9.rst)
+     - edeb05e
+     - mvr_cluster
+     - clock and global-routing stages again on cluster-route-6's placement, the split chain gone
+     - -88.4 (global route)
+     - -36,348
+     - -21.0 (FF)
+     - 0
+     - not run
+     - not measured
 
 Records
 -------
@@ -410,3 +430,5 @@ Records
    cluster_route_5
    cluster_eco_1
    project_checks_1
+   cluster_route_6
+   cluster_clock_9
