@@ -4,7 +4,7 @@ Clock insertion delay of the cluster and the slew step's split chain
 Run cluster-clock-9 read the clock latency of run cluster-route-6's global-routed database at SS
 on placement estimates, part by part, and then ran the clock and global-routing stages again on
 the same placement (``place.odb`` of run cluster-route-6) with one change to the slew step (commit
-a2e0c6f), each by hand on 8 threads into a folder of its own.
+edeb05e), each by hand on 8 threads into a folder of its own.
 
 Latency by part
 ---------------
