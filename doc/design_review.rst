@@ -163,6 +163,26 @@ Faults that a layout run showed after the reviews, kept in the same form.
      - every ``test=`` run of the cluster testbench with its coverage and mutants; flat timing
        of run flat-timing-2 on cluster-route-4: setup through every copy's broadcast pins +159.1
        to +238.4 ps at SS
+   * - L2
+     - The end zones' strap keep-outs cut every row into slots of 1.7 um, which fill leaves open,
+       so 2,251 n-wells between two keep-outs reach no tap (lvs of run cluster-route-6).
+     - high
+     - The routing stage's fill opens the end zones' keep-outs before it places fill.
+     - lvs of the filled cluster-route-6 database (open)
+   * - L3
+     - The slew step split a net whose only load lay within 60 um in every round, nine buffers in
+       series behind the crossbar's root gate, 222 ps at SS, after the port groups had their
+       chains (run cluster-route-6).
+     - high
+     - Such a net is no longer split.
+     - run cluster-clock-9: mean late arrival 1,206.9 to 1,049.7 ps, setup on the final global
+       route -140.0 to -88.4 ps
+   * - L4
+     - Six clock buffers drove nets that had lost every load in the clock stage (flat timing of
+       run project-checks-1).
+     - low
+     - The ECO stage removes a buffer whose net has no load, the builder's dummy loads kept.
+     - flat timing's parasitics item on the next ECO'd cluster (open)
 
 Review of the closure changes
 -----------------------------
@@ -353,8 +373,8 @@ moves were reviewed from the requirements and the changed power grid section alo
      - Each edge strip holds one pair, not five, and none of the 19 markers of run
        cluster-route-5 lay in a strip: all stood at straps with cells under or beside them.
      - medium
-     - The floorplan script's comment and the specification follow the floorplan log (3,630
-       vias and caps removed, four straps).
+     - The specification follows the floorplan log (3,630 vias and caps removed, four straps);
+       the floorplan script's comment still says five pairs and is to be corrected.
      - floorplan log of run cluster-route-6
    * - E3
      - Two keep-outs of one pair merge into 0.97 um, leaving slots of 1.73 um, or 1.62 um beside
@@ -374,7 +394,7 @@ moves were reviewed from the requirements and the changed power grid section alo
        outside the end zones.
      - low
      - A count after the last legalization.
-     - router markers at tree buffers on run cluster-route-6 (open)
+     - run cluster-route-6: no router marker anywhere
    * - E6
      - Moved taps stretch the tap distance beyond 25 um by up to 1 um.
      - low
