@@ -366,15 +366,14 @@ moves were reviewed from the requirements and the changed power grid section alo
        inside the edge keep-out (2.7 to 4.05 um in the west, 701.6 to 702.5 um in the east),
        which now draw from one side only; the earlier worst drops lay at x = 4.70 and 701.95 um.
      - high
-     - The stacks come back in the next run, or the edge keep-out reaches the first end-zone
-       keep-out.
-     - sign-off ir within 5 um of each end on run cluster-route-6 (open)
+     - The stacks come back.
+     - sign-off ir of run cluster-route-6 (cluster-signoff-8): VDD at the west end 1.67% at
+       ``clkbuf_0_port_group_west_1`` (x = 3.29 um), against 0.57% in run cluster-route-5
    * - E2
      - Each edge strip holds one pair, not five, and none of the 19 markers of run
        cluster-route-5 lay in a strip: all stood at straps with cells under or beside them.
      - medium
-     - The specification follows the floorplan log (3,630 vias and caps removed, four straps);
-       the floorplan script's comment still says five pairs and is to be corrected.
+     - The stacks come back (E1), and the comment with them.
      - floorplan log of run cluster-route-6
    * - E3
      - Two keep-outs of one pair merge into 0.97 um, leaving slots of 1.73 um, or 1.62 um beside

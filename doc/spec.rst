@@ -639,15 +639,18 @@ builder's clock tree this halved the drop at the ends in a scratch solve and lef
 die as it was (run cluster-grid-1). On the routed cluster the ends no longer hold the worst drop
 (run cluster-signoff-7).
 
-The doubled straps crowd the end zones' M2 to M4 with via stacks every 2.7 um, and the router
-left its last markers on M3 beside them where cells stood under a strap (run cluster-route-5).
-In the end zones no cell stands under an M5 strap: each strap has a placement blockage that
-reaches 0.1 um beyond each side, rounded out to the site grid (0.108 to 0.154 um), so a pair's
-two blockages take 0.97 um of every 2.7 um, and a tap that fell under one stands beside it. The
-rows within 2.7 um of the die edge hold no cells. In run cluster-route-6 the outermost pair at
-each end also has no stack down to the rails, which leaves that strip to the pins' wires, but the
-first cells inside the strip then draw from the next pair alone (design review E1). The test control trees' buffers, which stand at the
-centres of their loads, move off the straps for the same reason.
+The doubled straps crowd the end zones' M2 to M4 with via stacks every 2.7 um, and the router left
+its last markers on M3 beside them where cells stood under a strap (run cluster-route-5). In the end
+zones no cell stands under an M5 strap: each strap has a placement blockage that reaches 0.1 um
+beyond each side, rounded out to the site grid (0.108 to 0.154 um), so a pair's two blockages take
+0.97 um of every 2.7 um, and a tap that fell under one stands beside it. The rows within 2.7 um of
+the die edge hold no cells. Run cluster-route-6 also took the outermost pair's stacks down to the
+rails away, since no cell stands under it, but the first cells inside the strip then drew from the
+next pair alone, and the west end's drop on VDD rose from 0.57% to 1.67% at a port group's root
+buffer (design review E1), so the stacks stay. The test control trees' buffers, which stand at the
+centres of their loads, move off the straps for the same reason. The routing stage's fill opens the
+end zones' keep-outs first, so that the rows under the straps are filled and their n-wells reach a
+tap (design review L2).
 
 The IR limit of 3% per rail at 1.25 times peak power is shared between the levels, since
 their drops add: 1.0% for the slice and 2.0% for the top, which are 0.8% and 1.6% at the

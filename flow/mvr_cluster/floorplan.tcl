@@ -177,54 +177,11 @@ foreach {west east} [list $endcap_width $edge_keepout [expr { $die_width - $edge
 }
 puts [format "Floorplan: no cells within %.3f um of the west and east edges" $edge_keepout]
 
-# Rail stacks in the edge strips
-# The strips hold no cells, so the M1 to M5 via stacks of the straps that lie wholly inside them feed nothing,
-# and the pins' wires must pass between them. With the end-zone grid each strip holds five such pairs, and
-# the router left 8 of its 19 markers on M3 beside their stacks (run cluster-route-5). Those stacks and their
-# M2 caps go; the straps keep their vias to M6 and above.
-set strip_west [ord::microns_to_dbu $edge_keepout]
-set strip_east [ord::microns_to_dbu [expr { $die_width - $edge_keepout }]]
-set stack_layers {M1 M2 M3 M4}
-set removed 0
-foreach net {VDD VSS} {
-  set doomed {}
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if { [$box xMax] > $strip_west && [$box xMin] < $strip_east } {
-        continue
-      }
-      if { [$box isVia] } {
-        set via [$box getTechVia]
-        if { $via eq "NULL" } {
-          set via [$box getBlockVia]
-        }
-        set layer [[$via getBottomLayer] getName]
-      } else {
-        set layer [[$box getTechLayer] getName]
-        if { $layer eq "M1" } {
-          continue
-        }
-      }
-      if { $layer in $stack_layers } {
-        lappend doomed $box
-      }
-    }
-  }
-  foreach box $doomed {
-    odb::dbSBox_destroy $box
-    incr removed
-  }
-}
-if { $removed == 0 } {
-  error "no rail stacks found in the edge strips"
-}
-puts "Floorplan: $removed rail vias and caps removed from the edge strips"
-
 # End-zone keep-outs
-# Inside the end zones the straps stand 2.7 um apart, and the router's other five markers near the ends lay
-# on M3 beside stacks under which cells had been placed (run cluster-route-5). There no cell stands under a
-# strap: each M5 strap of the end zones gets a blockage 0.1 um wider on each side, about a third of the
-# zones' rows, which placement filled to 15% (same run).
+# Inside the end zones the straps stand 2.7 um apart, and the router's 13 markers near the ends lay on M3
+# beside stacks under which cells had been placed (run cluster-route-5). There no cell stands under a strap:
+# each M5 strap of the end zones gets a blockage that reaches 0.1 um beyond it, about a third of the zones'
+# width, which placement filled to 15% (same run). With them the router left no marker (run cluster-route-6).
 set end_zone_width [expr { $spine_offset + ($end_zone_pairs + 0.5) * $spine_pitch + 1.0 }]
 set strap_ranges {}
 foreach box $m5_boxes {
