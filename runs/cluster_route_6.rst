@@ -67,7 +67,7 @@ Sign-off run cluster-signoff-8
      - cluster-signoff-8 (cluster-route-6)
    * - routing
      - 19 markers on M3 to a supply (14 shorts)
-     - see below
+     - pass
    * - lvs
      - 2 shorts
      - no short; 2,251 n-wells reach no tap (``wells``), at x = 670 to 702 um
@@ -83,11 +83,24 @@ Sign-off run cluster-signoff-8
    * - data pin slew over 320 ps
      - 13 pins at SS
      - none
-   * - clocks, ir, power
-     - see the pending list
-     - see below
+   * - port registers from the mean at SS, TT, FF
+     - 109.6, 66.6, 62.5 ps
+     - 200.7, 154.0, 125.9 ps (596, 529 and 390 of 1,780), worst ``bc_west_last``, early
+   * - clock pin slew at TT
+     - 64.1 ps on 17 pins
+     - within 60 ps
+   * - static drop at peak
+     - VDD 1.79%, VSS 1.82%, at the crossbar's clock root buffers
+     - VDD 1.71% at ``clkbuf_0__29911_`` (535.3, 207.6) um; VSS within 1.6%; at the west end VDD
+       1.67% at ``clkbuf_0_port_group_west_1`` (x = 3.29 um), against 0.57%
+   * - power at peak
+     - pass, 340.0 mW
+     - pass, 341.9 mW
 
-The keep-outs took the shorts out: lvs reads none, and the router's own check none. They also cut
+The keep-outs took the shorts out: lvs reads none, and routing passes. The data pin slews
+pass too. The west end's drop rose where the outermost pair's stacks had been taken away, and the
+floorplan keeps them again (design review E1). The run ends SIGNOFF FAIL on lvs, with slack, clocks
+and ir open; drc and the RTL checks were not run. The checks took 4,550 s on 7 jobs. They also cut
 every row of the end zones into slots of 1.7 um, which fill left open, so the n-wells between two
 keep-outs reach no tap. The routing stage's fill now opens the end zones' keep-outs first
 (commit 24ca5f1); the edge strips keep theirs.
