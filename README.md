@@ -10,24 +10,24 @@ crossbar, configuration, memory BIST and TAP. It is built in ASAP7 at 1,066 MHz.
 
 ![Routed mvr_cluster with its eight slices](runs/mvr_cluster_final.png)
 
-The routed cluster of run cluster-route-5 (commit 7904588), drawn from its merged GDS: eight slices
+The routed cluster of run cluster-route-6 (commit e49fe92), drawn from its merged GDS: eight slices
 with their five SRAMs each, the spine between the two rows, M4 to M7. The routed slice alone is
 in `runs/mvr_slice_final.png`.
 
 **The design is not signed off.** The slice is: its whole sign-off run ends SIGNOFF PASS with 28
 checks (run slice-signoff-10 on run slice-route-6, commit de4ead6). The cluster is routed on that
-slice at its freeze outline (run cluster-route-5), with 19 router markers left on M3 at supply
-via stacks, and sign-off run cluster-signoff-7 read the routed database before the ECO stage with
-some of its checks (`runs/cluster_route_5.rst`). Open there: setup and hold, port register skew,
-clock pin slew, data pin slew, static drop and two shorts in lvs. Flat timing
+slice at its freeze outline with no router marker (run cluster-route-6), and sign-off run
+cluster-signoff-8 read its routed database before the ECO stage with some of its checks: routing,
+power and the data and clock pin slews pass, lvs has no short but 2,251 n-wells without a tap, and
+setup, hold, port register skew and the VDD drop are open (`runs/cluster_route_6.rst`). Flat timing
 across both levels is open too. Every open item stands with its figure in `signoff/pending`. No
 release run has been made.
 
-Two things differ from what `make` builds at this commit. Run cluster-signoff-7 read the routed
-database through the finish stage run by hand, before the ECO stage. And the routing stage has
-changed since run cluster-route-5 (a second repair on the data nets' global-route parasitics, run
-cluster-groute-9), so `make` rebuilds the cluster from its global-routing stage; that version has
-not been routed yet.
+`make` does not rebuild run cluster-route-6 at this commit: the floorplan keeps the outermost rail
+stacks again, the clock stage no longer splits a net with one near load (run cluster-clock-9), the
+fill closes the end zones' rows, and the ECO stage has a second setup repair (run cluster-eco-1), so
+`make` rebuilds the cluster from its floorplan, and that version has not been routed yet. Run
+cluster-signoff-8 read the finish stage run by hand, before the ECO stage.
 
 ## Targets and measured results
 
@@ -37,24 +37,24 @@ not been routed yet.
 | input occupancy of the largest meshlet | below 512 cycles | 484 to 487 cycles | d9f3967, cluster-signoff-6 bench |
 | SRAM read to view-port beat | at most 7 cycles | 5 cycles, the crossbar's latency assertions in every bench run | specification, latency section |
 | slice sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF PASS, 28 checks | de4ead6, slice-route-6, slice-signoff-10 |
-| slice clk_geo setup and hold | met at every corner | setup +12.0 ps at SS; hold +5.3 ps at SS, +1.2 at TT, +4.9 at FF (`bc_wake`); its views now take hold at the clock pin's 60 ps slew, 8.2 to 11.8 ps more at FF, which flat timing had lost against them | de4ead6, slice-signoff-10 |
+| slice clk_geo setup and hold | met at every corner | setup +12.0 ps at SS; hold +5.3 ps at SS, +1.2 at TT, +4.9 at FF (`bc_wake`) | de4ead6, slice-signoff-10 |
 | slice port registers, clock pin slew | within 46.9 ps of the mean; 60 ps at TT | all within (39.9 ps at SS); 32.1 ps | de4ead6, slice-signoff-10 |
 | slice static IR drop at peak | at most 0.8% per rail | VDD 0.35%, VSS 0.35% | de4ead6, slice-signoff-10 |
-| slice utilization | 52% at RTL freeze | 52.4% | 9b3d464, slice-route-5, `make layout-targets` |
-| cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass; open: slack, clocks, electrical, ir (whole run on the older layout) | d9f3967, cluster-route-4, cluster-signoff-6 |
-| cluster detailed routing, drc, lvs | clean | 19 router markers on M3 at supply via stacks (13 at the spine's ends); lvs 2 shorts; drc not run | 7904588, cluster-route-5, cluster-signoff-7 |
-| cluster clk_geo setup at SS | met | -84.3 ps on 392 endpoints (view-port data behind the `vertex_slice` selects), before the ECO stage; no scan port among them | 7904588, cluster-signoff-7 |
-| cluster hold | met at every corner | -29.6 ps at SS, -30.0 at TT, -28.5 at FF (before the ECO stage) | 7904588, cluster-signoff-7 |
-| cluster port registers | within 46.9 ps of the mean | 109.6 ps at SS (14 of 1,780, crossbar registers behind gate copies), 66.6 at TT, 62.5 at FF | 7904588, cluster-signoff-7 |
-| cluster clock pin slew | at most 60 ps at TT | 64.1 ps on 17 of 8,492 pins | 7904588, cluster-signoff-7 |
-| cluster data pin slew | at most 320 ps | 342.5 ps, 13 pins at SS (before the ECO stage); the gate copies' test enables now pass | 7904588, cluster-signoff-7 |
-| cluster static IR drop at peak | at most 1.6% per rail | VDD 1.79%, VSS 1.82%, at the crossbar's clock root buffers (x = 533 to 535 um); the spine ends no longer lead | 7904588, cluster-signoff-7 |
-| cluster power at peak | | 340.0 mW | d9f3967, cluster-signoff-6 |
-| static IR drop at 1.25 times peak, both levels | at most 3% per rail | VDD 1.60%, VSS 1.59%: the slice's 0.44% and the cluster's 1.16% at a slice copy's pins; 3.34% and 3.20% with the cluster's worst drop at the spine's ends (maps in `runs/`) | 9b3d464 with d9f3967, slice-signoff-9 and cluster-signoff-6, `make ir-maps` |
-| flat timing across both levels | met at SS and FF in every mode | setup -90.8 ps at SS in func and bist (the top's scan_out[28], -95.8 ps alone; -41.2 ps on 2 endpoints inside slice copy 6 that neither level sees); hold -16.1 ps at SS and -35.0 ps at FF in every mode (top alone -28.3; -5.7 ps inside slice copy 6 at FF, bc_wake[6] into u_ctrl.wake_sampled); setup FF met; the broadcast meets setup into every copy, +159.1 to +238.4 ps at SS; 4 drivers without parasitics | d9f3967, cluster-route-4 with slice-route-5, `make flat-timing` |
-| idle standard-cell power | at most 15% of full load | 8.58%, not measured on cluster-route-4 | e0db213, cluster-route-3, `make idle-ratio` |
-| memory BIST on all 40 macros through the TAP | passes on the final netlist | passes on the netlists of cluster-route-4 and slice-route-5, clean and with slice 3's macro 2 faulted | d9f3967, `make bist-sim bist-sim-fault` |
-| scan shift through every chain | all chains shift | slice 4 chains, cluster 38 chains (up to 1,402 flops) pass on the netlists of cluster-route-4 and slice-route-5 | d9f3967, `make scan-sim` |
+| slice utilization | 52% at RTL freeze | 52.4% | 6ac31c5, slice-route-6, project-checks-1 |
+| cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass; open: slack, clocks, electrical, ir (whole run on an older layout) | d9f3967, cluster-route-4, cluster-signoff-6 |
+| cluster detailed routing, drc, lvs | clean | no router marker, routing passes; lvs: no short, 2,251 n-wells reach no tap; drc not run | e49fe92, cluster-route-6, cluster-signoff-8 |
+| cluster clk_geo setup at SS | met | -96.5 ps on 1,134 endpoints, input ports into the skids, before the ECO stage | e49fe92, cluster-signoff-8 |
+| cluster hold | met at every corner | -42.8 ps at SS, -36.1 at TT, -39.9 at FF, before the ECO stage | e49fe92, cluster-signoff-8 |
+| cluster port registers | within 46.9 ps of the mean | 200.7 ps at SS, 154.0 at TT, 125.9 at FF (the split chain moved the mean, run cluster-clock-9) | e49fe92, cluster-signoff-8 |
+| cluster clock pin slew | at most 60 ps at TT | within | e49fe92, cluster-signoff-8 |
+| cluster data pin slew | at most 320 ps | within | e49fe92, cluster-signoff-8 |
+| cluster static IR drop at peak | at most 1.6% per rail | VDD 1.71% at the crossbar's clock root buffers; VSS within | e49fe92, cluster-signoff-8 |
+| cluster power at peak | | 341.9 mW | e49fe92, cluster-signoff-8 |
+| static IR drop at 1.25 times peak, both levels | at most 3% per rail | 1.58% per rail: the slice's 0.44% and the cluster's 1.14% at a slice copy's pins; 2.68% and 2.71% with the cluster's worst | 6ac31c5, slice-signoff-10 and cluster-signoff-7, project-checks-1 (`make ir-maps`) |
+| flat timing across both levels | met at SS and FF in every mode | setup -84.3 ps at SS, hold -33.5 ps at SS and -29.4 at FF, all the top's own misses before its ECO stage; inside the slice copies setup +12.0 ps, hold +7.4 ps at FF; 6 drivers without parasitics | 6ac31c5, slice-route-6 and cluster-route-5, flat-timing-3 |
+| idle standard-cell power | at most 15% of full load | 11.72% (8.18 of 69.78 mW) | 6ac31c5, cluster-route-5, project-checks-1 |
+| memory BIST on all 40 macros through the TAP | passes on the final netlist | passes on the netlists of cluster-route-5 and slice-route-6, clean and with slice 3's macro 2 faulted | 6ac31c5, project-checks-1 |
+| scan shift through every chain | all chains shift | slice 4 chains, cluster 38 chains (up to 1,402 flops) pass on the netlists of cluster-route-5 and slice-route-6 | 6ac31c5, project-checks-1 |
 | cells, cluster with eight slices | about 200,000 | about 207,000 at synthesis; the top's own logic about 28,000 against an estimate of 16,000 | specification, size section |
 
 ## RTL freeze
