@@ -7,9 +7,9 @@ edge and drives the four per-view setup queues from its east edge. Its ports and
 are specified in the interface document (Muscovite-MVR interface), and its floorplan, clocking and
 power grid in the specification (Muscovite-MVR specification).
 
-The cluster is not signed off. Its latest routed database is run cluster-route-4 (commit d9f3967),
-at the freeze outline on the signed-off slice, read by the whole sign-off run cluster-signoff-6
-before the ECO stage. Figures from older runs are marked with their run.
+The cluster is not signed off. Its latest routed database is run cluster-route-6 (commit e49fe92),
+at the freeze outline on the signed-off slice, read by sign-off run cluster-signoff-8 with some of
+its checks before the ECO stage. Figures from older runs are marked with their run.
 
 Outline and slices
 ------------------
@@ -20,7 +20,7 @@ cluster floorplan derives it from the slice's outline (floorplan of run cluster-
 die. The input stream enters on the west edge and the view ports leave on the east edge. No pins
 lie on the north or south edge.
 
-The slice is 167.35 x 125.28 um (run slice-route-5, commit 9b3d464). Even slices form the south
+The slice is 167.35 x 125.28 um (run slice-route-6, commit de4ead6). Even slices form the south
 row as drawn, and odd slices the north row mirrored about the x axis (MX), so every slice has its
 pin edge and its logic on the spine and its SRAMs along the cluster's outer edge. The spine between
 the rows runs from y = 125.28 to 227.34 um (102.06 um) and holds all of the top's logic. The
@@ -90,25 +90,25 @@ the centre of the M9 straps under each of its bumps, 245 points a rail, listed i
      - value
      - source
    * - peak power
-     - 340.0 mW
-     - run cluster-signoff-6 on cluster-route-4 (commit d9f3967), TT
+     - 341.9 mW
+     - run cluster-signoff-8 on cluster-route-6 (commit e49fe92), TT
    * - current per rail at 0.70 V
-     - 486 mA
+     - 488 mA
      - peak power over the supply voltage of the drop analysis
    * - mean current per bump at peak
-     - 9.9 mA
+     - 10.0 mA
      - current per rail over its 49 bumps
    * - mean current per bump at 1.25 times peak
-     - 12.4 mA
+     - 12.5 mA
      - the load of the IR limit
 
 The per-bump figure is a mean. A bump over the spine carries more than one at the outline's edge,
 and the drop analysis does not report the current of each bump.
 
 The cluster's own static drop at peak is an open item (section "Open items"). The drop of both
-levels together at 1.25 times peak, against the specification's 3% per rail, is given with its maps
-in the record of run cluster-route-4 (``make ir-maps`` on the voltage files of slice-signoff-9 and
-cluster-signoff-6).
+levels together at 1.25 times peak, against the specification's 3% per rail, is given in the record
+of run project-checks-1 (``make ir-maps`` on the voltage files of slice-signoff-10 and
+cluster-signoff-7).
 
 Power
 -----
@@ -124,18 +124,18 @@ Power
    * - peak: all eight slices expanding unculled four-view meshlets
      - see total
      - see total
-     - 335.3 mW, of which the top's own logic 29.3 mW
-     - cluster-signoff-4 and ir-maps-1 on cluster-route-3, TT
+     - 341.9 mW
+     - cluster-signoff-8 on cluster-route-6, TT
    * - sustained: the workload's load window (5,829 to 9,670 ns)
-     - 62.04 mW
+     - 69.78 mW
      - 89.52 mW
-     - 151.56 mW
-     - ``make idle-ratio`` on cluster-route-3, SS
+     - 159.30 mW
+     - ``make idle-ratio`` on cluster-route-5 (project-checks-1), SS
    * - idle: clock running, no meshlets
-     - 5.32 mW
+     - 8.18 mW
      - 5.16 mW
-     - 10.48 mW
-     - ``make idle-ratio`` on cluster-route-3, SS
+     - 13.34 mW
+     - ``make idle-ratio`` on cluster-route-5 (project-checks-1), SS
 
 For the peak, each slice copy counts at the power of its own run over a window in which it expands,
 so all eight count as expanding at once, and the top's logic is taken over the workload's load
@@ -143,7 +143,7 @@ window (specification, section "Power grid"). The sustained figure is the mean o
 not every slice expands at once. The idle ratio is taken over standard cells alone, against the
 specification's 15%. Every SRAM figure rests on the macros' typical-only abstract model and the
 specification's estimates of SRAM power, so it is an estimate. All rows will change with the next
-routed cluster. The slice's own power is in the record of run slice-route-5.
+routed cluster. The slice's own power is in the record of run slice-route-6.
 
 Clocks
 ------
@@ -182,20 +182,20 @@ difference comes out of the budgets in section "Port budgets".
      - FF
      - run
    * - ``mvr_slice``, min to max clock tree path
-     - 318.9 to 470.1
-     - 229.3 to 349.5
-     - 177.9 to 282.9
-     - slice-route-5, the views of commit 9b3d464
-   * - ``mvr_cluster``, mean arrival at the top's registers
-     - 919.7
-     - 665.6
-     - 522.6
-     - cluster-clock-2 (commit eae03d3), placement parasitics
+     - 320.6 to 469.8
+     - 230.8 to 345.4
+     - 179.1 to 278.8
+     - slice-route-6, the views of commit de4ead6
+   * - ``mvr_cluster``, mean arrival at the port registers
+     - 1,200
+     - 880
+     - 698
+     - cluster-signoff-8 on cluster-route-6, extracted
 
 The slice figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its Liberty
-views, rise and fall. The cluster figure is not final. It comes from a clock stage on placement
-parasitics, and the later stages of runs cluster-clock-3 and cluster-clock-4 did not record it at
-every corner. The routed cluster's views will give it.
+views, rise and fall. The cluster figure is not final: run cluster-route-6 carries a chain of nine
+buffers behind the crossbar's root gate, which the clock stage no longer builds, and without which
+the mean at SS came out 157 ps earlier on the same placement (run cluster-clock-9).
 
 Resets
 ------
@@ -311,14 +311,15 @@ when its length is odd. The TAP's flops and every synchronizer are outside the c
    * - 4 in each slice s (s = 0 to 7)
      - ``scan_in[4s]`` to ``scan_in[4s+3]``, ``scan_out`` alike
      - 1,310 to 1,311
-     - slice-route-5
+     - slice-route-6
    * - 6 in the top
      - ``scan_in[32]`` to ``scan_in[37]``, ``scan_out`` alike
      - 1,401 to 1,402
-     - placement of cluster-groute-4, not yet routed
+     - cluster-route-5
 
 A full load takes as many shift cycles as the longest chain, 1,402 cycles or 14.02 us at 10 ns.
-``make scan-sim`` shifted every chain of the final netlists of cluster-route-3.
+``make scan-sim`` shifted every chain of the final netlists of cluster-route-5 and slice-route-6
+(run project-checks-1).
 
 The TAP's instructions and data registers are given in the Muscovite-MVR interface, section
 "Test access port", and the rules of a BIST run in its section "Memory BIST". There is no
@@ -336,14 +337,14 @@ compares settle and raise done. Done rises 2,570 ``clk_geo`` cycles after busy (
 controller's RTL and read in an RTL simulation of the BIST bench of commit 6fe818c with a probe on
 the controller's busy and done. That simulation saw 123 ``tck`` cycles from the start bit's
 Update-DR to the synchronized done in the TAP. ``make bist-sim`` passed on the final netlists of
-cluster-route-3, and no run on the final netlist of the present slice has been made.
+cluster-route-5 and slice-route-6, clean and with one macro faulted (run project-checks-1).
 
 Open items
 ----------
 
 Every open item stands with its figure in ``signoff/pending``. The figures of the runs named
-below are in the record of run cluster-route-4, which holds sign-off run cluster-signoff-6 and run
-flat-timing-2.
+below are in the records of runs cluster-route-6 (sign-off run cluster-signoff-8) and
+project-checks-1 (run flat-timing-3).
 
 .. list-table::
    :header-rows: 1
@@ -351,14 +352,14 @@ flat-timing-2.
    * - item
      - run, commit
    * - setup and hold, routed before the ECO stage
-     - cluster-signoff-6 on cluster-route-4, d9f3967
-   * - port registers and clock slew
-     - cluster-signoff-6
-   * - data pin slew
-     - cluster-signoff-6
-   * - static drop at peak
-     - cluster-signoff-6
+     - cluster-signoff-8 on cluster-route-6, e49fe92
+   * - port registers
+     - cluster-signoff-8
+   * - static drop at peak, VDD
+     - cluster-signoff-8
+   * - n-wells without a tap at the end zones
+     - cluster-signoff-8
    * - flat timing across both levels
-     - flat-timing-2 on slice-route-5 and cluster-route-4
+     - flat-timing-3 on slice-route-6 and cluster-route-5, 6ac31c5
 
-Routing, LVS and DRC pass on cluster-route-4.
+Routing passes on cluster-route-6, and lvs finds no short there; drc has not been run on it.
