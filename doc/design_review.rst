@@ -168,7 +168,7 @@ Faults that a layout run showed after the reviews, kept in the same form.
        so 2,251 n-wells between two keep-outs reach no tap (lvs of run cluster-route-6).
      - high
      - The routing stage's fill opens the end zones' keep-outs before it places fill.
-     - lvs of the filled cluster-route-6 database (open)
+     - sign-off run cluster-signoff-9: lvs passes on cluster-route-6's database filled so
    * - L3
      - The slew step split a net whose only load lay within 60 um in every round, nine buffers in
        series behind the crossbar's root gate, 222 ps at SS, after the port groups had their

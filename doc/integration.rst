@@ -357,9 +357,8 @@ project-checks-1 (run flat-timing-3).
      - cluster-signoff-8
    * - static drop at peak, VDD
      - cluster-signoff-8
-   * - n-wells without a tap at the end zones
-     - cluster-signoff-8
    * - flat timing across both levels
      - flat-timing-3 on slice-route-6 and cluster-route-5, 6ac31c5
 
-Routing passes on cluster-route-6, and lvs finds no short there; drc has not been run on it.
+Routing passes on cluster-route-6, and lvs passes on its database with the end zones' rows filled
+(run cluster-signoff-9); drc has not been run on it.

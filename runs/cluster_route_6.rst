@@ -104,3 +104,11 @@ and ir open; drc and the RTL checks were not run. The checks took 4,550 s on 7 j
 every row of the end zones into slots of 1.7 um, which fill left open, so the n-wells between two
 keep-outs reach no tap. The routing stage's fill now opens the end zones' keep-outs first
 (commit 24ca5f1); the edge strips keep theirs.
+
+Fill of the end zones
+---------------------
+
+The routed database was then filled again by hand with the end zones' keep-outs opened, as the
+routing stage's fill now does (104,256 more fill cells), and finished again. Sign-off run
+cluster-signoff-9 read its lvs alone: every item passes, with no short and every n-well at a tap
+(732 s).

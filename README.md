@@ -18,8 +18,9 @@ in `runs/mvr_slice_final.png`.
 checks (run slice-signoff-10 on run slice-route-6, commit de4ead6). The cluster is routed on that
 slice at its freeze outline with no router marker (run cluster-route-6), and sign-off run
 cluster-signoff-8 read its routed database before the ECO stage with some of its checks: routing,
-power and the data and clock pin slews pass, lvs has no short but 2,251 n-wells without a tap, and
-setup, hold, port register skew and the VDD drop are open (`runs/cluster_route_6.rst`). Flat timing
+power and the data and clock pin slews pass, lvs has no short but 2,251 n-wells without a tap
+(lvs passes once the rows are filled as the flow now fills them, run cluster-signoff-9), and setup,
+hold, port register skew and the VDD drop are open (`runs/cluster_route_6.rst`). Flat timing
 across both levels is open too. Every open item stands with its figure in `signoff/pending`. No
 release run has been made.
 
@@ -42,7 +43,7 @@ cluster-signoff-8 read the finish stage run by hand, before the ECO stage.
 | slice static IR drop at peak | at most 0.8% per rail | VDD 0.35%, VSS 0.35% | de4ead6, slice-signoff-10 |
 | slice utilization | 52% at RTL freeze | 52.4% | 6ac31c5, slice-route-6, project-checks-1 |
 | cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass; open: slack, clocks, electrical, ir (whole run on an older layout) | d9f3967, cluster-route-4, cluster-signoff-6 |
-| cluster detailed routing, drc, lvs | clean | no router marker, routing passes; lvs: no short, 2,251 n-wells reach no tap; drc not run | e49fe92, cluster-route-6, cluster-signoff-8 |
+| cluster detailed routing, drc, lvs | clean | no router marker, routing passes; lvs: no short, 2,251 n-wells reach no tap, and lvs passes with the rows filled as the flow now fills them; drc not run | e49fe92, cluster-route-6, cluster-signoff-8 and -9 |
 | cluster clk_geo setup at SS | met | -96.5 ps on 1,134 endpoints, input ports into the skids, before the ECO stage | e49fe92, cluster-signoff-8 |
 | cluster hold | met at every corner | -42.8 ps at SS, -36.1 at TT, -39.9 at FF, before the ECO stage | e49fe92, cluster-signoff-8 |
 | cluster port registers | within 46.9 ps of the mean | 200.7 ps at SS, 154.0 at TT, 125.9 at FF (the split chain moved the mean, run cluster-clock-9) | e49fe92, cluster-signoff-8 |
