@@ -66,3 +66,11 @@ within their levels' figures.
 Weaknesses noticed and left open: the four-state reset check simulates the RTL, not the final
 netlists; flat timing compares shift and bist against the top's func report for its "alone"
 figures, and reads the slice's report, which clamps slack at 0.0, so "slice alone" shows 0.0.
+
+Drop maps of run ir-maps-2 at 1.25 times peak, each rail of each level drawn from its sign-off
+run's own voltage file:
+
+.. image:: ir_maps_2_cluster_vdd.png
+.. image:: ir_maps_2_cluster_vss.png
+.. image:: ir_maps_2_slice_vdd.png
+.. image:: ir_maps_2_slice_vss.png
