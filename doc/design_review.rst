@@ -392,8 +392,9 @@ moves were reviewed from the requirements and the changed power grid section alo
      - Later legalization and repair may move a test control tree buffer back under a strap
        outside the end zones.
      - low
-     - A count after the last legalization.
-     - run cluster-route-6: no router marker anywhere
+     - A count after the last legalization, and the move repeated after it.
+     - run cluster-route-6: no router marker; run cluster-clock-9, routed: 2 markers at the nets
+       of two ``scan_en`` tree buffers beside a spine strap at x = 519.9 um (open)
    * - E6
      - Moved taps stretch the tap distance beyond 25 um by up to 1 um.
      - low

@@ -115,3 +115,15 @@ The worst paths are still the view ports' input paths (``vp3_vtx_ready`` into
 the three register delay stages that the slices no longer need (about 105 ps off every register
 and slice pin), retargeting the port groups after the second slew step, and splitting the crossbar
 port group whose registers spread 80 ps; each would take part of the derate loss back.
+
+Routed
+------
+
+The same folder was then routed in detail with the routing stage as committed at 24ca5f1 (14
+threads, 4,036 s on a machine shared with sign-off and CI runs) and finished by hand before any ECO
+stage. The router left 2 markers, both M3 spacing between VSS and the nets of two ``scan_en`` tree
+buffers (``scan_en_tree_0_547`` and ``_551``) at x = 519.9 um, beside a spine strap's stacks:
+the clock stage had moved those buffers off the straps, and a later legalization or repair put
+them back (design review E5). Extraction then read setup at SS -93.7 ps (TNS -14,150 ps, against
+-35,458 ps in run cluster-route-6) and hold -12.6 ps at SS and -41.1 ps at FF (TNS -16,271 ps,
+against -40,834 ps). No sign-off run was made on this database.

@@ -391,12 +391,13 @@ macros. The records below the table give the cause and the fix.
    * - cluster-clock-9 (cluster_clock_9.rst)
      - edeb05e
      - mvr_cluster
-     - clock and global-routing stages again on cluster-route-6's placement, the split chain gone
-     - -88.4 (global route)
-     - -36,348
-     - -21.0 (FF)
+     - clock, global-routing and routing stages again on cluster-route-6's placement, the split
+       chain gone; finished by hand before the ECO stage
+     - -93.7 (extracted)
+     - -14,150
+     - -41.1 (FF)
      - 0
-     - not run
+     - 2 markers, M3 at ``scan_en`` tree nets
      - not measured
 
 Records
