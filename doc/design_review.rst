@@ -393,8 +393,11 @@ moves were reviewed from the requirements and the changed power grid section alo
        outside the end zones.
      - low
      - A count after the last legalization, and the move repeated after it.
-     - run cluster-route-6: no router marker; run cluster-clock-9, routed: 2 markers at the nets
-       of two ``scan_en`` tree buffers beside a spine strap at x = 519.9 um (open)
+     - run cluster-route-6: no router marker. Run cluster-clock-9: 33 of the 1,092 tree buffers
+       overlap a strap or come within 0.1 um of one in the clock stage's own database, after its
+       legalization (open). Its 2 router markers are not at moved buffers: they stand between
+       VSS and the scan enable wires of two triangle registers (SDFHx1 at x = 519.64 um) under
+       the VSS strap at 519.86 um, whose tree buffers stand clear of it at 518.6 um
    * - E6
      - Moved taps stretch the tap distance beyond 25 um by up to 1 um.
      - low

@@ -122,8 +122,11 @@ Routed
 The same folder was then routed in detail with the routing stage as committed at 24ca5f1 (14
 threads, 4,036 s on a machine shared with sign-off and CI runs) and finished by hand before any ECO
 stage. The router left 2 markers, both M3 spacing between VSS and the nets of two ``scan_en`` tree
-buffers (``scan_en_tree_0_547`` and ``_551``) at x = 519.9 um, beside a spine strap's stacks:
-the clock stage had moved those buffers off the straps, and a later legalization or repair put
-them back (design review E5). Extraction then read setup at SS -93.7 ps (TNS -14,150 ps, against
+buffers (``scan_en_tree_0_547`` and ``_551``) at x = 519.9 um. The buffers themselves stand clear
+of the straps at 518.6 and 518.8 um; the markers are at the scan enable pins of two triangle
+registers (SDFHx1 at x = 519.64 um) under the VSS strap at 519.86 to 520.18 um, outside the end
+zones, where cells may stand under straps. Separately, 33 of the 1,092 tree buffers overlap a strap
+or come within 0.1 um of one already in the clock stage's database after its own legalization
+(``cts_tree.odb``), so the move does not hold (design review E5). Extraction then read setup at SS -93.7 ps (TNS -14,150 ps, against
 -35,458 ps in run cluster-route-6) and hold -12.6 ps at SS and -41.1 ps at FF (TNS -16,271 ps,
 against -40,834 ps). No sign-off run was made on this database.
