@@ -131,16 +131,20 @@ foreach inst [$block getInsts] {
 # Setup repair goes first and removes no buffer, since the worst clock gate enable path runs through
 # four of the routing stage's hold buffers (head_valid into _43070_/ENA, run cluster-signoff-4). Hold
 # repair then leaves setup no worse than it finds it.
+# Setup is repaired to a 10 ps margin: the nets that repair changes are timed on global-route
+# estimates, which read the worst setup at SS 5.3 ps better than extraction of the routed layout did
+# (-88.4 against -93.7 ps, run cluster-clock-9), and run cluster-eco-1 met setup with no margin at all.
+set setup_margin_ps 10
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_buffer_removal -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
 report_corner_slack $reports/eco_hold.rpt $corners
 
 # Setup again
 # The hold buffers took setup at SS from +0.2 to -22.7 ps (TNS -2,248 ps) on run cluster-route-5's
 # layout, though hold repair is meant to leave setup alone, so setup repair runs once more behind them.
-repair_timing -setup -skip_buffer_removal -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal -repair_tns 100
 report_corner_slack $reports/eco_repair.rpt $corners
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
   > $reports/eco_repair_setup.rpt
