@@ -8,22 +8,42 @@ HANDOFF_OPENROAD = openroad -no_init -threads $(HANDOFF_THREADS) -exit
 
 .PHONY: handoff grid-plan pin-map
 
-# One session for each corner and mode, so that every Liberty view keeps its own clock-to-output.
-# The cluster's views time the slice copies from the slice's hand-off views, so the slice goes first.
-define handoff_level
-	cp $(2)/final.gds $(HANDOFF)/$(1).gds
-	cp $(2)/final.v $(HANDOFF)/$(1).v
+# The slice's abstract, Liberty and SPEF are the views that the cluster was built on and that its sign-off
+# reads, written one session a corner by the slice's views target. A model written here lacked their derated
+# input checks and asked 23 to 75 ps less hold and 34 to 100 ps less setup at every input (slice-route-6).
+define handoff_slice
+	test -s $(SLICE)/views/mvr_slice.lef -a ! -e $(SLICE)/views/place.done -a $(SLICE)/views/mvr_slice.lef -nt $(SLICE)/final.odb \
+	  || { echo "$(SLICE)/views does not hold the views of the final slice (make slice-views)"; exit 1; }
+	cp $(SLICE)/final.gds $(HANDOFF)/mvr_slice.gds
+	cp $(SLICE)/final.v $(HANDOFF)/mvr_slice.v
+	cp $(SLICE)/views/mvr_slice.lef $(HANDOFF)/mvr_slice.lef
 	for corner in $(HANDOFF_CORNERS); do \
-	  env BLOCK=$(1) OUT_DIR=$(2) SDC_FILE=constraints/$(1)/flow.sdc SLICE_VIEWS=$(HANDOFF) FLOW_THREADS=$(HANDOFF_THREADS) \
-	    HANDOFF_DIR=$(HANDOFF) CORNER=$$corner $(HANDOFF_OPENROAD) -log $(HANDOFF)/logs/$(1)_$$corner.log \
-	    scripts/handoff/views.tcl > /dev/null || { tail -5 $(HANDOFF)/logs/$(1)_$$corner.log; exit 1; }; \
+	  cp $(SLICE)/views/mvr_slice_$$corner.lib $(HANDOFF)/ && cp $(SLICE)/views/mvr_slice.spef $(HANDOFF)/mvr_slice_$$corner.spef \
+	    || exit 1; \
 	done
+endef
+
+# One session for each corner, so that every Liberty view keeps its own clock-to-output. The cluster's
+# views time the slice copies from the slice's hand-off views, so the slice goes first.
+define handoff_cluster
+	cp $(CLUSTER)/final.gds $(HANDOFF)/mvr_cluster.gds
+	cp $(CLUSTER)/final.v $(HANDOFF)/mvr_cluster.v
+	for corner in $(HANDOFF_CORNERS); do \
+	  env BLOCK=mvr_cluster OUT_DIR=$(CLUSTER) \
+	    SDC_FILE=constraints/mvr_cluster/flow.sdc SLICE_VIEWS=$(HANDOFF) FLOW_THREADS=$(HANDOFF_THREADS) \
+	    HANDOFF_DIR=$(HANDOFF) CORNER=$$corner $(HANDOFF_OPENROAD) -log $(HANDOFF)/logs/mvr_cluster_$$corner.log \
+	    scripts/handoff/views.tcl > /dev/null || { tail -5 $(HANDOFF)/logs/mvr_cluster_$$corner.log; exit 1; }; \
+	done
+endef
+
+# One session for each mode
+define handoff_sdc
 	for mode in $(HANDOFF_MODES); do \
-	  env BLOCK=$(1) OUT_DIR=$(2) SLICE_VIEWS=$(HANDOFF) FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF) MODE=$$mode \
+	  env BLOCK=$(1) OUT_DIR=$(2) SLICE_VIEWS=$(HANDOFF) \
+	    FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF) MODE=$$mode \
 	    $(HANDOFF_OPENROAD) -log $(HANDOFF)/logs/$(1)_$$mode.log scripts/handoff/sdc.tcl > /dev/null \
 	    || { tail -5 $(HANDOFF)/logs/$(1)_$$mode.log; exit 1; }; \
 	done
-
 endef
 
 HANDOFF_FILES := $(foreach level,mvr_slice mvr_cluster,$(level).gds $(level).lef \
@@ -35,8 +55,10 @@ handoff: $(SLICE)/final.gds $(CLUSTER)/final.gds
 	@test -n "$(HANDOFF_RUN)" || { echo "HANDOFF_RUN must name the run that built the final databases"; exit 1; }
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs
-	$(call handoff_level,mvr_slice,$(SLICE))
-	$(call handoff_level,mvr_cluster,$(CLUSTER))
+	$(handoff_slice)
+	$(call handoff_sdc,mvr_slice,$(SLICE))
+	$(handoff_cluster)
+	$(call handoff_sdc,mvr_cluster,$(CLUSTER))
 	{ echo "Muscovite-MVR hand-off of run $(HANDOFF_RUN), commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"; \
 	  echo "The SPEF of every corner comes from the kit's one set of extraction rules. Each SDC is written on the final"; \
 	  echo "layout with the port budgets resolved at SS."; echo; \
