@@ -5,6 +5,7 @@ HANDOFF_THREADS ?= 1
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift bist
 HANDOFF_OPENROAD = openroad -no_init -threads $(HANDOFF_THREADS) -exit
+HANDOFF_TIMED = /usr/bin/time -a -o $(HANDOFF)/logs/times.log
 
 .PHONY: handoff grid-plan pin-map
 
@@ -29,7 +30,7 @@ define handoff_cluster
 	cp $(CLUSTER)/final.gds $(HANDOFF)/mvr_cluster.gds
 	cp $(CLUSTER)/final.v $(HANDOFF)/mvr_cluster.v
 	for corner in $(HANDOFF_CORNERS); do \
-	  env BLOCK=mvr_cluster OUT_DIR=$(CLUSTER) \
+	  $(HANDOFF_TIMED) -f "mvr_cluster $$corner: %e s" env BLOCK=mvr_cluster OUT_DIR=$(CLUSTER) \
 	    SDC_FILE=constraints/mvr_cluster/flow.sdc SLICE_VIEWS=$(HANDOFF) FLOW_THREADS=$(HANDOFF_THREADS) \
 	    HANDOFF_DIR=$(HANDOFF) CORNER=$$corner $(HANDOFF_OPENROAD) -log $(HANDOFF)/logs/mvr_cluster_$$corner.log \
 	    scripts/handoff/views.tcl > /dev/null || { tail -5 $(HANDOFF)/logs/mvr_cluster_$$corner.log; exit 1; }; \
@@ -39,7 +40,7 @@ endef
 # One session for each mode
 define handoff_sdc
 	for mode in $(HANDOFF_MODES); do \
-	  env BLOCK=$(1) OUT_DIR=$(2) SLICE_VIEWS=$(HANDOFF) \
+	  $(HANDOFF_TIMED) -f "$(1) $$mode: %e s" env BLOCK=$(1) OUT_DIR=$(2) SLICE_VIEWS=$(HANDOFF) \
 	    FLOW_THREADS=$(HANDOFF_THREADS) HANDOFF_DIR=$(HANDOFF) MODE=$$mode \
 	    $(HANDOFF_OPENROAD) -log $(HANDOFF)/logs/$(1)_$$mode.log scripts/handoff/sdc.tcl > /dev/null \
 	    || { tail -5 $(HANDOFF)/logs/$(1)_$$mode.log; exit 1; }; \
