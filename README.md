@@ -86,7 +86,7 @@ Other targets:
 | `make cluster-synth`, `cluster-floorplan`, `cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`, `cluster-eco`, `cluster-final` | `build/mvr_cluster/`; the ECO repairs on the routed top's extraction and lays every wire again; the GDS merges the slice's own layout |
 | `make sim-checks`, `measure` | the project's own checks: scan shift, four-state reset, memory BIST on the netlists, layout targets, flat timing, IR maps, idle ratio |
 | `make signoff` | every level to GDS, the whole sign-off runs and the project's own checks |
-| `make handoff HANDOFF_RUN=<run>`, `make grid-plan` | hand-off views of both levels in `build/handoff/`; the grid plan tables of the specification |
+| `make handoff HANDOFF_RUN=<run>`, `make grid-plan GRID_SLICE_RUN=<run> GRID_CLUSTER_RUN=<run>`, `make pin-map PIN_RUN=<run>` | hand-off views of both levels in `build/handoff/` with a manifest (the slice's LEF, Liberty and SPEF are copies of its final views); the grid plan tables of the specification; the cluster's pin map in the integration notes |
 
 `build/` is a local folder (a link to a cache folder is fine). Every stage reruns when the
 content of its inputs changes. Placement, routing and repair run on 8 threads (`FLOW_THREADS` in
