@@ -38,7 +38,95 @@ read_constraints $sdc
 # The SDC's loads are timed right only once the SPEF is read after them
 read_spef $spef
 
-write_timing_model -library_name ${design}_$corner -cell_name $design $handoff/${design}_$corner.lib
+set model $handoff/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $design $model
+
+# Derated input checks
+# write_timing_model sets the derates aside, so its setup and hold values leave out OCV, which on the
+# cluster of run cluster-route-6 at SS is 31 to 79 ps of setup and up to 84 ps of hold. Each input's worst
+# derated setup and hold to clk_geo are written over the model's, as in the slice's views. The TAP's
+# inputs at 50 MHz and the asynchronous resets, which have no hold check, keep the model's values.
+set stream [open $model]
+set lines [split [read $stream] "\n"]
+close $stream
+
+set pin ""
+set related ""
+set checked [dict create]
+foreach line $lines {
+  if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
+  } elseif { [regexp {^\s*bus\(} $line] } {
+    set pin ""
+  } elseif { [regexp {^\s*timing\(\)} $line] } {
+    set related ""
+  } elseif { [regexp {related_pin : "([^"]+)";} $line -> related] } {
+  } elseif { $related eq "clk_geo" && [regexp {timing_type : (setup|hold)_rising;} $line -> check] } {
+    dict lappend checked $pin $check
+  }
+}
+set data_inputs {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  if { [dict exists $checked $name] && [lsort [dict get $checked $name]] eq {hold setup} } {
+    lappend data_inputs $port
+  }
+}
+
+# scan_en also reaches registers on tck, and every search from it warns that the clocks share no period
+suppress_message STA 1010
+set_input_delay 0 -clock clk_geo $data_inputs
+foreach side {max min} check {setup hold} {
+  foreach port $data_inputs {
+    set name [get_full_name $port]
+    set ends [find_timing_paths -from $port -to [get_clocks clk_geo] -path_delay $side -group_path_count 1 \
+      -sort_by_slack]
+    if { [llength $ends] == 0 } {
+      error "no $check path from input $name"
+    }
+    set path_end [lindex $ends 0]
+    set arrival [$path_end data_arrival_time]
+    set clock [$path_end target_clk_delay]
+    set margin [$path_end margin]
+    set value [expr { $side eq "max" ? $arrival - $clock + $margin : $clock - $arrival + $margin }]
+    set derated($name,$check) [format %.5f [expr { $value * 1e12 }]]
+  }
+}
+unsuppress_message STA 1010
+
+set pin ""
+set related ""
+set check ""
+set written 0
+set raised {}
+set stream [open $model w]
+foreach line $lines {
+  if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
+    set check ""
+  } elseif { [regexp {^\s*bus\(} $line] } {
+    set pin ""
+    set check ""
+  } elseif { [regexp {^\s*timing\(\)} $line] } {
+    set related ""
+    set check ""
+  } elseif { [regexp {related_pin : "([^"]+)";} $line -> related] } {
+  } elseif { $related eq "clk_geo" && [regexp {timing_type : (setup|hold)_rising;} $line -> check] } {
+  } elseif { [regexp {timing_type : } $line] } {
+    set check ""
+  }
+  if { $check ne "" && [info exists derated($pin,$check)]
+       && [regexp {^(\s*)values\("([-0-9.]+)"\);$} $line -> indent model_value] } {
+    lappend raised [expr { $derated($pin,$check) - $model_value }]
+    set line "${indent}values(\"$derated($pin,$check)\");"
+    incr written
+  }
+  puts $stream $line
+}
+close $stream
+if { $written != 4 * [llength $data_inputs] } {
+  error "wrote $written derated checks into $model, against 4 for each of [llength $data_inputs] inputs"
+}
+puts [format "Views: derated clk_geo setup and hold of %d inputs written into %s, %.1f to %.1f ps above the model's" \
+  [llength $data_inputs] $model [tcl::mathfunc::min {*}$raised] [tcl::mathfunc::max {*}$raised]]
 if { $corner eq "SS" } {
   write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
 }
