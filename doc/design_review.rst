@@ -404,7 +404,8 @@ moves were reviewed from the requirements and the changed power grid section alo
      - The grid plan tables come from run cluster-route-3, before the end zones.
      - low
      - The tables are generated again from the release build.
-     - ``make grid-plan`` on the release build (open)
+     - ``make grid-plan`` on runs slice-route-6 and cluster-route-6, whose tables the
+       specification now includes; again on the release build (open)
    * - E8
      - The keep-outs are 0.108 to 0.154 um wider than the straps once rounded to sites, and take
        about a third of the zones' width, not of their rows.
