@@ -399,6 +399,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - 2 markers, M3 at ``scan_en`` tree nets
      - not measured
+   * - handoff-dry-1 (handoff_dry_1.rst)
+     - 7a1ac0a
+     - both
+     - hand-off views, grid plan and pin map from slice-route-6 and cluster-route-6
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
 
 Records
 -------
@@ -433,3 +443,4 @@ Records
    project_checks_1
    cluster_route_6
    cluster_clock_9
+   handoff_dry_1
