@@ -44,15 +44,14 @@ write_timing_model -library_name ${design}_$corner -cell_name $design $model
 # Derated input checks
 # write_timing_model sets the derates aside, so its setup and hold values leave out OCV, which on the
 # cluster of run cluster-route-6 at SS is 31 to 79 ps of setup and up to 84 ps of hold. Each input's worst
-# derated setup and hold to clk_geo are written over the model's, as in the slice's views. The TAP's
-# inputs at 50 MHz and the asynchronous resets, which have no hold check, keep the model's values.
+# derated check is written over the model's, for every clock edge that the model relates it to.
 set stream [open $model]
 set lines [split [read $stream] "\n"]
 close $stream
 
 set pin ""
 set related ""
-set checked [dict create]
+set checked {}
 foreach line $lines {
   if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
   } elseif { [regexp {^\s*bus\(} $line] } {
@@ -60,73 +59,118 @@ foreach line $lines {
   } elseif { [regexp {^\s*timing\(\)} $line] } {
     set related ""
   } elseif { [regexp {related_pin : "([^"]+)";} $line -> related] } {
-  } elseif { $related eq "clk_geo" && [regexp {timing_type : (setup|hold)_rising;} $line -> check] } {
-    dict lappend checked $pin $check
-  }
-}
-set data_inputs {}
-foreach port [all_inputs -no_clocks] {
-  set name [get_full_name $port]
-  if { [dict exists $checked $name] && [lsort [dict get $checked $name]] eq {hold setup} } {
-    lappend data_inputs $port
+  } elseif { $pin ne "" && [regexp {timing_type : (setup|hold)_(rising|falling);} $line -> check edge] } {
+    lappend checked [list $pin $related $check $edge]
   }
 }
 
-# scan_en also reaches registers on tck, and every search from it warns that the clocks share no period
+# Derated values by clock
+# scan_en reaches registers on both clocks, and every search from it warns that the clocks share no period.
+# Its clk_geo delay can't be removed, since it had a reference pin, so its tck search skips the crossings,
+# which set_max_delay bounds. The resets' paths end only at clear pins, bounded by set_max_delay without
+# hold, so the model's setup values for them are recovery checks and are written as such.
+foreach port [all_inputs -no_clocks] {
+  set input([get_full_name $port]) $port
+}
 suppress_message STA 1010
-set_input_delay 0 -clock clk_geo $data_inputs
-foreach side {max min} check {setup hold} {
-  foreach port $data_inputs {
-    set name [get_full_name $port]
-    set ends [find_timing_paths -from $port -to [get_clocks clk_geo] -path_delay $side -group_path_count 1 \
-      -sort_by_slack]
-    if { [llength $ends] == 0 } {
-      error "no $check path from input $name"
+set derated [dict create]
+set resets {}
+set delayed {}
+foreach clock {clk_geo tck} {
+  set names {}
+  foreach item $checked {
+    if { [lindex $item 1] eq $clock } {
+      lappend names [lindex $item 0]
     }
-    set path_end [lindex $ends 0]
-    set arrival [$path_end data_arrival_time]
-    set clock [$path_end target_clk_delay]
-    set margin [$path_end margin]
-    set value [expr { $side eq "max" ? $arrival - $clock + $margin : $clock - $arrival + $margin }]
-    set derated($name,$check) [format %.5f [expr { $value * 1e12 }]]
+  }
+  set shared {}
+  foreach name [lsort -unique $names] {
+    if { [lsearch -exact $delayed $name] >= 0 } {
+      set_input_delay 0 -clock $clock -add_delay $input($name)
+      lappend shared $name
+    } else {
+      set_input_delay 0 -clock $clock $input($name)
+      lappend delayed $name
+    }
+  }
+  foreach side {max min} check {setup hold} {
+    foreach item $checked {
+      lassign $item name related item_check edge
+      if { $related ne $clock || $item_check ne $check } {
+        continue
+      }
+      set to [expr { $edge eq "rising" ? "-rise_to" : "-fall_to" }]
+      set count [expr { [lsearch -exact $shared $name] >= 0 ? 10000 : 1 }]
+      set path_end ""
+      foreach end [find_timing_paths -from $input($name) $to [get_clocks $clock] -path_delay $side \
+                     -group_path_count $count -sort_by_slack] {
+        if { $count == 1 || ![$end is_path_delay] } {
+          set path_end $end
+          break
+        }
+      }
+      if { $path_end eq "" } {
+        error "no $check path from input $name to the $edge edge of $clock"
+      }
+      set arrival [$path_end data_arrival_time]
+      set latency [$path_end target_clk_delay]
+      set margin [$path_end margin]
+      set value [expr { $side eq "max" ? $arrival - $latency + $margin : $latency - $arrival + $margin }]
+      dict set derated $item [format %.5f [expr { $value * 1e12 }]]
+      if { [$path_end check_role] eq "recovery" } {
+        lappend resets $item
+      }
+    }
   }
 }
 unsuppress_message STA 1010
 
 set pin ""
 set related ""
-set check ""
-set written 0
-set raised {}
+set key ""
+set written [dict create]
+set raised [dict create]
 set stream [open $model w]
 foreach line $lines {
   if { [regexp {^\s*pin\("([^"]+)"\)} $line -> pin] } {
-    set check ""
+    set key ""
   } elseif { [regexp {^\s*bus\(} $line] } {
     set pin ""
-    set check ""
+    set key ""
   } elseif { [regexp {^\s*timing\(\)} $line] } {
     set related ""
-    set check ""
+    set key ""
   } elseif { [regexp {related_pin : "([^"]+)";} $line -> related] } {
-  } elseif { $related eq "clk_geo" && [regexp {timing_type : (setup|hold)_rising;} $line -> check] } {
+  } elseif { [regexp {^(\s*)timing_type : (setup|hold)_(rising|falling);} $line -> indent check edge] } {
+    set key [list $pin $related $check $edge]
+    if { ![dict exists $derated $key] } {
+      set key ""
+    } elseif { [lsearch -exact $resets $key] >= 0 } {
+      set line "${indent}timing_type : recovery_$edge;"
+    }
   } elseif { [regexp {timing_type : } $line] } {
-    set check ""
+    set key ""
   }
-  if { $check ne "" && [info exists derated($pin,$check)]
-       && [regexp {^(\s*)values\("([-0-9.]+)"\);$} $line -> indent model_value] } {
-    lappend raised [expr { $derated($pin,$check) - $model_value }]
-    set line "${indent}values(\"$derated($pin,$check)\");"
-    incr written
+  if { $key ne "" && [regexp {^(\s*)values\("([-0-9.]+)"\);$} $line -> indent model_value] } {
+    set value [dict get $derated $key]
+    set group "$related [lindex $key 2]"
+    if { [lsearch -exact $resets $key] >= 0 } {
+      set group "$related recovery"
+    }
+    dict lappend raised $group [expr { $value - $model_value }]
+    set line "${indent}values(\"$value\");"
+    dict incr written $key
   }
   puts $stream $line
 }
 close $stream
-if { $written != 4 * [llength $data_inputs] } {
-  error "wrote $written derated checks into $model, against 4 for each of [llength $data_inputs] inputs"
+if { [dict size $written] != [dict size $derated] } {
+  error "wrote [dict size $written] of [dict size $derated] derated checks into $model"
 }
-puts [format "Views: derated clk_geo setup and hold of %d inputs written into %s, %.1f to %.1f ps above the model's" \
-  [llength $data_inputs] $model [tcl::mathfunc::min {*}$raised] [tcl::mathfunc::max {*}$raised]]
+dict for {group values} $raised {
+  puts [format "Views: derated %s of %d checks written into %s, %.1f to %.1f ps above the model's" $group \
+    [llength $values] $model [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
 if { $corner eq "SS" } {
   write_abstract_lef -bloat_occupied_layers $handoff/$design.lef
 }
