@@ -64,6 +64,13 @@ foreach line $lines {
   }
 }
 
+# Clock edge at the cluster's pins
+# The views assume what the slice's views assume: setup at an ideal clock edge and hold at 60 ps, the
+# clock pin slew limit. A slower edge delays the capture registers' clocks, which lowers setup and raises
+# hold.
+set clock_edge 60
+set clock_ports [get_ports {clk_geo tck}]
+
 # Derated values by clock
 # scan_en reaches registers on both clocks, and every search from it warns that the clocks share no period.
 # Its clk_geo delay can't be removed, since it had a reference pin, so its tck search skips the crossings,
@@ -93,7 +100,8 @@ foreach clock {clk_geo tck} {
       lappend delayed $name
     }
   }
-  foreach side {max min} check {setup hold} {
+  foreach side {max min} check {setup hold} transition [list 0 $clock_edge] {
+    set_input_transition $transition $clock_ports
     foreach item $checked {
       lassign $item name related item_check edge
       if { $related ne $clock || $item_check ne $check } {
@@ -123,6 +131,7 @@ foreach clock {clk_geo tck} {
     }
   }
 }
+set_input_transition 0 $clock_ports
 unsuppress_message STA 1010
 
 set pin ""
