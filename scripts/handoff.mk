@@ -51,7 +51,9 @@ HANDOFF_FILES := $(foreach level,mvr_slice mvr_cluster,$(level).gds $(level).lef
   $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).lib) $(level).v \
   $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(corner).spef) $(foreach mode,$(HANDOFF_MODES),$(level)_$(mode).sdc))
 
-# HANDOFF_RUN names the run whose databases are handed off, for the manifest
+# HANDOFF_RUN names the run whose databases are handed off, for the manifest. The supply pins become
+# pg_pin groups only once every session has run, so the slice copies that the cluster's sessions read
+# equal the flow's views.
 handoff: $(SLICE)/final.gds $(CLUSTER)/final.gds
 	@test -n "$(HANDOFF_RUN)" || { echo "HANDOFF_RUN must name the run that built the final databases"; exit 1; }
 	rm -rf $(HANDOFF)
@@ -60,6 +62,8 @@ handoff: $(SLICE)/final.gds $(CLUSTER)/final.gds
 	$(call handoff_sdc,mvr_slice,$(SLICE))
 	$(handoff_cluster)
 	$(call handoff_sdc,mvr_cluster,$(CLUSTER))
+	tclsh scripts/handoff/supply_pins.tcl $(foreach level,mvr_slice mvr_cluster,$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(HANDOFF)/$(level)_$(corner).lib))
 	{ echo "Muscovite-MVR hand-off of run $(HANDOFF_RUN), commit $$(git rev-parse HEAD)$$(git diff --quiet HEAD || echo ' with local changes')"; \
 	  echo "The SPEF of every corner comes from the kit's one set of extraction rules. Each SDC is written on the final"; \
 	  echo "layout with the port budgets resolved at SS."; echo; \
