@@ -81,7 +81,8 @@ map must put its bumps on these points, because the cluster's M9 straps stand on
 The M9 bundles under the bump columns, the M8 straps across the cluster and the rest of the grid
 are given in the specification, section "Power grid". Sign-off's drop analysis feeds each rail at
 the centre of the M9 straps under each of its bumps, 245 points a rail, listed in
-``signoff/mvr_cluster.bumps.toml``.
+``signoff/mvr_cluster.bumps.toml``. The Liberty views of both levels give VDD and VSS as supply
+pins (``pg_pin``) at each corner's voltage, and every signal pin names them as its supplies.
 
 .. list-table:: Supply current at peak
    :header-rows: 1
@@ -197,6 +198,12 @@ views, rise and fall. The cluster figure is not final: run cluster-route-6 carri
 buffers behind the crossbar's root gate, which the clock stage no longer builds, and without which
 the mean at SS came out 157 ps earlier on the same placement (run cluster-clock-9).
 
+The cluster's Liberty views take hold checks at a 60 ps edge at ``clk_geo`` and ``tck``, the clock
+pin slew limit, and setup checks and clock-to-output arcs at an ideal edge, as the slice's views do.
+From an ideal to a 60 ps edge, the ``clk_geo`` capture registers and outputs move 4.8 ps later at
+SS and the registers 2.3 ps at FF (run handoff-dry-2), so the GPU top must keep the edge at these
+pins within 60 ps or add the difference to the hold of the cluster's inputs.
+
 Resets
 ------
 
@@ -208,6 +215,10 @@ Test-Logic-Reset over the release.
 
 At power-up the ``clk_geo`` domain needs ``rst_n``, and the TAP needs ``trst_n`` or its reset by
 TMS. Functional operation needs ``test_mode`` and ``scan_en`` at 0.
+
+In the Liberty views each reset has a recovery check on its release against its own clock
+(``rst_n`` against ``clk_geo``, ``trst_n`` against both edges of ``tck``) and no removal check,
+since the cluster's SDC sets the hold of both aside.
 
 Port budgets
 ------------
