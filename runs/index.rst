@@ -409,6 +409,16 @@ macros. The records below the table give the cause and the fix.
      - not run
      - not run
      - not measured
+   * - handoff-dry-2 (handoff_dry_2.rst)
+     - a7549f7
+     - both
+     - hand-off views from slice-route-6 and cluster-route-6 with derated TAP and reset checks, the clock edge and supply pins
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not measured
 
 Records
 -------
@@ -444,3 +454,4 @@ Records
    cluster_route_6
    cluster_clock_9
    handoff_dry_1
+   handoff_dry_2
