@@ -664,8 +664,8 @@ the via stack (V2 to V4), along M5 to an M6 strap and along M6 to an M7 strap. A
 leaves its M4 supply stripes through V4 into the macro grid's M5 straps and then takes the same
 path. The M7 straps are the slice's supply pins, and sign-off feeds them over their whole length,
 so M7 adds no drop of its own and every M7 strap acts as a feed line. The slice's share is 0.8%
-of 0.70 V, 5.6 mV per rail at the peak of 38.3 mW, of which 30.2 mW is in the five macros. We
-plan each path to 4.2 mV and keep the rest as margin for the routed database. The triangle
+of 0.70 V, 5.6 mV per rail at the peak of 38.3 mW, of which 30.2 mW is in the five macros. Each
+path is planned to 4.2 mV and keep the rest as margin for the routed database. The triangle
 store's 128x64 macro is the hardest load, since it draws 4.2 mW on a quarter of a bank's area.
 
 The split below is each layer's share of the worst node's drop, found by raising that layer's

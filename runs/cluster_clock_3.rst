@@ -4,7 +4,7 @@ Cluster clock tree with port-register groups
 Run cluster-clock-3: the flow of commit 276c787 on the synthesis of commit c8c6062, through
 floorplan, placement and the clock stage, on the routed slice's views of run slice-route-4
 (the outline of 162.27 x 120.96 um). The cluster stages ran by the Makefile's recipe commands on
-four threads. Figures at SS, TT and FF come from a judging session of our own on the saved
+four threads. Figures at SS, TT and FF come from a separate OpenSTA session on the saved
 ``cts.odb`` with placement parasitics, which reads the port registers and the mean arrival as
 sign-off does. Global routing was not run.
 

@@ -4,7 +4,7 @@ Cluster clock stage: leaf slew and port groups at FF
 Run cluster-clock-4: the clock stage of commit 363d467, with one line older (see below), on main's synthesis, floorplan and
 placement of the cluster (commit 25ebcd9) and the routed slice's views at the freeze outline. The
 stage ran by the Makefile's recipe command on four threads in 1,530 s. Figures at SS, TT and FF come
-from a judging session of our own on the saved ``cts.odb`` with placement parasitics and the clock
+from a separate OpenSTA session on the saved ``cts.odb`` with placement parasitics and the clock
 wire estimated as M5, which takes the port registers and the mean arrival as sign-off does. Global
 routing was not run.
 

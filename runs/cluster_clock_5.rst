@@ -10,7 +10,7 @@ cluster-groute-4 (commit 25ebcd9) and the views of run slice-route-5.
 Global-route parasitics against placement estimates
 ----------------------------------------------------
 
-A session of our own loaded ``cts.odb`` of run cluster-clock-4, timed it on placement estimates
+A separate session loaded ``cts.odb`` of run cluster-clock-4, timed it on placement estimates
 (clock wires as M5), routed it globally as the routing stage does and timed it again. Every clock
 pin of the top's registers came out later on the global-route parasitics, by 75 to 311 ps (median
 195 ps) at SS; the slice clock pins by 73 ps, and the registers behind the crossbar's root gate by
@@ -30,8 +30,8 @@ The global route takes some clock nets round crowded M4 in the spine (the 42 um 
 against 9.5 fF on the first line), so the global-route estimate also reads clock wires as far more
 resistive than the M5 estimate does.
 
-Which of the two sign-off sees was read on the last routed cluster, run cluster-route-3: a session
-of our own timed its ``final.odb`` at SS on placement estimates, on sign-off's extracted SPEF of
+Which of the two sign-off sees was read on the last routed cluster, run cluster-route-3: a separate
+session timed its ``final.odb`` at SS on placement estimates, on sign-off's extracted SPEF of
 run cluster-signoff-4, and on a fresh global route. Against the SPEF, over 8,337 register clock pins:
 
 .. list-table:: Clock arrival and slew at the top's registers, estimate minus extraction (ps, SS)

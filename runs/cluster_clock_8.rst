@@ -9,7 +9,7 @@ cluster-clock-7, which left 133 clock nets over 65 ps at SS on their strongest d
 Cause
 -----
 
-We timed ``cts_tree.odb`` of cluster-clock-7 at SS and TT on placement estimates with the clock wires
+``cts_tree.odb`` of cluster-clock-7 was timed at SS and TT on placement estimates with the clock wires
 as M5, as the stage does. Of 11,280 clock pins, 144 were over sign-off's 60 ps at TT and 531 over
 50 ps. The worst nets fell into four kinds:
 
@@ -119,8 +119,8 @@ Results
      - 2,126 s at 4 threads
 
 Port group means are in sign-off's measure of the mean, read on ``cts.odb`` after repair. The west
-groups now lie within the 46.9 ps window at FF too. We have not traced which of the changes moved
-them.
+groups now lie within the 46.9 ps window at FF too. Which of the changes moved them was not
+traced.
 
 Open items
 ----------
@@ -130,5 +130,5 @@ Setup after repair is 17.7 ps worse than cluster-clock-7's (-67.6 ps at SS, the 
 registers behind gate copies spread from -52.5 to +58.0 ps of the mean at SS, where cluster-clock-7
 gave -39.9 to +54.0. ``tck`` is over the limit at its own port pin, where the SDC's input transition
 sets it. The stage prints slews at SS only, which bound those at TT, and the TT figures above come
-from a session of our own with the TT Liberty. Sign-off's extracted slews and the routing stage were
+from a separate session with the TT Liberty. Sign-off's extracted slews and the routing stage were
 not run on this database.

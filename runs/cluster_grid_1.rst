@@ -25,7 +25,7 @@ Cause
 -----
 
 The bump columns alternate VDD and VSS from the west, so each end of the spine lies about 55 um
-from the nearest bundle of one net: VSS in the west and VDD in the east. We made each layer group
+from the nearest bundle of one net: VSS in the west and VDD in the east. Each layer group was made
 ideal in turn, from the bumps down, and read the drop that it took at the worst end cell:
 
 .. list-table:: Drop by layer group at the worst end cell (mV, scratch solve)

@@ -15,7 +15,7 @@ the same synthesis, placement and clock stage with the routing stage of this rec
 Clock nets
 ----------
 
-We timed the clock stage's tree (``cts_tree.odb``) at SS on placement estimates and on a global route
+The clock stage's tree (``cts_tree.odb``) was timed at SS on placement estimates and on a global route
 of it. Every register's clock pin came out later on global-route parasitics, by 19 to 155 ps (median
 98 ps). On the path to ``u_xbar.g_slice[7].u_triangle.place[2][6]`` (34 stages, 1,122.2 ps on
 placement estimates, 1,276.7 ps on global-route parasitics) every stage loses 1 to 10 ps, and two lose

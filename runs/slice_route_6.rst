@@ -11,9 +11,9 @@ Clock edge in the views
 
 Flat timing had lost 9.4 ps of hold at FF against the slice's view, on ``bc_wake[6]`` into slice
 copy 6's ``u_ctrl.wake_sampled`` (run flat-timing-2). The view's hold values were derived with an
-ideal edge on ``clk_geo``, while the top drives each slice pin through a buffer. We timed the
-slice's clock stage database at FF with the view's constraints (no driving cell, data inputs at 0
-delay on ``clk_geo``) and slowed the clock pin's edge:
+ideal edge on ``clk_geo``, while the top drives each slice pin through a buffer. The slice's
+clock stage database was timed at FF with the view's constraints (no driving cell, data inputs at
+0 delay on ``clk_geo``) and a slower edge at the clock pin:
 
 .. list-table:: Hold slack from bc_wake at FF against the clock pin's edge (ps, cts.odb)
    :header-rows: 1
@@ -36,7 +36,7 @@ earlier script writes from the same database (``bc_wake`` from 183.6 to 195.5 ps
 did not change. The clock-to-output arcs are tables over the output load only, so they still
 assume an ideal clock edge, which reads the slice's outputs early at the top.
 
-We also compared one corner a session against three in one session, since sign-off times one
+One corner a session was also compared against three in one session, since sign-off times one
 corner at a time. On the clock stage's database the input ports' hold differed by 0.1 to 0.6 ps
 between the two, so the flow's sessions with several corners stay.
 
