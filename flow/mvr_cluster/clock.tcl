@@ -62,6 +62,8 @@ set port_skew_skip_ports {clk_geo tck tms tdi trst_n scan_en test_mode}
 set port_group_buffer BUFx12f_ASAP7_75t_R
 set port_group_end_fraction 0.25
 set port_group_size 160
+# A group is split across an empty band wider than half the builder's leaf diameter
+set port_group_gap_um 20
 set port_group_window_ps 5
 
 # Crossbar root gate and the flop that gives its enable

@@ -120,12 +120,37 @@ foreach name $port_registers {
 # Groups by location
 # One tree over the 1,252 view-port registers, 165 um by 100 um, spread 115 ps at SS: the builder's H-tree
 # reached the inner ones through a repeater, 60 ps after the rest.
+# A group is split again across any empty band wider than the gap below. The view ports' order and ready
+# registers stood 45 um west of the rest of their group (east_crossbar_0), on small leaves that the slew step
+# left one stage short of the full ones, and spread 86 ps at SS (run cluster-clock-9).
+proc split_at_gaps { items gap_um } {
+  foreach index {1 2} {
+    set sorted [lsort -integer -index $index $items]
+    set widest 0
+    set at 0
+    for { set next 1 } { $next < [llength $sorted] } { incr next } {
+      set gap [expr { [lindex $sorted $next $index] - [lindex $sorted [expr { $next - 1 }] $index] }]
+      if { $gap > $widest } {
+        set widest $gap
+        set at $next
+      }
+    }
+    if { [ord::dbu_to_microns $widest] > $gap_um } {
+      return [concat [split_at_gaps [lrange $sorted 0 [expr { $at - 1 }]] $gap_um] \
+        [split_at_gaps [lrange $sorted $at end] $gap_um]]
+    }
+  }
+  return [list $items]
+}
+
 set port_groups {}
 dict for {side items} $port_sides {
   set index 0
   foreach cluster [cluster_pins $items $port_group_size] {
-    dict set port_groups ${side}_$index [lmap item $cluster { lindex $item 0 }]
-    incr index
+    foreach part [split_at_gaps $cluster $port_group_gap_um] {
+      dict set port_groups ${side}_$index [lmap item $part { lindex $item 0 }]
+      incr index
+    }
   }
 }
 set port_group_master [[ord::get_db] findMaster $port_group_buffer]
@@ -688,8 +713,16 @@ proc sinks_centre { pins } {
 }
 
 proc build_chain { tap_net tap_x tap_y pins stages master name } {
+  global slice_clock_buffer
   set block [ord::get_db_block]
   lassign [sinks_centre $pins] sink_x sink_y
+  # Stages more than 60 um apart take the slice chain's buffer. Four BUFx4f stages 91 um apart read over
+  # 50 ps at SS, and the slew step split each of their nets, which set port group west_1 42 to 47 ps late
+  # (run cluster-clock-9).
+  set spacing [ord::dbu_to_microns [expr { (abs($sink_x - $tap_x) + abs($sink_y - $tap_y)) / ($stages + 1) }]]
+  if { $spacing > 60.0 } {
+    set master [[ord::get_db] findMaster $slice_clock_buffer]
+  }
   set source $tap_net
   set chain {}
   for { set stage 1 } { $stage <= $stages } { incr stage } {
@@ -712,14 +745,32 @@ proc build_chain { tap_net tap_x tap_y pins stages master name } {
   return $chain
 }
 
+# The slew step may have split a chain's nets, so every buffer from the first stage down to the pins goes
 proc remove_chain { chain pins } {
   foreach pin $pins {
     $pin disconnect
   }
-  foreach buffer $chain {
+  set buffers {}
+  set queue [list [lindex $chain 0]]
+  while { [llength $queue] > 0 } {
+    set buffer [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend buffers $buffer
+    set net [[$buffer findITerm Y] getNet]
+    if { $net ne "NULL" } {
+      foreach load [net_loads $net] {
+        if { [string match BUF* [[$load getMaster] getName]] } {
+          lappend queue $load
+        }
+      }
+    }
+  }
+  foreach buffer $buffers {
     set net [[$buffer findITerm Y] getNet]
     odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
+    if { $net ne "NULL" } {
+      odb::dbNet_destroy $net
+    }
   }
 }
 
@@ -839,9 +890,10 @@ proc delay_registers { root stages master } {
     set net [$block findNet register_delay_[expr { $register_delay_stages - 1 }]]
   }
   lassign [[[net_driver $net] findITerm Y] getAvgXY] found x y
+  # The slice chain stays on the trunk ahead of the stages
   set loads {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
+    if { [$iterm isInputSignal] && ![string match slice_clock_* [[$iterm getInst] getName]] } {
       lappend loads $iterm
     }
   }
@@ -977,43 +1029,20 @@ set tree_ps [expr { $pins_mean - [pin_arrival $slice_root A] }]
 puts [format "Clock: slice tree %.1f ps from its root, pins from %.1f to %.1f ps" $tree_ps $pins_min $pins_max]
 $slice_root_pin disconnect
 
-# Registers delayed behind the trunk
-# Where the slices can't be clocked early enough from the trunk, the whole register tree is delayed by
-# stages at the end of the trunk, the first net with more than one load, and the slices are hung ahead of
-# them.
-set shortfall [expr { [earliest_arrival $taps $root_x $root_y] + $tree_ps - $slice_target }]
+# Slice chain on the trunk
+# Where no tap is early enough for the slices, the chain is hung as early as the trunk allows, and the
+# registers are delayed only once the gates are moved and the slews fixed. Those steps raise the registers'
+# mean by about 77 ps, so the two stages that a shortfall of 19.1 ps had put ahead of every register here
+# were no longer needed by the end of the stage (run cluster-clock-9).
+set shortfall [expr { max(0.0, [earliest_arrival $taps $root_x $root_y] + $tree_ps - $slice_target) }]
+puts [format "Clock: mean late arrival %.1f ps at SS, slice pins at %.1f ps, %.1f ps short from the trunk" \
+  $mean_ps $slice_target $shortfall]
 if { $shortfall > 0 } {
-  set stages [expr { int(ceil(($shortfall + 20.0) / 25.0)) }]
-  set trunk_end [delay_registers $root_net $stages $delay_master]
-  puts [format "Clock: slices %.1f ps short of their lead, %d stages ahead of the registers at %s" \
-    $shortfall $stages [$trunk_end getName]]
-  time_clock_tree
-  set taps [ungated_taps $root_net]
-  set mean_ps [expr { [mean_clock_arrival clk_geo SS] * 1.05 }]
-  set slice_target [expr { $mean_ps - $slice_clock_lead_ps * 1.05 }]
+  set shortfall [expr { $shortfall + 1.0 }]
 }
-puts [format "Clock: mean late arrival %.1f ps at SS, slice pins at %.1f ps" $mean_ps $slice_target]
-set hung [list [hang_on_tap [list $slice_root_pin] [expr { $slice_target - $tree_ps }] $taps $slice_master_cell \
-  slice_clock_chain]]
+set hung [list [hang_on_tap [list $slice_root_pin] [expr { $slice_target + $shortfall - $tree_ps }] $taps \
+  $slice_master_cell slice_clock_chain]]
 set hung [adjust_chains $hung $slice_clock_window_ps $slice_master_cell]
-
-# A chain down to its shortest and still late delays the registers further
-lassign [lindex $hung 0] pins target net x y name chain
-set residual [expr { [sinks_arrival $pins] - $target }]
-if { [llength $chain] == 1 && $residual > $slice_clock_window_ps } {
-  remove_chain $chain $pins
-  set stages [expr { int(ceil($residual / 25.0)) }]
-  delay_registers $root_net $stages $delay_master
-  time_clock_tree
-  set taps [ungated_taps $root_net]
-  set mean_ps [expr { [mean_clock_arrival clk_geo SS] * 1.05 }]
-  set slice_target [expr { $mean_ps - $slice_clock_lead_ps * 1.05 }]
-  puts [format "Clock: slices %.1f ps late at their shortest, %d more stages ahead of the registers, mean %.1f ps" \
-    $residual $stages $mean_ps]
-  set hung [list [hang_on_tap [list $slice_root_pin] [expr { $slice_target - $tree_ps }] $taps \
-    $slice_master_cell slice_clock_chain]]
-  set hung [adjust_chains $hung $slice_clock_window_ps $slice_master_cell]
-}
 lassign [slice_pins_arrival $slice_clocks] pins_mean pins_min pins_max
 puts [format "Clock: slice pins from %.1f to %.1f ps, mean %.1f against a target of %.1f ps" \
   $pins_min $pins_max $pins_mean $slice_target]
@@ -1198,6 +1227,36 @@ fix_clock_slews $clock_slew_limit_ss
 # chains are trimmed to the median again
 trim_builder_chains
 
+# Registers delayed behind the trunk
+# The slice chain is set again on the register tree as the gates and slews left it. Only where the chain at
+# its shortest still clocks the slices late is the register tree delayed, by stages at the end of the trunk.
+time_clock_tree
+for { set round 0 } { $round < 2 } { incr round } {
+  if { [retune_slice_chain $slice_clock_window_ps] == 0 } {
+    break
+  }
+  time_clock_tree
+}
+set late [slice_clock_error]
+if { $late > $slice_clock_window_ps && [$block findInst slice_clock_chain_2_buf] eq "NULL" } {
+  lassign [lindex $hung 0] pins target net x y name chain
+  set tree_ps [expr { [lindex [slice_pins_arrival $slice_clocks] 0] - [pin_arrival $slice_root A] }]
+  remove_chain $chain $pins
+  set stages [expr { int(ceil(($late + 20.0) / 25.0)) }]
+  set trunk_end [delay_registers $root_net $stages $delay_master]
+  puts [format "Clock: slices %.1f ps late at their shortest chain, %d stages ahead of the registers at %s" \
+    $late $stages [$trunk_end getName]]
+  time_clock_tree
+  set taps [ungated_taps $root_net]
+  set mean_ps [expr { [mean_clock_arrival clk_geo SS] * 1.05 }]
+  set target [expr { max($mean_ps - ($slice_clock_lead_ps * 1.05) - $tree_ps,
+                         [earliest_arrival $taps $root_x $root_y] + 1.0) }]
+  set hung [list [hang_on_tap [list $slice_root_pin] $target $taps $slice_master_cell slice_clock_chain]]
+  set hung [adjust_chains $hung $slice_clock_window_ps $slice_master_cell]
+} else {
+  puts "Clock: no register delay stages"
+}
+
 # Port groups to the mean
 # Each group's root buffer is hung through a chain of delay stages on the latest free tap of its own branch,
 # the ungated tree or the tree below the crossbar gate, so that the group's mean lands on the mean of all
@@ -1262,40 +1321,45 @@ proc group_errors { port_groups } {
   return $errors
 }
 
-for { set round 0 } { $round < 3 } { incr round } {
-  set errors [group_errors $port_groups]
-  set changed 0
-  set balanced {}
-  foreach entry $hung group [dict keys $port_groups] {
-    lassign $entry pins target net x y name chain
-    lassign [dict get $errors $group] error_ss error_ff
-    set stages [llength $chain]
-    set stage_ss [expr { ([pin_arrival [lindex $chain end] Y] - [pin_arrival [lindex $chain 0] A]) / $stages / 1.05 }]
-    set stage_ff [expr { $stage_ss * [mean_clock_arrival clk_geo FF] / [mean_clock_arrival clk_geo SS] }]
-    set best 0
-    set best_error [expr { max(abs($error_ss), abs($error_ff)) }]
-    for { set change [expr { 1 - $stages }] } { $change <= 4 } { incr change } {
-      set worst [expr { max(abs($error_ss + $change * $stage_ss), abs($error_ff + $change * $stage_ff)) }]
-      if { $worst < $best_error - 2.0 } {
-        set best $change
-        set best_error $worst
+proc balance_port_groups { hung port_groups } {
+  global delay_master
+  for { set round 0 } { $round < 3 } { incr round } {
+    set errors [group_errors $port_groups]
+    set changed 0
+    set balanced {}
+    foreach entry $hung group [dict keys $port_groups] {
+      lassign $entry pins target net x y name chain
+      lassign [dict get $errors $group] error_ss error_ff
+      set stages [llength $chain]
+      set stage_ss [expr { ([pin_arrival [lindex $chain end] Y] - [pin_arrival [lindex $chain 0] A]) / $stages / 1.05 }]
+      set stage_ff [expr { $stage_ss * [mean_clock_arrival clk_geo FF] / [mean_clock_arrival clk_geo SS] }]
+      set best 0
+      set best_error [expr { max(abs($error_ss), abs($error_ff)) }]
+      for { set change [expr { 1 - $stages }] } { $change <= 4 } { incr change } {
+        set worst [expr { max(abs($error_ss + $change * $stage_ss), abs($error_ff + $change * $stage_ff)) }]
+        if { $worst < $best_error - 2.0 } {
+          set best $change
+          set best_error $worst
+        }
       }
+      puts [format "Clock: port group %s %+.1f ps from the mean at SS and %+.1f at FF, %d stages %+d" $group \
+        $error_ss $error_ff $stages $best]
+      if { $best != 0 } {
+        remove_chain $chain $pins
+        set chain [build_chain $net $x $y $pins [expr { $stages + $best }] $delay_master $name]
+        incr changed
+      }
+      lappend balanced [list $pins $target $net $x $y $name $chain]
     }
-    puts [format "Clock: port group %s %+.1f ps from the mean at SS and %+.1f at FF, %d stages %+d" $group \
-      $error_ss $error_ff $stages $best]
-    if { $best != 0 } {
-      remove_chain $chain $pins
-      set chain [build_chain $net $x $y $pins [expr { $stages + $best }] $delay_master $name]
-      incr changed
+    set hung $balanced
+    time_clock_tree
+    if { $changed == 0 } {
+      break
     }
-    lappend balanced [list $pins $target $net $x $y $name $chain]
   }
-  set hung $balanced
-  time_clock_tree
-  if { $changed == 0 } {
-    break
-  }
+  return $hung
 }
+set hung [balance_port_groups $hung $port_groups]
 
 # Crossbar gate's enable flop
 # The builder took u_xbar.gate_enable as one more ungated register and clustered it with distant ones, 240 ps
@@ -1317,6 +1381,13 @@ set enable_chain [hang_on_tap [list $enable_clock] $mean_ps [ungated_taps $root_
   crossbar_enable_chain 1]
 adjust_chains [list $enable_chain] $port_group_window_ps $delay_master
 
+fix_clock_slews $clock_slew_limit_ss
+
+# Port groups balanced again
+# The second slew step moves the groups once more. It split the four stages of west_1's chain, which had
+# stood -14.2 ps from the mean at SS, and left that group 42 to 47 ps late (run cluster-clock-9). Stages
+# that the balance rebuilds have their slews checked again.
+set hung [balance_port_groups $hung $port_groups]
 fix_clock_slews $clock_slew_limit_ss
 
 # The port registers' stages load the trunk under the slice chain, which left the slices 50 ps late;
