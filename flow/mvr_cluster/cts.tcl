@@ -713,15 +713,18 @@ proc sinks_centre { pins } {
 }
 
 proc build_chain { tap_net tap_x tap_y pins stages master name } {
-  global slice_clock_buffer
+  global slice_clock_buffer strong_chains
   set block [ord::get_db_block]
   lassign [sinks_centre $pins] sink_x sink_y
   # Stages more than 60 um apart take the slice chain's buffer. Four BUFx4f stages 91 um apart read over
   # 50 ps at SS, and the slew step split each of their nets, which set port group west_1 42 to 47 ps late
-  # (run cluster-clock-9).
+  # (run cluster-clock-9). A chain keeps the stronger buffer once it has taken it, so that its delay grows
+  # with its stage count: switching back and forth, west_0's chain went between six and eight stages,
+  # 158 ps apart, and never settled (run cluster-clock-10).
   set spacing [ord::dbu_to_microns [expr { (abs($sink_x - $tap_x) + abs($sink_y - $tap_y)) / ($stages + 1) }]]
-  if { $spacing > 60.0 } {
+  if { $spacing > 60.0 || [lsearch -exact $strong_chains $name] >= 0 } {
     set master [[ord::get_db] findMaster $slice_clock_buffer]
+    lappend strong_chains $name
   }
   set source $tap_net
   set chain {}
@@ -744,6 +747,8 @@ proc build_chain { tap_net tap_x tap_y pins stages master name } {
   }
   return $chain
 }
+
+set strong_chains {}
 
 # The slew step may have split a chain's nets, so every buffer from the first stage down to the pins goes
 proc remove_chain { chain pins } {
@@ -847,6 +852,10 @@ proc adjust_chains { hung window_ps master } {
     if { $changed == 0 } {
       break
     }
+  }
+  # Chains rebuilt in the last round are timed before the caller reads them
+  if { $changed > 0 } {
+    time_clock_tree
   }
   return $hung
 }
