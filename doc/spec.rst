@@ -515,11 +515,15 @@ The clock stage builds the tree to late arrivals at SS, that is, to sign-off's m
 derate of 1.05.
 
 Before the builder runs, the port registers within a quarter of the die's width of either end are
-split by location into groups of at most 160, and each group gets a root buffer at its centre. The
+split by location into groups of at most 160, and a group is split again across any empty band
+wider than 20 um, half the builder's leaf diameter. Each group gets a root buffer at its centre. The
 west groups (the input skid and the stream registers, all ungated) hang on ``clk_geo``, and the east
 groups (the view-port registers) below the crossbar root gate, so that they stay gated. A single
 tree over all view-port registers spreads too far, since the builder reaches the inner ones through
-a repeater (run cluster-clock-3).
+a repeater (run cluster-clock-3). The view ports' order and ready registers stand about 45 um west
+of the other view-port registers. In one group with them, they were clocked from small leaves that
+the slew step left one stage short of the full ones, and the group spread 86 ps at SS (run
+cluster-clock-9).
 
 The builder then roots the tree at the spine centre, buffers the trunk from the west pin, gives each
 port group a balanced tree below its root buffer, and drives every leaf of at most 20 sinks within
@@ -536,7 +540,7 @@ beside each of the two slice pins facing each other across the spine. One chain 
 from the nearest trunk tap that is early enough sets their common arrival, the top's late mean less
 1.05 times the slice's lead. The lead is the midpoint of the earliest and latest clock tree path in
 the slice's view (run c3), so that both levels count from one edge. Where no trunk tap is early
-enough, the whole register tree is delayed by stages at the end of the trunk.
+enough, the chain is hung as early as the trunk allows and the slices stay late for the moment.
 
 An inferred gate near the root samples its enable a whole tree's insertion ahead of the registers
 that launch that enable (run cluster-clock-2). Every inferred gate whose enable has less than
@@ -564,9 +568,20 @@ The gate copies and the stronger drivers move the branches under the builder's d
 chains are trimmed to the median a second time. Without it, the gated leaves stand far ahead of the
 ungated register tree and hold fails on the scan paths between them (run cluster-clock-6).
 
+The gate copies and the slew step raise the registers' mean, by about 77 ps at SS in run
+cluster-clock-9, so the slice chain is set again at this point. Only if it is down to one stage and
+the slices are still more than 10 ps late is the whole register tree delayed, by BUFx4f stages at the
+end of the trunk, with the slice chain left ahead of them. Delayed before the gates moved, for a
+shortfall of 19.1 ps, two such stages stayed on every register although the mean then rose past the
+shortfall (run cluster-clock-9). On the same placement, without them, no stage was needed and the
+registers' mean late arrival at SS came out 94 ps earlier (run cluster-clock-10).
+
 Each port group's root buffer is then hung on the latest free tap of its own branch, the ungated
 tree or the tree below the crossbar gate, through a chain of BUFx4f delay stages (about 20 ps each
-at SS). The chain gains or loses stages until the group's mean lies within 5 ps of the mean of all
+at SS). A chain whose stages would stand more than 60 um apart takes BUFx12f stages, and keeps them
+through later changes, so that its delay grows with its stage count. Four BUFx4f stages 91 um apart
+were over the slew limit, and the slew step split each of their nets, which left group west_1
+42 to 47 ps late (run cluster-clock-9). The chain gains or loses stages until the group's mean lies within 5 ps of the mean of all
 registers at SS, and the targets are taken once more after every chain is set. Each chain then
 takes the stage count that makes the larger of its group's errors at SS and FF least, in
 sign-off's own measure of the mean. Set at SS alone, the west groups come out early at FF (run
@@ -577,8 +592,9 @@ it scales over the corners as the rest of the tree does.
 The crossbar gate's enable flop (``u_xbar.gate_enable``) is hung on a chain of its own to the mean.
 Left to the builder, it is clustered with distant registers and clocked late, which breaks hold on
 its scan input (run cluster-clock-2). On the gate's own clock net it stands far ahead of the mean
-and misses setup (run cluster-clock-3). Last, the slice chain is set again, since the port
-groups' stages load the trunk under it, until the slice pins lie within 10 ps of their target.
+and misses setup (run cluster-clock-3). The slew step then runs again, and the port groups are balanced
+at SS and FF once more, since that step can move them. Last, the slice chain is set again, since the
+port groups' stages load the trunk under it, until the slice pins lie within 10 ps of their target.
 
 The clock stage times each step on placement estimates with the clock wires taken as M5, and the
 routing stage keeps the clock nets on the same estimates, because these follow sign-off's

@@ -399,6 +399,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - 2 markers, M3 at ``scan_en`` tree nets
      - not measured
+   * - cluster-clock-10 (cluster_clock_10.rst)
+     - 85a46ed
+     - mvr_cluster
+     - clock and global-routing stages on the main build's placement, beside the committed stages
+     - -111.5
+     - -26,086
+     - -23.2 (FF)
+     - 0
+     - not run
+     - not measured
 
 Records
 -------
@@ -433,3 +443,4 @@ Records
    project_checks_1
    cluster_route_6
    cluster_clock_9
+   cluster_clock_10
