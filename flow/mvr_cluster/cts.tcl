@@ -1453,7 +1453,122 @@ foreach span [lsort -integer -index 0 $strap_spans] {
   }
 }
 set strap_spans $merged
-set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Free sites
+# A cell set FIRM must stand on a site of its own row, clear of fixed cells, hard blockages and the other
+# FIRM cells, or the legalizer and check_placement stop. Rows start at their own origins, so a site is
+# counted from the row's origin and not from zero.
+proc collect_row_spans { } {
+  global row_spans row_table
+  set block [ord::get_db_block]
+  array unset row_spans
+  set row_table {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] origin_x row_y
+    set box [$row getBBox]
+    lappend row_table [list $row_y $origin_x [[$row getSite] getWidth] [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set row_table [lsort -integer -index 0 $row_table]
+  set row_ys [lsort -integer -unique [lmap entry $row_table { lindex $entry 0 }]]
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER} } {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if { ![$blockage isSoft] } {
+      set box [$blockage getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set index [expr { max(0, [lsearch -integer -sorted -bisect $row_ys [expr { $y0 - $height + 1 }]]) }]
+    for { } { $index < [llength $row_ys] && [lindex $row_ys $index] < $y1 } { incr index } {
+      set row_y [lindex $row_ys $index]
+      if { $row_y + $height > $y0 } {
+        lappend row_spans($row_y) [list $x0 $x1]
+      }
+    }
+  }
+}
+
+proc span_hit { spans x0 x1 } {
+  foreach span $spans {
+    if { $x0 < [lindex $span 1] && $x1 > [lindex $span 0] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Places an instance FIRM on the free site nearest to (x, y), lower left, within eight rows and 40 sites,
+# and clear of the x spans given; returns 0 where there is none
+proc place_firm { inst x y { avoid {} } } {
+  global row_spans row_table
+  set width [[$inst getMaster] getWidth]
+  set reach [expr { 8 * [[$inst getMaster] getHeight] }]
+  set first [lsearch -integer -sorted -bisect -index 0 $row_table [expr { $y - $reach }]]
+  set window [expr { 82 * [lindex $row_table 0 2] + $width }]
+  set near {}
+  foreach span $avoid {
+    if { [lindex $span 1] > $x - $window && [lindex $span 0] < $x + $window } {
+      lappend near $span
+    }
+  }
+  set best ""
+  foreach entry [lrange $row_table [expr { max(0, $first) }] end] {
+    lassign $entry row_y origin_x site row_x0 row_x1 orient
+    if { $row_y > $y + $reach } {
+      break
+    }
+    if { abs($row_y - $y) > $reach } {
+      continue
+    }
+    set row_x [expr { min(max($x, $row_x0), $row_x1 - $width) }]
+    set spans $near
+    if { [info exists row_spans($row_y)] } {
+      foreach span $row_spans($row_y) {
+        if { [lindex $span 1] > $x - $window && [lindex $span 0] < $x + $window } {
+          lappend spans $span
+        }
+      }
+    }
+    set centre [expr { int(round(double($row_x - $origin_x) / $site)) }]
+    for { set step 0 } { $step <= 80 } { incr step } {
+      set offset [expr { ($step % 2 ? 1 : -1) * (($step + 1) / 2) }]
+      set site_x [expr { $origin_x + ($centre + $offset) * $site }]
+      set cost [expr { abs($site_x - $x) + abs($row_y - $y) }]
+      if { $best ne "" && $cost >= [lindex $best 0] } {
+        continue
+      }
+      if { $site_x < $row_x0 || $site_x + $width > $row_x1 ||
+           [span_hit $spans $site_x [expr { $site_x + $width }]] } {
+        continue
+      }
+      set best [list $cost $site_x $row_y $orient]
+    }
+  }
+  if { $best eq "" } {
+    return 0
+  }
+  lassign $best cost site_x row_y orient
+  $inst setOrient $orient
+  $inst setLocation $site_x $row_y
+  $inst setPlacementStatus FIRM
+  lappend row_spans($row_y) [list $site_x [expr { $site_x + $width }]]
+  return 1
+}
+
+# Test control tree buffers clear of the straps
+# Each buffer is set FIRM on a free site outside the straps' spans, so that the legalizer can't put it back
+# under a strap. Moved only by site rounding before, 33 of 1,092 overlapped a strap or its margin again
+# after the legalization (run cluster-clock-10).
+collect_row_spans
+set firm_cells {}
 set moved_buffers 0
 foreach port [list $scan_enable_port $test_mode_port] {
   foreach inst [$block getInsts] {
@@ -1461,41 +1576,96 @@ foreach port [list $scan_enable_port $test_mode_port] {
       continue
     }
     lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    # A move clear of one pair can land on the next one only where pairs stand closer than the buffer
-    for { set pass 0 } { $pass < 4 } { incr pass } {
-      set hit {}
-      foreach span $strap_spans {
-        lassign $span low high
-        if { $x < $high && $x + $width > $low } {
-          set hit $span
-          break
-        }
-      }
-      if { $hit eq {} } {
-        break
-      }
-      lassign $hit low high
-      set centre [expr { $x + $width / 2 }]
-      if { $centre - $low < $high - $centre } {
-        set x [expr { int(floor(double($low - $width) / $site_dbu)) * $site_dbu }]
-      } else {
-        set x [expr { int(ceil(double($high) / $site_dbu)) * $site_dbu }]
-      }
-    }
-    if { $hit ne {} } {
-      error "tree buffer [$inst getName] found no place clear of the straps"
-    }
-    if { $x != [lindex [$inst getLocation] 0] } {
-      $inst setLocation $x $y
+    if { [span_hit $strap_spans $x [expr { $x + [[$inst getMaster] getWidth] }]] } {
       incr moved_buffers
     }
+    if { ![place_firm $inst $x $y $strap_spans] } {
+      error "tree buffer [$inst getName] found no place clear of the straps"
+    }
+    lappend firm_cells [list [$inst getName] $strap_spans]
   }
 }
 puts "Clock: $moved_buffers test control tree buffers moved off the straps"
 
+# Clock driver clumps spread
+# The builder roots each gated clock net's tree at the centre of its sinks, and the gates come in groups of
+# four with interleaved sinks, so their four BUFx24 or BUFx16f roots stood side by side. Their current in
+# the same M1 and M2 rails read 11.97 mV of VDD drop at peak, against 3 to 6 mV a few um away (run
+# cluster-signoff-8). Each clock driver of BUFx16f or more gathers the clock drivers of BUFx12f or more
+# within 2 um of it, and a clump of two or more is set on a grid around its centre, one M5 strap pitch
+# (5.4 um) apart in x and two VDD rails (1.08 um) apart in y.
+proc clock_driver_size { inst } {
+  if { ![regexp {^BUFx([0-9]+)f?_} [[$inst getMaster] getName] -> size] } {
+    return 0
+  }
+  set output [[$inst findITerm Y] getNet]
+  if { $output eq "NULL" || [$output getSigType] ne "CLOCK" } {
+    return 0
+  }
+  return $size
+}
+
+set clump_reach [ord::microns_to_dbu 2.0]
+set clump_step_x [ord::microns_to_dbu 5.4]
+set clump_step_y [ord::microns_to_dbu 1.08]
+set drivers {}
+foreach inst [$block getInsts] {
+  set size [clock_driver_size $inst]
+  if { $size >= 12 } {
+    lassign [$inst getLocation] x y
+    lappend drivers [list $inst $size $x $y]
+  }
+}
+set drivers [lsort -integer -decreasing -index 1 $drivers]
+set taken {}
+set clumps 0
+set spread 0
+foreach seed $drivers {
+  lassign $seed seed_inst seed_size seed_x seed_y
+  if { $seed_size < 16 || [dict exists $taken $seed_inst] } {
+    continue
+  }
+  set members {}
+  foreach driver $drivers {
+    lassign $driver inst size x y
+    if { ![dict exists $taken $inst] && abs($x - $seed_x) <= $clump_reach && abs($y - $seed_y) <= $clump_reach } {
+      lappend members $driver
+    }
+  }
+  if { [llength $members] < 2 } {
+    continue
+  }
+  set centre_x [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members] }]
+  set centre_y [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 3 }]] / [llength $members] }]
+  set columns [expr { int(ceil(sqrt([llength $members]))) }]
+  set rows [expr { int(ceil(double([llength $members]) / $columns)) }]
+  set index 0
+  set names {}
+  foreach member [lsort -integer -index 2 $members] {
+    set inst [lindex $member 0]
+    dict set taken $inst 1
+    set x [expr { $centre_x + round(($index % $columns - ($columns - 1) / 2.0) * $clump_step_x) }]
+    set y [expr { $centre_y + round(($index / $columns - ($rows - 1) / 2.0) * $clump_step_y) }]
+    incr index
+    if { ![place_firm $inst $x $y] } {
+      puts "Clock: no free site for [$inst getName] in its clump, left in place"
+      continue
+    }
+    lappend firm_cells [list [$inst getName] {}]
+    lappend names [$inst getName]
+    incr spread
+  }
+  incr clumps
+  puts [format "Clock: clump at (%.1f, %.1f) um spread: %s" [ord::dbu_to_microns $centre_x] \
+    [ord::dbu_to_microns $centre_y] [join $names {, }]]
+}
+puts "Clock: $spread clock drivers in $clumps clumps spread"
+
 stitch_scan_chains_by_leaf $scan_in_ports 5.0
 detailed_placement
+foreach entry $firm_cells {
+  [$block findInst [lindex $entry 0]] setPlacementStatus PLACED
+}
 puts "Clock: tree placed"
 
 # Port budgets from the built tree
@@ -1515,7 +1685,33 @@ repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 20
 repair_timing -hold -hold_margin $hold_margin_ps
 
+# The spread drivers and the tree buffers clear of the straps stay where they are while the repair's
+# cells are legalized
+collect_row_spans
+foreach entry $firm_cells {
+  lassign $entry name avoid
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" || ![place_firm $inst {*}[$inst getLocation] $avoid] } {
+    puts "Clock: $name not held in place after the repair"
+  }
+}
 detailed_placement
+foreach entry $firm_cells {
+  set inst [$block findInst [lindex $entry 0]]
+  if { $inst ne "NULL" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+set over_straps 0
+foreach port [list $scan_enable_port $test_mode_port] {
+  foreach inst [$block getInsts] {
+    if { [string match ${port}_tree_*_buf [$inst getName]] &&
+         [span_hit $strap_spans [[$inst getBBox] xMin] [[$inst getBBox] xMax]] } {
+      incr over_straps
+    }
+  }
+}
+puts "Clock: $over_straps test control tree buffers on a strap or its margin after the repair"
 optimize_mirroring
 check_placement -verbose
 global_connect
