@@ -1455,9 +1455,8 @@ foreach span [lsort -integer -index 0 $strap_spans] {
 set strap_spans $merged
 
 # Free sites
-# A cell set FIRM must stand on a site of its own row, clear of fixed cells, hard blockages and the other
-# FIRM cells, or the legalizer and check_placement stop. Rows start at their own origins, so a site is
-# counted from the row's origin and not from zero.
+# A FIRM cell must stand on a site counted from its own row's origin, clear of fixed cells, hard blockages
+# and other FIRM cells, or check_placement stops the stage.
 proc collect_row_spans { } {
   global row_spans row_table
   set block [ord::get_db_block]
@@ -1505,20 +1504,12 @@ proc span_hit { spans x0 x1 } {
   return 0
 }
 
-# Places an instance FIRM on the free site nearest to (x, y), lower left, within eight rows and 40 sites,
-# and clear of the x spans given; returns 0 where there is none
+# Nearest free site within eight rows and 100 sites of (x, y), clear of the spans given, held FIRM
 proc place_firm { inst x y { avoid {} } } {
   global row_spans row_table
   set width [[$inst getMaster] getWidth]
   set reach [expr { 8 * [[$inst getMaster] getHeight] }]
   set first [lsearch -integer -sorted -bisect -index 0 $row_table [expr { $y - $reach }]]
-  set window [expr { 82 * [lindex $row_table 0 2] + $width }]
-  set near {}
-  foreach span $avoid {
-    if { [lindex $span 1] > $x - $window && [lindex $span 0] < $x + $window } {
-      lappend near $span
-    }
-  }
   set best ""
   foreach entry [lrange $row_table [expr { max(0, $first) }] end] {
     lassign $entry row_y origin_x site row_x0 row_x1 orient
@@ -1529,16 +1520,16 @@ proc place_firm { inst x y { avoid {} } } {
       continue
     }
     set row_x [expr { min(max($x, $row_x0), $row_x1 - $width) }]
-    set spans $near
-    if { [info exists row_spans($row_y)] } {
-      foreach span $row_spans($row_y) {
-        if { [lindex $span 1] > $x - $window && [lindex $span 0] < $x + $window } {
-          lappend spans $span
-        }
+    set low [expr { $row_x - 101 * $site }]
+    set high [expr { $row_x + 101 * $site + $width }]
+    set spans {}
+    foreach span [concat $avoid [expr { [info exists row_spans($row_y)] ? $row_spans($row_y) : {} }]] {
+      if { [lindex $span 1] > $low && [lindex $span 0] < $high } {
+        lappend spans $span
       }
     }
     set centre [expr { int(round(double($row_x - $origin_x) / $site)) }]
-    for { set step 0 } { $step <= 80 } { incr step } {
+    for { set step 0 } { $step <= 200 } { incr step } {
       set offset [expr { ($step % 2 ? 1 : -1) * (($step + 1) / 2) }]
       set site_x [expr { $origin_x + ($centre + $offset) * $site }]
       set cost [expr { abs($site_x - $x) + abs($row_y - $y) }]
@@ -1563,10 +1554,9 @@ proc place_firm { inst x y { avoid {} } } {
   return 1
 }
 
-# Test control tree buffers clear of the straps
-# Each buffer is set FIRM on a free site outside the straps' spans, so that the legalizer can't put it back
-# under a strap. Moved only by site rounding before, 33 of 1,092 overlapped a strap or its margin again
-# after the legalization (run cluster-clock-10).
+# Test control tree buffers off the straps
+# Each buffer is held FIRM on a free site clear of the straps through both legalizations, since rounding
+# alone let the legalizer put 33 of 1,092 back on a strap or its margin (run cluster-clock-10).
 collect_row_spans
 set firm_cells {}
 set moved_buffers 0
@@ -1587,13 +1577,14 @@ foreach port [list $scan_enable_port $test_mode_port] {
 }
 puts "Clock: $moved_buffers test control tree buffers moved off the straps"
 
+stitch_scan_chains_by_leaf $scan_in_ports 5.0
+detailed_placement
+
 # Clock driver clumps spread
-# The builder roots each gated clock net's tree at the centre of its sinks, and the gates come in groups of
-# four with interleaved sinks, so their four BUFx24 or BUFx16f roots stood side by side. Their current in
-# the same M1 and M2 rails read 11.97 mV of VDD drop at peak, against 3 to 6 mV a few um away (run
-# cluster-signoff-8). Each clock driver of BUFx16f or more gathers the clock drivers of BUFx12f or more
-# within 2 um of it, and a clump of two or more is set on a grid around its centre, one M5 strap pitch
-# (5.4 um) apart in x and two VDD rails (1.08 um) apart in y.
+# Clock drivers within 3 um of a BUFx16f or larger one are held FIRM on a grid of 5.4 um (the M5 strap
+# pitch) by 1.08 um (two VDD rails) around their centre, because four gated roots stacked at one sink centre
+# drew 190 uA at TT (run cluster-clock-11) through two M1 and M2 rails and read 11.97 mV of VDD drop at peak,
+# against 3 to 6 mV a few um away (run cluster-signoff-8).
 proc clock_driver_size { inst } {
   if { ![regexp {^BUFx([0-9]+)f?_} [[$inst getMaster] getName] -> size] } {
     return 0
@@ -1605,47 +1596,68 @@ proc clock_driver_size { inst } {
   return $size
 }
 
-set clump_reach [ord::microns_to_dbu 2.0]
-set clump_step_x [ord::microns_to_dbu 5.4]
-set clump_step_y [ord::microns_to_dbu 1.08]
-set drivers {}
-foreach inst [$block getInsts] {
-  set size [clock_driver_size $inst]
-  if { $size >= 12 } {
-    lassign [$inst getLocation] x y
-    lappend drivers [list $inst $size $x $y]
-  }
-}
-set drivers [lsort -integer -decreasing -index 1 $drivers]
-set taken {}
-set clumps 0
-set spread 0
-foreach seed $drivers {
-  lassign $seed seed_inst seed_size seed_x seed_y
-  if { $seed_size < 16 || [dict exists $taken $seed_inst] } {
-    continue
-  }
-  set members {}
-  foreach driver $drivers {
-    lassign $driver inst size x y
-    if { ![dict exists $taken $inst] && abs($x - $seed_x) <= $clump_reach && abs($y - $seed_y) <= $clump_reach } {
-      lappend members $driver
+# Clumps as lists of {inst size x y}, centres in dbu
+proc clock_clumps { reach_um } {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach_um]
+  set drivers {}
+  foreach inst [$block getInsts] {
+    set size [clock_driver_size $inst]
+    if { $size >= 12 } {
+      set box [$inst getBBox]
+      lappend drivers [list $inst $size [expr { ([$box xMin] + [$box xMax]) / 2 }] \
+        [expr { ([$box yMin] + [$box yMax]) / 2 }]]
     }
   }
-  if { [llength $members] < 2 } {
-    continue
+  set drivers [lsort -integer -decreasing -index 1 $drivers]
+  set taken {}
+  set clumps {}
+  foreach seed $drivers {
+    lassign $seed seed_inst seed_size seed_x seed_y
+    if { $seed_size < 16 || [dict exists $taken $seed_inst] } {
+      continue
+    }
+    set members {}
+    foreach driver $drivers {
+      lassign $driver inst size x y
+      if { ![dict exists $taken $inst] && abs($x - $seed_x) <= $reach && abs($y - $seed_y) <= $reach } {
+        lappend members $driver
+      }
+    }
+    if { [llength $members] < 2 } {
+      continue
+    }
+    foreach member $members {
+      dict set taken [lindex $member 0] 1
+    }
+    lappend clumps $members
   }
+  return $clumps
+}
+
+set clump_step_x [ord::microns_to_dbu 5.4]
+set clump_step_y [ord::microns_to_dbu 1.08]
+set clumps [clock_clumps 3.0]
+set spread 0
+foreach members $clumps {
   set centre_x [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members] }]
   set centre_y [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 3 }]] / [llength $members] }]
   set columns [expr { int(ceil(sqrt([llength $members]))) }]
   set rows [expr { int(ceil(double([llength $members]) / $columns)) }]
+  # Grid rows by y and columns by x, so that each driver moves the least
+  set ordered {}
+  set by_y [lsort -integer -index 3 $members]
+  for { set first 0 } { $first < [llength $by_y] } { incr first $columns } {
+    lappend ordered {*}[lsort -integer -index 2 [lrange $by_y $first [expr { $first + $columns - 1 }]]]
+  }
   set index 0
   set names {}
-  foreach member [lsort -integer -index 2 $members] {
+  foreach member $ordered {
     set inst [lindex $member 0]
-    dict set taken $inst 1
-    set x [expr { $centre_x + round(($index % $columns - ($columns - 1) / 2.0) * $clump_step_x) }]
-    set y [expr { $centre_y + round(($index / $columns - ($rows - 1) / 2.0) * $clump_step_y) }]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr { $centre_x - $width / 2 + round(($index % $columns - ($columns - 1) / 2.0) * $clump_step_x) }]
+    set y [expr { $centre_y - $height / 2 + round(($index / $columns - ($rows - 1) / 2.0) * $clump_step_y) }]
     incr index
     if { ![place_firm $inst $x $y] } {
       puts "Clock: no free site for [$inst getName] in its clump, left in place"
@@ -1655,13 +1667,10 @@ foreach seed $drivers {
     lappend names [$inst getName]
     incr spread
   }
-  incr clumps
   puts [format "Clock: clump at (%.1f, %.1f) um spread: %s" [ord::dbu_to_microns $centre_x] \
     [ord::dbu_to_microns $centre_y] [join $names {, }]]
 }
-puts "Clock: $spread clock drivers in $clumps clumps spread"
-
-stitch_scan_chains_by_leaf $scan_in_ports 5.0
+puts "Clock: $spread clock drivers in [llength $clumps] clumps spread"
 detailed_placement
 foreach entry $firm_cells {
   [$block findInst [lindex $entry 0]] setPlacementStatus PLACED
@@ -1685,8 +1694,7 @@ repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 20
 repair_timing -hold -hold_margin $hold_margin_ps
 
-# The spread drivers and the tree buffers clear of the straps stay where they are while the repair's
-# cells are legalized
+# Spread drivers and test control buffers held
 collect_row_spans
 foreach entry $firm_cells {
   lassign $entry name avoid
