@@ -1554,9 +1554,28 @@ proc place_firm { inst x y { avoid {} } } {
   return 1
 }
 
+# Holds each listed cell FIRM on the free site nearest to where it stands, its size perhaps changed
+proc hold_firm_cells { cells } {
+  set block [ord::get_db_block]
+  foreach entry $cells {
+    set inst [$block findInst [lindex $entry 0]]
+    if { $inst ne "NULL" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  collect_row_spans
+  foreach entry $cells {
+    lassign $entry name avoid
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" || ![place_firm $inst {*}[$inst getLocation] $avoid] } {
+      puts "Clock: $name not held in place"
+    }
+  }
+}
+
 # Test control tree buffers off the straps
 # Each buffer is held FIRM on a free site clear of the straps through both legalizations, since rounding
-# alone let the legalizer put 33 of 1,092 back on a strap or its margin (run cluster-clock-10).
+# alone let the legalizer put 36 of 1,092 back on a strap or its margin (run cluster-clock-10).
 collect_row_spans
 set firm_cells {}
 set moved_buffers 0
@@ -1671,6 +1690,13 @@ foreach members $clumps {
     [ord::dbu_to_microns $centre_y] [join $names {, }]]
 }
 puts "Clock: $spread clock drivers in [llength $clumps] clumps spread"
+
+# Slews after the spread
+# Spread up to 31 um from the loads that they were built for, 27 more clock nets read 50 to 63 ps at SS
+# in a trial (run cluster-clock-11), so their drivers are resized or split again, and the held cells take
+# fresh sites since a stronger driver is wider.
+fix_clock_slews $clock_slew_limit_ss
+hold_firm_cells $firm_cells
 detailed_placement
 foreach entry $firm_cells {
   [$block findInst [lindex $entry 0]] setPlacementStatus PLACED
@@ -1695,14 +1721,7 @@ repair_timing -setup -setup_margin 0 -repair_tns 20
 repair_timing -hold -hold_margin $hold_margin_ps
 
 # Spread drivers and test control buffers held
-collect_row_spans
-foreach entry $firm_cells {
-  lassign $entry name avoid
-  set inst [$block findInst $name]
-  if { $inst eq "NULL" || ![place_firm $inst {*}[$inst getLocation] $avoid] } {
-    puts "Clock: $name not held in place after the repair"
-  }
-}
+hold_firm_cells $firm_cells
 detailed_placement
 foreach entry $firm_cells {
   set inst [$block findInst [lindex $entry 0]]
