@@ -392,9 +392,12 @@ moves were reviewed from the requirements and the changed power grid section alo
      - Later legalization and repair may move a test control tree buffer back under a strap
        outside the end zones.
      - low
-     - A count after the last legalization, and the move repeated after it.
+     - The clock stage holds each tree buffer FIRM on a site clear of the straps through its
+       legalizations, and counts them after the last one.
      - run cluster-route-6: no router marker; run cluster-clock-9, routed: 2 markers at the nets
-       of two ``scan_en`` tree buffers beside a spine strap at x = 519.9 um (open)
+       of two ``scan_en`` tree buffers beside a spine strap at x = 519.9 um; run cluster-clock-11:
+       none of 1,092 on a strap after the clock stage, against 37 in run cluster-clock-10, not
+       routed (open)
    * - E6
      - Moved taps stretch the tap distance beyond 25 um by up to 1 um.
      - low

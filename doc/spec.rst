@@ -596,6 +596,14 @@ and misses setup (run cluster-clock-3). The slew step then runs again, and the p
 at SS and FF once more, since that step can move them. Last, the slice chain is set again, since the
 port groups' stages load the trunk under it, until the slice pins lie within 10 ps of their target.
 
+Once the tree is legalized, the clock drivers that stand within 3 um of a BUFx16f or larger one are
+set apart on a grid around their centre, 5.4 um in x and 1.08 um in y, so that each draws its current
+from a rail segment of its own, and the legalizer runs again around them. The builder roots the four
+gated nets of a gate group at one point, and four BUFx24 roots stacked in one column read 11.97 mV of
+VDD drop on their two rails, against about 4 mV on the next rail (run cluster-signoff-8). The slew step
+runs once more after the move, and the test control tree buffers are held clear of the M5 straps in
+the same way.
+
 The clock stage times each step on placement estimates with the clock wires taken as M5, and the
 routing stage keeps the clock nets on the same estimates, because these follow sign-off's
 extracted clock arrivals closely and a global route does not (runs cluster-clock-5 and

@@ -409,6 +409,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - not run
      - not measured
+   * - cluster-clock-11 (cluster_clock_11.rst)
+     - 9401174
+     - mvr_cluster
+     - clock stage on the main build's placement, clock driver clumps spread
+     - -16.9
+     - -146
+     - met (FF)
+     - not run
+     - not run
+     - not measured
 
 Records
 -------
@@ -444,3 +454,4 @@ Records
    cluster_route_6
    cluster_clock_9
    cluster_clock_10
+   cluster_clock_11
