@@ -15,8 +15,8 @@ at four BUFx24 roots of the crossbar's gated clocks, ``clkbuf_0__29908_`` to ``c
 which stand in one column at x = 535.3 um in four rows. The tree builder roots each gated net at the
 centre of its sinks, and the gates come in groups of four with interleaved sinks, so the four roots
 start at one point and the legalizer stacks them. Each draws about 48 uA at TT, and each pair shares
-one M1 and M2 rail. The drop is in those rails and not in the grid, as sign-off's own voltage file shows
-along the rail and on the next VDD rail 0.54 um above:
+one M1 and M2 rail. The drop is in those rails and not in the grid, as sign-off's own voltage file
+shows along the rail and on the next VDD rail 0.54 um above:
 
 .. list-table:: VDD drop at the cells' M1 pins, run cluster-signoff-8
    :header-rows: 1
@@ -42,11 +42,11 @@ along the rail and on the next VDD rail 0.54 um above:
      - 3.06 mV
      - 2.60 mV
 
-We listed the clumps on the main build's global-route database (same placement and clock stage as run
-cluster-clock-9): every clock driver of BUFx16f or more, with the clock drivers of BUFx12f or more
-whose centres lie within 3 um of it. There are 105 clumps with 769 drivers. Currents are OpenSTA's
-power per instance at TT on sign-off's activity over 0.7 V, and the drop is from psm on the same
-database (see the method below):
+The clumps were listed on the main build's global-route database (same placement and clock stage as
+run cluster-clock-9): every clock driver of BUFx16f or more, with the clock drivers of BUFx12f or
+more whose centres lie within 3 um of it. There are 105 clumps with 769 drivers. Currents are
+OpenSTA's power per instance at TT on sign-off's activity over 0.7 V, and the drop is from psm on
+the same database (see the method below):
 
 .. list-table:: Largest clumps, main build's global-route database
    :header-rows: 1
@@ -99,9 +99,9 @@ After the stage's first legalization, the clumps are found as above and each mem
 grid around the clump's centre, 5.4 um apart in x (the M5 strap pitch, which taps each rail) and
 1.08 um apart in y (every second VDD rail), on a free site counted from its row's origin. The
 legalizer then runs again around them. The drivers moved up to 15 um, and up to 20 and 31 um at the
-west and east ends, where the rows end. On the second trial (commit 7e0e76f) 45 clock nets read over 50 ps at SS after the stage,
-against 18, up to 63.4 ps, so the stage now fixes the slews again after the spread and holds the
-cells afresh::
+west and east ends, where the rows end. On the second trial (commit 7e0e76f) 45 clock nets read over
+50 ps at SS after the stage, against 18, up to 63.4 ps, so the stage now fixes the slews again after
+the spread and holds the cells afresh::
 
     Clock: 754 clock drivers in 104 clumps spread
     Clock: slew round 1, 45 clock drivers resized or split, 0 nets over 50 ps at SS on the strongest driver, 0 failed
@@ -123,12 +123,13 @@ Result
 
 The drop was computed by psm on each clock stage database with the same inputs: OpenSTA's power per
 instance at TT (placement parasitics, sign-off's activity for the top, each slice copy at sign-off's
-own figure), the 245 VDD feed points of ``power_sources.toml`` as 2 um squares on M9, sign-off's layer
-resistances, and psm run in a session without Liberty so that it takes the layers' own resistance.
-On run cluster-route-6's final database these inputs read 12.14 mV at ``clkbuf_0__29910_``, where
-sign-off read 11.97 mV. The figures are a relative comparison and not sign-off's.
+own figure), the 245 VDD feed points of ``power_sources.toml`` as 2 um squares on M9, sign-off's
+layer resistances, and psm run in a session without Liberty so that it takes the layers' own
+resistance. On run cluster-route-6's final database these inputs read 12.14 mV at
+``clkbuf_0__29910_``, where sign-off read 11.97 mV. The figures are a relative comparison and not
+sign-off's.
 
-.. list-table:: Clock stage, same placement
+.. list-table:: Same placement, runs cluster-clock-10 and cluster-clock-11
    :header-rows: 1
 
    * - figure
@@ -173,6 +174,34 @@ sign-off read 11.97 mV. The figures are a relative comparison and not sign-off's
    * - clock stage time
      - 1,888 s on 8 threads
      - 1,945 s on 4 threads
+   * - setup at SS on the final global route
+     - -111.5 ps (TNS -26,086)
+     - -32.7 ps (TNS -3,076)
+   * - setup at SS on it, clock nets on placement estimates
+     - -61.0 ps (TNS -8,845)
+     - -28.2 ps (TNS -1,895)
+   * - hold on the final global route, SS, TT and FF
+     - -6.1, -12.0 and -23.2 ps (FF TNS -9,370)
+     - -12.3, -3.8 and -30.6 ps (FF TNS -1,790)
+   * - hold buffers after the global-routing stage
+     - 2,927
+     - 3,296
+   * - port registers from the mean on the global-route database, SS, TT and FF
+     - -84.7 to +33.2, -50.5 to +22.4 and -34.6 to +16.4 ps; 3, 1 and 0 beyond
+     - -73.9 to +32.5, -58.8 to +22.3 and -49.9 to +20.2 ps; 3, 1 and 1 beyond
+   * - global-route overflow
+     - 0
+     - 0
+   * - global-routing stage time, 4 threads
+     - 1,288 s
+     - 1,197 s
+
+The spread holds through the global-routing stage: psm on its database reads 3.93 mV at the four
+crossbar roots and 8.78 mV at worst, against 12.05 mV on the main build's global-route database with
+run cluster-clock-9's clock plan. The setup figures on the global route are far better, but run
+cluster-clock-10 showed that the router and its repair move them by 10 to 20 ps from one run to the
+next, and its own second global route read -88.8 ps. The worst hold at FF is 7.4 ps worse and the
+total at FF better.
 
 Open
 ----
@@ -181,8 +210,9 @@ Open
 (-50.1 ps). It hangs on a builder leaf at x = 136 um, whose driver was in the clump at x = 169.6 um,
 and the other two registers beyond are the gate copies of ``_53017_`` and ``_53020_`` as before.
 
-The worst drop is now at the east port group roots, which the legalizer still puts in the last column
-at x = 699.8 um where the rails end, and at the BUFx12f buffers that the slew step adds after the
-spread (24 within 3 um at (693.8, 162.8), 8.42 mV). The grid around them reads about 6 mV.
+The worst drop is now at the east port group roots, which the legalizer still puts in the last
+column at x = 699.8 um where the rails end, and at the BUFx12f buffers that the slew step adds after
+the spread (24 within 3 um at (693.8, 162.8), 8.42 mV). The grid around them reads about 6 mV.
 
-Not run: detailed routing, extraction, the ECO stage and sign-off on this database.
+Not run: detailed routing, extraction, the ECO stage and sign-off on this database. The drop was not
+computed with extracted parasitics or on a filled layout.

@@ -412,11 +412,11 @@ macros. The records below the table give the cause and the fix.
    * - cluster-clock-11 (cluster_clock_11.rst)
      - 9401174
      - mvr_cluster
-     - clock stage on the main build's placement, clock driver clumps spread
-     - -16.9
-     - -146
-     - met (FF)
-     - not run
+     - clock and global-routing stages on the main build's placement, clock driver clumps spread
+     - -32.7
+     - -3,076
+     - -30.6 (FF)
+     - 0
      - not run
      - not measured
 
