@@ -392,12 +392,15 @@ moves were reviewed from the requirements and the changed power grid section alo
      - Later legalization and repair may move a test control tree buffer back under a strap
        outside the end zones.
      - low
-     - A count after the last legalization, and the move repeated after it.
+     - The clock stage holds each tree buffer FIRM on a site clear of the straps through its
+       legalizations, and counts them after the last one.
      - run cluster-route-6: no router marker. Run cluster-clock-9: 33 of the 1,092 tree buffers
        overlap a strap or come within 0.1 um of one in the clock stage's own database, after its
-       legalization (open). Its 2 router markers are not at moved buffers: they stand between
-       VSS and the scan enable wires of two triangle registers (SDFHx1 at x = 519.64 um) under
-       the VSS strap at 519.86 um, whose tree buffers stand clear of it at 518.6 um
+       legalization; its 2 router markers are not at moved buffers: they stand between VSS and
+       the scan enable wires of two triangle registers (SDFHx1 at x = 519.64 um) under the VSS
+       strap at 519.86 um, whose tree buffers stand clear of it at 518.6 um. Run
+       cluster-clock-11: none of 1,092 on a strap after the clock stage, against 37 in run
+       cluster-clock-10, not routed (open)
    * - E6
      - Moved taps stretch the tap distance beyond 25 um by up to 1 um.
      - low

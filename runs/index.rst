@@ -419,6 +419,26 @@ macros. The records below the table give the cause and the fix.
      - not run
      - not run
      - not measured
+   * - cluster-clock-10 (cluster_clock_10.rst)
+     - 85a46ed
+     - mvr_cluster
+     - clock and global-routing stages on the main build's placement, beside the committed stages
+     - -111.5
+     - -26,086
+     - -23.2 (FF)
+     - 0
+     - not run
+     - not measured
+   * - cluster-clock-11 (cluster_clock_11.rst)
+     - 9401174
+     - mvr_cluster
+     - clock and global-routing stages on the main build's placement, clock driver clumps spread
+     - -32.7
+     - -3,076
+     - -30.6 (FF)
+     - 0
+     - not run
+     - not measured
 
 Records
 -------
@@ -455,3 +475,5 @@ Records
    cluster_clock_9
    handoff_dry_1
    handoff_dry_2
+   cluster_clock_10
+   cluster_clock_11

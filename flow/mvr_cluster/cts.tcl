@@ -120,12 +120,37 @@ foreach name $port_registers {
 # Groups by location
 # One tree over the 1,252 view-port registers, 165 um by 100 um, spread 115 ps at SS: the builder's H-tree
 # reached the inner ones through a repeater, 60 ps after the rest.
+# A group is split again across any empty band wider than the gap below. The view ports' order and ready
+# registers stood 45 um west of the rest of their group (east_crossbar_0), on small leaves that the slew step
+# left one stage short of the full ones, and spread 86 ps at SS (run cluster-clock-9).
+proc split_at_gaps { items gap_um } {
+  foreach index {1 2} {
+    set sorted [lsort -integer -index $index $items]
+    set widest 0
+    set at 0
+    for { set next 1 } { $next < [llength $sorted] } { incr next } {
+      set gap [expr { [lindex $sorted $next $index] - [lindex $sorted [expr { $next - 1 }] $index] }]
+      if { $gap > $widest } {
+        set widest $gap
+        set at $next
+      }
+    }
+    if { [ord::dbu_to_microns $widest] > $gap_um } {
+      return [concat [split_at_gaps [lrange $sorted 0 [expr { $at - 1 }]] $gap_um] \
+        [split_at_gaps [lrange $sorted $at end] $gap_um]]
+    }
+  }
+  return [list $items]
+}
+
 set port_groups {}
 dict for {side items} $port_sides {
   set index 0
   foreach cluster [cluster_pins $items $port_group_size] {
-    dict set port_groups ${side}_$index [lmap item $cluster { lindex $item 0 }]
-    incr index
+    foreach part [split_at_gaps $cluster $port_group_gap_um] {
+      dict set port_groups ${side}_$index [lmap item $part { lindex $item 0 }]
+      incr index
+    }
   }
 }
 set port_group_master [[ord::get_db] findMaster $port_group_buffer]
@@ -688,8 +713,19 @@ proc sinks_centre { pins } {
 }
 
 proc build_chain { tap_net tap_x tap_y pins stages master name } {
+  global slice_clock_buffer strong_chains
   set block [ord::get_db_block]
   lassign [sinks_centre $pins] sink_x sink_y
+  # Stages more than 60 um apart take the slice chain's buffer. Four BUFx4f stages 91 um apart read over
+  # 50 ps at SS, and the slew step split each of their nets, which set port group west_1 42 to 47 ps late
+  # (run cluster-clock-9). A chain keeps the stronger buffer once it has taken it, so that its delay grows
+  # with its stage count: switching back and forth, west_0's chain went between six and eight stages,
+  # 158 ps apart, and never settled (run cluster-clock-10).
+  set spacing [ord::dbu_to_microns [expr { (abs($sink_x - $tap_x) + abs($sink_y - $tap_y)) / ($stages + 1) }]]
+  if { $spacing > 60.0 || [lsearch -exact $strong_chains $name] >= 0 } {
+    set master [[ord::get_db] findMaster $slice_clock_buffer]
+    lappend strong_chains $name
+  }
   set source $tap_net
   set chain {}
   for { set stage 1 } { $stage <= $stages } { incr stage } {
@@ -712,14 +748,34 @@ proc build_chain { tap_net tap_x tap_y pins stages master name } {
   return $chain
 }
 
+set strong_chains {}
+
+# The slew step may have split a chain's nets, so every buffer from the first stage down to the pins goes
 proc remove_chain { chain pins } {
   foreach pin $pins {
     $pin disconnect
   }
-  foreach buffer $chain {
+  set buffers {}
+  set queue [list [lindex $chain 0]]
+  while { [llength $queue] > 0 } {
+    set buffer [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    lappend buffers $buffer
+    set net [[$buffer findITerm Y] getNet]
+    if { $net ne "NULL" } {
+      foreach load [net_loads $net] {
+        if { [string match BUF* [[$load getMaster] getName]] } {
+          lappend queue $load
+        }
+      }
+    }
+  }
+  foreach buffer $buffers {
     set net [[$buffer findITerm Y] getNet]
     odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
+    if { $net ne "NULL" } {
+      odb::dbNet_destroy $net
+    }
   }
 }
 
@@ -797,6 +853,10 @@ proc adjust_chains { hung window_ps master } {
       break
     }
   }
+  # Chains rebuilt in the last round are timed before the caller reads them
+  if { $changed > 0 } {
+    time_clock_tree
+  }
   return $hung
 }
 
@@ -839,9 +899,10 @@ proc delay_registers { root stages master } {
     set net [$block findNet register_delay_[expr { $register_delay_stages - 1 }]]
   }
   lassign [[[net_driver $net] findITerm Y] getAvgXY] found x y
+  # The slice chain stays on the trunk ahead of the stages
   set loads {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
+    if { [$iterm isInputSignal] && ![string match slice_clock_* [[$iterm getInst] getName]] } {
       lappend loads $iterm
     }
   }
@@ -977,43 +1038,20 @@ set tree_ps [expr { $pins_mean - [pin_arrival $slice_root A] }]
 puts [format "Clock: slice tree %.1f ps from its root, pins from %.1f to %.1f ps" $tree_ps $pins_min $pins_max]
 $slice_root_pin disconnect
 
-# Registers delayed behind the trunk
-# Where the slices can't be clocked early enough from the trunk, the whole register tree is delayed by
-# stages at the end of the trunk, the first net with more than one load, and the slices are hung ahead of
-# them.
-set shortfall [expr { [earliest_arrival $taps $root_x $root_y] + $tree_ps - $slice_target }]
+# Slice chain on the trunk
+# Where no tap is early enough for the slices, the chain is hung as early as the trunk allows, and the
+# registers are delayed only once the gates are moved and the slews fixed. Those steps raise the registers'
+# mean by about 77 ps, so the two stages that a shortfall of 19.1 ps had put ahead of every register here
+# were no longer needed by the end of the stage (run cluster-clock-9).
+set shortfall [expr { max(0.0, [earliest_arrival $taps $root_x $root_y] + $tree_ps - $slice_target) }]
+puts [format "Clock: mean late arrival %.1f ps at SS, slice pins at %.1f ps, %.1f ps short from the trunk" \
+  $mean_ps $slice_target $shortfall]
 if { $shortfall > 0 } {
-  set stages [expr { int(ceil(($shortfall + 20.0) / 25.0)) }]
-  set trunk_end [delay_registers $root_net $stages $delay_master]
-  puts [format "Clock: slices %.1f ps short of their lead, %d stages ahead of the registers at %s" \
-    $shortfall $stages [$trunk_end getName]]
-  time_clock_tree
-  set taps [ungated_taps $root_net]
-  set mean_ps [expr { [mean_clock_arrival clk_geo SS] * 1.05 }]
-  set slice_target [expr { $mean_ps - $slice_clock_lead_ps * 1.05 }]
+  set shortfall [expr { $shortfall + 1.0 }]
 }
-puts [format "Clock: mean late arrival %.1f ps at SS, slice pins at %.1f ps" $mean_ps $slice_target]
-set hung [list [hang_on_tap [list $slice_root_pin] [expr { $slice_target - $tree_ps }] $taps $slice_master_cell \
-  slice_clock_chain]]
+set hung [list [hang_on_tap [list $slice_root_pin] [expr { $slice_target + $shortfall - $tree_ps }] $taps \
+  $slice_master_cell slice_clock_chain]]
 set hung [adjust_chains $hung $slice_clock_window_ps $slice_master_cell]
-
-# A chain down to its shortest and still late delays the registers further
-lassign [lindex $hung 0] pins target net x y name chain
-set residual [expr { [sinks_arrival $pins] - $target }]
-if { [llength $chain] == 1 && $residual > $slice_clock_window_ps } {
-  remove_chain $chain $pins
-  set stages [expr { int(ceil($residual / 25.0)) }]
-  delay_registers $root_net $stages $delay_master
-  time_clock_tree
-  set taps [ungated_taps $root_net]
-  set mean_ps [expr { [mean_clock_arrival clk_geo SS] * 1.05 }]
-  set slice_target [expr { $mean_ps - $slice_clock_lead_ps * 1.05 }]
-  puts [format "Clock: slices %.1f ps late at their shortest, %d more stages ahead of the registers, mean %.1f ps" \
-    $residual $stages $mean_ps]
-  set hung [list [hang_on_tap [list $slice_root_pin] [expr { $slice_target - $tree_ps }] $taps \
-    $slice_master_cell slice_clock_chain]]
-  set hung [adjust_chains $hung $slice_clock_window_ps $slice_master_cell]
-}
 lassign [slice_pins_arrival $slice_clocks] pins_mean pins_min pins_max
 puts [format "Clock: slice pins from %.1f to %.1f ps, mean %.1f against a target of %.1f ps" \
   $pins_min $pins_max $pins_mean $slice_target]
@@ -1198,6 +1236,36 @@ fix_clock_slews $clock_slew_limit_ss
 # chains are trimmed to the median again
 trim_builder_chains
 
+# Registers delayed behind the trunk
+# The slice chain is set again on the register tree as the gates and slews left it. Only where the chain at
+# its shortest still clocks the slices late is the register tree delayed, by stages at the end of the trunk.
+time_clock_tree
+for { set round 0 } { $round < 2 } { incr round } {
+  if { [retune_slice_chain $slice_clock_window_ps] == 0 } {
+    break
+  }
+  time_clock_tree
+}
+set late [slice_clock_error]
+if { $late > $slice_clock_window_ps && [$block findInst slice_clock_chain_2_buf] eq "NULL" } {
+  lassign [lindex $hung 0] pins target net x y name chain
+  set tree_ps [expr { [lindex [slice_pins_arrival $slice_clocks] 0] - [pin_arrival $slice_root A] }]
+  remove_chain $chain $pins
+  set stages [expr { int(ceil(($late + 20.0) / 25.0)) }]
+  set trunk_end [delay_registers $root_net $stages $delay_master]
+  puts [format "Clock: slices %.1f ps late at their shortest chain, %d stages ahead of the registers at %s" \
+    $late $stages [$trunk_end getName]]
+  time_clock_tree
+  set taps [ungated_taps $root_net]
+  set mean_ps [expr { [mean_clock_arrival clk_geo SS] * 1.05 }]
+  set target [expr { max($mean_ps - ($slice_clock_lead_ps * 1.05) - $tree_ps,
+                         [earliest_arrival $taps $root_x $root_y] + 1.0) }]
+  set hung [list [hang_on_tap [list $slice_root_pin] $target $taps $slice_master_cell slice_clock_chain]]
+  set hung [adjust_chains $hung $slice_clock_window_ps $slice_master_cell]
+} else {
+  puts "Clock: no register delay stages"
+}
+
 # Port groups to the mean
 # Each group's root buffer is hung through a chain of delay stages on the latest free tap of its own branch,
 # the ungated tree or the tree below the crossbar gate, so that the group's mean lands on the mean of all
@@ -1262,40 +1330,45 @@ proc group_errors { port_groups } {
   return $errors
 }
 
-for { set round 0 } { $round < 3 } { incr round } {
-  set errors [group_errors $port_groups]
-  set changed 0
-  set balanced {}
-  foreach entry $hung group [dict keys $port_groups] {
-    lassign $entry pins target net x y name chain
-    lassign [dict get $errors $group] error_ss error_ff
-    set stages [llength $chain]
-    set stage_ss [expr { ([pin_arrival [lindex $chain end] Y] - [pin_arrival [lindex $chain 0] A]) / $stages / 1.05 }]
-    set stage_ff [expr { $stage_ss * [mean_clock_arrival clk_geo FF] / [mean_clock_arrival clk_geo SS] }]
-    set best 0
-    set best_error [expr { max(abs($error_ss), abs($error_ff)) }]
-    for { set change [expr { 1 - $stages }] } { $change <= 4 } { incr change } {
-      set worst [expr { max(abs($error_ss + $change * $stage_ss), abs($error_ff + $change * $stage_ff)) }]
-      if { $worst < $best_error - 2.0 } {
-        set best $change
-        set best_error $worst
+proc balance_port_groups { hung port_groups } {
+  global delay_master
+  for { set round 0 } { $round < 3 } { incr round } {
+    set errors [group_errors $port_groups]
+    set changed 0
+    set balanced {}
+    foreach entry $hung group [dict keys $port_groups] {
+      lassign $entry pins target net x y name chain
+      lassign [dict get $errors $group] error_ss error_ff
+      set stages [llength $chain]
+      set stage_ss [expr { ([pin_arrival [lindex $chain end] Y] - [pin_arrival [lindex $chain 0] A]) / $stages / 1.05 }]
+      set stage_ff [expr { $stage_ss * [mean_clock_arrival clk_geo FF] / [mean_clock_arrival clk_geo SS] }]
+      set best 0
+      set best_error [expr { max(abs($error_ss), abs($error_ff)) }]
+      for { set change [expr { 1 - $stages }] } { $change <= 4 } { incr change } {
+        set worst [expr { max(abs($error_ss + $change * $stage_ss), abs($error_ff + $change * $stage_ff)) }]
+        if { $worst < $best_error - 2.0 } {
+          set best $change
+          set best_error $worst
+        }
       }
+      puts [format "Clock: port group %s %+.1f ps from the mean at SS and %+.1f at FF, %d stages %+d" $group \
+        $error_ss $error_ff $stages $best]
+      if { $best != 0 } {
+        remove_chain $chain $pins
+        set chain [build_chain $net $x $y $pins [expr { $stages + $best }] $delay_master $name]
+        incr changed
+      }
+      lappend balanced [list $pins $target $net $x $y $name $chain]
     }
-    puts [format "Clock: port group %s %+.1f ps from the mean at SS and %+.1f at FF, %d stages %+d" $group \
-      $error_ss $error_ff $stages $best]
-    if { $best != 0 } {
-      remove_chain $chain $pins
-      set chain [build_chain $net $x $y $pins [expr { $stages + $best }] $delay_master $name]
-      incr changed
+    set hung $balanced
+    time_clock_tree
+    if { $changed == 0 } {
+      break
     }
-    lappend balanced [list $pins $target $net $x $y $name $chain]
   }
-  set hung $balanced
-  time_clock_tree
-  if { $changed == 0 } {
-    break
-  }
+  return $hung
 }
+set hung [balance_port_groups $hung $port_groups]
 
 # Crossbar gate's enable flop
 # The builder took u_xbar.gate_enable as one more ungated register and clustered it with distant ones, 240 ps
@@ -1317,6 +1390,13 @@ set enable_chain [hang_on_tap [list $enable_clock] $mean_ps [ungated_taps $root_
   crossbar_enable_chain 1]
 adjust_chains [list $enable_chain] $port_group_window_ps $delay_master
 
+fix_clock_slews $clock_slew_limit_ss
+
+# Port groups balanced again
+# The second slew step moves the groups once more. It split the four stages of west_1's chain, which had
+# stood -14.2 ps from the mean at SS, and left that group 42 to 47 ps late (run cluster-clock-9). Stages
+# that the balance rebuilds have their slews checked again.
+set hung [balance_port_groups $hung $port_groups]
 fix_clock_slews $clock_slew_limit_ss
 
 # The port registers' stages load the trunk under the slice chain, which left the slices 50 ps late;
@@ -1373,7 +1453,131 @@ foreach span [lsort -integer -index 0 $strap_spans] {
   }
 }
 set strap_spans $merged
-set site_dbu [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Free sites
+# A FIRM cell must stand on a site counted from its own row's origin, clear of fixed cells, hard blockages
+# and other FIRM cells, or check_placement stops the stage.
+proc collect_row_spans { } {
+  global row_spans row_table
+  set block [ord::get_db_block]
+  array unset row_spans
+  set row_table {}
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] origin_x row_y
+    set box [$row getBBox]
+    lappend row_table [list $row_y $origin_x [[$row getSite] getWidth] [$box xMin] [$box xMax] [$row getOrient]]
+  }
+  set row_table [lsort -integer -index 0 $row_table]
+  set row_ys [lsort -integer -unique [lmap entry $row_table { lindex $entry 0 }]]
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER} } {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if { ![$blockage isSoft] } {
+      set box [$blockage getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set index [expr { max(0, [lsearch -integer -sorted -bisect $row_ys [expr { $y0 - $height + 1 }]]) }]
+    for { } { $index < [llength $row_ys] && [lindex $row_ys $index] < $y1 } { incr index } {
+      set row_y [lindex $row_ys $index]
+      if { $row_y + $height > $y0 } {
+        lappend row_spans($row_y) [list $x0 $x1]
+      }
+    }
+  }
+}
+
+proc span_hit { spans x0 x1 } {
+  foreach span $spans {
+    if { $x0 < [lindex $span 1] && $x1 > [lindex $span 0] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Nearest free site within eight rows and 100 sites of (x, y), clear of the spans given, held FIRM
+proc place_firm { inst x y { avoid {} } } {
+  global row_spans row_table
+  set width [[$inst getMaster] getWidth]
+  set reach [expr { 8 * [[$inst getMaster] getHeight] }]
+  set first [lsearch -integer -sorted -bisect -index 0 $row_table [expr { $y - $reach }]]
+  set best ""
+  foreach entry [lrange $row_table [expr { max(0, $first) }] end] {
+    lassign $entry row_y origin_x site row_x0 row_x1 orient
+    if { $row_y > $y + $reach } {
+      break
+    }
+    if { abs($row_y - $y) > $reach } {
+      continue
+    }
+    set row_x [expr { min(max($x, $row_x0), $row_x1 - $width) }]
+    set low [expr { $row_x - 101 * $site }]
+    set high [expr { $row_x + 101 * $site + $width }]
+    set spans {}
+    foreach span [concat $avoid [expr { [info exists row_spans($row_y)] ? $row_spans($row_y) : {} }]] {
+      if { [lindex $span 1] > $low && [lindex $span 0] < $high } {
+        lappend spans $span
+      }
+    }
+    set centre [expr { int(round(double($row_x - $origin_x) / $site)) }]
+    for { set step 0 } { $step <= 200 } { incr step } {
+      set offset [expr { ($step % 2 ? 1 : -1) * (($step + 1) / 2) }]
+      set site_x [expr { $origin_x + ($centre + $offset) * $site }]
+      set cost [expr { abs($site_x - $x) + abs($row_y - $y) }]
+      if { $best ne "" && $cost >= [lindex $best 0] } {
+        continue
+      }
+      if { $site_x < $row_x0 || $site_x + $width > $row_x1 ||
+           [span_hit $spans $site_x [expr { $site_x + $width }]] } {
+        continue
+      }
+      set best [list $cost $site_x $row_y $orient]
+    }
+  }
+  if { $best eq "" } {
+    return 0
+  }
+  lassign $best cost site_x row_y orient
+  $inst setOrient $orient
+  $inst setLocation $site_x $row_y
+  $inst setPlacementStatus FIRM
+  lappend row_spans($row_y) [list $site_x [expr { $site_x + $width }]]
+  return 1
+}
+
+# Holds each listed cell FIRM on the free site nearest to where it stands, its size perhaps changed
+proc hold_firm_cells { cells } {
+  set block [ord::get_db_block]
+  foreach entry $cells {
+    set inst [$block findInst [lindex $entry 0]]
+    if { $inst ne "NULL" } {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  collect_row_spans
+  foreach entry $cells {
+    lassign $entry name avoid
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" || ![place_firm $inst {*}[$inst getLocation] $avoid] } {
+      puts "Clock: $name not held in place"
+    }
+  }
+}
+
+# Test control tree buffers off the straps
+# Each buffer is held FIRM on a free site clear of the straps through both legalizations, since rounding
+# alone let the legalizer put 36 of 1,092 back on a strap or its margin (run cluster-clock-10).
+collect_row_spans
+set firm_cells {}
 set moved_buffers 0
 foreach port [list $scan_enable_port $test_mode_port] {
   foreach inst [$block getInsts] {
@@ -1381,41 +1585,122 @@ foreach port [list $scan_enable_port $test_mode_port] {
       continue
     }
     lassign [$inst getLocation] x y
-    set width [[$inst getMaster] getWidth]
-    # A move clear of one pair can land on the next one only where pairs stand closer than the buffer
-    for { set pass 0 } { $pass < 4 } { incr pass } {
-      set hit {}
-      foreach span $strap_spans {
-        lassign $span low high
-        if { $x < $high && $x + $width > $low } {
-          set hit $span
-          break
-        }
-      }
-      if { $hit eq {} } {
-        break
-      }
-      lassign $hit low high
-      set centre [expr { $x + $width / 2 }]
-      if { $centre - $low < $high - $centre } {
-        set x [expr { int(floor(double($low - $width) / $site_dbu)) * $site_dbu }]
-      } else {
-        set x [expr { int(ceil(double($high) / $site_dbu)) * $site_dbu }]
-      }
-    }
-    if { $hit ne {} } {
-      error "tree buffer [$inst getName] found no place clear of the straps"
-    }
-    if { $x != [lindex [$inst getLocation] 0] } {
-      $inst setLocation $x $y
+    if { [span_hit $strap_spans $x [expr { $x + [[$inst getMaster] getWidth] }]] } {
       incr moved_buffers
     }
+    if { ![place_firm $inst $x $y $strap_spans] } {
+      error "tree buffer [$inst getName] found no place clear of the straps"
+    }
+    lappend firm_cells [list [$inst getName] $strap_spans]
   }
 }
 puts "Clock: $moved_buffers test control tree buffers moved off the straps"
 
 stitch_scan_chains_by_leaf $scan_in_ports 5.0
 detailed_placement
+
+# Clock driver clumps spread
+# Clock drivers within 3 um of a BUFx16f or larger one are held FIRM on a grid of 5.4 um (the M5 strap
+# pitch) by 1.08 um (two VDD rails) around their centre, because four gated roots stacked at one sink centre
+# drew 190 uA at TT (run cluster-clock-11) through two M1 and M2 rails and read 11.97 mV of VDD drop at peak,
+# against 3 to 6 mV a few um away (run cluster-signoff-8).
+proc clock_driver_size { inst } {
+  if { ![regexp {^BUFx([0-9]+)f?_} [[$inst getMaster] getName] -> size] } {
+    return 0
+  }
+  set output [[$inst findITerm Y] getNet]
+  if { $output eq "NULL" || [$output getSigType] ne "CLOCK" } {
+    return 0
+  }
+  return $size
+}
+
+# Clumps as lists of {inst size x y}, centres in dbu
+proc clock_clumps { reach_um } {
+  set block [ord::get_db_block]
+  set reach [ord::microns_to_dbu $reach_um]
+  set drivers {}
+  foreach inst [$block getInsts] {
+    set size [clock_driver_size $inst]
+    if { $size >= 12 } {
+      set box [$inst getBBox]
+      lappend drivers [list $inst $size [expr { ([$box xMin] + [$box xMax]) / 2 }] \
+        [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    }
+  }
+  set drivers [lsort -integer -decreasing -index 1 $drivers]
+  set taken {}
+  set clumps {}
+  foreach seed $drivers {
+    lassign $seed seed_inst seed_size seed_x seed_y
+    if { $seed_size < 16 || [dict exists $taken $seed_inst] } {
+      continue
+    }
+    set members {}
+    foreach driver $drivers {
+      lassign $driver inst size x y
+      if { ![dict exists $taken $inst] && abs($x - $seed_x) <= $reach && abs($y - $seed_y) <= $reach } {
+        lappend members $driver
+      }
+    }
+    if { [llength $members] < 2 } {
+      continue
+    }
+    foreach member $members {
+      dict set taken [lindex $member 0] 1
+    }
+    lappend clumps $members
+  }
+  return $clumps
+}
+
+set clump_step_x [ord::microns_to_dbu 5.4]
+set clump_step_y [ord::microns_to_dbu 1.08]
+set clumps [clock_clumps 3.0]
+set spread 0
+foreach members $clumps {
+  set centre_x [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members] }]
+  set centre_y [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 3 }]] / [llength $members] }]
+  set columns [expr { int(ceil(sqrt([llength $members]))) }]
+  set rows [expr { int(ceil(double([llength $members]) / $columns)) }]
+  # Grid rows by y and columns by x, so that each driver moves the least
+  set ordered {}
+  set by_y [lsort -integer -index 3 $members]
+  for { set first 0 } { $first < [llength $by_y] } { incr first $columns } {
+    lappend ordered {*}[lsort -integer -index 2 [lrange $by_y $first [expr { $first + $columns - 1 }]]]
+  }
+  set index 0
+  set names {}
+  foreach member $ordered {
+    set inst [lindex $member 0]
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    set x [expr { $centre_x - $width / 2 + round(($index % $columns - ($columns - 1) / 2.0) * $clump_step_x) }]
+    set y [expr { $centre_y - $height / 2 + round(($index / $columns - ($rows - 1) / 2.0) * $clump_step_y) }]
+    incr index
+    if { ![place_firm $inst $x $y] } {
+      puts "Clock: no free site for [$inst getName] in its clump, left in place"
+      continue
+    }
+    lappend firm_cells [list [$inst getName] {}]
+    lappend names [$inst getName]
+    incr spread
+  }
+  puts [format "Clock: clump at (%.1f, %.1f) um spread: %s" [ord::dbu_to_microns $centre_x] \
+    [ord::dbu_to_microns $centre_y] [join $names {, }]]
+}
+puts "Clock: $spread clock drivers in [llength $clumps] clumps spread"
+
+# Slews after the spread
+# Spread up to 31 um from the loads that they were built for, 27 more clock nets read 50 to 63 ps at SS
+# in a trial (run cluster-clock-11), so their drivers are resized or split again, and the held cells take
+# fresh sites since a stronger driver is wider.
+fix_clock_slews $clock_slew_limit_ss
+hold_firm_cells $firm_cells
+detailed_placement
+foreach entry $firm_cells {
+  [$block findInst [lindex $entry 0]] setPlacementStatus PLACED
+}
 puts "Clock: tree placed"
 
 # Port budgets from the built tree
@@ -1435,7 +1720,25 @@ repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 20
 repair_timing -hold -hold_margin $hold_margin_ps
 
+# Spread drivers and test control buffers held
+hold_firm_cells $firm_cells
 detailed_placement
+foreach entry $firm_cells {
+  set inst [$block findInst [lindex $entry 0]]
+  if { $inst ne "NULL" } {
+    $inst setPlacementStatus PLACED
+  }
+}
+set over_straps 0
+foreach port [list $scan_enable_port $test_mode_port] {
+  foreach inst [$block getInsts] {
+    if { [string match ${port}_tree_*_buf [$inst getName]] &&
+         [span_hit $strap_spans [[$inst getBBox] xMin] [[$inst getBBox] xMax]] } {
+      incr over_straps
+    }
+  }
+}
+puts "Clock: $over_straps test control tree buffers on a strap or its margin after the repair"
 optimize_mirroring
 check_placement -verbose
 global_connect
