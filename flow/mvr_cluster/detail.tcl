@@ -18,8 +18,10 @@ read_guides $out/$stage.guide
 # Detailed route
 # Run in a session of its own from the saved global route: in the routing stage's own session the first
 # repair iteration had not finished a tenth of its regions after 35 minutes (run cluster-route-1). One repair
-# iteration left 3,258 markers (run cluster-route-2), so the router goes on until its eighth.
-set detailed_route_iterations 8
+# iteration left 3,258 markers (run cluster-route-2), so the router goes on until its sixteenth. Stopped at
+# its eighth, it left 1 short at a strap stack in the routing stage and 3 in the ECO stage (run
+# cluster-route-7), where its last three iterations had taken 4 s to 2 minutes each.
+set detailed_route_iterations 16
 detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter $detailed_route_iterations -verbose 1
 
 # Saved before fill, in case fill fails after hours of detailed routing
