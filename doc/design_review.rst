@@ -435,7 +435,7 @@ the requirements and that section alone.
      - severity
      - fix
      - covered by
-   * - C1
+   * - G1
      - The clump move, the slew step after it and the test control buffers' hold come after the
        last port group balance and the last slice chain step, and nothing is measured after them.
        That slew step can upsize or split any clock net, as the earlier one split the chain nets
@@ -449,7 +449,7 @@ the requirements and that section alone.
        step.
      - sign-off skew at the port registers and the clock stage's final report on run
        cluster-route-8 (open)
-   * - C2
+   * - G2
      - The register tree stages are decided before the port group chains, the enable flop's
        chain, the second slew step and the clump move, and the plan gives one case in which a
        slew step raised the mean by about 77 ps. Stages added at that point can outlive their
@@ -460,7 +460,7 @@ the requirements and that section alone.
        well as add them, and stop the stage when the slices end more than 10 ps from their
        target. At present the last slice chain step prints the error and goes on.
      - none: run cluster-clock-10 needed no stage, so no run has taken this branch (open)
-   * - C3
+   * - G3
      - The section reads as if a chain's cell were chosen once, from its first stage spacing. A
        BUFx4f chain set at four stages 60 um apart and trimmed to two would stand 120 um apart,
        beyond the 91 um at which BUFx4f stages missed the slew limit (run cluster-clock-9). The
@@ -469,7 +469,7 @@ the requirements and that section alone.
      - low
      - The specification says that the spacing is checked at every change of stage count.
      - none needed
-   * - C4
+   * - G4
      - The 10 ps left for extraction under the 60 ps slew limit at TT was measured on the nets
        of run cluster-clock-8. BUFx12f chain stages now drive spans of more than 60 um, which
        are timed as M5 wire, while the router lays about half of the spine's long wires on M2
@@ -478,7 +478,7 @@ the requirements and that section alone.
      - Keep the clock nets on M5 and M6 in routing, or hold the chain spans to a figure checked
        on extracted parasitics.
      - sign-off slew at TT on the chain nets of run cluster-route-8 (open)
-   * - C5
+   * - G5
      - The enable flop's chain is set before the second slew step and the second port group
        balance, both of which move the mean, and it is not set again. Off the mean the flop has
        failed hold on its scan input when late (run cluster-clock-2) and setup when early (run
@@ -488,7 +488,7 @@ the requirements and that section alone.
        step.
      - sign-off setup and hold at SS and FF on ``u_xbar.gate_enable`` in run cluster-route-8
        (open)
-   * - C6
+   * - G6
      - The clumps are spread once, before the last slew step. That step can raise a driver to
        BUFx16f or BUFx24 or add a BUFx12f beside a load, so a new clump can form within 3 um of
        a spread one and stay there.
@@ -497,7 +497,7 @@ the requirements and that section alone.
        BUFx16f or larger one in the stage's final report.
      - psm of run cluster-clock-11 shows the crossbar roots after the move; sign-off ir on run
        cluster-route-8 (open)
-   * - C7
+   * - G7
      - The grid is laid around the clump's centre without regard to what stands there. For four
        drivers centred near x = 3.29 um, where ``clkbuf_0_port_group_west_1`` stood (E1), the
        west column falls at x = 0.59 um, inside the 2.7 um edge keep-out. The plan does not say
@@ -508,7 +508,7 @@ the requirements and that section alone.
      - Shift the whole grid onto free sites before placing it, and report every driver that
        does not stand on a rail pair of its own.
      - the clock stage's clump lines and psm at the spread clumps of run cluster-route-8 (open)
-   * - C8
+   * - G8
      - The plan does not say along which axis an empty band is found. A band between two blocks
        stacked in y along the east edge is missed by a split on x alone. A split can also leave
        a group of a few registers, such as the view ports' order and ready registers, whose
@@ -519,7 +519,7 @@ the requirements and that section alone.
        length in the stage's report.
      - group means at SS and FF in the clock stage of runs cluster-clock-10 and -11; sign-off
        skew at FF on run cluster-route-8 (open)
-   * - C9
+   * - G9
      - The tree's structure now turns on four thresholds of placement (a 20 um band, a 60 um
        stage spacing, a 3 um clump and the 10 ps shortfall), so a small placement change alters
        the groups, their names, the chain cells and the register stages. A record or check that
@@ -528,7 +528,7 @@ the requirements and that section alone.
      - The clock stage prints each decision with the figure that made it, and records compare
        groups by their registers' location as well as by name.
      - clock stage log of run cluster-route-8 (open)
-   * - C10
+   * - G10
      - The register tree's mean late arrival moved by 94 ps between runs cluster-clock-9 and
        cluster-clock-10 and still depends on the register stages. Any insertion delay given in
        the integration notes or the cluster's Liberty view from an earlier run is wrong by that
@@ -537,7 +537,7 @@ the requirements and that section alone.
      - Take the insertion delay for the integration notes and the Liberty view from the release
        build's database.
      - the hand-off views of the release build (open)
-   * - C11
+   * - G11
      - The spread drivers and the test control buffers are held only within the clock stage. The
        routing stage repairs twice, adds hold buffers and legalizes after each repair, so either
        can be pushed back into a clump or onto a strap, and the count of buffers on a strap is
