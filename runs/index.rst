@@ -439,6 +439,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - not run
      - not measured
+   * - cluster-route-7 (cluster_route_7.rst)
+     - 3995732
+     - mvr_cluster
+     - GDS by ``make`` through the ECO stage, whole sign-off run cluster-signoff-10, project-checks-2 (flat-timing-4) beside it
+     - -51.4
+     - -6,362
+     - -9.9 (FF)
+     - 0
+     - 3 router shorts at strap stacks; drc 1 M3.W.1, lvs 2 shorts
+     - not measured
 
 Records
 -------
@@ -477,3 +487,4 @@ Records
    handoff_dry_2
    cluster_clock_10
    cluster_clock_11
+   cluster_route_7

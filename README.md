@@ -10,25 +10,24 @@ crossbar, configuration, memory BIST and TAP. It is built in ASAP7 at 1,066 MHz.
 
 ![Routed mvr_cluster with its eight slices](runs/mvr_cluster_final.png)
 
-The routed cluster of run cluster-route-6 (commit e49fe92), drawn from its merged GDS: eight slices
+The routed cluster of run cluster-route-7 (commit 3995732), drawn from its merged GDS: eight slices
 with their five SRAMs each, the spine between the two rows, M4 to M7. The routed slice alone is
 in `runs/mvr_slice_final.png`.
 
 **The design is not signed off.** The slice is: its whole sign-off run ends SIGNOFF PASS with 28
-checks (run slice-signoff-10 on run slice-route-6, commit de4ead6). The cluster is routed on that
-slice at its freeze outline with no router marker (run cluster-route-6), and sign-off run
-cluster-signoff-8 read its routed database before the ECO stage with some of its checks: routing,
-power and the data and clock pin slews pass, lvs has no short but 2,251 n-wells without a tap
-(lvs passes once the rows are filled as the flow now fills them, run cluster-signoff-9), and setup,
-hold, port register skew and the VDD drop are open (`runs/cluster_route_6.rst`). Flat timing
-across both levels is open too. Every open item stands with its figure in `signoff/pending`. No
-release run has been made.
+checks (run slice-signoff-10 on run slice-route-6, commit de4ead6). The cluster was built by
+`make` from its floorplan through the ECO stage on that slice (run cluster-route-7), and its whole
+sign-off run cluster-signoff-10 fails (drc and lvs): setup at SS -51.4 ps on the view ports' input paths,
+hold -9.9 ps at FF, the port registers' spread, the VDD drop at the crossbar's stacked clock root
+buffers, and three router shorts at strap stacks (routing, lvs and drc) are open
+(`runs/cluster_route_7.rst`). Flat timing across both levels is open too. Every open item stands
+with its figure in `signoff/pending`. No release run has been made.
 
-`make` does not rebuild run cluster-route-6 at this commit: the floorplan keeps the outermost rail
-stacks again, the clock stage no longer splits a net with one near load (run cluster-clock-9), the
-fill closes the end zones' rows, and the ECO stage has a second setup repair (run cluster-eco-1), so
-`make` rebuilds the cluster from its floorplan, and that version has not been routed yet. Run
-cluster-signoff-8 read the finish stage run by hand, before the ECO stage.
+`make` does not rebuild run cluster-route-7 at this commit: the clock stage now follows the clock
+plan of runs cluster-clock-10 and -11 (no register delay stage, port groups split at gaps, clock
+driver clumps spread, test control buffers held clear of the straps) and the detailed router runs
+sixteen iterations, so `make` rebuilds the cluster from its clock stage, and that version has been
+taken through global routing only.
 
 ## Targets and measured results
 
@@ -41,21 +40,21 @@ cluster-signoff-8 read the finish stage run by hand, before the ECO stage.
 | slice clk_geo setup and hold | met at every corner | setup +12.0 ps at SS; hold +5.3 ps at SS, +1.2 at TT, +4.9 at FF (`bc_wake`) | de4ead6, slice-signoff-10 |
 | slice port registers, clock pin slew | within 46.9 ps of the mean; 60 ps at TT | all within (39.9 ps at SS); 32.1 ps | de4ead6, slice-signoff-10 |
 | slice static IR drop at peak | at most 0.8% per rail | VDD 0.35%, VSS 0.35% | de4ead6, slice-signoff-10 |
-| slice utilization | 52% at RTL freeze | 52.4% | 6ac31c5, slice-route-6, project-checks-1 |
-| cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF FAIL, 22 checks pass; open: slack, clocks, electrical, ir (whole run on an older layout) | d9f3967, cluster-route-4, cluster-signoff-6 |
-| cluster detailed routing, drc, lvs | clean | no router marker, routing passes; lvs: no short, 2,251 n-wells reach no tap, and lvs passes with the rows filled as the flow now fills them; drc not run | e49fe92, cluster-route-6, cluster-signoff-8 and -9 |
-| cluster clk_geo setup at SS | met | -96.5 ps on 1,134 endpoints, input ports into the skids, before the ECO stage | e49fe92, cluster-signoff-8 |
-| cluster hold | met at every corner | -42.8 ps at SS, -36.1 at TT, -39.9 at FF, before the ECO stage | e49fe92, cluster-signoff-8 |
-| cluster port registers | within 46.9 ps of the mean | 200.7 ps at SS, 154.0 at TT, 125.9 at FF (the split chain moved the mean, run cluster-clock-9) | e49fe92, cluster-signoff-8 |
-| cluster clock pin slew | at most 60 ps at TT | within | e49fe92, cluster-signoff-8 |
-| cluster data pin slew | at most 320 ps | within | e49fe92, cluster-signoff-8 |
-| cluster static IR drop at peak | at most 1.6% per rail | VDD 1.71% at the crossbar's clock root buffers; VSS within | e49fe92, cluster-signoff-8 |
-| cluster power at peak | | 341.9 mW | e49fe92, cluster-signoff-8 |
+| slice utilization | 52% at RTL freeze | 52.4% | 3995732, slice-route-6, project-checks-2 |
+| cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF FAIL: drc and lvs fail at the router's shorts; slack, clocks and ir open; 20 checks had passed and routing and the checks after it had not ended when this was written | 3995732, cluster-route-7, cluster-signoff-10 |
+| cluster detailed routing, drc, lvs | clean | 3 router shorts at strap stacks after the ECO stage's routing, which stopped at its eighth iteration; lvs: those 2 shorts, all else passes; drc: 1 M3.W.1 at one of them in 512 windows | 3995732, cluster-route-7, cluster-signoff-10 |
+| cluster clk_geo setup at SS | met | -51.4 ps on 603 endpoints (TNS -6.36 ns), the view ports' inputs into the crossbar's skids | 3995732, cluster-signoff-10 |
+| cluster hold | met at every corner | -2.9 ps at SS, -4.4 at TT, -9.9 at FF (346 endpoints) | 3995732, cluster-signoff-10 |
+| cluster port registers | within 46.9 ps of the mean | 92.4 ps at SS (139 of 1,780 beyond), 67.1 at TT, 60.6 at FF | 3995732, cluster-signoff-10 |
+| cluster clock pin slew | at most 60 ps at TT | within | 3995732, cluster-signoff-10 |
+| cluster data pin slew | at most 320 ps | within | 3995732, cluster-signoff-10 |
+| cluster static IR drop at peak | at most 1.6% per rail | VDD 1.71% at the crossbar's stacked clock root buffers (`clkbuf_0__29911_`, (535.3, 207.6) um); VSS 1.52% | 3995732, cluster-signoff-10 |
+| cluster power at peak | | 341 mW (the drop analysis's total) | 3995732, cluster-signoff-10 |
 | static IR drop at 1.25 times peak, both levels | at most 3% per rail | 1.58% per rail: the slice's 0.44% and the cluster's 1.14% at a slice copy's pins; 2.68% and 2.71% with the cluster's worst | 6ac31c5, slice-signoff-10 and cluster-signoff-7, project-checks-1 (`make ir-maps`) |
-| flat timing across both levels | met at SS and FF in every mode | setup -84.3 ps at SS, hold -33.5 ps at SS and -29.4 at FF, all the top's own misses before its ECO stage; inside the slice copies setup +12.0 ps, hold +7.4 ps at FF; 6 drivers without parasitics | 6ac31c5, slice-route-6 and cluster-route-5, flat-timing-3 |
-| idle standard-cell power | at most 15% of full load | 11.72% (8.18 of 69.78 mW) | 6ac31c5, cluster-route-5, project-checks-1 |
-| memory BIST on all 40 macros through the TAP | passes on the final netlist | passes on the netlists of cluster-route-5 and slice-route-6, clean and with slice 3's macro 2 faulted | 6ac31c5, project-checks-1 |
-| scan shift through every chain | all chains shift | slice 4 chains, cluster 38 chains (up to 1,402 flops) pass on the netlists of cluster-route-5 and slice-route-6 | 6ac31c5, project-checks-1 |
+| flat timing across both levels | met at SS and FF in every mode | setup -29.1 ps at SS in func and bist; hold -30.3 ps at SS and -18.1 at FF in every mode, in the top (top alone -2.9 and -9.9); inside the slice copies setup +12.0 ps, hold +7.4 ps at FF | 3995732, slice-route-6 and cluster-route-7, flat-timing-4 |
+| idle standard-cell power | at most 15% of full load | 12.32% (8.27 of 67.14 mW) | 3995732, cluster-route-7, project-checks-2 |
+| memory BIST on all 40 macros through the TAP | passes on the final netlist | passes on the netlists of cluster-route-7 and slice-route-6, clean and with slice 3's macro 2 faulted | 3995732, project-checks-2 |
+| scan shift through every chain | all chains shift | slice 4 chains, cluster 38 chains (up to 1,402 flops) pass on the netlists of cluster-route-7 and slice-route-6 | 3995732, project-checks-2 |
 | cells, cluster with eight slices | about 200,000 | about 207,000 at synthesis; the top's own logic about 28,000 against an estimate of 16,000 | specification, size section |
 
 ## RTL freeze
