@@ -449,6 +449,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - 3 router shorts at strap stacks; drc 1 M3.W.1, lvs 2 shorts
      - not measured
+   * - eco-hold-1 (eco_hold_1.rst)
+     - 3995732 (layout)
+     - mvr_cluster
+     - comparison of the ECO stage's hold estimates with the finished layout of cluster-route-7
+     - not measured
+     - not measured
+     - -9.9 (FF)
+     - not run
+     - not run
+     - not measured
 
 Records
 -------
@@ -488,3 +498,4 @@ Records
    cluster_clock_10
    cluster_clock_11
    cluster_route_7
+   eco_hold_1

@@ -77,13 +77,22 @@ foreach corner $corners {
 report_corner_slack $reports/eco_extracted.rpt $corners
 step_done "extraction"
 
+# Hold margin of the ECO stage
+# The stage times the nets that it changes on global-route estimates, and its detailed routing then lays
+# every wire again. On run cluster-route-7 the 1,440 endpoints that it listed read a median 9.0 ps and
+# up to 25.6 ps less hold slack at FF after the finish stage's extraction than the stage's own last
+# report gave them (5% of them 19.6 ps or more), and 290 of the 345 endpoints that sign-off run
+# cluster-signoff-10 found short at FF had read 10 to 15 ps on the routed wires that the stage started
+# from. The stage therefore repairs to 20 ps, twice the clock stage's margin.
+set eco_hold_margin_ps 20
+
 # Endpoints inside the hold margin on extracted parasitics
 set extracted [dict create]
 foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                -slack_max $hold_margin_ps] {
+                -slack_max $eco_hold_margin_ps] {
   dict set extracted [get_full_name [get_property $path endpoint]] [get_property $path slack]
 }
-puts "ECO: [dict size $extracted] endpoints inside the hold margin on extracted parasitics"
+puts "ECO: [dict size $extracted] endpoints inside the hold margin of $eco_hold_margin_ps ps on extracted parasitics"
 
 # Every signal wire goes, and detailed routing lays them all again from a new global route in a
 # session of its own (detail.tcl). With the old wires kept on untouched nets, the router laid every net
@@ -138,7 +147,7 @@ set setup_margin_ps 10
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin_ps -skip_buffer_removal -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin_ps
+repair_timing -hold -hold_margin $eco_hold_margin_ps
 report_corner_slack $reports/eco_hold.rpt $corners
 
 # Setup again
@@ -162,7 +171,7 @@ set slow_buffer_ps 26.0
 set setup_guard_ps 20.0
 set endpoints {}
 foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                -slack_max $hold_margin_ps] {
+                -slack_max $eco_hold_margin_ps] {
   lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
 set number 0
@@ -174,7 +183,7 @@ foreach entry $endpoints {
     puts "ECO: $name is not an instance pin, left alone"
     continue
   }
-  set needed [expr { int(ceil(($hold_margin_ps - $slack) / $fast_buffer_ps)) }]
+  set needed [expr { int(ceil(($eco_hold_margin_ps - $slack) / $fast_buffer_ps)) }]
   set room [expr { int(floor(([get_property $pin slack_max] - $setup_guard_ps) / $slow_buffer_ps)) }]
   set count [expr { min($needed, $room) }]
   puts [format "ECO: %s hold %.1f ps, %d buffers needed, room for %d" $name $slack $needed $room]
