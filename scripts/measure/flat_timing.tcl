@@ -20,6 +20,23 @@ proc region_of { pin_name regions } {
   return top
 }
 
+# The helper sees only the top's own registers, as in the top's sign-off, while the script runs
+proc with_top_registers { script } {
+  rename ::sta::all_registers ::sta::flat_all_registers
+  proc ::sta::all_registers { args } {
+    lmap object [flat_all_registers {*}$args] {
+      if { [region_of [get_full_name $object] $::copies] ne "top" } {
+        continue
+      }
+      set object
+    }
+  }
+  set code [catch { uplevel 1 $script } value options]
+  rename ::sta::all_registers {}
+  rename ::sta::flat_all_registers ::sta::all_registers
+  return -options $options $value
+}
+
 # Worst slack and TNS of each region, and the worst endpoint. Pin slacks are in ps.
 proc endpoint_figures { side regions } {
   foreach region [concat top $regions] {
@@ -320,9 +337,26 @@ if { [info exists ::env(FLAT_MODE)] } {
     read_spef $boundary_spef
   }
 
+  # Port budgets count from the register nearest the mean clock arrival of the top's own registers,
+  # as in the top's sign-off, where the helper leaves the slices out as hardened blocks. Over the flat
+  # netlist it would choose a slice register, 31 ps earlier at SS (run flat-timing-4), so the helper
+  # sees only the top's registers while the constraints are read.
   set ::clock_tree_built 1
-  read_sdc [require_file constraints/mvr_cluster/$mode.sdc "$mode constraints"]
+  source /opt/signoff/sdc.tcl
+  with_top_registers {
+    read_sdc [require_file constraints/mvr_cluster/$mode.sdc "$mode constraints"]
+  }
   set_propagated_clock [all_clocks]
+
+  # Reference register of the port budgets
+  set references [lmap key [lsort [array names ::clock_arrival::chosen clk_geo,*]] { set ::clock_arrival::chosen($key) }]
+  if { [llength $references] != 1 } {
+    error "the $mode constraints chose [llength $references] clk_geo reference registers, not one"
+  }
+  set reference [lindex $references 0]
+  if { [region_of [get_full_name $reference] $copies] ne "top" } {
+    error "the port budgets count from [get_full_name $reference], which is not one of the top's registers"
+  }
 
   # The slice's SRAMs have a typical view only and take the slice's own 10% derate, which the cluster's
   # constraints do not set since the top has no macros
@@ -404,27 +438,51 @@ if { [info exists ::env(FLAT_MODE)] } {
     lappend figures [list internal $check [ps [$path_end slack]] [get_full_name [$path_end pin]]]
   }
 
-  # Port budgets count from the mean clock arrival at the registers. In the flat netlist that mean
-  # takes in every slice register too, while the top's own timing counts only its own registers.
-  set arrivals [dict create top {} all {}]
-  foreach pin [all_registers -clock clk_geo -clock_pins] {
-    set arrival [get_property $pin arrival_max_rise]
-    # Registers that the clock does not reach in this mode have no finite arrival
-    if { ![string is double -strict $arrival] || abs($arrival) > 1e20 } {
-      continue
-    }
-    dict lappend arrivals all $arrival
-    if { [region_of [get_full_name $pin] $copies] eq "top" } {
-      dict lappend arrivals top $arrival
+  # Reference registers: the top's, which the constraints use, and the one that the helper chooses
+  # over every register of the flat netlist, slice copies and their SRAMs included
+  set flat_reference [lindex [at_mean_arrival clk_geo] 3]
+  set top_mean [with_top_registers { mean_clock_arrival clk_geo }]
+  set flat_mean [mean_clock_arrival clk_geo]
+  foreach group {top flat} pin [list $reference $flat_reference] mean [list $top_mean $flat_mean] {
+    set early($group) [get_property $pin arrival_min_rise]
+    set late($group) [get_property $pin arrival_max_rise]
+    lappend figures [list reference $group [get_full_name $pin] [format %.1f $early($group)] \
+      [format %.1f $late($group)] [format %.1f $mean]]
+  }
+
+  # Port paths against the top's reference, and against the flat one by the difference in arrival.
+  # Setup counts from the reference's late arrival and hold from its early one, at inputs and
+  # outputs alike.
+  set moved(in,max) [expr { $late(top) - $late(flat) }]
+  set moved(in,min) [expr { $early(flat) - $early(top) }]
+  set moved(out,max) [expr { $late(flat) - $late(top) }]
+  set moved(out,min) [expr { $early(top) - $early(flat) }]
+  foreach side {max min} {
+    set check [expr { $side eq "max" ? "setup" : "hold" }]
+    foreach kind {in out} {
+      if { $kind eq "in" } {
+        set ends [find_timing_paths -from [all_inputs -no_clocks] -path_delay $side -group_path_count 1 -sort_by_slack]
+      } else {
+        set ends [find_timing_paths -to [all_outputs] -path_delay $side -group_path_count 1 -sort_by_slack]
+      }
+      set worst ""
+      foreach path_end $ends {
+        set clock [expr { $kind eq "in" ? [get_property $path_end startpoint_clock] : [$path_end target_clk] }]
+        if { $clock eq "" || $clock eq "NULL" || [get_name $clock] ne "clk_geo" } {
+          continue
+        }
+        if { $worst eq "" || [$path_end slack] < [$worst slack] } {
+          set worst $path_end
+        }
+      }
+      if { $worst eq "" } {
+        error "no $check path of clk_geo at the $kind ports"
+      }
+      set slack [expr { [$worst slack] * 1e12 }]
+      lappend figures [list port $check $kind [format %.1f $slack] [format %.1f [expr { $slack + $moved($kind,$side) }]] \
+        [get_full_name [get_property $worst startpoint]] [get_full_name [$worst pin]]]
     }
   }
-  foreach group {top all} {
-    if { [llength [dict get $arrivals $group]] == 0 } {
-      error "no clk_geo arrival at the $group registers"
-    }
-    set mean($group) [format %.1f [expr { [tcl::mathop::+ {*}[dict get $arrivals $group]] / [llength [dict get $arrivals $group]] }]]
-  }
-  lappend figures [list arrival $mean(top) $mean(all)]
 
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
     > $out/${mode}_${corner}_setup.rpt
@@ -558,8 +616,11 @@ foreach session $sessions {
       internal {
         set found(internal,[lindex $line 1]) [lrange $line 2 end]
       }
-      arrival {
-        set found(arrival) [lrange $line 1 end]
+      reference {
+        set found(reference,[lindex $line 1]) [lrange $line 2 end]
+      }
+      port {
+        set found(port,[lindex $line 1],[lindex $line 2]) [lrange $line 3 end]
       }
       region {
         lassign $line -> side region worst total failing
@@ -578,11 +639,14 @@ foreach session $sessions {
     }
   }
 
-  if { ![info exists found(arrival)] } {
-    error "$path has no arrival line"
+  foreach group {top flat} {
+    if { ![info exists found(reference,$group)] } {
+      error "$path has no $group reference line"
+    }
   }
   foreach check {setup hold} side {max min} {
-    if { ![info exists found($check)] || ![info exists found(internal,$check)] } {
+    if { ![info exists found($check)] || ![info exists found(internal,$check)] ||
+         ![info exists found(port,$check,in)] || ![info exists found(port,$check,out)] } {
       error "$path has no $check lines"
     }
     lassign $found($check) wns tns failing worst_pin
@@ -609,9 +673,16 @@ foreach session $sessions {
       }
     }
     set worst_region [region_of $worst_pin [lmap key [array names regions $side,*] { lindex [split $key ,] 1 }]]
-    set text [format "WNS %s ps, TNS %s ps, %d endpoints failing, worst %s in %s; slice copies %s ps (%s), top %s ps (%s); register to register %s ps; port budgets from a mean clk_geo arrival of %s ps over all registers, %s ps over the top's own" \
+    lassign $found(reference,top) pin early late mean
+    set text [format "WNS %s ps, TNS %s ps, %d endpoints failing, worst %s in %s; slice copies %s ps (%s), top %s ps (%s); register to register %s ps; ports in %s ps, out %s ps from %s (%s / %s ps), nearest the mean of the top's registers (%s ps)" \
       $wns $tns $failing $worst_pin $worst_region $slice_worst $slice_copy $top_worst [join $alone ", "] \
-      [lindex $found(internal,$check) 0] [lindex $found(arrival) 1] [lindex $found(arrival) 0]]
+      [lindex $found(internal,$check) 0] [lindex $found(port,$check,in) 0] [lindex $found(port,$check,out) 0] \
+      $pin $early $late $mean]
+
+    # The same port paths against the register nearest the mean of every register, which judges nothing
+    lassign $found(reference,flat) pin early late mean
+    puts [format "FLAT_MEAN %s %s %s: ports in %s ps, out %s ps from %s (%s / %s ps), nearest the mean of every register (%s ps)" \
+      $mode $corner $check [lindex $found(port,$check,in) 1] [lindex $found(port,$check,out) 1] $pin $early $late $mean]
     result ${check}_$session [expr { $wns >= 0.0 }] $text
   }
 
