@@ -459,6 +459,16 @@ macros. The records below the table give the cause and the fix.
      - not run
      - not run
      - not measured
+   * - flat-timing-5 (flat_timing_5.rst)
+     - 41574e3
+     - both
+     - flat timing of the netlists of slice-route-6 and cluster-route-7 with the port budgets from the top's reference register
+     - -51.4
+     - not measured
+     - -6.6 (FF)
+     - not run
+     - not run
+     - not measured
 
 Records
 -------
@@ -499,3 +509,4 @@ Records
    cluster_clock_11
    cluster_route_7
    eco_hold_1
+   flat_timing_5

@@ -27,7 +27,7 @@ layout-targets:
 # line is a pattern, since the channel widths are those of whichever layout is measured.
 layout-targets-bad:
 	@mkdir -p $(MEASURE)
-	! LAYOUT_EDIT=$(LAYOUT_BAD_CASE)/spread_slices.tcl $(LAYOUT_TARGETS) > $(MEASURE)/layout_targets_bad.log 2>&1
+	! PENDING_FILE=/dev/null LAYOUT_EDIT=$(LAYOUT_BAD_CASE)/spread_slices.tcl $(LAYOUT_TARGETS) > $(MEASURE)/layout_targets_bad.log 2>&1
 	grep -E "^(FAIL|LAYOUT)" $(MEASURE)/layout_targets_bad.log
 	grep -qE -f $(LAYOUT_BAD_CASE)/expected.txt $(MEASURE)/layout_targets_bad.log
 
@@ -77,7 +77,7 @@ flat-timing-bad:
 	rm -rf $(MEASURE)/flat_timing_bad
 	@mkdir -p $(MEASURE)/flat_timing_bad
 	$(call flat_session,$(MEASURE)/flat_timing_bad,func,FF,FLAT_EDIT=$(FLAT_BAD_CASE)/late_slice.tcl)
-	! env FLAT_OUT=$(MEASURE)/flat_timing_bad FLAT_SESSIONS=func_FF $(FLAT_TIMING) > $(MEASURE)/flat_timing_bad/verdict.log 2>&1
+	! env PENDING_FILE=/dev/null FLAT_OUT=$(MEASURE)/flat_timing_bad FLAT_SESSIONS=func_FF $(FLAT_TIMING) > $(MEASURE)/flat_timing_bad/verdict.log 2>&1
 	grep -E "^(PASS|OPEN|FAIL|BROADCAST)" $(MEASURE)/flat_timing_bad/verdict.log
 	grep -qE -f $(FLAT_BAD_CASE)/expected.txt $(MEASURE)/flat_timing_bad/verdict.log
 	grep -qE -f $(FLAT_BAD_CASE)/expected_broadcast.txt $(MEASURE)/flat_timing_bad/verdict.log
@@ -113,7 +113,7 @@ define ir_bad_case
 	  ln -s $(abspath $(IR_SIGNOFF))/$$level/$$input $(IR_BAD)/$(1)/signoff/$$level/$$input; \
 	done; done
 	ln -sf $(abspath $(IR_BAD_CASE))/$(2) $(IR_BAD)/$(1)/signoff/$(3)
-	! $(IR_MAPS) $(IR_BAD)/$(1) $(IR_BAD)/$(1)/signoff/mvr_slice $(IR_BAD)/$(1)/signoff/mvr_cluster > $(IR_BAD)/$(1)/maps.log 2>&1
+	! PENDING_FILE=/dev/null $(IR_MAPS) $(IR_BAD)/$(1) $(IR_BAD)/$(1)/signoff/mvr_slice $(IR_BAD)/$(1)/signoff/mvr_cluster > $(IR_BAD)/$(1)/maps.log 2>&1
 	expected="$$(grep "^$(1) " $(IR_BAD_CASE)/expected.txt | cut -d' ' -f2-)"; \
 	  test -n "$$expected" && grep -qF "$$expected" $(IR_BAD)/$(1)/maps.log
 

@@ -20,7 +20,7 @@ proc region_of { pin_name regions } {
   return top
 }
 
-# The helper sees only the top's own registers, as in the top's sign-off, while the script runs
+# at_mean_arrival sees only the top's own registers, as in the top's sign-off, while the script runs
 proc with_top_registers { script } {
   rename ::sta::all_registers ::sta::flat_all_registers
   proc ::sta::all_registers { args } {
@@ -338,8 +338,8 @@ if { [info exists ::env(FLAT_MODE)] } {
   }
 
   # Port budgets count from the register nearest the mean clock arrival of the top's own registers,
-  # as in the top's sign-off, where the helper leaves the slices out as hardened blocks. Over the flat
-  # netlist it would choose a slice register, 31 ps earlier at SS (run flat-timing-4), so the helper
+  # as in the top's sign-off, where at_mean_arrival leaves the slices out as hardened blocks. Over the flat
+  # netlist it would choose a slice register, 31 ps earlier at SS (run flat-timing-4), so at_mean_arrival
   # sees only the top's registers while the constraints are read.
   set ::clock_tree_built 1
   source /opt/signoff/sdc.tcl
@@ -438,7 +438,7 @@ if { [info exists ::env(FLAT_MODE)] } {
     lappend figures [list internal $check [ps [$path_end slack]] [get_full_name [$path_end pin]]]
   }
 
-  # Reference registers: the top's, which the constraints use, and the one that the helper chooses
+  # Reference registers: the top's, which the constraints use, and the one that at_mean_arrival chooses
   # over every register of the flat netlist, slice copies and their SRAMs included
   set flat_reference [lindex [at_mean_arrival clk_geo] 3]
   set top_mean [with_top_registers { mean_clock_arrival clk_geo }]

@@ -16,10 +16,15 @@ proc require_file { path what } {
 }
 
 # Rows keyed SCRIPT.ITEM in signoff/pending hold a miss open. A row whose item passes must go.
+# PENDING_FILE names another list: the bad cases take an empty one, since a row held open for the
+# design's own miss would turn their expected FAIL into OPEN.
 proc finish { script subject } {
   global results
   set open_rows [dict create]
   set pending_file signoff/pending
+  if { [info exists ::env(PENDING_FILE)] } {
+    set pending_file $::env(PENDING_FILE)
+  }
   if { [file exists $pending_file] } {
     set stream [open $pending_file]
     foreach line [split [read $stream] "\n"] {
