@@ -1334,6 +1334,7 @@ proc balance_port_groups { hung port_groups } {
   global delay_master
   for { set round 0 } { $round < 3 } { incr round } {
     set errors [group_errors $port_groups]
+    set ratio_ff [expr { [mean_clock_arrival clk_geo FF] / [mean_clock_arrival clk_geo SS] }]
     set changed 0
     set balanced {}
     foreach entry $hung group [dict keys $port_groups] {
@@ -1341,7 +1342,7 @@ proc balance_port_groups { hung port_groups } {
       lassign [dict get $errors $group] error_ss error_ff
       set stages [llength $chain]
       set stage_ss [expr { ([pin_arrival [lindex $chain end] Y] - [pin_arrival [lindex $chain 0] A]) / $stages / 1.05 }]
-      set stage_ff [expr { $stage_ss * [mean_clock_arrival clk_geo FF] / [mean_clock_arrival clk_geo SS] }]
+      set stage_ff [expr { $stage_ss * $ratio_ff }]
       set best 0
       set best_error [expr { max(abs($error_ss), abs($error_ff)) }]
       for { set change [expr { 1 - $stages }] } { $change <= 4 } { incr change } {
@@ -1351,8 +1352,8 @@ proc balance_port_groups { hung port_groups } {
           set best_error $worst
         }
       }
-      puts [format "Clock: port group %s %+.1f ps from the mean at SS and %+.1f at FF, %d stages %+d" $group \
-        $error_ss $error_ff $stages $best]
+      puts [format "Clock: %s, %d registers, %+.1f ps from the mean at SS and %+.1f at FF, %d stages %+d" $name \
+        [llength [dict get $port_groups $group]] $error_ss $error_ff $stages $best]
       if { $best != 0 } {
         remove_chain $chain $pins
         set chain [build_chain $net $x $y $pins [expr { $stages + $best }] $delay_master $name]
@@ -1388,7 +1389,7 @@ set enable_clock [[lindex $enable_flops 0] findITerm CLK]
 set mean_ps [expr { [mean_clock_arrival clk_geo SS] * 1.05 }]
 set enable_chain [hang_on_tap [list $enable_clock] $mean_ps [ungated_taps $root_net 1] $delay_master \
   crossbar_enable_chain 1]
-adjust_chains [list $enable_chain] $port_group_window_ps $delay_master
+set enable_chain [lindex [adjust_chains [list $enable_chain] $port_group_window_ps $delay_master] 0]
 
 fix_clock_slews $clock_slew_limit_ss
 
@@ -1432,146 +1433,7 @@ foreach port [list $scan_enable_port $test_mode_port] {
 # Each tree buffer stands at its group's centre, and four of them stood under M5 pairs, where the router
 # left six markers on M3 between their 16-load nets and the straps' via stacks (run cluster-route-5). A
 # buffer that overlaps a strap, or comes within 0.1 um of one, moves to the nearer side of the pair.
-set strap_spans {}
-foreach net {VDD VSS} {
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach box [$swire getWires] {
-      if { ![$box isVia] && [[$box getTechLayer] getName] eq "M5" } {
-        lappend strap_spans [list [expr { [$box xMin] - [ord::microns_to_dbu 0.1] }] \
-          [expr { [$box xMax] + [ord::microns_to_dbu 0.1] }]]
-      }
-    }
-  }
-}
-set merged {}
-foreach span [lsort -integer -index 0 $strap_spans] {
-  lassign $span low high
-  if { [llength $merged] > 0 && $low <= [lindex $merged end 1] } {
-    lset merged end 1 [expr { max($high, [lindex $merged end 1]) }]
-  } else {
-    lappend merged $span
-  }
-}
-set strap_spans $merged
-
-# Free sites
-# A FIRM cell must stand on a site counted from its own row's origin, clear of fixed cells, hard blockages
-# and other FIRM cells, or check_placement stops the stage.
-proc collect_row_spans { } {
-  global row_spans row_table
-  set block [ord::get_db_block]
-  array unset row_spans
-  set row_table {}
-  foreach row [$block getRows] {
-    lassign [$row getOrigin] origin_x row_y
-    set box [$row getBBox]
-    lappend row_table [list $row_y $origin_x [[$row getSite] getWidth] [$box xMin] [$box xMax] [$row getOrient]]
-  }
-  set row_table [lsort -integer -index 0 $row_table]
-  set row_ys [lsort -integer -unique [lmap entry $row_table { lindex $entry 0 }]]
-  set height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if { [$inst getPlacementStatus] in {FIXED FIRM LOCKED COVER} } {
-      set box [$inst getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  foreach blockage [$block getBlockages] {
-    if { ![$blockage isSoft] } {
-      set box [$blockage getBBox]
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    set index [expr { max(0, [lsearch -integer -sorted -bisect $row_ys [expr { $y0 - $height + 1 }]]) }]
-    for { } { $index < [llength $row_ys] && [lindex $row_ys $index] < $y1 } { incr index } {
-      set row_y [lindex $row_ys $index]
-      if { $row_y + $height > $y0 } {
-        lappend row_spans($row_y) [list $x0 $x1]
-      }
-    }
-  }
-}
-
-proc span_hit { spans x0 x1 } {
-  foreach span $spans {
-    if { $x0 < [lindex $span 1] && $x1 > [lindex $span 0] } {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Nearest free site within eight rows and 100 sites of (x, y), clear of the spans given, held FIRM
-proc place_firm { inst x y { avoid {} } } {
-  global row_spans row_table
-  set width [[$inst getMaster] getWidth]
-  set reach [expr { 8 * [[$inst getMaster] getHeight] }]
-  set first [lsearch -integer -sorted -bisect -index 0 $row_table [expr { $y - $reach }]]
-  set best ""
-  foreach entry [lrange $row_table [expr { max(0, $first) }] end] {
-    lassign $entry row_y origin_x site row_x0 row_x1 orient
-    if { $row_y > $y + $reach } {
-      break
-    }
-    if { abs($row_y - $y) > $reach } {
-      continue
-    }
-    set row_x [expr { min(max($x, $row_x0), $row_x1 - $width) }]
-    set low [expr { $row_x - 101 * $site }]
-    set high [expr { $row_x + 101 * $site + $width }]
-    set spans {}
-    foreach span [concat $avoid [expr { [info exists row_spans($row_y)] ? $row_spans($row_y) : {} }]] {
-      if { [lindex $span 1] > $low && [lindex $span 0] < $high } {
-        lappend spans $span
-      }
-    }
-    set centre [expr { int(round(double($row_x - $origin_x) / $site)) }]
-    for { set step 0 } { $step <= 200 } { incr step } {
-      set offset [expr { ($step % 2 ? 1 : -1) * (($step + 1) / 2) }]
-      set site_x [expr { $origin_x + ($centre + $offset) * $site }]
-      set cost [expr { abs($site_x - $x) + abs($row_y - $y) }]
-      if { $best ne "" && $cost >= [lindex $best 0] } {
-        continue
-      }
-      if { $site_x < $row_x0 || $site_x + $width > $row_x1 ||
-           [span_hit $spans $site_x [expr { $site_x + $width }]] } {
-        continue
-      }
-      set best [list $cost $site_x $row_y $orient]
-    }
-  }
-  if { $best eq "" } {
-    return 0
-  }
-  lassign $best cost site_x row_y orient
-  $inst setOrient $orient
-  $inst setLocation $site_x $row_y
-  $inst setPlacementStatus FIRM
-  lappend row_spans($row_y) [list $site_x [expr { $site_x + $width }]]
-  return 1
-}
-
-# Holds each listed cell FIRM on the free site nearest to where it stands, its size perhaps changed
-proc hold_firm_cells { cells } {
-  set block [ord::get_db_block]
-  foreach entry $cells {
-    set inst [$block findInst [lindex $entry 0]]
-    if { $inst ne "NULL" } {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  collect_row_spans
-  foreach entry $cells {
-    lassign $entry name avoid
-    set inst [$block findInst $name]
-    if { $inst eq "NULL" || ![place_firm $inst {*}[$inst getLocation] $avoid] } {
-      puts "Clock: $name not held in place"
-    }
-  }
-}
+set strap_spans [strap_spans 0.1]
 
 # Test control tree buffers off the straps
 # Each buffer is held FIRM on a free site clear of the straps through both legalizations, since rounding
@@ -1604,16 +1466,6 @@ detailed_placement
 # pitch) by 1.08 um (two VDD rails) around their centre, because four gated roots stacked at one sink centre
 # drew 190 uA at TT (run cluster-clock-11) through two M1 and M2 rails and read 11.97 mV of VDD drop at peak,
 # against 3 to 6 mV a few um away (run cluster-signoff-8).
-proc clock_driver_size { inst } {
-  if { ![regexp {^BUFx([0-9]+)f?_} [[$inst getMaster] getName] -> size] } {
-    return 0
-  }
-  set output [[$inst findITerm Y] getNet]
-  if { $output eq "NULL" || [$output getSigType] ne "CLOCK" } {
-    return 0
-  }
-  return $size
-}
 
 # Clumps as lists of {inst size x y}, centres in dbu
 proc clock_clumps { reach_um } {
@@ -1658,6 +1510,7 @@ set clump_step_x [ord::microns_to_dbu 5.4]
 set clump_step_y [ord::microns_to_dbu 1.08]
 set clumps [clock_clumps 3.0]
 set spread 0
+set spread_drivers {}
 foreach members $clumps {
   set centre_x [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members] }]
   set centre_y [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 3 }]] / [llength $members] }]
@@ -1684,6 +1537,7 @@ foreach members $clumps {
     }
     lappend firm_cells [list [$inst getName] {}]
     lappend names [$inst getName]
+    lappend spread_drivers [$inst getName]
     incr spread
   }
   puts [format "Clock: clump at (%.1f, %.1f) um spread: %s" [ord::dbu_to_microns $centre_x] \
@@ -1698,9 +1552,261 @@ puts "Clock: $spread clock drivers in [llength $clumps] clumps spread"
 fix_clock_slews $clock_slew_limit_ss
 hold_firm_cells $firm_cells
 detailed_placement
-foreach entry $firm_cells {
-  [$block findInst [lindex $entry 0]] setPlacementStatus PLACED
+
+# Leaves of a tree on one stage count
+# A split in the slew step puts a stage ahead of the registers of one leaf. The builder stood the 13 leaf
+# buffers of the bc_west registers' gate (_29943_) 30 to 50 um east of their registers, nine of the leaves
+# were split and four were not, and the 80 registers of those four, bc_west_last among them, were clocked
+# 40 ps ahead of the other 177 at SS, bc_west_last at -73.9 ps from the mean (run cluster-route-8). Where
+# most of a tree's registers stand behind a split, its other leaves are split too.
+proc match_leaf_stages { } {
+  set block [ord::get_db_block]
+  set trees {}
+  foreach net [$block getNets] {
+    if { ![regexp {^clknet_leaf_[0-9]+_(.+)$} [$net getName] -> tree] || [string match *_split_* $tree] } {
+      continue
+    }
+    set direct 0
+    set behind 0
+    foreach load [net_loads $net] {
+      if { [string match [$net getName]_split_*_buf [$load getName]] } {
+        incr behind [llength [registers_below [[$load findITerm Y] getNet]]]
+      } elseif { [is_register [[$load getMaster] getName]] } {
+        incr direct
+      }
+    }
+    dict lappend trees $tree [list $net $direct $behind]
+  }
+  set added 0
+  dict for {tree leaves} $trees {
+    set direct [tcl::mathop::+ {*}[lmap leaf $leaves { lindex $leaf 1 }]]
+    set behind [tcl::mathop::+ {*}[lmap leaf $leaves { lindex $leaf 2 }]]
+    if { $behind <= $direct } {
+      continue
+    }
+    foreach leaf $leaves {
+      lassign $leaf net registers
+      if { $registers == 0 } {
+        continue
+      }
+      set buffers [split_clock_net $net]
+      puts "Clock: leaf [$net getName] with $registers registers split into $buffers, $behind of $tree's [expr { $direct + $behind }] registers stand behind a split"
+      incr added $buffers
+    }
+  }
+  return $added
 }
+
+# Port registers off the groups
+# Port registers behind a clock gate stay on the gate's own tree, and those on some gate copies' leaves stood
+# up to 67 ps ahead of the mean at SS (u_xbar.g_slice[7].u_vertex.place[3][68], run cluster-route-8). The
+# port registers of a leaf that stand more than a stage early are moved behind delay stages of their own on
+# that leaf, as many as bring the earliest nearest the mean at SS and FF, at about 20 ps a stage at SS. The
+# leaf's other registers stay where they are. Returns the stages added.
+proc delay_early_leaves { registers } {
+  global delay_master
+  set block [ord::get_db_block]
+  lassign [::clock_arrival::measure clk_geo] clock latencies means
+  set ratio_ff [expr { [dict get $means FF] / [dict get $means SS] }]
+  set leaves {}
+  foreach name $registers {
+    set pin [get_pins $name/CLK]
+    set offsets [lmap corner {SS FF} { expr { 1e12 * ([dict get $latencies $pin $corner] - [dict get $means $corner]) } }]
+    set iterm [[$block findInst $name] findITerm CLK]
+    dict lappend leaves [$iterm getNet] [list $iterm {*}$offsets]
+  }
+  set stage_ss 20.0
+  set stage_ff [expr { $stage_ss * $ratio_ff }]
+  set added 0
+  dict for {net entries} $leaves {
+    set error_ss [tcl::mathfunc::min {*}[lmap entry $entries { lindex $entry 1 }]]
+    set error_ff [tcl::mathfunc::min {*}[lmap entry $entries { lindex $entry 2 }]]
+    set stages 0
+    set best [expr { max(abs($error_ss), abs($error_ff)) }]
+    for { set count 1 } { $count <= 6 } { incr count } {
+      set worst [expr { max(abs($error_ss + $count * $stage_ss), abs($error_ff + $count * $stage_ff)) }]
+      if { $worst < $best - $stage_ss / 2 } {
+        set stages $count
+        set best $worst
+      }
+    }
+    if { $stages == 0 } {
+      continue
+    }
+    set pins [lmap entry $entries { lindex $entry 0 }]
+    lassign [sinks_centre $pins] x y
+    foreach pin $pins {
+      $pin disconnect
+    }
+    set source $net
+    for { set stage 0 } { $stage < $stages } { incr stage } {
+      set index 0
+      while { [$block findNet [$net getName]_port_delay_$index] ne "NULL" } {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block $delay_master [$net getName]_port_delay_${index}_buf]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set output [odb::dbNet_create $block [$net getName]_port_delay_$index]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $source
+      [$buffer findITerm Y] connect $output
+      set source $output
+    }
+    foreach pin $pins {
+      $pin connect $source
+    }
+    puts [format "Clock: %s, %d port registers from %+.1f ps at SS and %+.1f at FF, %d delay stages of their own" \
+      [$net getName] [llength $pins] $error_ss $error_ff $stages]
+    incr added $stages
+  }
+  return $added
+}
+
+# Clock drivers stacked again
+# New and resized clock drivers are legalized beside spread ones as readily as anywhere. Each driver that
+# shares a rail with a BUFx16f or larger clock driver less than 3 um away, and is not held itself, goes FIRM
+# to the nearest free site with no such neighbour. Returns the drivers moved.
+proc unstack_clock_drivers { held reach_um } {
+  global row_spans
+  set block [ord::get_db_block]
+  set movers {}
+  foreach pair [rail_neighbours $reach_um] {
+    set name [lindex $pair 0]
+    if { [lsearch -exact $held $name] < 0 && [lsearch -exact $movers $name] < 0 } {
+      lappend movers $name
+    }
+  }
+  if { [llength $movers] == 0 } {
+    return {}
+  }
+  collect_row_spans
+  set reach [ord::microns_to_dbu $reach_um]
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  foreach inst [$block getInsts] {
+    if { [clock_driver_size $inst] >= 12 && [lsearch -exact $movers [$inst getName]] < 0 } {
+      set box [$inst getBBox]
+      set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+      foreach row_y [list [expr { [$box yMin] - $height }] [$box yMin] [expr { [$box yMin] + $height }]] {
+        lappend row_spans($row_y) [list [expr { $x - $reach }] [expr { $x + $reach }]]
+      }
+    }
+  }
+  set moved {}
+  foreach name $movers {
+    set inst [$block findInst $name]
+    if { [place_firm $inst {*}[$inst getLocation]] } {
+      lappend moved $name
+    } else {
+      puts "Clock: $name found no free site off the rails of its neighbours"
+    }
+  }
+  return $moved
+}
+
+# Clock figures of the tree
+# Each chain's group in sign-off's measure of the mean at SS and FF, the port registers against the
+# specification's limit and the slices against their target. Returns the chains outside their window, the
+# port registers beyond the limit and the slices' error.
+proc report_clock_balance { chains groups } {
+  global port_registers port_group_window_ps port_register_limit_ps
+  set errors [group_errors $groups]
+  set outside {}
+  foreach entry $chains group [dict keys $groups] {
+    lassign $entry pins target net x y name chain
+    lassign [dict get $errors $group] error_ss error_ff
+    puts [format "Clock: %s, %d registers, %+.1f ps from the mean at SS and %+.1f at FF, %d stages" $name \
+      [llength [dict get $groups $group]] $error_ss $error_ff [llength $chain]]
+    if { max(abs($error_ss), abs($error_ff)) > $port_group_window_ps } {
+      lappend outside $name
+    }
+  }
+  lassign [::clock_arrival::measure clk_geo] clock latencies means
+  set beyond {}
+  foreach corner {SS FF} {
+    set values {}
+    foreach name $port_registers {
+      set pin [get_pins $name/CLK]
+      set offset [expr { 1e12 * ([dict get $latencies $pin $corner] - [dict get $means $corner]) }]
+      lappend values [list $offset $name]
+      if { abs($offset) > $port_register_limit_ps } {
+        lappend beyond $name
+      }
+    }
+    set values [lsort -real -index 0 $values]
+    puts [format "Clock: port registers at %s from %+.1f (%s) to %+.1f ps (%s) of the mean" $corner \
+      {*}[lindex $values 0] {*}[lindex $values end]]
+  }
+  set beyond [lsort -unique $beyond]
+  puts "Clock: [llength $beyond] port registers beyond $port_register_limit_ps ps of the mean [join $beyond {, }]"
+  return [list $outside $beyond [slice_clock_error]]
+}
+
+# Tree balanced after the spread
+# The spread and its slew step raised the mean of all registers by 32 ps at SS and left 12 of 13 port
+# groups outside their window, the slices 12.6 ps early and the enable flop 45.4 ps early at FF, with
+# nothing measured after them (run cluster-route-8). The leaves and the builder's chains are set again,
+# then in each round the port groups and the enable flop at SS and FF and the slice chain, the slews,
+# legalization and the figures, until the figures lie within their windows or a round changes no chain.
+match_leaf_stages
+trim_builder_chains
+time_clock_tree
+set balance_groups $port_groups
+dict set balance_groups enable_flop [list $enable_clock]
+set chains [concat $hung [list $enable_chain]]
+set grouped {}
+dict for {group pins} $balance_groups {
+  foreach pin $pins {
+    dict set grouped [[$pin getInst] getName] 1
+  }
+}
+set off_groups {}
+foreach name $port_registers {
+  if { ![dict exists $grouped $name] } {
+    lappend off_groups $name
+  }
+}
+for { set round 0 } { $round < 3 } { incr round } {
+  set stages [lmap entry $chains { llength [lindex $entry 6] }]
+  set leaf_stages [delay_early_leaves $off_groups]
+  if { $leaf_stages > 0 } {
+    time_clock_tree
+  }
+  set chains [balance_port_groups $chains $balance_groups]
+  set slice_stages [retune_slice_chain $slice_clock_window_ps]
+  if { $slice_stages != 0 } {
+    time_clock_tree
+  }
+  fix_clock_slews $clock_slew_limit_ss
+  hold_firm_cells $firm_cells
+  detailed_placement
+  set moved [unstack_clock_drivers [lmap entry $firm_cells { lindex $entry 0 }] 3.0]
+  if { [llength $moved] > 0 } {
+    detailed_placement
+    foreach name $moved {
+      lappend firm_cells [list $name {}]
+    }
+  }
+  puts "Clock: balance round $round, [llength $moved] clock drivers moved off a stack"
+  time_clock_tree
+  lassign [report_clock_balance $chains $balance_groups] outside beyond slice_error
+  if { [llength $outside] == 0 && [llength $beyond] == 0 && abs($slice_error) <= $slice_clock_window_ps } {
+    break
+  }
+  if { $stages eq [lmap entry $chains { llength [lindex $entry 6] }] && $slice_stages == 0 && $leaf_stages == 0 } {
+    puts "Clock: balance round $round changed no chain"
+    break
+  }
+}
+foreach name $outside {
+  puts "Clock: $name left outside its $port_group_window_ps ps window"
+}
+if { abs($slice_error) > $slice_clock_window_ps } {
+  puts [format "Clock: slice pins left %+.1f ps from their target, outside the %d ps window" $slice_error \
+    $slice_clock_window_ps]
+}
+
+report_rail_stacks Clock $spread_drivers
 puts "Clock: tree placed"
 
 # Port budgets from the built tree
@@ -1713,6 +1819,14 @@ report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -d
   > $reports/cts_before_repair_hold.rpt
 write_db $out/cts_tree.odb
 
+# A port register beyond the limit fails sign-off whatever the repair does, so the stage stops here with the
+# tree's database written. Groups, the enable flop and the slices outside their windows go on to repair,
+# which times them as they stand: a chain stage, about 27 ps at SS for the groups and 32 ps for the slices,
+# is coarser than those windows and than the gap between a group's errors at SS and FF.
+if { [llength $beyond] > 0 } {
+  error [format "clock tree: %d port registers beyond %.1f ps of the mean" [llength $beyond] $port_register_limit_ps]
+}
+
 # Repair at both corners
 # Setup repair works on the worst paths of each endpoint group only (-repair_tns 20): with every violating
 # endpoint it ran for over 15 minutes on 750 endpoints without a pass, and routing repairs again.
@@ -1721,14 +1835,14 @@ repair_timing -setup -setup_margin 0 -repair_tns 20
 repair_timing -hold -hold_margin $hold_margin_ps
 
 # Spread drivers and test control buffers held
+# They leave the stage FIRM, and the routing stage holds them through its own legalizations.
 hold_firm_cells $firm_cells
 detailed_placement
-foreach entry $firm_cells {
-  set inst [$block findInst [lindex $entry 0]]
-  if { $inst ne "NULL" } {
-    $inst setPlacementStatus PLACED
-  }
+set moved [unstack_clock_drivers [lmap entry $firm_cells { lindex $entry 0 }] 3.0]
+if { [llength $moved] > 0 } {
+  detailed_placement
 }
+puts "Clock: [llength $moved] clock drivers moved off a stack after the repair"
 set over_straps 0
 foreach port [list $scan_enable_port $test_mode_port] {
   foreach inst [$block getInsts] {
@@ -1753,6 +1867,10 @@ report_clock_skew -hold -digits 1 >> $reports/cts_clock.rpt
 report_clock_latency -digits 1 >> $reports/cts_clock.rpt
 report_utilization $reports/cts_utilization.rpt
 report_vt_mix $reports/cts_vt.rpt
+
+# Clock figures after the repair
+report_clock_balance $chains $balance_groups
+report_rail_stacks Clock $spread_drivers
 
 set hold_buffers 0
 foreach inst [$block getInsts] {
