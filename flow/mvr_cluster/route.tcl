@@ -27,6 +27,38 @@ set_dont_use $dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
 
+# Held cells
+# The clock stage hands over its spread clock drivers and its test control tree buffers FIRM, and they stay
+# so through both legalizations here, which could otherwise push a driver back into a clump or a buffer onto
+# a strap. A held cell that repair resizes takes a free site afresh, a test control buffer clear of the straps.
+set block [ord::get_db_block]
+set held {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] } {
+    dict set held [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+}
+puts "Route: [dict size $held] held cells"
+set strap_spans [strap_spans 0.1]
+proc hold_resized_cells { held strap_spans } {
+  global scan_enable_port test_mode_port
+  set block [ord::get_db_block]
+  set cells {}
+  dict for {name entry} $held {
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" || [[$inst getMaster] getName] eq [lindex $entry 0] } {
+      continue
+    }
+    set avoid {}
+    if { [string match ${scan_enable_port}_tree_*_buf $name] || [string match ${test_mode_port}_tree_*_buf $name] } {
+      set avoid $strap_spans
+    }
+    lappend cells [list $name $avoid]
+  }
+  hold_firm_cells $cells
+  puts "Route: [llength $cells] held cells resized and held again"
+}
+
 # First repair on placement estimates
 # With the router following the repair incrementally, OpenROAD crashed (signal 11) in detailed_placement
 # (addDirtyNet) and, started before repair, in its buffer removal (GlobalRouter::removeNet), runs
@@ -41,6 +73,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 50
 # Hold is repaired on the clock stage's estimate with its margin. With 30 ps the repair set out to buffer
 # 9,859 endpoints that were met (run cluster-groute-5); the ECO stage repairs on extraction what is left.
 repair_timing -hold -hold_margin $hold_margin_ps
+hold_resized_cells $held $strap_spans
 detailed_placement
 
 # Global route
@@ -69,6 +102,7 @@ set cells_before [llength [[ord::get_db_block] getInsts]]
 repair_design -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin 10 -repair_tns 50
 repair_timing -hold -hold_margin $hold_margin_ps
+hold_resized_cells $held $strap_spans
 detailed_placement
 puts "Route: [expr { [llength [[ord::get_db_block] getInsts]] - $cells_before }] cells added in repair on global-route parasitics"
 
@@ -88,5 +122,47 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "Route: $hold_buffers hold buffers after global-route repair"
+
+# Held cells after the stage
+set firm 0
+set moved 0
+set resized 0
+set over_straps 0
+set drivers {}
+dict for {name entry} $held {
+  lassign $entry master x y
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    continue
+  }
+  if { [$inst getPlacementStatus] eq "FIRM" } {
+    incr firm
+  }
+  if { [$inst getLocation] ne [list $x $y] } {
+    incr moved
+  }
+  if { [[$inst getMaster] getName] ne $master } {
+    incr resized
+  }
+  if { [string match ${scan_enable_port}_tree_*_buf $name] || [string match ${test_mode_port}_tree_*_buf $name] } {
+    if { [span_hit $strap_spans [[$inst getBBox] xMin] [[$inst getBBox] xMax]] } {
+      incr over_straps
+    }
+  } elseif { [clock_driver_size $inst] > 0 } {
+    lappend drivers $name
+  }
+}
+puts "Route: $firm of [dict size $held] held cells FIRM, $moved moved, $resized resized"
+puts "Route: $over_straps test control tree buffers on a strap or its margin"
+report_rail_stacks Route $drivers
+
+# The ECO stage locks every cell that it leaves unchanged and legalizes the rest, so the held cells go back to
+# PLACED, where one that it resizes can move
+dict for {name entry} $held {
+  set inst [$block findInst $name]
+  if { $inst ne "NULL" } {
+    $inst setPlacementStatus PLACED
+  }
+}
 write_guides $out/route.guide
 write_db $out/groute.odb
