@@ -604,6 +604,36 @@ VDD drop on their two rails, against about 4 mV on the next rail (run cluster-si
 runs once more after the move, and the test control tree buffers are held clear of the M5 straps in
 the same way.
 
+The move and that slew step raised the registers' mean by 32 ps at SS, and left 12 of the 13 port
+groups more than 5 ps off the mean, the slices 12.6 ps early and the enable flop 45 ps early at FF
+(run cluster-route-8). The tree is therefore balanced once more after them. First, where most
+registers of one of the builder's trees stand behind a split of the slew step, its other leaves are
+split too, since a leaf left out is a stage early. ``bc_west_last`` stood at -73.9 ps from the mean
+for that reason, on one of four such leaves of the ``bc_west`` registers' gate. The builder's chains
+are then trimmed to the median a third time. After that, in at most three rounds:
+
+- port registers off the groups (behind inferred gates, such as the crossbar's vertex registers on
+  gate copies) that stand more than a stage early are moved behind delay stages of their own on
+  their leaf,
+- each port group and the enable flop take the stage count that makes the larger of their errors at
+  SS and FF least, and the slice chain is set again,
+- the slew step and legalization run, and the stage prints each group's error at SS and FF, the
+  port registers' range at both corners and the slice pins against their target.
+
+The rounds end when every figure lies within its window or a round changes no chain. A port register
+more than 46.9 ps from the mean at SS or FF stops the stage once the tree's database is written,
+because repair cannot move it. A group, the enable flop or the slices outside their windows go on,
+since a chain stage (about 27 ps at SS for a group, 32 ps for the slices) is coarser than those
+windows and than the gap between a group's errors at SS and FF.
+
+After each legalization the flow counts the clock drivers of BUFx12f and up that share a rail with a
+BUFx16f or larger clock driver whose centre is less than 3 um away in x, in the same row or the next.
+The spread grid's rows stand four apart, so its own pitch is not counted. Such a driver that is not
+held moves to the nearest free site clear of those rails. The spread drivers and the test control
+buffers leave the clock stage FIRM and stay so through both legalizations of the routing stage, which
+counts them again at its end and then returns them to PLACED, since the ECO stage locks every cell
+that it does not change.
+
 The clock stage times each step on placement estimates with the clock wires taken as M5, and the
 routing stage keeps the clock nets on the same estimates, because these follow sign-off's
 extracted clock arrivals closely and a global route does not (runs cluster-clock-5 and
@@ -626,7 +656,9 @@ then gives the guides of detailed routing.
    * - view-port groups, below the crossbar root gate
      - as the west groups
    * - crossbar gate's enable flop
-     - the mean within 5 ps at SS
+     - the mean within 5 ps at SS, then the least larger error at SS and FF after the spread
+   * - port registers off the groups
+     - their leaf, with delay stages of their own where they stand more than a stage early
 
 Runs cluster-clock-7 and cluster-clock-8 give each branch's arrivals and the clock slew on the
 built tree.
