@@ -459,6 +459,16 @@ macros. The records below the table give the cause and the fix.
      - not run
      - not run
      - not measured
+   * - cluster-route-8 (cluster_route_8.rst)
+     - 6d9f8cb
+     - mvr_cluster
+     - detailed routing by ``make``; lost with the machine in the ECO stage's global routing
+     - -64.0 (ECO stage's extraction)
+     - -6,559
+     - -60.8 (FF)
+     - 0
+     - 2 router markers at a strap stack
+     - not measured
    * - flat-timing-5 (flat_timing_5.rst)
      - 41574e3
      - both
@@ -510,3 +520,4 @@ Records
    cluster_route_7
    eco_hold_1
    flat_timing_5
+   cluster_route_8
