@@ -7,9 +7,13 @@ edge and drives the four per-view setup queues from its east edge. Its ports and
 are specified in the interface document (Muscovite-MVR interface), and its floorplan, clocking and
 power grid in the specification (Muscovite-MVR specification).
 
-The cluster is not signed off. Its latest routed database is run cluster-route-6 (commit e49fe92),
-at the freeze outline on the signed-off slice, read by sign-off run cluster-signoff-8 with some of
-its checks before the ECO stage. Figures from older runs are marked with their run.
+The cluster is not signed off. Its latest complete run is cluster-route-7 (commit 3995732), built
+by ``make`` from its floorplan through the ECO stage on the signed-off slice and read whole by
+sign-off run cluster-signoff-10, with the project's own checks beside it (run project-checks-2).
+Sign-off fails at drc and lvs, and slack, clocks and the static drop are open (section "Open
+items"). Flat timing of both levels was taken again on its netlists at commit 41574e3 (run
+flat-timing-5). The next run, cluster-route-8, was lost in its ECO stage when the machine was
+replaced, so it has no sign-off run. Figures from older runs are marked with their run.
 
 Outline and slices
 ------------------
@@ -90,17 +94,14 @@ pins (``pg_pin``) at each corner's voltage, and every signal pin names them as i
    * - figure
      - value
      - source
-   * - peak power
-     - 341.9 mW
-     - run cluster-signoff-8 on cluster-route-6 (commit e49fe92), TT
    * - current per rail at 0.70 V
-     - 488 mA
-     - peak power over the supply voltage of the drop analysis
+     - 487 mA
+     - the peak power of section "Power" over the supply voltage of the drop analysis
    * - mean current per bump at peak
-     - 10.0 mA
+     - 9.9 mA
      - current per rail over its 49 bumps
    * - mean current per bump at 1.25 times peak
-     - 12.5 mA
+     - 12.4 mA
      - the load of the IR limit
 
 The per-bump figure is a mean. A bump over the spine carries more than one at the outline's edge,
@@ -125,26 +126,28 @@ Power
    * - peak: all eight slices expanding unculled four-view meshlets
      - see total
      - see total
-     - 341.9 mW
-     - cluster-signoff-8 on cluster-route-6, TT
+     - 341 mW
+     - cluster-signoff-10 on cluster-route-7, the drop analysis's total
    * - sustained: the workload's load window (5,829 to 9,670 ns)
-     - 69.78 mW
-     - 89.52 mW
-     - 159.30 mW
-     - ``make idle-ratio`` on cluster-route-5 (project-checks-1), SS
+     - 67.14 mW
+     - 89.52 mW (cluster-route-5)
+     - 159.30 mW (cluster-route-5)
+     - ``make idle-ratio`` on cluster-route-7 (project-checks-2), SS
    * - idle: clock running, no meshlets
-     - 8.18 mW
-     - 5.16 mW
-     - 13.34 mW
-     - ``make idle-ratio`` on cluster-route-5 (project-checks-1), SS
+     - 8.27 mW
+     - 5.16 mW (cluster-route-5)
+     - 13.34 mW (cluster-route-5)
+     - ``make idle-ratio`` on cluster-route-7 (project-checks-2), SS
 
 For the peak, each slice copy counts at the power of its own run over a window in which it expands,
 so all eight count as expanding at once, and the top's logic is taken over the workload's load
 window (specification, section "Power grid"). The sustained figure is the mean over that window, in which
 not every slice expands at once. The idle ratio is taken over standard cells alone, against the
-specification's 15%. Every SRAM figure rests on the macros' typical-only abstract model and the
-specification's estimates of SRAM power, so it is an estimate. All rows will change with the next
-routed cluster. The slice's own power is in the record of run slice-route-6.
+specification's 15%. The record of run cluster-route-7 gives only the standard cells, so the SRAM
+figures and the totals are still those of run cluster-route-5 (project-checks-1). Every SRAM figure
+rests on the macros' typical-only abstract model and the specification's estimates of SRAM power,
+so it is an estimate. All rows will change with the next routed cluster. The slice's own power is
+in the record of run slice-route-6.
 
 Clocks
 ------
@@ -169,10 +172,14 @@ Clocks
      - asynchronous to ``clk_geo``
 
 Timing runs with 5% on-chip variation (derates 0.95 and 1.05). The cluster's port budgets count
-from the mean clock arrival at its port registers, which must lie within 47 ps of that mean at
-every corner (not yet met, see section "Open items"). The GPU top must therefore clock the
-mesh-shader buffer's and the setup queues' registers at the cluster's insertion delay below, or the
-difference comes out of the budgets in section "Port budgets".
+from the mean clock arrival of the top's own registers, not the slices', so the insertion delay
+cancels. Sign-off realises that mean as a reference register, the top's register whose clock
+arrives nearest it, and counts setup from that register's late arrival and hold from its early one.
+The hand-off SDC names the same register. The port registers of ``in_*`` at the west end and of
+``vp*`` at the east end must lie within 47 ps of the mean at every corner and in every mode (not
+yet met, see section "Open items"). The GPU top must therefore clock the mesh-shader buffer's and
+the setup queues' registers at the reference register's arrival below, or the difference comes out
+of the budgets in section "Port budgets".
 
 .. list-table:: Insertion delay from the clock pin (ps)
    :header-rows: 1
@@ -187,16 +194,27 @@ difference comes out of the budgets in section "Port budgets".
      - 230.8 to 345.4
      - 179.1 to 278.8
      - slice-route-6, the views of commit de4ead6
-   * - ``mvr_cluster``, mean arrival at the port registers
-     - 1,200
-     - 880
-     - 698
-     - cluster-signoff-8 on cluster-route-6, extracted
+   * - ``mvr_cluster``, mean arrival of the top's registers
+     - 1,029.9
+     - not recorded
+     - 600.5
+     - flat-timing-5 on cluster-route-7, extracted, as cluster-signoff-10 reads it
+   * - ``mvr_cluster``, reference register, early to late
+     - 957.7 to 1,102.2
+     - not recorded
+     - 557.7 to 643.3
+     - flat-timing-5 on cluster-route-7, as above
 
 The slice figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its Liberty
-views, rise and fall. The cluster figure is not final: run cluster-route-6 carries a chain of nine
-buffers behind the crossbar's root gate, which the clock stage no longer builds, and without which
-the mean at SS came out 157 ps earlier on the same placement (run cluster-clock-9).
+views, rise and fall. The cluster's mean is sign-off's own measure, the midpoint of early and late
+arrival. No cluster arrival at TT is recorded for run cluster-route-7. The last one is a mean of
+880 ps at the port registers of run cluster-route-6 (sign-off run cluster-signoff-8), on a tree
+with a chain of nine buffers behind the crossbar's root gate that the clock stage no longer builds.
+
+The cluster figures are not final. The clock stage now follows the clock plan of runs
+cluster-clock-10 and -11, whose registers' mean late arrival at SS came out 94 ps earlier than that
+of run cluster-route-7's clock stage on the same placement (run cluster-clock-10). No run with that
+plan has reached sign-off.
 
 The cluster's Liberty views take hold checks at a 60 ps edge at ``clk_geo`` and ``tck``, the clock
 pin slew limit, and setup checks and clock-to-output arcs at an ideal edge, as the slice's views do.
@@ -223,8 +241,9 @@ since the cluster's SDC sets the hold of both aside.
 Port budgets
 ------------
 
-Delays are outside the cluster, from the mean clock arrival at its port registers, as written in
-the cluster's SDC for each mode. Every input is driven by a ``BUFx4_ASAP7_75t_R``.
+Delays are outside the cluster and count from the clock arrival at the reference register of their
+clock (section "Clocks"), as written in the cluster's SDC for each mode. Every input is driven by a
+``BUFx4_ASAP7_75t_R``.
 
 .. list-table::
    :header-rows: 1
@@ -326,11 +345,11 @@ when its length is odd. The TAP's flops and every synchronizer are outside the c
    * - 6 in the top
      - ``scan_in[32]`` to ``scan_in[37]``, ``scan_out`` alike
      - 1,401 to 1,402
-     - cluster-route-5
+     - cluster-route-7
 
 A full load takes as many shift cycles as the longest chain, 1,402 cycles or 14.02 us at 10 ns.
-``make scan-sim`` shifted every chain of the final netlists of cluster-route-5 and slice-route-6
-(run project-checks-1).
+``make scan-sim`` shifted every chain of the final netlists of cluster-route-7 and slice-route-6
+(run project-checks-2).
 
 The TAP's instructions and data registers are given in the Muscovite-MVR interface, section
 "Test access port", and the rules of a BIST run in its section "Memory BIST". There is no
@@ -348,28 +367,49 @@ compares settle and raise done. Done rises 2,570 ``clk_geo`` cycles after busy (
 controller's RTL and read in an RTL simulation of the BIST bench of commit 6fe818c with a probe on
 the controller's busy and done. That simulation saw 123 ``tck`` cycles from the start bit's
 Update-DR to the synchronized done in the TAP. ``make bist-sim`` passed on the final netlists of
-cluster-route-5 and slice-route-6, clean and with one macro faulted (run project-checks-1).
+cluster-route-7 and slice-route-6, clean and with one macro faulted (run project-checks-2).
 
 Open items
 ----------
 
-Every open item stands with its figure in ``signoff/pending``. The figures of the runs named
-below are in the records of runs cluster-route-6 (sign-off run cluster-signoff-8) and
-project-checks-1 (run flat-timing-3).
+Every open item stands with its figure in ``signoff/pending``. The cluster's items come from
+sign-off run cluster-signoff-10 on run cluster-route-7 (commit 3995732), and flat timing's from run
+flat-timing-5 (commit 41574e3) on the final netlists of slice-route-6 and cluster-route-7.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - run, commit
-   * - setup and hold, routed before the ECO stage
-     - cluster-signoff-8 on cluster-route-6, e49fe92
-   * - port registers
-     - cluster-signoff-8
+     - figure
+     - run
+   * - setup at SS, func and bist
+     - -51.4 ps on 603 endpoints in func (TNS -6.36 ns) and 565 in bist, the view ports' ready
+       inputs into the crossbar's skids
+     - cluster-signoff-10
+   * - hold
+     - -2.9 ps at SS, -4.4 at TT and -9.9 at FF (346 endpoints), the slices' outputs into the
+       crossbar's vertex store
+     - cluster-signoff-10
+   * - port registers from the mean
+     - 92.4 ps at SS, 67.1 at TT and 60.6 at FF (139, 132 and 149 of 1,780 port registers beyond
+       in func)
+     - cluster-signoff-10
    * - static drop at peak, VDD
-     - cluster-signoff-8
-   * - flat timing across both levels
-     - flat-timing-3 on slice-route-6 and cluster-route-5, 6ac31c5
-
-Routing passes on cluster-route-6, and lvs passes on its database with the end zones' rows filled
-(run cluster-signoff-9); drc has not been run on it.
+     - 1.71% at the crossbar's stacked clock root buffers (``clkbuf_0__29911_``), against the
+       cluster's 1.6% share, with VSS at 1.52%
+     - cluster-signoff-10
+   * - routing
+     - 3 router shorts on M3 at strap stacks, left in the ECO stage
+     - cluster-route-7, the stage's own report
+   * - lvs
+     - 2 shorts at those markers
+     - cluster-signoff-10
+   * - drc
+     - 1 M3.W.1 at one of those markers
+     - cluster-signoff-10
+   * - flat timing, setup at SS in func and bist
+     - the path and figure of the top's own setup above
+     - flat-timing-5
+   * - flat timing, hold in every mode
+     - -0.7 ps at SS (1 endpoint) and -6.6 ps at FF (11 endpoints), register to register in the top
+     - flat-timing-5
