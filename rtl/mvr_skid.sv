@@ -51,7 +51,9 @@ module mvr_skid #(
     if (main_load) begin
       out_data[PAYLOAD_BITS-1:0] <= main_next[PAYLOAD_BITS-1:0];
     end
-    if (accept && !main_free) begin
+    // Loaded on every accepted beat to keep out_ready out of the enable. It is read only while
+    // spare_valid is set, and that is set only in a cycle that loads it.
+    if (accept) begin
       spare_data <= in_data;
     end
   end
