@@ -34,10 +34,21 @@ module mvr_order_queue #(
   logic [COUNT_BITS-1:0] pending;
   logic [COUNT_BITS-1:0] retired;
 
+  logic [COUNT_BITS-1:0] count_up;
+  logic [COUNT_BITS-1:0] count_down;
   logic [COUNT_BITS-1:0] count_held;
   logic [COUNT_BITS-1:0] count_next;
+  logic                  room_next;
+  logic                  occupied_next;
+  logic [COUNT_BITS-1:0] pending_up;
+  logic [COUNT_BITS-1:0] pending_down;
   logic [COUNT_BITS-1:0] pending_held;
-  logic [COUNT_BITS-1:0] retired_held;
+  logic [COUNT_BITS-1:0] pending_next;
+  logic [COUNT_BITS-1:0] retired_up;
+  logic [COUNT_BITS-1:0] retired_down;
+  logic [COUNT_BITS-1:0] retired_next;
+  logic                  retired_some;
+  logic                  retired_more;
   logic [NUM_SLICES-1:0] vertex_slice_held;
   logic [NUM_SLICES-1:0] vertex_slice_moved;
   logic [NUM_SLICES-1:0] triangle_slice_held;
@@ -50,12 +61,63 @@ module mvr_order_queue #(
     return NUM_SLICES'(1) << slice;
   endfunction
 
-  // Both possible next heads are formed from registers, so the grant's late advance signals
-  // only pick one of them.
-  assign pending_held = pending + COUNT_BITS'(push);
-  assign retired_held = retired + COUNT_BITS'(vertex_retire);
-  assign count_held   = count + COUNT_BITS'(push);
-  assign count_next   = count_held - COUNT_BITS'(triangle_advance);
+  // Both possible next heads, and every possible next count with its flags, are formed from
+  // registers, so the late push, advance and retire signals only pick one of them.
+  assign count_up     = count + 1'b1;
+  assign count_down   = count - 1'b1;
+  assign pending_up   = pending + 1'b1;
+  assign pending_down = pending - 1'b1;
+  assign retired_up   = retired + 1'b1;
+  assign retired_down = retired - 1'b1;
+
+  assign count_held   = push ? count_up : count;
+  assign pending_held = push ? pending_up : pending;
+
+  // Next count, room and occupancy
+  always_comb begin
+    case ({push, triangle_advance})
+      2'b10: begin
+        count_next    = count_up;
+        room_next     = count_up < COUNT_BITS'(DEPTH);
+        occupied_next = count_up != '0;
+      end
+      2'b01: begin
+        count_next    = count_down;
+        room_next     = count_down < COUNT_BITS'(DEPTH);
+        occupied_next = count_down != '0;
+      end
+      default: begin
+        count_next    = count;
+        room_next     = count < COUNT_BITS'(DEPTH);
+        occupied_next = count != '0;
+      end
+    endcase
+  end
+
+  // Next pending count
+  always_comb begin
+    case ({push, vertex_advance})
+      2'b10:   pending_next = pending_up;
+      2'b01:   pending_next = pending_down;
+      default: pending_next = pending;
+    endcase
+  end
+
+  // Next retired count and the triangle head's valid flags
+  always_comb begin
+    case ({vertex_retire, triangle_advance})
+      2'b10:   retired_next = retired_up;
+      2'b01:   retired_next = retired_down;
+      default: retired_next = retired;
+    endcase
+    if (vertex_retire) begin
+      retired_some = retired_up != '0;
+      retired_more = retired_up > COUNT_BITS'(1);
+    end else begin
+      retired_some = retired != '0;
+      retired_more = retired > COUNT_BITS'(1);
+    end
+  end
 
   assign vertex_slice_held    = slice_at(vertex_index) & {NUM_SLICES{pending_held != '0}};
   assign vertex_slice_moved   = slice_at(vertex_index + 1'b1) & {NUM_SLICES{pending_held > COUNT_BITS'(1)}};
@@ -81,10 +143,10 @@ module mvr_order_queue #(
       vertex_index <= vertex_index + INDEX_BITS'(vertex_advance);
       head         <= head + INDEX_BITS'(triangle_advance);
       count        <= count_next;
-      pending      <= pending_held - COUNT_BITS'(vertex_advance);
-      retired      <= retired_held - COUNT_BITS'(triangle_advance);
-      room         <= count_next < COUNT_BITS'(DEPTH);
-      occupied     <= count_next != '0;
+      pending      <= pending_next;
+      retired      <= retired_next;
+      room         <= room_next;
+      occupied     <= occupied_next;
       if (vertex_advance) begin
         vertex_valid <= pending_held > COUNT_BITS'(1);
         vertex_slice <= vertex_slice_moved;
@@ -93,10 +155,10 @@ module mvr_order_queue #(
         vertex_slice <= vertex_slice_held;
       end
       if (triangle_advance) begin
-        triangle_valid <= retired_held > COUNT_BITS'(1);
+        triangle_valid <= retired_more;
         triangle_slice <= triangle_slice_moved;
       end else begin
-        triangle_valid <= retired_held != '0;
+        triangle_valid <= retired_some;
         triangle_slice <= triangle_slice_held;
       end
     end
