@@ -259,8 +259,13 @@ port, in input order. The vertex channel reads it through its own pointer. An en
 until the port's triangle channel has retired its meshlet, and the triangle channel may serve
 an entry only once the vertex channel has retired it (design review R3). The heads of both
 channels are kept decoded in flops, so the 8-way grant and the select of each port start from
-registers and close in one cycle (the requirements' fixed latencies). The port registers have a
-two-entry skid, so ``vp*_ready`` only feeds flops.
+registers and close in one cycle (the requirements' fixed latencies). Each count of the queue
+(entries, pending and retired) has its next value and flags formed from its register for every
+case, so the late push, advance and retire signals only select among them. With the retired count
+added and compared after them, setup failed at SS (sign-off run cluster-signoff-10 on run
+cluster-route-7). The port registers have a two-entry skid, so ``vp*_ready`` only feeds flops.
+The skid's spare register loads on every accepted beat, since it is read only while it holds a
+beat, which keeps ``vp*_ready`` off its enable. That enable had failed setup at SS in the same run.
 
 Eight entries suffice for the rate. With the largest meshlets a queue fills only when every
 slice holds a meshlet for its port, and the distributor stalls before it assigns a meshlet
