@@ -266,6 +266,9 @@ added and compared after them, setup failed at SS (sign-off run cluster-signoff-
 cluster-route-7). The port registers have a two-entry skid, so ``vp*_ready`` only feeds flops.
 The skid's spare register loads on every accepted beat, since it is read only while it holds a
 beat, which keeps ``vp*_ready`` off its enable. That enable had failed setup at SS in the same run.
+Synthesis keeps the output skids' spare registers ungated, as it does the registers whose enables
+come from the ports, because they are port registers that the clock plan balances ungated with their
+port groups.
 
 Eight entries suffice for the rate. With the largest meshlets a queue fills only when every
 slice holds a meshlet for its port, and the distributor stalls before it assigns a meshlet

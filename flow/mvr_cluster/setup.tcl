@@ -24,8 +24,9 @@ set clock_period_ps 938
 set clock_gate_cell ICGx1_ASAP7_75t_R
 set clock_gate_min_flops 4
 # Enables that come from ports through logic alone are not gated (the specification's crossbar section: vp*_ready
-# only feeds flops)
-set clock_gate_free_ports {in_valid in_last vp*_vtx_ready vp*_tri_ready}
+# only feeds flops). The output skids' spare registers stay ungated too, through their accept wires: they are
+# port registers, which the clock plan balances ungated with their port groups.
+set clock_gate_free_ports {in_valid in_last vp*_vtx_ready vp*_tri_ready *.u_vertex_out.accept *.u_triangle_out.accept}
 set test_mode_port test_mode
 
 # Scan, the top's own six chains after the slices' 32
