@@ -15,19 +15,21 @@ with their five SRAMs each, the spine between the two rows, M4 to M7. The routed
 in `runs/mvr_slice_final.png`.
 
 **The design is not signed off.** The slice is: its whole sign-off run ends SIGNOFF PASS with 28
-checks (run slice-signoff-10 on run slice-route-6, commit de4ead6). The cluster was built by
-`make` from its floorplan through the ECO stage on that slice (run cluster-route-7), and its whole
-sign-off run cluster-signoff-10 fails (drc and lvs): setup at SS -51.4 ps on the view ports' input paths,
-hold -9.9 ps at FF, the port registers' spread, the VDD drop at the crossbar's stacked clock root
-buffers, and three router shorts at strap stacks (routing, lvs and drc) are open
+checks (run slice-signoff-10 on run slice-route-6, commit de4ead6). The latest complete cluster run
+is cluster-route-7, built by `make` from its floorplan through the ECO stage on that slice. Its whole
+sign-off run cluster-signoff-10 fails (drc and lvs): setup at SS -51.4 ps on the view ports' input
+paths, hold -9.9 ps at FF, the port registers' spread, the VDD drop at the crossbar's stacked clock
+root buffers, and three router shorts at strap stacks (routing, lvs and drc) are open
 (`runs/cluster_route_7.rst`). Flat timing across both levels is open too. Every open item stands
-with its figure in `signoff/pending`. No release run has been made.
+with its figure in `signoff/pending`. No release run has been made. The next run, cluster-route-8,
+was lost in its ECO stage with the machine it ran on (`runs/cluster_route_8.rst`).
 
-`make` does not rebuild run cluster-route-7 at this commit: the clock stage now follows the clock
-plan of runs cluster-clock-10 and -11 (no register delay stage, port groups split at gaps, clock
-driver clumps spread, test control buffers held clear of the straps) and the detailed router runs
-sixteen iterations, so `make` rebuilds the cluster from its clock stage, and that version has been
-taken through global routing only.
+`make` does not rebuild run cluster-route-7 at this commit. Since then the view ports' skids and
+order queues have changed in RTL for setup at the ports (specification, crossbar section), the clock
+stage builds the clock plan of runs cluster-clock-10 and -11 and balances the tree once more after
+its clump spread (specification, clocking section), the routing stage holds the spread drivers, the
+detailed router runs sixteen iterations and the ECO stage repairs hold to 20 ps. `make` therefore
+rebuilds the cluster from its synthesis, and that version has not yet been routed.
 
 ## Targets and measured results
 
@@ -51,7 +53,7 @@ taken through global routing only.
 | cluster static IR drop at peak | at most 1.6% per rail | VDD 1.71% at the crossbar's stacked clock root buffers (`clkbuf_0__29911_`, (535.3, 207.6) um); VSS 1.52% | 3995732, cluster-signoff-10 |
 | cluster power at peak | | 341 mW (the drop analysis's total) | 3995732, cluster-signoff-10 |
 | static IR drop at 1.25 times peak, both levels | at most 3% per rail | 1.58% per rail: the slice's 0.44% and the cluster's 1.14% at a slice copy's pins; 2.68% and 2.71% with the cluster's worst | 6ac31c5, slice-signoff-10 and cluster-signoff-7, project-checks-1 (`make ir-maps`) |
-| flat timing across both levels | met at SS and FF in every mode | setup -29.1 ps at SS in func and bist; hold -30.3 ps at SS and -18.1 at FF in every mode, in the top (top alone -2.9 and -9.9); inside the slice copies setup +12.0 ps, hold +7.4 ps at FF | 3995732, slice-route-6 and cluster-route-7, flat-timing-4 |
+| flat timing across both levels | met at SS and FF in every mode | setup -51.4 ps at SS in func and bist (603 endpoints), the top's own worst path; hold -0.7 ps at SS and -6.6 at FF in every mode, register to register in the top (top alone -2.9 and -9.9); inside the slice copies hold +7.4 ps at FF | 41574e3, slice-route-6 and cluster-route-7, flat-timing-5 |
 | idle standard-cell power | at most 15% of full load | 12.32% (8.27 of 67.14 mW) | 3995732, cluster-route-7, project-checks-2 |
 | memory BIST on all 40 macros through the TAP | passes on the final netlist | passes on the netlists of cluster-route-7 and slice-route-6, clean and with slice 3's macro 2 faulted | 3995732, project-checks-2 |
 | scan shift through every chain | all chains shift | slice 4 chains, cluster 38 chains (up to 1,402 flops) pass on the netlists of cluster-route-7 and slice-route-6 | 3995732, project-checks-2 |
@@ -60,8 +62,10 @@ taken through global routing only.
 ## RTL freeze
 
 The RTL is frozen at commit dc833ed. After freeze an RTL change needs a reason from a report, a
-review or a failing test; one has been made, the broadcast copy for each half of the spine
-(commit 3ddb953, design review L1). The freeze outlines are 167.35 x 125.28 um for the slice and
+review or a failing test. Two have been made: the broadcast copy for each half of the spine
+(commit 3ddb953, design review L1), and the view ports' skid spare enable and order queue counts
+(commits fcda8af and 2f61bcc, for setup at SS in sign-off run cluster-signoff-10), each proven
+equal to the logic it replaced at its outputs. The freeze outlines are 167.35 x 125.28 um for the slice and
 705.24 x 352.62 um for the cluster, as the specification's floorplan section derives them.
 
 ## Building
