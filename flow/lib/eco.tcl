@@ -32,6 +32,18 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
   lappend extracted_endpoints [get_full_name [get_property $path endpoint]]
 }
 puts "ECO: [llength $extracted_endpoints] endpoints inside the hold margin on extracted parasitics"
+if { [info exists input_hold_margin_ps] } {
+  set added 0
+  foreach path [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $input_hold_margin_ps] {
+    set name [get_full_name [get_property $path endpoint]]
+    if { [lsearch -exact $extracted_endpoints $name] < 0 } {
+      lappend extracted_endpoints $name
+      incr added
+    }
+  }
+  puts "ECO: $added more endpoints of input ports inside $input_hold_margin_ps ps"
+}
 
 # Registers on branch nets of the clock tree
 # The tree builder hung u_assemble.read_view[0] on a net that also drives nine leaf buffers, and its
