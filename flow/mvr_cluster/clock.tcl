@@ -133,6 +133,9 @@ proc retune_slice_chain { window_ps } {
   for { set index 0 } { $index < -$change } { incr index } {
     set tail [lindex $chain end]
     set stage [expr { [llength $chain] + 1 }]
+    while { [$block findInst slice_clock_chain_${stage}_buf] ne "NULL" || [$block findNet slice_clock_chain_$stage] ne "NULL" } {
+      incr stage
+    }
     set output [[$tail findITerm Y] getNet]
     set buffer [odb::dbInst_create $block [$tail getMaster] slice_clock_chain_${stage}_buf]
     $buffer setLocation {*}[$tail getLocation]

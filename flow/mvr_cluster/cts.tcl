@@ -631,7 +631,13 @@ proc trim_builder_chains { } {
     }
     for { set index 0 } { $index < -$count } { incr index } {
       set output [[$tail findITerm Y] getNet]
-      set name [$tail getName]_delay_$index
+      # A stage added by an earlier trim can stand apart from the chain after the spread and keep its name
+      set suffix $index
+      while { [$block findInst [$tail getName]_delay_${suffix}_buf] ne "NULL" ||
+              [$block findNet [$tail getName]_delay_$suffix] ne "NULL" } {
+        incr suffix
+      }
+      set name [$tail getName]_delay_$suffix
       set buffer [odb::dbInst_create $block [$tail getMaster] ${name}_buf]
       $buffer setLocation {*}[$tail getLocation]
       $buffer setPlacementStatus PLACED
