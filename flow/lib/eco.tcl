@@ -32,18 +32,22 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoi
   lappend extracted_endpoints [get_full_name [get_property $path endpoint]]
 }
 puts "ECO: [llength $extracted_endpoints] endpoints inside the hold margin on extracted parasitics"
-if { [info exists input_hold_margin_ps] } {
-  set added 0
-  foreach path [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 100000 -endpoint_path_count 1 \
-                  -slack_max $input_hold_margin_ps] {
-    set name [get_full_name [get_property $path endpoint]]
-    if { [lsearch -exact $extracted_endpoints $name] < 0 } {
-      lappend extracted_endpoints $name
-      incr added
-    }
+
+# Endpoints of the input ports' hold paths are listed within a wider margin, since this stage's
+# repair and reroute sharpen the input buffers' slews: bc_wake into u_ctrl.wake_sampled read +19.9 ps
+# at TT on the routed slice and -1.9 ps in sign-off after the stage (run slice-route-7), having lost
+# 17.9 ps the same way in run slice-route-6
+set input_hold_margin_ps 30
+set added 0
+foreach path [find_timing_paths -path_delay min -from [all_inputs] -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $input_hold_margin_ps] {
+  set name [get_full_name [get_property $path endpoint]]
+  if { [lsearch -exact $extracted_endpoints $name] < 0 } {
+    lappend extracted_endpoints $name
+    incr added
   }
-  puts "ECO: $added more endpoints of input ports inside $input_hold_margin_ps ps"
 }
+puts "ECO: $added more endpoints of input ports inside $input_hold_margin_ps ps"
 
 # Registers on branch nets of the clock tree
 # The tree builder hung u_assemble.read_view[0] on a net that also drives nine leaf buffers, and its

@@ -24,11 +24,5 @@ set hold_margin_ps 10
 # than flat timing loses at the boundary.
 set extracted_hold_margin_ps 16
 
-# Endpoints of the input ports' hold paths are listed within a wider margin, since the ECO stage's
-# repair and reroute sharpen the input buffers' slews: bc_wake into u_ctrl.wake_sampled read +19.9 ps
-# at TT on the routed slice and -1.9 ps in sign-off after the stage (run slice-route-7), having lost
-# 17.9 ps the same way in run slice-route-6
-set input_hold_margin_ps 30
-
 # Port budgets count from the mean arrival of all registers
 set clock_name clk_geo
