@@ -280,6 +280,75 @@ proc place_firm { inst x y { avoid {} } } {
   return 1
 }
 
+# Scan flops whose SE pin reaches into one of the spans
+proc scan_enable_pins_under { spans } {
+  set found {}
+  foreach inst [instances_of SDF*] {
+    set pin [[$inst findITerm SE] getBBox]
+    if { [span_hit $spans [$pin xMin] [$pin xMax]] } {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Scan enable pins off the strap stacks
+# A scan flop whose SE pin reaches into a span is flipped about its vertical axis where that clears the pin,
+# and otherwise held FIRM on the nearest free site where the pin is clear. Every cell that must not move is
+# LOCKED or FIXED beforehand. Returns the flops flipped or moved.
+proc clear_scan_enable_pins { stage spans } {
+  set flops [scan_enable_pins_under $spans]
+  set held {}
+  set moving {}
+  foreach inst $flops {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set pin [[$inst findITerm SE] getBBox]
+    set low [expr { [$box xMin] + [$box xMax] - [$pin xMax] }]
+    set high [expr { [$box xMin] + [$box xMax] - [$pin xMin] }]
+    if { [$master getSymmetryY] && [[$master getSite] getSymmetryY] && ![span_hit $spans $low $high] } {
+      # setOrient keeps the origin, not the outline
+      set location [$inst getLocation]
+      $inst setPlacementStatus PLACED
+      $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+      $inst setLocation {*}$location
+      $inst setPlacementStatus FIRM
+      lappend held $inst
+    } else {
+      lappend moving $inst
+    }
+  }
+  set flipped [llength $held]
+
+  foreach inst $moving {
+    $inst setPlacementStatus PLACED
+  }
+  collect_row_spans
+  set largest 0
+  set left 0
+  foreach inst $moving {
+    set master [$inst getMaster]
+    set pin [[$master findMTerm SE] getBBox]
+    set width [$master getWidth]
+    # The spans as the cell's outline meets them in its row's own orientation, which place_firm gives it
+    set avoid [lmap span $spans {
+      list [expr { [lindex $span 0] - [$pin xMax] + $width }] [expr { [lindex $span 1] - [$pin xMin] }]
+    }]
+    lassign [$inst getLocation] x y
+    if { [place_firm $inst $x $y $avoid] } {
+      lassign [$inst getLocation] new_x new_y
+      set largest [expr { max($largest, abs($new_x - $x) + abs($new_y - $y)) }]
+      lappend held $inst
+    } else {
+      $inst setPlacementStatus LOCKED
+      incr left
+    }
+  }
+  puts [format "%s: %d scan flops with their SE pin under a strap stack, %d flipped, %d moved (at most %.3f um), %d left" \
+    $stage [llength $flops] $flipped [expr { [llength $held] - $flipped }] [ord::dbu_to_microns $largest] $left]
+  return $held
+}
+
 # Holds each listed cell FIRM on the free site nearest to where it stands, its size perhaps changed
 proc hold_firm_cells { cells } {
   set block [ord::get_db_block]

@@ -209,6 +209,19 @@ foreach entry $unchanged {
     lappend locked $inst
   }
 }
+
+# Scan enable pins off the strap stacks
+# Four of the five markers left by detailed routing in runs cluster-route-7 and -8 were M3 shorts between
+# a strap's via stack and the net of a scan flop whose SE pin lay under the strap. The stack's M3 ends
+# 0.012 um inside the strap and 0.014 um from the M3 of a via on the pin, which needs 0.020 um at the
+# corner, so the pin keeps 0.008 um clear of the strap.
+set scan_enable_spans [strap_spans 0.008]
+set held_flops [clear_scan_enable_pins ECO $scan_enable_spans]
+set flop_places [dict create]
+foreach inst [instances_of SDF*] {
+  dict set flop_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+}
+
 detailed_placement
 set moved 0
 foreach inst [$block getInsts] {
@@ -217,10 +230,24 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: $moved cells new or resized, [llength $locked] held in place"
-foreach inst $locked {
+foreach inst [concat $locked $held_flops] {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# Scan enable pins after legalization
+set shifted 0
+dict for {name place} $flop_places {
+  set inst [$block findInst $name]
+  if { [list {*}[$inst getLocation] [$inst getOrient]] ne $place } {
+    incr shifted
+  }
+}
+set under [scan_enable_pins_under $scan_enable_spans]
+puts "ECO: $shifted scan flops moved in legalization, [llength $under] with their SE pin under a strap stack"
+if { [llength $under] > 0 } {
+  error "[llength $under] scan flops have their SE pin under a strap stack: [join [lmap inst [lrange $under 0 9] { $inst getName }] {, }]"
+}
 global_route -end_incremental -congestion_report_file $reports/eco_congestion_repair.rpt
 report_corner_slack $reports/eco_legalized.rpt $corners
 step_done "legalization"
