@@ -215,8 +215,131 @@ foreach entry $unchanged {
 # a strap's via stack and the net of a scan flop whose SE pin lay under the strap. The stack's M3 ends
 # 0.012 um inside the strap and 0.014 um from the M3 of a via on the pin, which needs 0.020 um at the
 # corner, so the pin keeps 0.008 um clear of the strap.
+proc scan_enable_pins_under { spans } {
+  set found {}
+  foreach inst [instances_of SDF*] {
+    set pin [[$inst findITerm SE] getBBox]
+    if { [span_hit $spans [$pin xMin] [$pin xMax]] } {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Holds a LOCKED scan flop FIRM on the nearest free site where its SE pin is clear of the spans, its own
+# outline free to it, or leaves it LOCKED
+proc place_scan_flop_clear { inst spans } {
+  global row_spans
+  set master [$inst getMaster]
+  set pin [[$master findMTerm SE] getBBox]
+  set width [$master getWidth]
+  # The spans as the outline meets them in its row's own orientation, which place_firm gives it
+  set avoid [lmap span $spans {
+    list [expr { [lindex $span 0] - [$pin xMax] + $width }] [expr { [lindex $span 1] - [$pin xMin] }]
+  }]
+  set box [$inst getBBox]
+  set row_y [$box yMin]
+  set outline [list [$box xMin] [$box xMax]]
+  set index [lsearch -exact $row_spans($row_y) $outline]
+  set row_spans($row_y) [lreplace $row_spans($row_y) $index $index]
+  $inst setPlacementStatus PLACED
+  if { [place_firm $inst {*}[$inst getLocation] $avoid] } {
+    return 1
+  }
+  lappend row_spans($row_y) $outline
+  $inst setPlacementStatus LOCKED
+  return 0
+}
+
 set scan_enable_spans [strap_spans 0.008]
-set held_flops [clear_scan_enable_pins ECO $scan_enable_spans]
+set under [scan_enable_pins_under $scan_enable_spans]
+set starts [dict create]
+foreach inst $under {
+  dict set starts [$inst getName] [$inst getLocation]
+}
+
+# Flipped about the vertical axis where that clears the pin
+set held_flops {}
+set moving {}
+foreach inst $under {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set pin [[$inst findITerm SE] getBBox]
+  set low [expr { [$box xMin] + [$box xMax] - [$pin xMax] }]
+  set high [expr { [$box xMin] + [$box xMax] - [$pin xMin] }]
+  if { [$master getSymmetryY] && [[$master getSite] getSymmetryY] && ![span_hit $scan_enable_spans $low $high] } {
+    # setOrient keeps the origin, not the outline
+    $inst setPlacementStatus PLACED
+    $inst setOrient [dict get {R0 MY MY R0 MX R180 R180 MX} [$inst getOrient]]
+    $inst setLocation {*}[dict get $starts [$inst getName]]
+    $inst setPlacementStatus FIRM
+    lappend held_flops $inst
+  } else {
+    $inst setPlacementStatus LOCKED
+    lappend moving $inst
+  }
+}
+set flipped [llength $held_flops]
+
+# Otherwise moved to a free site
+collect_row_spans
+set crowded {}
+foreach inst $moving {
+  if { [place_scan_flop_clear $inst $scan_enable_spans] } {
+    lappend held_flops $inst
+  } else {
+    lappend crowded $inst
+  }
+}
+set moved_free [expr { [llength $held_flops] - $flipped }]
+
+# In dense register columns, such as the broadcast copies', no site may be free within reach. There a flop
+# takes the nearest site where its pin is clear and only cells stand that legalization may move aside,
+# which are neither scan flops, clock drivers nor test control tree buffers.
+set left {}
+set pushed {}
+if { [llength $crowded] > 0 } {
+  set movable {}
+  foreach inst $locked {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "LOCKED" && ![string match SDF* [[$inst getMaster] getName]] &&
+         [clock_driver_size $inst] == 0 && ![string match ${scan_enable_port}_tree_*_buf $name] &&
+         ![string match ${test_mode_port}_tree_*_buf $name] } {
+      $inst setPlacementStatus PLACED
+      lappend movable $inst
+    }
+  }
+  collect_row_spans
+  set outlines [dict create]
+  foreach inst $crowded {
+    if { [place_scan_flop_clear $inst $scan_enable_spans] } {
+      lappend held_flops $inst
+      set box [$inst getBBox]
+      dict lappend outlines [$box yMin] [list [$box xMin] [$box xMax]]
+    } else {
+      lappend left $inst
+    }
+  }
+  foreach inst $movable {
+    set box [$inst getBBox]
+    if { [dict exists $outlines [$box yMin]] &&
+         [span_hit [dict get $outlines [$box yMin]] [$box xMin] [$box xMax]] } {
+      lappend pushed $inst
+    } else {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
+set largest 0
+dict for {name start} $starts {
+  lassign $start x y
+  lassign [[$block findInst $name] getLocation] new_x new_y
+  set largest [expr { max($largest, abs($new_x - $x) + abs($new_y - $y)) }]
+}
+puts [format "ECO: %d scan flops with their SE pin under a strap stack, %d flipped, %d moved to a free site, %d\
+  to a site where %d cells move aside, %d left, largest move %.3f um" [llength $under] $flipped $moved_free \
+  [expr { [llength $crowded] - [llength $left] }] [llength $pushed] [llength $left] [ord::dbu_to_microns $largest]]
 set flop_places [dict create]
 foreach inst [instances_of SDF*] {
   dict set flop_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
@@ -224,12 +347,14 @@ foreach inst [instances_of SDF*] {
 
 detailed_placement
 set moved 0
+set held 0
 foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "PLACED" } {
-    incr moved
+  switch [$inst getPlacementStatus] {
+    PLACED { incr moved }
+    LOCKED { incr held }
   }
 }
-puts "ECO: $moved cells new or resized, [llength $locked] held in place"
+puts "ECO: $moved cells new, resized or moved aside, $held held in place"
 foreach inst [concat $locked $held_flops] {
   $inst setPlacementStatus PLACED
 }
