@@ -708,6 +708,14 @@ centres of their loads, move off the straps for the same reason. The routing sta
 end zones' keep-outs first, so that the rows under the straps are filled and their n-wells reach a
 tap (design review L2).
 
+Four of the five markers that detailed routing left in runs cluster-route-7 and cluster-route-8
+were M3 shorts between a strap's via stack and a scan enable net, at scan flops whose SE pin lay
+under the strap. The stack's M3 ends 0.012 um inside the strap and 0.014 um short of the M3 of a
+via on the pin's M2, which needs a corner spacing of 0.020 um, so the ECO stage keeps every scan
+flop's SE pin 0.008 um clear of the M5 straps. It flips a flop where that clears the pin and
+otherwise holds it on the nearest site where the pin is clear, a free one or, in dense register
+columns, one from which legalization moves other cells aside.
+
 The IR limit of 3% per rail at 1.25 times peak power is shared between the levels, since
 their drops add: 1.0% for the slice and 2.0% for the top, which are 0.8% and 1.6% at the
 measured peak. Peak power is built as the requirements define it: the slice's power is taken
