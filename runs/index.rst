@@ -338,6 +338,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - 0 markers
      - 4,269
+   * - slice-route-7 (slice_route_7.rst)
+     - 238e581
+     - mvr_slice
+     - GDS from an empty build, ECO stage again with the input hold margin; sign-off runs slice-signoff-11 and -12
+     - +14.9
+     - 0
+     - met (+5.4 at FF)
+     - 0
+     - 0 markers
+     - 4,272
    * - cluster-grid-1 (cluster_grid_1.rst)
      - 911a33f
      - mvr_cluster
@@ -521,3 +531,4 @@ Records
    eco_hold_1
    flat_timing_5
    cluster_route_8
+   slice_route_7
