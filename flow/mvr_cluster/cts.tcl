@@ -1338,10 +1338,12 @@ proc group_errors { port_groups } {
 
 proc balance_port_groups { hung port_groups } {
   global delay_master
+  set frozen {}
   for { set round 0 } { $round < 3 } { incr round } {
     set errors [group_errors $port_groups]
     set ratio_ff [expr { [mean_clock_arrival clk_geo FF] / [mean_clock_arrival clk_geo SS] }]
     set changed 0
+    set previous {}
     set balanced {}
     foreach entry $hung group [dict keys $port_groups] {
       lassign $entry pins target net x y name chain
@@ -1350,8 +1352,9 @@ proc balance_port_groups { hung port_groups } {
       set stage_ss [expr { ([pin_arrival [lindex $chain end] Y] - [pin_arrival [lindex $chain 0] A]) / $stages / 1.05 }]
       set stage_ff [expr { $stage_ss * $ratio_ff }]
       set best 0
-      set best_error [expr { max(abs($error_ss), abs($error_ff)) }]
-      for { set change [expr { 1 - $stages }] } { $change <= 4 } { incr change } {
+      set error [expr { max(abs($error_ss), abs($error_ff)) }]
+      set best_error $error
+      for { set change [expr { 1 - $stages }] } { $change <= 4 && ![dict exists $frozen $group] } { incr change } {
         set worst [expr { max(abs($error_ss + $change * $stage_ss), abs($error_ff + $change * $stage_ff)) }]
         if { $worst < $best_error - 2.0 } {
           set best $change
@@ -1361,6 +1364,7 @@ proc balance_port_groups { hung port_groups } {
       puts [format "Clock: %s, %d registers, %+.1f ps from the mean at SS and %+.1f at FF, %d stages %+d" $name \
         [llength [dict get $port_groups $group]] $error_ss $error_ff $stages $best]
       if { $best != 0 } {
+        dict set previous $group [list $stages $error]
         remove_chain $chain $pins
         set chain [build_chain $net $x $y $pins [expr { $stages + $best }] $delay_master $name]
         incr changed
@@ -1369,6 +1373,36 @@ proc balance_port_groups { hung port_groups } {
     }
     set hung $balanced
     time_clock_tree
+
+    # Changes that left their group further from the mean go back
+    # The stages of a chain are its repeaters too, so on a long way to its group a chain with fewer stages
+    # can be later: west_0 went from +20.0 to +47.2 ps at SS one stage shorter and on to +109 at one stage
+    # (run cluster-clock-12).
+    if { [dict size $previous] > 0 } {
+      set errors [group_errors $port_groups]
+      set restored {}
+      set reverted 0
+      foreach entry $hung group [dict keys $port_groups] {
+        lassign $entry pins target net x y name chain
+        if { [dict exists $previous $group] } {
+          lassign [dict get $previous $group] stages error
+          lassign [dict get $errors $group] error_ss error_ff
+          if { max(abs($error_ss), abs($error_ff)) > $error } {
+            puts [format "Clock: %s back to %d stages from %+.1f ps at SS and %+.1f at FF" $name $stages \
+              $error_ss $error_ff]
+            remove_chain $chain $pins
+            set chain [build_chain $net $x $y $pins $stages $delay_master $name]
+            dict set frozen $group 1
+            incr reverted
+          }
+        }
+        lappend restored [list $pins $target $net $x $y $name $chain]
+      }
+      set hung $restored
+      if { $reverted > 0 } {
+        time_clock_tree
+      }
+    }
     if { $changed == 0 } {
       break
     }
