@@ -479,6 +479,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - 2 router markers at a strap stack
      - not measured
+   * - cluster-clock-12 (cluster_clock_12.rst)
+     - 52640cc, 3711f95
+     - mvr_cluster
+     - clock stage's last balance on fresh placements, three attempts; the third stopped at a port group that the balance made later
+     - -57.3 (second attempt, estimates)
+     - -650
+     - -75.5 (FF, estimates)
+     - not run
+     - not run
+     - not measured
    * - flat-timing-5 (flat_timing_5.rst)
      - 41574e3
      - both
@@ -532,3 +542,4 @@ Records
    flat_timing_5
    cluster_route_8
    slice_route_7
+   cluster_clock_12

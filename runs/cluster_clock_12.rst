@@ -1,0 +1,63 @@
+Clock stage's last balance on a fresh placement
+===============================================
+
+Run cluster-clock-12 is the first use of the clock stage's last balance (commit d4eb795) on a
+placement of its own, in three attempts. The earlier trial of that balance ran on the tree database
+of run cluster-route-8, which was lost with its machine. Each attempt ran ``flow/mvr_cluster/cts.tcl``
+on 8 threads (the second on 6, by hand into a folder of its own) on the cluster's placement, after
+synthesis at the RTL of commit 1b37852 with the skids' spare registers kept ungated (91 inferred
+clock gates and the root gate, 8,492 flops, as before the RTL change).
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - commit, slice views
+     - result
+   * - 1
+     - ada24c2, first build of run slice-route-7
+     - stopped in the third trim of the builder's chains (``invalid command name "NULL"``)
+   * - 2
+     - 52640cc, the same views, by hand
+     - tree written; port registers -27.6 to +37.2 ps from the mean at SS and -36.1 to +22.9 ps at
+       FF, none beyond 46.9 ps; slices 6.9 ps early; on placement estimates after repair, setup
+       -57.3 ps at SS (TNS -650 ps), hold -51.7 ps at SS and -75.5 ps at FF, 5,363 hold buffers
+   * - 3
+     - 8d8928b, views of run slice-route-7 after its second ECO stage
+     - stopped on purpose with the tree written: 129 port registers beyond 46.9 ps, up to +111.6 ps
+       at SS (``u_distributor.head_data[209]``), all in port group ``west_0``
+
+Name of an added stage
+----------------------
+
+The second trim adds a stage after a chain's last one under the name of that stage with
+``_delay_0``. After the clump spread and its slew step, such a stage can stand apart from the chain,
+so the third trim met the same chain one stage shorter and created the same name again, and
+``odb::dbInst_create`` returned NULL. Added stages now take a free name, in the builder's chains and
+in the slice chain (commit 52640cc).
+
+A chain that went later as it got shorter
+-----------------------------------------
+
+In the third attempt the balance rounds moved port group ``west_0`` the wrong way:
+
+.. code-block:: text
+
+   Clock: port_group_west_0_chain, 129 registers, +20.0 ps from the mean at SS and -20.0 at FF, 6 stages +0
+   Clock: port_group_west_0_chain, 129 registers, +47.2 ps from the mean at SS and -7.1 at FF, 6 stages -1
+   Clock: port_group_west_0_chain, 129 registers, +128.1 ps from the mean at SS and +38.4 at FF, 5 stages -3
+   Clock: port_group_west_0_chain, 129 registers, +109.1 ps from the mean at SS and +47.2 at FF, 1 stages +0
+
+The balance takes each stage as a fixed delay and removes stages from a late group. The stages stand
+evenly along the way from the tap to the group, so they are its repeaters as well, and after the
+clump spread had moved the group's leaf drivers at the die's west edge (clumps at x = 3.2 um), each
+stage removed left a longer wire and made the group later. The balance now takes back a change that
+leaves its group further from the mean and holds that group for the rest of the balance (commit
+3711f95). The second attempt, on the other slice views, had not met this, since its placement
+differed.
+
+What was not run
+----------------
+
+None of the attempts reached the routing stage. The fix of commit 3711f95 runs in run
+cluster-route-9, which was started from the third attempt's placement.

@@ -14,9 +14,10 @@ The routed cluster of run cluster-route-7 (commit 3995732), drawn from its merge
 with their five SRAMs each, the spine between the two rows, M4 to M7. The routed slice alone is
 in `runs/mvr_slice_final.png`.
 
-**The design is not signed off.** The slice is: its whole sign-off run ends SIGNOFF PASS with 28
-checks (run slice-signoff-10 on run slice-route-6, commit de4ead6). The latest complete cluster run
-is cluster-route-7, built by `make` from its floorplan through the ECO stage on that slice. Its whole
+**The design is not signed off.** The slice is: rebuilt by `make` from an empty build, its whole
+sign-off run ends SIGNOFF PASS with 28 checks (run slice-signoff-12 on run slice-route-7, commit
+238e581). The latest complete cluster run is cluster-route-7, built by `make` from its floorplan
+through the ECO stage on the earlier slice of run slice-route-6. Its whole
 sign-off run cluster-signoff-10 fails (drc and lvs): setup at SS -51.4 ps on the view ports' input
 paths, hold -9.9 ps at FF, the port registers' spread, the VDD drop at the crossbar's stacked clock
 root buffers, and three router shorts at strap stacks (routing, lvs and drc) are open
@@ -29,7 +30,8 @@ order queues have changed in RTL for setup at the ports (specification, crossbar
 stage builds the clock plan of runs cluster-clock-10 and -11 and balances the tree once more after
 its clump spread (specification, clocking section), the routing stage holds the spread drivers, the
 detailed router runs sixteen iterations and the ECO stage repairs hold to 20 ps. `make` therefore
-rebuilds the cluster from its synthesis, and that version has not yet been routed.
+rebuilds the cluster from its synthesis. That version has passed its clock stage only by hand, on
+slice views since replaced (run cluster-clock-12), and run cluster-route-9 is building it.
 
 ## Targets and measured results
 
@@ -38,10 +40,10 @@ rebuilds the cluster from its synthesis, and that version has not yet been route
 | throughput, unculled four-view meshlets | at most 512 cycles a meshlet | 512 cycles, no gap between vertex beats | d9f3967, cluster-signoff-6 bench |
 | input occupancy of the largest meshlet | below 512 cycles | 484 to 487 cycles | d9f3967, cluster-signoff-6 bench |
 | SRAM read to view-port beat | at most 7 cycles | 5 cycles, the crossbar's latency assertions in every bench run | specification, latency section |
-| slice sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF PASS, 28 checks | de4ead6, slice-route-6, slice-signoff-10 |
-| slice clk_geo setup and hold | met at every corner | setup +12.0 ps at SS; hold +5.3 ps at SS, +1.2 at TT, +4.9 at FF (`bc_wake`) | de4ead6, slice-signoff-10 |
-| slice port registers, clock pin slew | within 46.9 ps of the mean; 60 ps at TT | all within (39.9 ps at SS); 32.1 ps | de4ead6, slice-signoff-10 |
-| slice static IR drop at peak | at most 0.8% per rail | VDD 0.35%, VSS 0.35% | de4ead6, slice-signoff-10 |
+| slice sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 238e581, slice-route-7, slice-signoff-12 |
+| slice clk_geo setup and hold | met at every corner | setup +14.9 ps at SS; hold +29.2 ps at SS, +21.3 at TT, +5.4 at FF | 238e581, slice-signoff-12 |
+| slice port registers, clock pin slew | within 46.9 ps of the mean; 60 ps at TT | all within (40.1 ps); 32.8 ps | 238e581, slice-signoff-12 |
+| slice static IR drop at peak | at most 0.8% per rail | 0.35% on the worse rail | 238e581, slice-signoff-12 |
 | slice utilization | 52% at RTL freeze | 52.4% | 3995732, slice-route-6, project-checks-2 |
 | cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF FAIL: drc and lvs fail at the router's shorts; slack, clocks and ir open; 20 checks had passed and routing and the checks after it had not ended when this was written | 3995732, cluster-route-7, cluster-signoff-10 |
 | cluster detailed routing, drc, lvs | clean | 3 router shorts at strap stacks after the ECO stage's routing, which stopped at its eighth iteration; lvs: those 2 shorts, all else passes; drc: 1 M3.W.1 at one of them in 512 windows | 3995732, cluster-route-7, cluster-signoff-10 |
