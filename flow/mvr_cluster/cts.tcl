@@ -1551,11 +1551,20 @@ set clump_step_y [ord::microns_to_dbu 1.08]
 set clumps [clock_clumps 3.0]
 set spread 0
 set spread_drivers {}
+set core [$block getCoreArea]
 foreach members $clumps {
   set centre_x [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members] }]
   set centre_y [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 3 }]] / [llength $members] }]
   set columns [expr { int(ceil(sqrt([llength $members]))) }]
   set rows [expr { int(ceil(double([llength $members]) / $columns)) }]
+
+  # A clump at the core's edge keeps its grid inside the core. With half of its grid beyond the west edge,
+  # the 23 drivers of a clump at x = 3.3 um took whatever sites were free, and port group west_0 then stood
+  # 72 to 185 ps late at SS whatever its chain (run cluster-clock-12).
+  set half_x [expr { round(($columns - 1) / 2.0 * $clump_step_x) + [ord::microns_to_dbu 2.0] }]
+  set half_y [expr { round(($rows - 1) / 2.0 * $clump_step_y) + [ord::microns_to_dbu 1.08] }]
+  set centre_x [expr { min(max($centre_x, [$core xMin] + $half_x), [$core xMax] - $half_x) }]
+  set centre_y [expr { min(max($centre_y, [$core yMin] + $half_y), [$core yMax] - $half_y) }]
   # Grid rows by y and columns by x, so that each driver moves the least
   set ordered {}
   set by_y [lsort -integer -index 3 $members]
