@@ -2,7 +2,7 @@ Clock stage's last balance on a fresh placement
 ===============================================
 
 Run cluster-clock-12 is the first use of the clock stage's last balance (commit d4eb795) on a
-placement of its own, in three attempts. The earlier trial of that balance ran on the tree database
+placement of its own, in four attempts. The earlier trial of that balance ran on the tree database
 of run cluster-route-8, which was lost with its machine. Each attempt ran ``flow/mvr_cluster/cts.tcl``
 on 8 threads (the second on 6, by hand into a folder of its own) on the cluster's placement, after
 synthesis at the RTL of commit 1b37852 with the skids' spare registers kept ungated (91 inferred
@@ -26,6 +26,11 @@ clock gates and the root gate, 8,492 flops, as before the RTL change).
      - 8d8928b, views of run slice-route-7 after its second ECO stage
      - stopped on purpose with the tree written: 129 port registers beyond 46.9 ps, up to +111.6 ps
        at SS (``u_distributor.head_data[209]``), all in port group ``west_0``
+   * - 4
+     - 3711f95, as attempt 3
+     - the changes that made a group later were taken back, but ``west_0`` still stood +72.4 ps at
+       SS and +27.2 ps at FF on its shortest chain, and the stage stopped the same way (129 port
+       registers beyond 46.9 ps, up to +74.8 ps at SS)
 
 Name of an added stage
 ----------------------
@@ -56,8 +61,21 @@ leaves its group further from the mean and holds that group for the rest of the 
 3711f95). The second attempt, on the other slice views, had not met this, since its placement
 differed.
 
+The group's own tree
+--------------------
+
+In the fourth attempt ``west_0`` went back to six stages after the wrong move, and stood +150.6 ps
+at SS there, where it had stood +47.7 ps before, so its chain was not the cause. Its root
+``clkbuf_0_port_group_west_0`` was one of 23 clock drivers in a clump at (3.3, 172.0) um, at the
+core's west edge, where the west port groups' trees, two gated roots and a builder's delay chain meet
+beside the input pins. The spread puts a clump's drivers on a grid of 5.4 by 1.08 um around its
+centre, and with five columns half of that grid fell beyond the edge. Those drivers took whatever
+free sites the search found, away from their loads. A clump now spreads on a grid kept inside the
+core (commit b1f8873).
+
 What was not run
 ----------------
 
-None of the attempts reached the routing stage. The fix of commit 3711f95 runs in run
-cluster-route-9, which was started from the third attempt's placement.
+None of the attempts reached the routing stage. The clock stage of commit b1f8873 was started on the
+placement of attempts 3 and 4 as the first stage of run cluster-route-9, and had not ended when this
+record was written.

@@ -30,8 +30,9 @@ order queues have changed in RTL for setup at the ports (specification, crossbar
 stage builds the clock plan of runs cluster-clock-10 and -11 and balances the tree once more after
 its clump spread (specification, clocking section), the routing stage holds the spread drivers, the
 detailed router runs sixteen iterations and the ECO stage repairs hold to 20 ps. `make` therefore
-rebuilds the cluster from its synthesis. That version has passed its clock stage only by hand, on
-slice views since replaced (run cluster-clock-12), and run cluster-route-9 is building it.
+rebuilds the cluster from its synthesis. Its clock stage has passed once, by hand on slice views
+since replaced, and stopped twice on the present ones with port group `west_0` up to 185 ps late
+(run cluster-clock-12). Run cluster-route-9 is building it with the clock stage of commit b1f8873.
 
 ## Targets and measured results
 
