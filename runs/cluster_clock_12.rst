@@ -2,7 +2,7 @@ Clock stage's last balance on a fresh placement
 ===============================================
 
 Run cluster-clock-12 is the first use of the clock stage's last balance (commit d4eb795) on a
-placement of its own, in four attempts. The earlier trial of that balance ran on the tree database
+placement of its own, in five attempts. The earlier trial of that balance ran on the tree database
 of run cluster-route-8, which was lost with its machine. Each attempt ran ``flow/mvr_cluster/cts.tcl``
 on 8 threads (the second on 6, by hand into a folder of its own) on the cluster's placement, after
 synthesis at the RTL of commit 1b37852 with the skids' spare registers kept ungated (91 inferred
@@ -71,11 +71,15 @@ core's west edge, where the west port groups' trees, two gated roots and a build
 beside the input pins. The spread puts a clump's drivers on a grid of 5.4 by 1.08 um around its
 centre, and with five columns half of that grid fell beyond the edge. Those drivers took whatever
 free sites the search found, away from their loads. A clump now spreads on a grid kept inside the
-core (commit b1f8873).
+core (commit b1f8873), which did not cure the group (below).
 
-What was not run
-----------------
+Fifth attempt
+-------------
 
-None of the attempts reached the routing stage. The clock stage of commit b1f8873 was started on the
-placement of attempts 3 and 4 as the first stage of run cluster-route-9, and had not ended when this
-record was written.
+The clock stage of commit b1f8873, started on the same placement as the first stage of run
+cluster-route-9, did not cure it. Before the spread ``west_0`` stood +21.5 ps at SS and -19.0 ps at
+FF on six stages, and in the first balance round after the spread +90.1 ps at SS and +35.2 ps at FF
+on one stage, with the same 129 port registers beyond 46.9 ps (up to +94.9 ps at SS). The edge grid
+is therefore not the cause, or not the whole of it, and the cause of the group's lateness after the
+spread is open. The stage had not ended when this record was written. None of the attempts reached
+the routing stage.

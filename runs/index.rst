@@ -480,9 +480,9 @@ macros. The records below the table give the cause and the fix.
      - 2 router markers at a strap stack
      - not measured
    * - cluster-clock-12 (cluster_clock_12.rst)
-     - 52640cc to 3711f95
+     - 52640cc to b1f8873
      - mvr_cluster
-     - clock stage's last balance on fresh placements, four attempts; the third and fourth stopped at a port group late behind a clump spread at the core's edge
+     - clock stage's last balance on fresh placements, five attempts; the third to fifth stopped with port group west_0 late after the clump spread, cause open
      - -57.3 (second attempt, estimates)
      - -650
      - -75.5 (FF, estimates)

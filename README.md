@@ -32,7 +32,9 @@ its clump spread (specification, clocking section), the routing stage holds the 
 detailed router runs sixteen iterations and the ECO stage repairs hold to 20 ps. `make` therefore
 rebuilds the cluster from its synthesis. Its clock stage has passed once, by hand on slice views
 since replaced, and stopped twice on the present ones with port group `west_0` up to 185 ps late
-(run cluster-clock-12). Run cluster-route-9 is building it with the clock stage of commit b1f8873.
+(run cluster-clock-12). A fifth attempt, with the clock driver clumps at the core's edge spread
+inside the core, left the group +90 ps late as well, so the cluster's clock stage does not pass at
+this commit and the cause is open.
 
 ## Targets and measured results
 
