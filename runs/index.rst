@@ -482,7 +482,7 @@ macros. The records below the table give the cause and the fix.
    * - cluster-clock-12 (cluster_clock_12.rst)
      - 52640cc to b1f8873
      - mvr_cluster
-     - clock stage's last balance on fresh placements, five attempts; the third to fifth stopped with port group west_0 late after the clump spread, cause open
+     - clock stage's last balance on fresh placements, five attempts; in the third to fifth port group west_0 stood late after the clump spread (the third and fourth stopped the stage), cause open
      - -57.3 (second attempt, estimates)
      - -650
      - -75.5 (FF, estimates)
