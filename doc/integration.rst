@@ -302,7 +302,8 @@ clock (section "Clocks"), as written in the cluster's SDC for each mode. Every i
 The scan and test inputs get a nominal tenth of the period in the functional modes only so that
 their paths stay timed, since the tester drives them in shift alone. The minimum of 0 ps means
 that the GPU top's own hold margin must cover its wire to the pin. Every port is registered at the
-boundary, and no ready path is combinational.
+boundary, except that ``rst_n`` and ``test_mode`` force ``in_ready`` low, and ``rst_n`` every
+``vp*_valid``, through gates in the same cycle. No ready path is combinational.
 
 Fixed latencies
 ---------------

@@ -49,7 +49,7 @@ clock edge that follows the fall of ``rst_n``, whatever its phase. ``in_ready`` 
 ``trst_n`` alone resets the TAP: the controller goes to Test-Logic-Reset, the instruction
 register to IDCODE and the MBIST_CTRL register to 0. It works with ``tck`` stopped. Nothing
 in the ``clk_geo`` domain is reset: a BIST run in progress completes, and meshlet traffic is
-not disturbed. Driving TMS high for five ``tck`` cycles has the same effect on the TAP.
+not disturbed. Entering Test-Logic-Reset by any path has the same effect on the TAP.
 
 Input stream
 ------------
@@ -75,7 +75,8 @@ Input stream
 
 A beat is transferred at a rising edge of ``clk_geo`` at which ``in_valid`` and ``in_ready``
 are both high. ``in_ready`` does not depend on ``in_valid`` in the same cycle, and it is low
-while ``test_mode`` is 1. Every packet begins with a header beat, whose bits [7:0] give its type.
+while ``test_mode`` is 1. The source may lower ``in_valid``, or change the beat, before it is
+transferred. Every packet begins with a header beat, whose bits [7:0] give its type.
 
 .. list-table:: Packet types
    :header-rows: 1
@@ -195,7 +196,7 @@ packet in the stream, and for none before it.
      - n/a
      - the write is ignored and ERR.HEADER is set
 
-.. list-table:: Error status (sticky, read through the TAP)
+.. list-table:: Error status (sticky, cleared by ``rst_n``, read through the TAP)
    :header-rows: 1
 
    * - bit
@@ -214,7 +215,9 @@ packet in the stream, and for none before it.
      - MASK
      - a refused SLICE_EN write
 
-Where a set and a clear of the same bit meet in one cycle, the set wins.
+Where a set and a clear of the same bit meet in one cycle, the set wins. An ERR_CLEAR clears
+every error of the packets before it, except an INDEX error in the last triangle beat of the
+meshlet directly before it, which meets the clear in one cycle.
 
 View ports
 ----------
@@ -296,7 +299,8 @@ Test access port
      - IEEE 1149.1
    * - ``tdo``
      - out
-     - changes on the falling edge of ``tck``, 0 outside Shift-IR and Shift-DR
+     - changes on the falling edge of ``tck``, 0 outside Shift-IR and Shift-DR and 0 as soon as
+       ``trst_n`` is low
 
 The controller follows IEEE 1149.1. TMS and TDI are sampled on the rising edge of ``tck``.
 The instruction register has 4 bits, and Capture-IR loads 4'b0101. Data registers shift
@@ -344,12 +348,14 @@ Memory BIST
 
 A run starts when the MBIST_CTRL start bit changes from 0 to 1, as seen in the ``clk_geo``
 domain, while ``test_mode`` is 1 and no run is busy. Otherwise the change is ignored. After
-``rst_n`` a run needs a new change from 0 to 1. A run tests all 40 macros at once with March
+``rst_n`` a run needs a new change from 0 to 1, made at least 40 ``clk_geo`` cycles after
+``rst_n`` rises. An earlier change may be ignored. A run tests all 40 macros at once with March
 C-, on a solid background, at ``clk_geo``:
 up(w0), up(r0, w1), up(r1, w0), down(r0, w1), down(r1, w0), up(r0), over addresses 0 to 255
 (0 to 127 for the triangle store). A fail bit is set when any read of its macro returns a
 value other than the one expected. done rises no earlier than the last compare of the run.
-The run takes about 2,600 ``clk_geo`` cycles.
+The run takes about 2,600 ``clk_geo`` cycles. ``test_mode`` must stay at 1 until done. A run in
+which it falls still ends with done, and its fail bits mean nothing.
 
 The BIST overwrites the macros. Meshlets held in the slices while it runs complete with
 undefined vertex data and triangle indices, and their order and counts stay correct, so
