@@ -234,6 +234,14 @@ Test-Logic-Reset over the release.
 At power-up the ``clk_geo`` domain needs ``rst_n``, and the TAP needs ``trst_n`` or its reset by
 TMS. Functional operation needs ``test_mode`` and ``scan_en`` at 0.
 
+The GPU top must drop ``rst_n`` at least 968 ps before the first ``clk_geo`` edge at which no
+transfer may complete, counting the edge at the reference register as the port budgets do. The
+cluster's SDC bounds the path from ``rst_n`` through the synchronizer's clear to ``in_ready`` and
+every ``vp*_valid`` to 938 ps less each port's output delay. A ``vp*_valid`` is therefore low at
+its pin 518 ps after the fall, and the setup queue's 420 ps of output delay and 30 ps of
+uncertainty bring the figure to 968 ps. At synthesis this path takes 285 ps at SS. In shift mode
+it is not timed, since the bound can't count the tester's 2,500 ps output delay.
+
 In the Liberty views each reset has a recovery check on its release against its own clock
 (``rst_n`` against ``clk_geo``, ``trst_n`` against both edges of ``tck``) and no removal check,
 since the cluster's SDC sets the hold of both aside.
@@ -293,7 +301,12 @@ clock (section "Clocks"), as written in the cluster's SDC for each mode. Every i
      - 5,000 / 0
      - 5,000 / 0
      - 4 fF
-   * - ``rst_n``, ``trst_n``
+   * - ``rst_n``
+     - none
+     - falls at least 968 ps before the first edge at which no transfer may complete, at most
+       938 ps from the pin to the clear pins, no hold check
+     - at most 938 ps from the pin to the clear pins, no hold check
+   * - ``trst_n``
      - none
      - at most 938 ps from the pin to the clear pins, no hold check
      - as in func

@@ -40,9 +40,11 @@ registers (back to their reset values) and the memory BIST controller, which aba
 and clears its result. Beats in flight are lost. The first input beat accepted after reset
 is taken as the header of a new packet. The TAP is not reset by ``rst_n``.
 
-While the synchronized reset is asserted, ``in_ready`` and every ``vp*_valid`` are low. Both
-are forced low by the asynchronously asserted reset itself, so no transfer completes at the
-clock edge that follows the fall of ``rst_n``, whatever its phase. ``in_ready`` rises within
+While the synchronized reset is asserted, ``in_ready`` and every ``vp*_valid`` are low. The
+asynchronously asserted reset forces them low itself, so no transfer completes at a ``clk_geo``
+edge if ``rst_n`` falls at its pin at least 968 ps before that edge, as the port budgets count
+it. At an edge that follows the fall more closely, a transfer may still complete, and its beat
+is lost with the reset. ``in_ready`` rises within
 40 ``clk_geo`` cycles after ``rst_n`` rises, and a beat offered in the first cycle in which
 ``in_ready`` is high is accepted.
 

@@ -320,8 +320,9 @@ Reset
 ``rst_n`` is synchronized and then held for 16 more cycles, so the root gates, which open
 only once the internal reset reaches their enable flops, still clock every register behind
 them with reset asserted (second review S3). The synchronizer output, asserted
-asynchronously, also forces ``in_ready`` and every ``vp*_valid`` low in the cycle in which
-``rst_n`` falls (design review R5). Every other register has a synchronous reset.
+asynchronously, also forces ``in_ready`` and every ``vp*_valid`` low, so no transfer completes
+at an edge that the fall of ``rst_n`` precedes by at least 968 ps (design review R5). Every
+other register has a synchronous reset.
 
 Size
 ----

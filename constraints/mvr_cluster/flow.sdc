@@ -60,17 +60,26 @@ set_output_delay {*}$tap_outside -max 5000 [get_ports tdo]
 set_output_delay {*}$tap_outside -min 0 [get_ports tdo]
 
 # Asynchronous inputs
-# rst_n is asserted asynchronously and released through the reset synchronizer, whose output also
-# forces in_ready and every vp*_valid low at once, so no transfer completes at the edge after rst_n
-# falls. The timer does not follow a flop's clear to its output, so rst_n is bounded to one clk_geo
-# period up to the synchronizer's clear pins, without hold, and the forcing gates are timed from the
-# synchronizer's clock with the port budgets below.
+# rst_n is asserted asynchronously and released through the reset synchronizer. It is bounded to one
+# clk_geo period, without hold, up to the synchronizer's clear pins and through their outputs.
 set_max_delay 938 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
+
+# The synchronizer's output forces in_ready and every vp*_valid low as soon as rst_n falls. The timer
+# follows a flop's clear to its output only when told to, so it is told here. The bound on these paths
+# counts each port's output delay, and the timer leaves the 30 ps setup uncertainty out of it, so a fall
+# of rst_n at its pin at least 968 ps before an edge stops the transfer at that edge.
+set ::sta_preset_clear_arcs_enabled 1
+set_max_delay 938 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {in_ready vp*_vtx_valid vp*_tri_valid}]
 
 # trst_n clears the TAP asynchronously, as IEEE 1149.1 requires, and is bounded the same way.
 set_max_delay 938 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
+
+# tdo's register is cleared by trst_n too, and tdo's budget of 5,000 ps after tck can't be held to a bound
+# of one clk_geo period. Its clear arc is left out, so that the path from trst_n ends at its clear pin.
+set tdo_register [get_fanin -to [get_ports tdo] -flat -only_cells -startpoints_only]
+set_disable_timing -from RESETN -to QN $tdo_register
 
 # Crossings between tck and clk_geo
 # The clocks are asynchronous. Every crossing enters an mvr_sync synchronizer or is quasi-static data

@@ -48,9 +48,11 @@ set_output_delay {*}$tap_outside -max 5000 [get_ports tdo]
 set_output_delay {*}$tap_outside -min 0 [get_ports tdo]
 
 # Asynchronous inputs
-# rst_n is asserted asynchronously and released through the reset synchronizer, whose output also
-# forces in_ready and every vp*_valid low at once. trst_n clears the TAP asynchronously. Both are
-# bounded to one functional clk_geo period up to the clear pins, without hold, as in the other modes.
+# rst_n is asserted asynchronously and released through the reset synchronizer. trst_n clears the TAP
+# asynchronously. Both are bounded to one functional clk_geo period up to the clear pins, without hold,
+# as in the other modes. The timer is not told to follow the clear arcs here, so the synchronizer's
+# forcing of vp*_valid is not timed in shift. A bound of one functional period can't count the tester's
+# 2,500 ps output delay, and the handshakes carry no transfer while test_mode is 1.
 set_max_delay 938 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 938 -ignore_clock_latency -from [get_ports trst_n]
