@@ -467,7 +467,9 @@ timing, since every port returns meshlets in input order.
 Broadcast. The distributor keeps eight credits for each slice, the depth of the slice's
 input FIFO. A cycle with ``bc_valid`` high sends one beat and uses one credit, and each
 ``bc_credit`` pulse returns one. The distributor marks a slice busy when it assigns it a
-meshlet and free at its ``st_done`` pulse, so a slice holds one meshlet at a time. It pulses
+meshlet. The mark clears once the slice has pulsed ``st_done`` and neither of its return
+buffers at the crossbar holds a beat, so a slice holds one meshlet at a time and the crossbar
+holds beats of at most one meshlet of each slice. The distributor pulses
 ``bc_wake`` at least two cycles before the meshlet's first beat, and then sends the L beats
 of the meshlet, header included, with ``bc_last`` on the last. The header it sends is always
 legal, and the beat count always matches it.
@@ -481,7 +483,8 @@ and one with ``rt_empty`` and ``rt_last`` set on the triangle return, and the cr
 consumes both. The triangle return works alike.
 
 ``st_done`` pulses once the last return beat or marker of the meshlet has been presented on
-both returns and every input beat has been taken from the FIFO.
+both returns and every input beat has been taken from the FIFO. No beat of the meshlet is
+presented after the cycle of the pulse.
 
 Memory BIST bus. The BIST controller drives one operation a cycle to all slices at once,
 through registers. ``mbist_en`` gives the macros to the BIST (with ``test_mode`` at 1). An

@@ -216,10 +216,12 @@ Distributor
 The input passes a two-entry skid, so ``in_ready`` comes from a flop. The packet state
 machine checks every header field, computes the length L, and either sends a legal meshlet to
 a slice, writes a configuration register, or discards the packet. A slice is marked busy when
-it is assigned and free again only at its ``st_done`` pulse, so a free flag that is still in
-flight cannot give one slice two meshlets (second review S2). Before it assigns a meshlet, the
-distributor also waits until every order queue that the meshlet needs has room (second
-review S1). It raises ``bc_wake`` two cycles before the first beat.
+it is assigned and free again only once its ``st_done`` pulse has arrived and both of its return
+buffers at the crossbar are empty. So a free flag that is still in flight cannot give one slice
+two meshlets (second review S2), and a new meshlet's beats never queue behind an earlier one's
+for a stopped port. Before it assigns a meshlet, the distributor also waits until every order
+queue that the meshlet needs has room (second review S1). It raises ``bc_wake`` two cycles
+before the first beat.
 
 Spine
 ~~~~~

@@ -106,6 +106,7 @@ module mvr_cluster #(
   logic                              west_last;
   logic [NUM_SLICES-1:0]             west_credit;
   logic [NUM_SLICES-1:0]             west_done;
+  logic [NUM_SLICES-1:0]             slice_drained;
 
   // No beat is taken while test_mode holds the cluster, and none in the cycle in which rst_n
   // falls, since the synchronizer clears at once.
@@ -136,7 +137,8 @@ module mvr_cluster #(
     .bc_data        (west_data),
     .bc_last        (west_last),
     .bc_credit      (west_credit),
-    .st_done        (west_done)
+    .st_done        (west_done),
+    .slice_drained  (slice_drained)
   );
 
   mvr_config #(
@@ -338,7 +340,8 @@ module mvr_cluster #(
     .tri_valid   (tri_valid),
     .tri_ready   (tri_ready),
     .tri_data    (tri_data),
-    .tri_last    (tri_last)
+    .tri_last    (tri_last),
+    .slice_drained (slice_drained)
   );
 
   // View port handshakes fall with the synchronizer, as in_ready does

@@ -37,7 +37,8 @@ module mvr_distributor #(
   output logic [255:0]                  bc_data,
   output logic                          bc_last,
   input  logic [NUM_SLICES-1:0]         bc_credit,
-  input  logic [NUM_SLICES-1:0]         st_done
+  input  logic [NUM_SLICES-1:0]         st_done,
+  input  logic [NUM_SLICES-1:0]         slice_drained
 );
 
   localparam int SLICE_BITS = $clog2(NUM_SLICES);
@@ -71,6 +72,8 @@ module mvr_distributor #(
   logic                      header_pending;
 
   logic [NUM_SLICES-1:0]     busy;
+  logic [NUM_SLICES-1:0]     finishing;
+  logic [NUM_SLICES-1:0]     freed;
   logic [SLICE_BITS-1:0]     last_assigned;
   logic [NUM_SLICES-1:0]     target;
   logic [3:0]                credit [NUM_SLICES];
@@ -287,16 +290,24 @@ module mvr_distributor #(
     end
   end
 
+  // A slice stays busy after its st_done until the crossbar holds none of its return beats, so
+  // that a new meshlet's beats never queue behind an earlier one's for a stopped port. The slice
+  // presents its last beat no later than its pulse, which the spine delays by a cycle, and the
+  // drained flags are a cycle old, so they are read only from the cycle after the pulse arrives.
+  assign freed = finishing & slice_drained;
+
   // Slice state
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       busy          <= '0;
+      finishing     <= '0;
       last_assigned <= SLICE_BITS'(NUM_SLICES - 1);
       target        <= '0;
       bc_wake       <= '0;
       order_push    <= 1'b0;
     end else begin
-      busy       <= busy & ~st_done;
+      busy       <= busy & ~freed;
+      finishing  <= (finishing & ~slice_drained) | st_done;
       bc_wake    <= '0;
       order_push <= assign_now;
       if (assign_now) begin

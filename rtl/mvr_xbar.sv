@@ -41,14 +41,17 @@ module mvr_xbar #(
   output logic [3:0]                          tri_valid,
   input  logic [3:0]                          tri_ready,
   output logic [3:0][31:0]                    tri_data,
-  output logic [3:0]                          tri_last
+  output logic [3:0]                          tri_last,
+
+  // Slices with no beat in either return buffer
+  output logic [NUM_SLICES-1:0]               slice_drained
 );
 
   localparam int PORTS      = 4;
   localparam int SLICE_BITS = $clog2(NUM_SLICES);
 
-  // A queue of eight fills only when every slice holds a meshlet for the port, or has just sent
-  // one whose last triangles are still here, so it seldom stalls the distributor.
+  // A queue of eight fills only when every slice holds a meshlet for the port, since a slice
+  // stays busy while any of its beats are here.
   localparam int ORDER_DEPTH = 8;
 
   // Return beats are {empty, last, view, slot, data} and {empty, last, view, indices}, and the
@@ -149,6 +152,11 @@ module mvr_xbar #(
       .head_tag   (triangle_tag[s]),
       .head_pop   (triangle_pop[s])
     );
+  end
+
+  // Drained slices, on the ungated side
+  always_ff @(posedge clk) begin
+    slice_drained <= ~vertex_head_valid & ~triangle_head_valid;
   end
 
   // A slice's head beat has one view, so at most one port pops it
