@@ -126,8 +126,8 @@ Second review
        A registered free flag crossing the spine still shows the slice free, so the large
        meshlet goes to the same slice and the input hangs once the slice stops its clock.
      - high
-     - The distributor marks a slice busy when it assigns it and clears the mark only on the
-       slice's one-cycle ``st_done`` pulse.
+     - The distributor marks a slice busy when it assigns it and clears the mark only once the
+       slice has pulsed ``st_done`` and neither of its crossbar return buffers holds a beat.
      - ``test=order``
    * - S3
      - At power-up, with ``rst_n`` low and the clock running, the root clock gates are

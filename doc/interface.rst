@@ -467,7 +467,7 @@ top's netlist leaves them unconnected, so they take pins but no wires in the spi
 keeps one format from the slice to the view port.
 
 Slice choice. The distributor assigns each meshlet to a free enabled slice, round robin:
-the first meshlet after reset goes to slice 0 (if enabled), and each later one to the next
+the first meshlet after reset goes to the lowest enabled slice, and each later one to the next
 free enabled slice after the last one assigned. It also waits until the order queue of
 every port that the meshlet uses has room. The choice is seen at the ports only through
 timing, since every port returns meshlets in input order.

@@ -108,8 +108,8 @@ module mvr_cluster #(
   logic [NUM_SLICES-1:0]             west_done;
   logic [NUM_SLICES-1:0]             slice_drained;
 
-  // No beat is taken while test_mode holds the cluster, and none in the cycle in which rst_n
-  // falls, since the synchronizer clears at once.
+  // No beat is taken while test_mode holds the cluster or the synchronizer holds the reset.
+  // The synchronizer clears as soon as rst_n falls.
   assign in_ready = stream_ready & !test_mode & sync_rst_n;
 
   mvr_distributor #(

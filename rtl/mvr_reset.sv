@@ -2,7 +2,7 @@
 // HOLD_CYCLES cycles, because the root clock gates only open once the internal reset reaches
 // their enable flops and every register behind them must still see reset asserted for many
 // edges. The synchronizer output is also given out as it is, asserted asynchronously, to force
-// the port handshakes low in the cycle in which rst_n falls.
+// the port handshakes low as soon as rst_n falls.
 module mvr_reset #(
   parameter int HOLD_CYCLES = 16
 ) (
