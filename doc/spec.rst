@@ -102,8 +102,10 @@ the assembler. A builder turns each mask into a remap table (64 entries of 6 bit
 running count of set bits below each index). There are two tables in ping-pong. Views 0 and 1
 are built right after the load, and the table of view v + 2 is started only once the last
 triangle of view v has been remapped (design review R9), so no table is overwritten while it
-is read. The triangle reader reads one pair a cycle, checks the cull bit and the index range,
-and looks up three new indices for each triangle.
+is read. The triangle reader reads one pair a cycle and looks up three new indices for each
+triangle. Whether a triangle survives is taken from flops set at the load, one bit per
+triangle and view (128 by 4), and is not read back from the store, so a memory BIST run that
+overwrites the store changes a held meshlet's indices but never its triangle counts or last flags.
 
 Read pipeline and returns
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,7 +1,7 @@
 // Per-view vertex compaction and triangle remap. Triangle pairs set a reference mask per view as they
 // are written, and after the load a walker hands the referenced vertices of each view to the
 // assembler in ascending order, one a cycle. A builder scans the mask of each view in turn into one
-// of two remap tables, and the triangle reader then culls and renumbers that view's triangles from
+// of two remap tables, and the triangle reader then renumbers that view's surviving triangles from
 // the triangle store; a table is rebuilt only after the last triangle that used it has been remapped.
 module mvr_compact (
   input  logic        clk,
@@ -44,8 +44,9 @@ module mvr_compact (
   logic [3:0][6:0]  last_triangle;
   logic [3:0][63:0] reference_set;
   logic [7:0]       pair_survives;
+  logic [63:0][7:0] survives;
 
-  // reference masks from incoming pairs
+  // reference masks and survival from incoming pairs
   always_comb begin
     reference_set = '0;
     for (int h = 0; h < 2; h++) begin
@@ -84,6 +85,17 @@ module mvr_compact (
       end
       if (pair_valid && pair_final) begin
         loaded <= 1'b1;
+      end
+    end
+  end
+
+  // Survival is kept from the load, never read back, since a BIST run may overwrite the triangle
+  // store while a meshlet is held. The clear goes through each row's enable, so synthesis gates the
+  // rows' clocks instead of putting a mux on every bit.
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 64; r++) begin
+      if (reset || meshlet_start || (pair_valid && pair_address == 6'(r))) begin
+        survives[r] <= (reset || meshlet_start) ? 8'd0 : pair_survives;
       end
     end
   end
@@ -200,12 +212,16 @@ module mvr_compact (
   logic       issue_marker;
   logic       issue_read;
   logic       issue_last;
+  logic [7:0] issue_pair;
+  logic       issue_keep;
 
   assign issue_view_ready = loaded && issue_view < view_count && build_view > issue_view;
   assign issue_marker = !issue_running && issue_view_ready && reference[issue_view[1:0]] == '0
                      && triangle_space;
   assign issue_read = issue_running && triangle_space;
   assign issue_last = issue_triangle == last_triangle[issue_view[1:0]];
+  assign issue_pair = survives[issue_triangle[6:1]];
+  assign issue_keep = issue_pair[{issue_triangle[0], issue_view[1:0]}];
   assign triangle_issue = issue_marker || issue_read;
 
   always_ff @(posedge clk) begin
@@ -236,18 +252,21 @@ module mvr_compact (
   logic [1:0] address_view;
   logic       address_last;
   logic       address_empty;
+  logic       address_keep;
   logic       macro_valid;
   logic       macro_read;
   logic       macro_half;
   logic [1:0] macro_view;
   logic       macro_last;
   logic       macro_empty;
+  logic       macro_keep;
   logic        read_valid;
   logic        read_half;
   logic [1:0]  read_view;
   logic        read_last;
   logic        read_empty;
-  logic [55:0] read_pair;
+  logic        read_keep;
+  logic [35:0] read_pair;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -271,35 +290,33 @@ module mvr_compact (
     address_view <= issue_view[1:0];
     address_last <= issue_marker || issue_last;
     address_empty <= issue_marker;
+    address_keep <= issue_keep;
     macro_half <= address_half;
     macro_view <= address_view;
     macro_last <= address_last;
     macro_empty <= address_empty;
+    macro_keep <= address_keep;
     read_half <= macro_half;
     read_view <= macro_view;
     read_last <= macro_last;
     read_empty <= macro_empty;
+    read_keep <= macro_keep;
   end
 
   always_ff @(posedge clk) begin
     if (macro_read) begin
-      read_pair <= {triangle_read_data[59:32], triangle_read_data[27:0]};
+      read_pair <= {triangle_read_data[53:48], triangle_read_data[45:40], triangle_read_data[37:32],
+                    triangle_read_data[21:16], triangle_read_data[13:8], triangle_read_data[5:0]};
     end
   end
 
   // cull and remap
-  logic [27:0]      read_triangle;
-  logic [3:0]       read_cull;
-  logic             read_in_range;
+  logic [17:0] read_triangle;
 
-  assign read_triangle = read_half ? read_pair[55:28] : read_pair[27:0];
-  assign read_in_range = (read_triangle[7:0] < {1'b0, vertex_count})
-                       & (read_triangle[15:8] < {1'b0, vertex_count})
-                       & (read_triangle[23:16] < {1'b0, vertex_count});
-  assign read_cull = read_triangle[27:24];
+  assign read_triangle = read_half ? read_pair[35:18] : read_pair[17:0];
 
   assign triangle_arrive = read_valid;
-  assign triangle_keep = read_empty || (read_in_range && !read_cull[read_view]);
+  assign triangle_keep = read_empty || read_keep;
   assign triangle_view = read_view;
   assign triangle_last = read_last;
   assign triangle_empty = read_empty;
@@ -308,8 +325,8 @@ module mvr_compact (
     triangle_indices = '0;
     if (!read_empty) begin
       triangle_indices[5:0] = remap[{read_view[0], read_triangle[5:0]}];
-      triangle_indices[11:6] = remap[{read_view[0], read_triangle[13:8]}];
-      triangle_indices[17:12] = remap[{read_view[0], read_triangle[21:16]}];
+      triangle_indices[11:6] = remap[{read_view[0], read_triangle[11:6]}];
+      triangle_indices[17:12] = remap[{read_view[0], read_triangle[17:12]}];
     end
   end
 
