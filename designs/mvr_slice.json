@@ -57,12 +57,12 @@
       "+test=random +seed=2",
       "+test=cull +seed=3",
       "+test=triangles +seed=4",
-      "+test=backpressure +seed=5",
+      "+test=backpressure,port_stall +seed=5",
       "+test=malformed +seed=6",
       "+test=config +seed=7",
       "+test=reset +seed=8",
       "+test=tap_reset +seed=9",
-      "+test=bist +seed=10",
+      "+test=bist,bist_held +seed=10",
       "+test=bist_fault +seed=11",
       "+test=order +seed=12"
     ]

@@ -1,4 +1,4 @@
-// Self-checking testbench of mvr_cluster, one run per +test=NAME
+// Self-checking testbench of mvr_cluster, one run per +test=NAME or +test=NAME,NAME
 module mvr_cluster_tb;
 
   import mvr_model_pkg::*;
@@ -125,12 +125,24 @@ module mvr_cluster_tb;
   longint release_cycle  = 0;
   longint ready_cycle    = 0;
 
+  // +test=NAME runs one test, and +test=FIRST,SECOND runs them in turn, each from its own power-up
+  string test_list[$];
+  int    test_number = 0;
+
   initial begin
+    int start;
     model = new(NUM_SLICES);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($urandom(seed));
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        test_list.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
   end
 
   initial begin
@@ -150,8 +162,10 @@ module mvr_cluster_tb;
   int vtx_ready_percent[PORTS] = '{100, 100, 100, 100};
   int tri_ready_percent[PORTS] = '{100, 100, 100, 100};
 
-  // A vertex channel whose ready falls right after the next last beat that it takes
+  // A vertex channel whose ready falls right after the next last beat that it takes, and a
+  // triangle channel whose ready falls right after it takes that many more triangles
   bit vtx_stop_after_last[PORTS] = '{0, 0, 0, 0};
+  int tri_stop_after[PORTS]      = '{0, 0, 0, 0};
 
   function automatic logic next_ready(int percent, logic now);
     if (percent < 0) return !now;
@@ -241,6 +255,24 @@ module mvr_cluster_tb;
   longint       vtx_transfers[PORTS];
   longint       tri_transfers[PORTS];
 
+  // Meshlets held in the slices through a memory BIST run, by meshlet number. Their vertex data
+  // and triangle indices are undefined, so only slots, last flags, counts and order are checked.
+  bit data_undefined[int];
+
+  function automatic void mark_held_meshlets();
+    for (int m = 0; m < model.meshlets; m++) data_undefined[m] = 1'b1;
+  endfunction
+
+  // Triangles of a meshlet on a port, from the one just checked to the last expected
+  function automatic int triangles_of(int p, int meshlet);
+    int count;
+    count = tri_index[p] + 1;
+    foreach (model.triangle_queue[p][i]) begin
+      if (model.triangle_queue[p][i].meshlet == meshlet) count++;
+    end
+    return count;
+  endfunction
+
   initial begin
     for (int p = 0; p < PORTS; p++) begin
       vtx_held[p]      = 1'b0;
@@ -290,7 +322,12 @@ module mvr_cluster_tb;
       return;
     end
     expected = model.vertex_queue[p].pop_front();
-    if (vtx_data[p] !== expected.data || vtx_slot[p] !== expected.slot || vtx_last[p] !== expected.last) begin
+    if (data_undefined.exists(expected.meshlet)) begin
+      if (vtx_slot[p] !== expected.slot || vtx_last[p] !== expected.last) begin
+        error($sformatf("vp%0d meshlet %0d, held through a memory BIST run, vertex beat %0d: slot %0d last %0d, expected slot %0d last %0d",
+                        p, expected.meshlet, vtx_index[p], vtx_slot[p], vtx_last[p], expected.slot, expected.last));
+      end
+    end else if (vtx_data[p] !== expected.data || vtx_slot[p] !== expected.slot || vtx_last[p] !== expected.last) begin
       error($sformatf("vp%0d meshlet %0d vertex beat %0d: %h slot %0d last %0d, expected %h slot %0d last %0d",
                       p, expected.meshlet, vtx_index[p], vtx_data[p], vtx_slot[p], vtx_last[p], expected.data,
                       expected.slot, expected.last));
@@ -349,7 +386,12 @@ module mvr_cluster_tb;
       return;
     end
     expected = model.triangle_queue[p].pop_front();
-    if (tri_data[p] !== expected.data || tri_last[p] !== expected.last) begin
+    if (data_undefined.exists(expected.meshlet)) begin
+      if (tri_last[p] !== expected.last) begin
+        error($sformatf("vp%0d meshlet %0d, held through a memory BIST run: tri_last %0d on triangle %0d of %0d", p,
+                        expected.meshlet, tri_last[p], tri_index[p] + 1, triangles_of(p, expected.meshlet)));
+      end
+    end else if (tri_data[p] !== expected.data || tri_last[p] !== expected.last) begin
       error($sformatf("vp%0d meshlet %0d triangle %0d: %h last %0d, expected %h last %0d", p, expected.meshlet,
                       tri_index[p], tri_data[p], tri_last[p], expected.data, expected.last));
     end
@@ -391,6 +433,10 @@ module mvr_cluster_tb;
       if (vtx_stop_after_last[p] && vtx_valid[p] && vtx_ready[p] && vtx_last[p]) begin
         vtx_stop_after_last[p] = 1'b0;
         vtx_ready_percent[p]   = 0;
+      end
+      if (tri_stop_after[p] > 0 && tri_valid[p] && tri_ready[p]) begin
+        tri_stop_after[p]--;
+        if (tri_stop_after[p] == 0) tri_ready_percent[p] = 0;
       end
       vtx_ready[p] <= next_ready(vtx_ready_percent[p], vtx_ready[p]);
       tri_ready[p] <= next_ready(tri_ready_percent[p], tri_ready[p]);
@@ -472,10 +518,8 @@ module mvr_cluster_tb;
 
   // Resets
 
-  task automatic assert_reset(real phase);
-    @(posedge clk_geo);
-    #(period_ns * phase);
-    rst_n = 1'b0;
+  // Beats in flight are lost
+  function automatic void forget_traffic();
     model.reset();
     input_queue.delete();
     input_flush    = 1'b1;
@@ -485,6 +529,13 @@ module mvr_cluster_tb;
       vtx_index[p] = 0;
       tri_index[p] = 0;
     end
+  endfunction
+
+  task automatic assert_reset(real phase);
+    @(posedge clk_geo);
+    #(period_ns * phase);
+    rst_n = 1'b0;
+    forget_traffic();
   endtask
 
   task automatic release_reset(real phase);
@@ -510,6 +561,8 @@ module mvr_cluster_tb;
   task automatic power_up();
     rst_n  = 1'b0;
     trst_n = 1'b0;
+    forget_traffic();
+    forget_tap();
     cycles(3);
     checking = 1'b1;
     #(2.0 * TCK_HALF_NS);
@@ -648,15 +701,19 @@ module mvr_cluster_tb;
     if (tap_instruction != code) tap_ir(code);
   endtask
 
+  function automatic void forget_tap();
+    tap_instruction = IR_IDCODE;
+    tap_in_reset    = 1'b1;
+    mbist_start_bit = 1'b0;
+  endfunction
+
   // Asynchronous test reset with tck stopped
   task automatic pulse_trst();
     #(3.0);
     trst_n = 1'b0;
     #(30.0);
-    trst_n          = 1'b1;
-    tap_instruction = IR_IDCODE;
-    tap_in_reset    = 1'b1;
-    mbist_start_bit = 1'b0;
+    trst_n = 1'b1;
+    forget_tap();
   endtask
 
   task automatic check_idcode_after_reset(string label);
@@ -721,7 +778,19 @@ module mvr_cluster_tb;
       if (vtx_valid[p] || tri_valid[p]) error($sformatf("vp%0d still offers a beat after the last expected one", p));
     end
     check_error_status("end of run");
-    end_run();
+    test_number++;
+    if (test_number == test_list.size()) end_run();
+  endtask
+
+  function automatic bit listed(string name);
+    foreach (test_list[i]) begin
+      if (test_list[i] == name) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic await_turn(string name);
+    while (test_list[test_number] != name) @(posedge clk_geo);
   endtask
 
   // Timing rules of slice choice, from the meshlets' beats at the ports
@@ -1719,6 +1788,260 @@ module mvr_cluster_tb;
     finish_run();
   endtask
 
+  // From reset, port 1's readies low throughout. Only meshlet 0 has a view for port 1, so port 0
+  // must still deliver all 25 meshlets, whichever slices they reuse, and the input must keep going.
+  task automatic run_port_stall();
+    localparam int COUNT       = 25;
+    localparam int STOP_CYCLES = 500;
+    logic [31:0] words[$];
+    beat_t       beats[$];
+    int          first;
+    int          delivered;
+    longint      progress;
+    longint      last_progress;
+    longint      last_change;
+    longint      start;
+
+    vtx_ready_percent[1] = 0;
+    tri_ready_percent[1] = 0;
+    power_up();
+    wait_ready();
+
+    // One vertex and triangle (0, 0, 0) unculled in every view
+    words.push_back(32'h0000_0000);
+    first = model.meshlets;
+    stimulus::meshlet_packet(stimulus::make_shape(1, 1, 2, 0, 0), words, beats);
+    send(beats);
+    meshlets_sent++;
+    for (int m = 1; m < COUNT; m++) begin
+      stimulus::meshlet_packet(stimulus::make_shape(1, 1, 1, 0, 0), words, beats);
+      send(beats);
+      meshlets_sent++;
+    end
+
+    start         = cycle;
+    last_progress = -1;
+    last_change   = cycle;
+    delivered     = 0;
+    while (delivered < COUNT) begin
+      @(posedge clk_geo);
+      delivered = 0;
+      for (int m = first; m < first + COUNT; m++) begin
+        if (triangle_done_cycle.exists(4 * m)) delivered++;
+      end
+      progress = input_beats + vtx_transfers[0] + tri_transfers[0];
+      if (progress != last_progress) begin
+        last_progress = progress;
+        last_change   = cycle;
+      end
+      if (cycle - last_change > STOP_CYCLES || cycle - start > 20 * STOP_CYCLES) begin
+        error($sformatf("vp0 stopped after %0d of %0d meshlets while vp1's readies were low, with %0d input beats not taken and in_ready %0d: a port whose ready is low held up port 0",
+                        delivered, COUNT, input_queue.size() + offering, in_ready));
+        report_state();
+        break;
+      end
+    end
+    if (delivered == COUNT) $display("vp0 delivered %0d meshlets in %0d cycles with vp1 stopped", COUNT, cycle - start);
+
+    // Meshlet 0's view 1 then comes out, and every beat is checked
+    vtx_ready_percent[1] = 100;
+    tri_ready_percent[1] = 100;
+    wait_drained(5000);
+    finish_run();
+  endtask
+
+  // Meshlets held in the slices while the memory BIST runs complete with any vertex data and
+  // triangle indices, but with their counts and last flags as loaded.
+
+  // Waits until every expected beat has come out. If no beat moves for stop_cycles, it reports
+  // what each port still owes and resets the cluster to go on.
+  task automatic wait_held_drained(int stop_cycles, string label);
+    longint progress;
+    longint last_progress;
+    longint last_change;
+
+    last_progress = -1;
+    last_change   = cycle;
+    while (input_queue.size() != 0 || offering || !model.outputs_empty()) begin
+      @(posedge clk_geo);
+      progress = input_beats;
+      for (int p = 0; p < PORTS; p++) progress += vtx_transfers[p] + tri_transfers[p];
+      if (progress != last_progress) begin
+        last_progress = progress;
+        last_change   = cycle;
+      end
+      if (errors > MAX_REPORTED) abort("too many errors");
+      if (cycle - last_change > stop_cycles) begin
+        for (int p = 0; p < PORTS; p++) begin
+          if (model.triangle_queue[p].size() != 0) begin
+            int meshlet;
+            meshlet = model.triangle_queue[p][0].meshlet;
+            error($sformatf("%s: vp%0d stopped after a memory BIST run with meshlet %0d held, %0d of %0d triangles sent and no tri_last, nothing moved for %0d cycles",
+                            label, p, meshlet, tri_index[p], triangles_of(p, meshlet) - 1, stop_cycles));
+          end else if (model.vertex_queue[p].size() != 0) begin
+            error($sformatf("%s: vp%0d stopped after a memory BIST run with %0d vertex beats of meshlet %0d still expected, nothing moved for %0d cycles",
+                            label, p, model.vertex_queue[p].size(), model.vertex_queue[p][0].meshlet, stop_cycles));
+          end
+        end
+        report_state();
+        pulse_reset(0.5, 2);
+        wait_ready();
+        return;
+      end
+    end
+    cycles(8);
+  endtask
+
+  // A BIST run while meshlets are held: test_mode rises, MBIST_CTRL goes from 0 to 1, and
+  // test_mode falls once MBIST_STATUS shows done and not busy
+  task automatic bist_run_held();
+    logic [41:0] status;
+    if (mbist_start_bit) mbist_write(1'b0);
+    mark_held_meshlets();
+    test_mode = 1'b1;
+    mbist_write(1'b1);
+    mbist_wait_done(status);
+    test_mode = 1'b0;
+  endtask
+
+  // Sets test_mode in the cycle in which vp0 takes its next triangle
+  task automatic raise_test_mode_at_vp0_triangle(int timeout_cycles);
+    int waited = 0;
+    do begin
+      @(negedge clk_geo);
+      waited++;
+      if (waited > timeout_cycles) abort($sformatf("vp0 offered no triangle within %0d cycles", timeout_cycles));
+    end while (!(tri_valid[0] && tri_ready[0]));
+    mark_held_meshlets();
+    test_mode = 1'b1;
+  endtask
+
+  // March C- writes ones over every word in its second element, from op 256 to op 767, and
+  // begins writing zeros at op 769, so rst_n about 640 ops into a run leaves the 128-word
+  // triangle store all ones. The start reaches the controller about 110 cycles after the scan
+  // starts, and the scan ends 128 cycles after it starts.
+  task automatic fill_macros_with_ones();
+    test_mode = 1'b1;
+    if (mbist_start_bit) mbist_write(1'b0);
+    mbist_write(1'b1);
+    cycles(622);
+    pulse_reset(0.5, 2);
+    wait_ready();
+    test_mode = 1'b0;
+  endtask
+
+  task automatic check_triangle_count(int port, int count, string label);
+    if (model.triangle_queue[port].size() != count) begin
+      abort($sformatf("%s: the model expects %0d triangles on vp%0d, the test needs %0d", label,
+                      model.triangle_queue[port].size(), port, count));
+    end
+  endtask
+
+  task automatic run_bist_held();
+    localparam int STOP_CYCLES = 2000;
+    logic [41:0]      status;
+    triangle_policy_t policy;
+    shape_t           shape;
+    beat_t            beats[$];
+    beat_t            last_beat;
+    longint           tap_start;
+    longint           raised;
+    int               held;
+
+    power_up();
+    wait_ready();
+
+    // V = 4, T = 120, four views unculled: test_mode rises as vp0 takes the first triangle. The
+    // run's first reads return the words that its writes replace, so the case is run on the
+    // macros as they come from power-up and then on macros left holding ones.
+    for (int contents = 0; contents < 2; contents++) begin
+      string label;
+      label = (contents == 0) ? "four views" : "four views, macros holding ones";
+      if (contents == 1) fill_macros_with_ones();
+      mbist_write(1'b0);
+      send_meshlet(stimulus::make_shape(4, 120, 4, 0, 0), stimulus::unculled());
+      wait_input_sent(1000);
+      for (int p = 0; p < PORTS; p++) check_triangle_count(p, 120, label);
+      raise_test_mode_at_vp0_triangle(2000);
+      mbist_write(1'b1);
+      mbist_wait_done(status);
+      test_mode = 1'b0;
+      wait_held_drained(STOP_CYCLES, label);
+    end
+
+    // One view with about half its triangles culled, vp0 stopped after ten of them for the run
+    policy              = stimulus::unculled();
+    policy.cull_percent = 50;
+    tri_stop_after[0]   = 10;
+    send_meshlet(stimulus::make_shape(16, 120, 1, 3, 0), policy);
+    wait_input_sent(1000);
+    if (model.triangle_queue[0].size() <= 10) abort("culled meshlet has ten survivors or fewer");
+    while (tri_ready_percent[0] != 0) begin
+      @(posedge clk_geo);
+      if (model.triangle_queue[0].size() == 0) abort("vp0 ready did not fall after ten triangles");
+    end
+    bist_run_held();
+    tri_ready_percent[0] = 100;
+    wait_held_drained(STOP_CYCLES, "culled view stopped");
+
+    // The start reaches the controller 5 to 50 cycles after test_mode rises behind a meshlet's
+    // last beat. The last beat is held back until the MBIST_CTRL scan is under way: its update,
+    // on the falling tck edge in Update-DR, comes 100 ns after the scan starts, and the start
+    // then takes two to three cycles through the synchronizer.
+    for (int trial = 0; trial < 4; trial++) begin
+      int lead;
+      policy              = stimulus::unculled();
+      policy.cull_percent = (trial % 2 == 1) ? 30 : 0;
+      shape               = stimulus::make_shape(8 + 8 * trial, 100 + 26 * trial / 3, 4 - trial / 2, trial % 3, 0);
+      stimulus::meshlet(shape, policy, beats);
+      last_beat = beats.pop_back();
+      mbist_write(1'b0);
+      send(beats);
+      meshlets_sent++;
+      wait_input_sent(1000);
+      cycles(4);
+
+      lead      = int'(100.0 / period_ns) + 3 - (5 + 15 * trial);
+      tap_start = cycle;
+      fork
+        mbist_write(1'b1);
+      join_none
+      cycles(lead - 2);
+      input_queue.push_back(last_beat);
+      do @(negedge clk_geo);
+      while (!(in_valid && in_ready && in_last));
+      @(posedge clk_geo);
+      #(period_ns / 4.0);
+      mark_held_meshlets();
+      test_mode = 1'b1;
+      raised    = cycle;
+      $display("late start %0d: T = %0d, start expected about %0d cycles after test_mode rose", trial,
+               shape.triangles, tap_start + int'(100.0 / period_ns) + 3 - raised);
+      wait (tap_served == tap_requested);
+      mbist_wait_done(status);
+      test_mode = 1'b0;
+      wait_held_drained(STOP_CYCLES, $sformatf("late start %0d", trial));
+    end
+
+    // A culled meshlet's input stopped after five triangle beats, a whole run, then the rest
+    policy              = stimulus::unculled();
+    policy.cull_percent = 40;
+    shape               = stimulus::make_shape(12, 100, 3, 1, 0);
+    stimulus::meshlet(shape, policy, beats);
+    held = 1 + vertex_beats(shape) + 5;
+    for (int b = 0; b < held; b++) input_queue.push_back(beats[b]);
+    wait_input_sent(1000);
+    cycles(20);
+    bist_run_held();
+    for (int b = held; b < beats.size(); b++) input_queue.push_back(beats[b]);
+    meshlets_sent++;
+    wait_held_drained(STOP_CYCLES, "input stopped in the triangles");
+
+    // Meshlets after the run are exact again
+    send_medium(2);
+    finish_run();
+  endtask
+
   // Watchdog
 
   initial begin
@@ -1729,68 +2052,125 @@ module mvr_cluster_tb;
   // One process per run keeps each one's code apart
   initial begin
     #0.5;
-    if (test_name == "workload") run_workload();
+    if (listed("workload")) begin
+      await_turn("workload");
+      run_workload();
+    end
   end
 
   initial begin
     #0.5;
-    if (test_name == "random") run_random();
+    if (listed("random")) begin
+      await_turn("random");
+      run_random();
+    end
   end
 
   initial begin
     #0.5;
-    if (test_name == "cull") run_cull();
+    if (listed("cull")) begin
+      await_turn("cull");
+      run_cull();
+    end
   end
 
   initial begin
     #0.5;
-    if (test_name == "triangles") run_triangles();
+    if (listed("triangles")) begin
+      await_turn("triangles");
+      run_triangles();
+    end
   end
 
   initial begin
     #0.5;
-    if (test_name == "backpressure") run_backpressure();
+    if (listed("backpressure")) begin
+      await_turn("backpressure");
+      run_backpressure();
+    end
   end
 
   initial begin
     #0.5;
-    if (test_name == "malformed") run_malformed();
+    if (listed("malformed")) begin
+      await_turn("malformed");
+      run_malformed();
+    end
   end
 
   initial begin
     #0.5;
-    if (test_name == "config") run_config();
+    if (listed("config")) begin
+      await_turn("config");
+      run_config();
+    end
   end
 
   initial begin
     #0.5;
-    if (test_name == "reset") run_reset();
+    if (listed("reset")) begin
+      await_turn("reset");
+      run_reset();
+    end
   end
 
   initial begin
     #0.5;
-    if (test_name == "tap_reset") run_tap_reset();
+    if (listed("tap_reset")) begin
+      await_turn("tap_reset");
+      run_tap_reset();
+    end
   end
 
   initial begin
     #0.5;
-    if (test_name == "bist") run_bist();
+    if (listed("bist")) begin
+      await_turn("bist");
+      run_bist();
+    end
   end
 
   initial begin
     #0.5;
-    if (test_name == "bist_fault") run_bist_fault();
+    if (listed("bist_fault")) begin
+      await_turn("bist_fault");
+      run_bist_fault();
+    end
   end
 
   initial begin
     #0.5;
-    if (test_name == "order") run_order();
+    if (listed("order")) begin
+      await_turn("order");
+      run_order();
+    end
   end
 
   initial begin
     #0.5;
-    if (!(test_name inside {"workload", "random", "cull", "triangles", "backpressure", "malformed", "config", "reset", "tap_reset", "bist", "bist_fault", "order"})) begin
-      abort($sformatf("unknown test %s", test_name));
+    if (listed("port_stall")) begin
+      await_turn("port_stall");
+      run_port_stall();
+    end
+  end
+
+  initial begin
+    #0.5;
+    if (listed("bist_held")) begin
+      await_turn("bist_held");
+      run_bist_held();
+    end
+  end
+
+  initial begin
+    #0.5;
+    foreach (test_list[i]) begin
+      if (!(test_list[i] inside {"workload", "random", "cull", "triangles", "backpressure", "malformed", "config", "reset", "tap_reset", "bist", "bist_fault", "order", "port_stall", "bist_held"})) begin
+        abort($sformatf("unknown test %s", test_list[i]));
+      end
+      for (int j = 0; j < i; j++) begin
+        if (test_list[j] == test_list[i]) abort($sformatf("test %s listed twice", test_list[i]));
+      end
     end
   end
 
