@@ -789,8 +789,11 @@ module mvr_cluster_tb;
     return 1'b0;
   endfunction
 
+  // A test that follows another starts a quarter period after an edge, clear of the checks
   task automatic await_turn(string name);
+    if (test_list[test_number] == name) return;
     while (test_list[test_number] != name) @(posedge clk_geo);
+    #(period_ns / 4.0);
   endtask
 
   // Timing rules of slice choice, from the meshlets' beats at the ports
