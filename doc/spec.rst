@@ -896,7 +896,10 @@ Verification
 The reference model (``model/mvr_model_pkg.sv``) reads an input packet stream and gives each
 view port's expected vertex and triangle beats and the expected error status. The
 self-checking testbench (``tb/mvr_cluster_tb.sv``) checks every port against it, with the
-valid/ready rules, the order rule between the channels of a port, and a watchdog.
+valid/ready rules, the order rule between the channels of a port, and a watchdog. A run's
+``test`` names one test or a comma-separated list, each started from its own power-up, since
+sign-off takes at most twelve runs. For a meshlet held in a slice through a BIST run, only the
+counts, slots, last flags and order are compared.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -912,8 +915,9 @@ valid/ready rules, the order rule between the channels of a port, and a watchdog
      - one, two and all views fully culled, mixed with unculled meshlets (R3)
    * - ``test=triangles``
      - few vertices with 126 triangles (R9)
-   * - ``test=backpressure``
-     - each view port's readies held or toggled alone
+   * - ``test=backpressure,port_stall``
+     - each view port's readies held or toggled alone; then port 1's readies low from reset
+       while port 0 must deliver 25 meshlets, of which only the first uses port 1
    * - ``test=malformed``
      - illegal headers, early and late ``in_last``, bad indices, ERROR_STATUS
    * - ``test=config``
@@ -923,8 +927,10 @@ valid/ready rules, the order rule between the channels of a port, and a watchdog
    * - ``test=tap_reset``
      - ``trst_n`` alone with ``tck`` stopped and in mid-traffic, IDCODE right after (R6), and
        the length of every data register under its instruction, by a pattern shifted through it
-   * - ``test=bist``
-     - memory BIST through the TAP on all 40 macros
+   * - ``test=bist,bist_held``
+     - memory BIST through the TAP on all 40 macros; then BIST runs over meshlets held in the
+       slices (started at a port's first triangle, with a port stopped, late behind a long
+       meshlet, in mid-packet), whose triangle counts and last flags must stay right
    * - ``test=bist_fault``
      - one macro faulted in a random slice and position, which BIST must report alone; a second
        after ``rst_n``, which clears the result and starts nothing; then all 40 macros faulted at
