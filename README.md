@@ -70,7 +70,13 @@ The RTL is frozen at commit dc833ed. After freeze an RTL change needs a reason f
 review or a failing test. Two have been made: the broadcast copy for each half of the spine
 (commit 3ddb953, design review L1), and the view ports' skid spare enable and order queue counts
 (commits fcda8af and 2f61bcc, for setup at SS in sign-off run cluster-signoff-10), each proven
-equal to the logic it replaced at its outputs. The freeze outlines are 167.35 x 125.28 um for the slice and
+equal to the logic it replaced at its outputs. Two bugs have been mended since, each with a test
+that fails before its mend: the distributor frees a slice only once the crossbar holds none of its
+return beats, so a stopped view port no longer stops the others (commit 2bc5ee8, `test=port_stall`),
+and the compaction keeps each triangle's survival for each view from the load, so a BIST run over
+held meshlets no longer changes their triangle counts or last flags (commit 0c944f8,
+`test=bist_held`). In normal operation the compaction's outputs are unchanged, cycle for cycle in
+222 bench runs compared by trace; no formal proof was made. The slice gained 512 flops for it. The freeze outlines are 167.35 x 125.28 um for the slice and
 705.24 x 352.62 um for the cluster, as the specification's floorplan section derives them.
 
 ## Building
