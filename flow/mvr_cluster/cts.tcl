@@ -790,20 +790,30 @@ proc remove_chain { chain pins } {
 # where trunk taps had needed up to 38. Sixteen groups on one tap loaded it 120 ps late. An unused tap keeps
 # three stages in hand, since the mean moves as the groups are hung: with one, a west group stood 99 ps
 # late on its shortest chain.
+# A port group looks within 120 um of its root first, and never on the builder's delay chains. Port group
+# west_0 took a tap 450 um away, and its chain, mostly wire, read 895 ps on six stages, 1,024 on seven and
+# 932 on eight (run cluster-clock-13). West_1 took a net of a builder's chain at the west edge, whose stages
+# the trim after the spread removed: its chain then hung on that chain's head 500 um east, the slew step
+# split the way into seven stages, and the group stood 74 ps late, and 470 to 510 ps once its chain was
+# rebuilt on the destroyed net (run cluster-clock-13).
 proc hang_on_tap { pins target taps master name { latest 0 } } {
   global used_taps
   set stage_ps 30.0
   set max_stage_um 60.0
+  set near_um 120.0
   lassign [sinks_centre $pins] sink_x sink_y
   set best ""
-  # Unused taps first, then any
-  foreach shared [expr { $latest ? {0 1} : {1} }] {
+  # Unused taps near the group, unused taps anywhere, then any
+  foreach { shared reach } [expr { $latest ? [list 0 $near_um 0 1e9 1 1e9] : {1 1e9} }] {
     foreach tap $taps {
       lassign $tap net arrival x y
       if { !$shared && [info exists used_taps] && [lsearch -exact $used_taps $net] >= 0 } {
         continue
       }
       set distance [ord::dbu_to_microns [expr { abs($x - $sink_x) + abs($y - $sink_y) }]]
+      if { $distance > $reach || ($latest && [regexp {^delay(net|buf)_} [$net getName]]) } {
+        continue
+      }
       set spare [expr { $target - $arrival - $stage_ps * (ceil($distance / $max_stage_um) + 1) }]
       set cost [expr { $latest ? $spare : $distance }]
       if { $spare >= ($shared ? 0 : 3 * $stage_ps) && ($best eq "" || $cost < [lindex $best 5]) } {
@@ -1712,6 +1722,177 @@ proc delay_early_leaves { registers } {
   return $added
 }
 
+# Late port registers to an earlier leaf
+# A port register that the slew step put two splits below its leaf stands a stage or two after the rest of
+# its group: four skid registers of port 2, 60 to 100 um west of their group's leaves, and bc_credit[5]
+# stood 50 to 65 ps late at SS (run cluster-clock-13). Each port register more than the given offset from
+# the mean, and from its group's mean, moves to the clock net within 40 um, behind the same gate enable or
+# none, whose registers stand nearest the mean at SS and FF, or else from below a split to the split's
+# input, if that brings it nearer by half a stage. A net takes eight such registers at most, since the
+# whole of west_1, late on its chain, once went to one net of west_3. Returns the registers moved.
+proc clock_domain { net } {
+  while { 1 } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return port
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match ICG* $master] } {
+      return [list [[[$driver findITerm ENA] getNet] getName] [[[$driver findITerm SE] getNet] getName]]
+    }
+    if { ![string match BUF* $master] } {
+      return [list other [$driver getName]]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc advance_late_registers { registers groups offset_ps } {
+  set block [ord::get_db_block]
+  lassign [::clock_arrival::measure clk_geo] clock latencies means
+  set offsets {}
+  dict for {pin corners} $latencies {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    dict set offsets $inst [lmap corner {SS FF} { expr { 1e12 * ([dict get $corners $corner] - [dict get $means $corner]) } }]
+  }
+  set reach [ord::microns_to_dbu 40.0]
+  set stage_ps 20.0
+  set nets {}
+  foreach net [$block getNets] {
+    if { [string match *_chain_* [$net getName]] } {
+      continue
+    }
+    set loaded {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { [$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [dict exists $offsets $inst] } {
+        lappend loaded $inst
+      }
+    }
+    if { [llength $loaded] > 0 } {
+      lappend nets [list $net $loaded]
+    }
+  }
+  # A group's own offset is its chain's to mend
+  set group_offsets {}
+  dict for {group pins} $groups {
+    set sum_ss 0.0
+    set sum_ff 0.0
+    foreach pin $pins {
+      lassign [dict get $offsets [$pin getInst]] pin_ss pin_ff
+      set sum_ss [expr { $sum_ss + $pin_ss }]
+      set sum_ff [expr { $sum_ff + $pin_ff }]
+    }
+    foreach pin $pins {
+      dict set group_offsets [[$pin getInst] getName] \
+        [list [expr { $sum_ss / [llength $pins] }] [expr { $sum_ff / [llength $pins] }]]
+    }
+  }
+  set moved {}
+  set taken {}
+  foreach name $registers {
+    set inst [$block findInst $name]
+    if { ![dict exists $offsets $inst] } {
+      continue
+    }
+    lassign [dict get $offsets $inst] error_ss error_ff
+    set error [expr { max(abs($error_ss), abs($error_ff)) }]
+    if { $error <= $offset_ps } {
+      continue
+    }
+    if { [dict exists $group_offsets $name] } {
+      lassign [dict get $group_offsets $name] group_ss group_ff
+      if { max(abs($error_ss - $group_ss), abs($error_ff - $group_ff)) <= $offset_ps } {
+        continue
+      }
+    }
+    set pin [$inst findITerm CLK]
+    set own [$pin getNet]
+    set domain [clock_domain $own]
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    foreach entry $nets {
+      lassign $entry net loaded
+      if { $net eq $own } {
+        continue
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver $iterm
+        }
+      }
+      if { $driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+        continue
+      }
+      lassign [$driver getAvgXY] found driver_x driver_y
+      if { abs($driver_x - $x) + abs($driver_y - $y) > $reach } {
+        continue
+      }
+      set others [lsearch -all -inline -not -exact $loaded $inst]
+      if { [llength $others] == 0 || ([dict exists $taken $net] && [dict get $taken $net] >= 8) ||
+           [clock_domain $net] ne $domain } {
+        continue
+      }
+      set sum_ss 0.0
+      set sum_ff 0.0
+      foreach other $others {
+        lassign [dict get $offsets $other] other_ss other_ff
+        set sum_ss [expr { $sum_ss + $other_ss }]
+        set sum_ff [expr { $sum_ff + $other_ff }]
+      }
+      set worst [expr { max(abs($sum_ss / [llength $others]), abs($sum_ff / [llength $others])) }]
+      if { $best eq "" || $worst < [lindex $best 1] } {
+        set best [list $net $worst]
+      }
+    }
+    # Failing that, a register below a split moves up to the split's input
+    if { $best eq "" || [lindex $best 1] > $error - $stage_ps / 2 } {
+      set split ""
+      foreach iterm [$own getITerms] {
+        if { [$iterm isOutputSignal] && [string match *_split_*_buf [[$iterm getInst] getName]] } {
+          set split [$iterm getInst]
+        }
+      }
+      if { $split ne "" } {
+        set step_ps [expr { [pin_arrival $split Y] - [pin_arrival $split A] }]
+        set worst [expr { max(abs($error_ss - $step_ps), abs($error_ff - $step_ps * [dict get $means FF] / [dict get $means SS])) }]
+        if { $worst <= $error - $stage_ps / 2 } {
+          set best [list [[$split findITerm A] getNet] $worst]
+        }
+      }
+    }
+    if { $best eq "" || [lindex $best 1] > $error - $stage_ps / 2 } {
+      puts [format "Clock: %s %+.1f ps at SS and %+.1f at FF, no earlier leaf within 40 um" $name $error_ss $error_ff]
+      continue
+    }
+    lassign $best net worst
+    dict incr taken $net
+    $pin disconnect
+    $pin connect $net
+    # A split buffer left with no load goes
+    if { [llength [net_loads $own]] == 0 } {
+      foreach iterm [$own getITerms] {
+        if { [$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+          set buffer [$iterm getInst]
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $own
+          break
+        }
+      }
+    }
+    puts [format "Clock: %s %+.1f ps at SS and %+.1f at FF, moved to %s, whose registers stand within %.1f ps" \
+      $name $error_ss $error_ff [$net getName] $worst]
+    lappend moved $name
+  }
+  return $moved
+}
+
 # Clock drivers stacked again
 # New and resized clock drivers are legalized beside spread ones as readily as anywhere. Each driver that
 # shares a rail with a BUFx16f or larger clock driver less than 3 um away, and is not held itself, goes FIRM
@@ -1826,6 +2007,10 @@ for { set round 0 } { $round < 3 } { incr round } {
   if { $slice_stages != 0 } {
     time_clock_tree
   }
+  set advanced [llength [advance_late_registers $port_registers $balance_groups 30.0]]
+  if { $advanced > 0 } {
+    time_clock_tree
+  }
   fix_clock_slews $clock_slew_limit_ss
   hold_firm_cells $firm_cells
   detailed_placement
@@ -1842,7 +2027,8 @@ for { set round 0 } { $round < 3 } { incr round } {
   if { [llength $outside] == 0 && [llength $beyond] == 0 && abs($slice_error) <= $slice_clock_window_ps } {
     break
   }
-  if { $stages eq [lmap entry $chains { llength [lindex $entry 6] }] && $slice_stages == 0 && $leaf_stages == 0 } {
+  if { $stages eq [lmap entry $chains { llength [lindex $entry 6] }] && $slice_stages == 0 && $leaf_stages == 0 &&
+       $advanced == 0 } {
     puts "Clock: balance round $round changed no chain"
     break
   }
