@@ -489,6 +489,16 @@ macros. The records below the table give the cause and the fix.
      - not run
      - not run
      - not measured
+   * - cluster-clock-13 (cluster_clock_13.rst)
+     - bfe943f to 53e3e4f
+     - mvr_cluster
+     - clock stage on the slice's placement views, four attempts; the fourth passed its check with no port register beyond 46.9 ps
+     - -122.0 (fourth attempt, estimates, the reset's forcing path)
+     - -37,250
+     - met (estimates)
+     - not run
+     - not run
+     - not measured
    * - flat-timing-5 (flat_timing_5.rst)
      - 41574e3
      - both
@@ -543,3 +553,4 @@ Records
    cluster_route_8
    slice_route_7
    cluster_clock_12
+   cluster_clock_13
