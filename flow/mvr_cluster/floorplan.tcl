@@ -237,8 +237,8 @@ puts "Floorplan: [llength $strap_ranges] end-zone straps kept free of cells"
 
 # Pins
 # The input stream enters the west end of the spine and the view ports leave its east end. clk_geo enters at
-# the middle of the west end, where the clock trunk starts, with the reset beside it, and the TAP and the top's
-# own scan pins take the rest of the west end.
+# the middle of the west end, where the clock trunk starts, and the TAP and the top's own scan pins take the
+# rest of the west end.
 set spine_middle [expr { ($spine_low + $spine_high) / 2 }]
 set pin_low [expr { $spine_low + 2 }]
 set pin_high [expr { $spine_high - 2 }]
@@ -247,8 +247,49 @@ set track_offset 0.012
 set clock_y [expr { $track_offset + round(($spine_middle - $track_offset) / $track) * $track }]
 place_pin -pin_name $clock_port -layer M4 -location [list 0 $clock_y] -pin_size {0.084 0.024} \
   -force_to_die_boundary
-place_pin -pin_name rst_n -layer M4 -location [list 0 [expr { $clock_y - 4 * $track }]] \
-  -pin_size {0.084 0.024} -force_to_die_boundary
+
+# rst_n at the middle of the north edge
+# The reset forces in_ready at the west end and every vp*_valid at the east end through the synchronizer at
+# the middle of the spine, on a path bounded to 518 ps at the view ports. From a pin beside clk_geo that way
+# was 705 um long and took 640 ps at SS after the clock stage's repair (run cluster-clock-13). In the channel
+# between the two middle columns of the north row the pin is about 130 um from the synchronizer. It takes
+# the M5 track nearest the channel's centre that keeps 0.2 um clear of every M5 strap.
+set channel_west [[[$block findInst [lindex $slice_names 3]] getBBox] xMax]
+set channel_east [[[$block findInst [lindex $slice_names 5]] getBBox] xMin]
+set channel_centre [ord::dbu_to_microns [expr { ($channel_west + $channel_east) / 2 }]]
+set strap_boxes {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if { ![$box isVia] && [[$box getTechLayer] getName] eq "M5" } {
+        lappend strap_boxes [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+      }
+    }
+  }
+}
+set reset_x ""
+for { set step 0 } { $step < 100 && $reset_x eq "" } { incr step } {
+  foreach sign {1 -1} {
+    set x [expr { $track_offset + (round(($channel_centre - $track_offset) / $track) + $sign * $step) * $track }]
+    set clear 1
+    foreach range $strap_boxes {
+      lassign $range west east
+      if { $x > $west - 0.2 && $x < $east + 0.2 } {
+        set clear 0
+      }
+    }
+    if { $clear && $reset_x eq "" } {
+      set reset_x $x
+    }
+  }
+}
+if { $reset_x eq "" } {
+  error "no M5 track clear of the straps for rst_n near x = $channel_centre um"
+}
+place_pin -pin_name rst_n -layer M5 -location [list $reset_x $die_height] -pin_size {0.024 0.084} \
+  -force_to_die_boundary
+puts [format "Floorplan: rst_n on the north edge at x = %.3f um, channel from %.3f to %.3f um" $reset_x \
+  [ord::dbu_to_microns $channel_west] [ord::dbu_to_microns $channel_east]]
 
 # Each slice's scan pins go to the end of the spine nearer the slice's own scan pins. All at the west end,
 # slice 7's scan_out[0] crossed 540 um of the spine to scan_out[28] and missed setup by 98.6 ps in the
@@ -297,9 +338,9 @@ foreach net {VDD VSS} {
   }
 }
 puts "Floorplan: [expr { [llength $excludes] / 2 }] strap ends kept free of pins"
-# The stream pins stay four tracks from clk_geo and rst_n as from each other. place_pins had put in_data[13] on
+# The stream pins stay four tracks from clk_geo as from each other. place_pins had put in_data[13] on
 # the track next to clk_geo, and their wires broke M4 spacing at the edge (run cluster-route-3).
-lappend excludes -exclude [format "left:%.3f-%.3f" [expr { $clock_y - 4 * $track - 0.2 }] [expr { $clock_y + 0.2 }]]
+lappend excludes -exclude [format "left:%.3f-%.3f" [expr { $clock_y - 0.2 }] [expr { $clock_y + 0.2 }]]
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 4 -min_distance_in_tracks {*}$excludes
 
 # Registers held in place
