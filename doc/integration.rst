@@ -52,12 +52,14 @@ over the whole cluster, so no GPU signal routing over the cluster is planned.
 Pins
 ----
 
-All signal pins stand on the spine's two ends, between y = 127.28 and 225.34 um. The input
-stream, ``clk_geo``, ``rst_n``, the TAP, ``scan_en``, ``test_mode``, the scan chains of slices
+Every signal pin but ``rst_n`` stands on the spine's two ends, between y = 127.28 and 225.34 um.
+The input stream, ``clk_geo``, the TAP, ``scan_en``, ``test_mode``, the scan chains of slices
 0 to 3 (chains 0 to 15) and the top's own chains (32 to 37) enter the west edge. The view ports
 and the scan chains of slices 4 to 7 (chains 16 to 31) stand on the east edge, the edge nearer
-those slices. ``clk_geo`` sits at the middle
-of the west edge with ``rst_n`` four tracks below it. The floorplan fixes the edge of each group
+those slices. ``clk_geo`` sits at the middle of the west edge. ``rst_n`` enters the north edge
+on M5 at x = 352.236 um, in the channel between the two middle slice columns, about 130 um from
+the reset synchronizer, so that its path to ``in_ready`` and the view ports' valids is about
+480 um long in either direction. The floorplan fixes the edge of each group
 and leaves the order within an edge to the pin placer, which keeps four tracks between pins on one
 layer. Pins therefore stand 0.192 um apart on M4 (shape 0.084 x 0.024 um) and 0.256 um apart on M6
 (shape 0.069 x 0.032 um), with wider gaps only where a pin would come within 0.2 um of a supply
@@ -66,7 +68,8 @@ strap's end.
 The placer orders pins by the netlist's wire length, so a new synthesis can move them, and it
 orders the bits of a bus by the text of their names, not by bit number (``in_data[0]``, ``[100]``
 to ``[109]``, ``[10]``, ``[110]``). The GPU top's wiring to these pins must cross over
-accordingly. The tables below are written by ``make pin-map`` from the named run's final database.
+accordingly. The tables below are written by ``make pin-map`` from the named run's final database, which
+had ``rst_n`` on the west edge still.
 The LEF that ``make handoff`` writes from the same database is the reference for coordinates.
 
 .. include:: pin_map.rst

@@ -432,13 +432,15 @@ to the row and site grids. The outline stays within the goal as long as the spin
 than 102.06 um, that is up to 1,966 spine wires.
 
 The input stream enters on the west edge and the four view ports leave on the east edge.
-``clk_geo`` enters at the middle of the west end, where the clock trunk starts, with ``rst_n``
-beside it, and the TAP and the top's own scan pins take the rest of the west edge. Each slice's
-scan chains (chains 4s to 4s+3 of slice s) leave on the cluster edge nearer the slice's own scan
+``clk_geo`` enters at the middle of the west end, where the clock trunk starts, and the TAP and
+the top's own scan pins take the rest of the west edge. ``rst_n`` enters the north edge in the
+channel between the two middle slice columns, near the reset synchronizer at the middle of the
+spine, since its forcing of ``in_ready`` and the view ports' valids must reach both ends within
+518 ps at SS. Each slice's scan chains (chains 4s to 4s+3 of slice s) leave on the cluster edge nearer the slice's own scan
 pins: slices 0 to 3 (chains 0 to 15) on the west edge and slices 4 to 7 (chains 16 to 31) on the
 east edge. All on the west edge, slice 7's ``scan_out[0]`` crossed 540 um of the spine and
 missed setup by 98.6 ps in the functional mode (run cluster-signoff-6). Pins on one layer stand at
-least four tracks apart (0.192 um on M4), ``clk_geo`` and ``rst_n`` included. The top routes
+least four tracks apart (0.192 um on M4), ``clk_geo`` included. The top routes
 signals on M1 to M7. M8 and M9 carry power only.
 
 No cell is placed within 0.5 um of the outermost M5 strap pair at either end of the spine
