@@ -499,6 +499,16 @@ macros. The records below the table give the cause and the fix.
      - not run
      - not run
      - not measured
+   * - slice-route-8 (slice_route_8.rst)
+     - 772b7fe
+     - mvr_slice
+     - GDS and views by ``make slice-views`` from an empty build with the survival flops; sign-off run slice-signoff-13 SIGNOFF PASS
+     - +15.9
+     - 0
+     - +3.7 (FF)
+     - 0
+     - clean
+     - 4,564
    * - flat-timing-5 (flat_timing_5.rst)
      - 41574e3
      - both
@@ -554,3 +564,4 @@ Records
    slice_route_7
    cluster_clock_12
    cluster_clock_13
+   slice_route_8

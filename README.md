@@ -43,11 +43,11 @@ this commit and the cause is open.
 | throughput, unculled four-view meshlets | at most 512 cycles a meshlet | 512 cycles, no gap between vertex beats | d9f3967, cluster-signoff-6 bench |
 | input occupancy of the largest meshlet | below 512 cycles | 484 to 487 cycles | d9f3967, cluster-signoff-6 bench |
 | SRAM read to view-port beat | at most 7 cycles | 5 cycles, the crossbar's latency assertions in every bench run | specification, latency section |
-| slice sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 238e581, slice-route-7, slice-signoff-12 |
-| slice clk_geo setup and hold | met at every corner | setup +14.9 ps at SS; hold +29.2 ps at SS, +21.3 at TT, +5.4 at FF | 238e581, slice-signoff-12 |
-| slice port registers, clock pin slew | within 46.9 ps of the mean; 60 ps at TT | all within (40.1 ps); 32.8 ps | 238e581, slice-signoff-12 |
-| slice static IR drop at peak | at most 0.8% per rail | 0.35% on the worse rail | 238e581, slice-signoff-12 |
-| slice utilization | 52% at RTL freeze | 52.4% | 3995732, slice-route-6, project-checks-2 |
+| slice sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 772b7fe, slice-route-8, slice-signoff-13 |
+| slice clk_geo setup and hold | met at every corner | setup +15.9 ps at SS; hold +12.9 ps at SS, +15.3 at TT, +3.7 at FF | 772b7fe, slice-signoff-13 |
+| slice port registers, clock pin slew | within 46.9 ps of the mean; 60 ps at TT | all within (35.1 ps); 38.9 ps | 772b7fe, slice-signoff-13 |
+| slice static IR drop at peak | at most 0.8% per rail | 0.35% on the worse rail | 772b7fe, slice-signoff-13 |
+| slice utilization | 52% at RTL freeze | 53.9% with the survival flops added after freeze (52.4% before them, slice-route-6) | 772b7fe, slice-route-8, slice-signoff-13 |
 | cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF FAIL: drc and lvs fail at the router's shorts; slack, clocks and ir open; 20 checks had passed and routing and the checks after it had not ended when this was written | 3995732, cluster-route-7, cluster-signoff-10 |
 | cluster detailed routing, drc, lvs | clean | 3 router shorts at strap stacks after the ECO stage's routing, which stopped at its eighth iteration; lvs: those 2 shorts, all else passes; drc: 1 M3.W.1 at one of them in 512 windows | 3995732, cluster-route-7, cluster-signoff-10 |
 | cluster clk_geo setup at SS | met | -51.4 ps on 603 endpoints (TNS -6.36 ns), the view ports' inputs into the crossbar's skids | 3995732, cluster-signoff-10 |
