@@ -509,6 +509,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - clean
      - 4,564
+   * - cluster-route-9 (cluster_route_9.rst)
+     - a5930a7
+     - mvr_cluster
+     - global routing by ``make cluster-groute`` on the slice of slice-route-8, stopped there by choice
+     - -129.2 (global-route parasitics, before repair)
+     - -67,704
+     - -105.3 (SS)
+     - 0
+     - not run
+     - not measured
    * - flat-timing-5 (flat_timing_5.rst)
      - 41574e3
      - both
@@ -565,3 +575,4 @@ Records
    cluster_clock_12
    cluster_clock_13
    slice_route_8
+   cluster_route_9

@@ -1,0 +1,83 @@
+Cluster on the slice of run slice-route-8, to global routing
+============================================================
+
+Run cluster-route-9 built the cluster with ``make cluster-groute`` on 8 threads, on the slice views
+of run slice-route-8, at commit a5930a7: the RTL with the distributor's new freeing of a slice, the
+reset's forcing of the handshakes timed from ``rst_n``, ``rst_n`` on the north edge and the clock
+stage of run cluster-clock-13. It was stopped by choice after global routing, since timing there was
+far from met (below), and no detailed routing, ECO stage or sign-off was run on it.
+
+``rst_n`` on the north edge
+---------------------------
+
+The reset forces ``in_ready`` and every ``vp*_valid`` low through the synchronizer at the middle of
+the spine, and the SDC now bounds that path to 938 ps less each port's output delay, 518 ps to the
+view ports. With the pin beside ``clk_geo`` on the west edge the path ran 705 um and read -115.2 ps
+at placement and -122.0 ps after the clock stage's repair (run cluster-clock-13). With the pin on the
+north edge at x = 352.236 um, in the channel between the middle columns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - west pin (cluster-clock-13)
+     - north pin (cluster-route-9)
+   * - placement
+     - -115.2 ps
+     - -48.1 ps
+   * - after the clock stage's repair
+     - -122.0 ps
+     - -47.1 ps
+
+The rest is the wire from the middle to the east edge and the pin's own load: 106 ps at the
+``rst_n`` input, which drives 130 um down the channel, and a BUFx12f driving 131 ps of wire on the way
+east at placement.
+
+Clock stage
+-----------
+
+The stage passed its check on the first try, in 2,502 s. After the first balance round 28 port
+registers of the input skid stood at up to +48.1 ps, and after the third none stood beyond 46.9 ps:
+-20.0 to +30.0 ps of the mean at SS and -35.0 to +31.7 ps at FF. 23 late port registers were moved
+to earlier leaves in the rounds. The slice pins came at 750.1 to 757.1 ps against a target of
+763.9 ps, 10.2 ps early on the mean. The tree took 7,075 hold buffers, and utilization stood at
+70.7% of the core's free area.
+
+Hold
+----
+
+On placement estimates after the stage's repair, hold stood at -123.4 ps at SS and -80.6 ps at FF,
+and the repair had stopped (RSZ-0064) with 3,998 endpoints failing before it. The worst are scan and
+functional paths from the crossbar's gated registers into registers on the ungated tree near them:
+
+.. code-block:: text
+
+   u_xbar.u_gate.u_icg/GCLK                                316.2 ps (FF)
+   u_xbar.g_port[1].u_order.vertex_valid$_SDFF_PN0_/CLK    601.1
+   slice_drained[6]$_DFF_P_/SI                             680.6   data arrival
+   slice_drained[6]$_DFF_P_/CLK                            753.3
+   slack                                                   -80.6
+
+The capture flop stands 152 ps after the launch flop at FF. The next are
+``u_xbar.g_port[1].u_order.vertex_slice[7]`` into ``u_distributor.finishing[6]`` (-79.7 ps) and a
+crossbar vertex store place into ``u_distributor.st_done[6]`` (-78.3 ps). The distributor's new
+``finishing`` flags and the crossbar's new ``slice_drained`` flags take their data from the
+crossbar's gated registers, clocked about 150 ps earlier.
+
+Global routing
+--------------
+
+Global routing ended with no overflow (15.2% of the resources in use, 1,194,144 um of wire). On its
+parasitics before the stage's repair, setup stood at -129.2 ps at SS (TNS -67.7 ns) and hold at
+-105.3 ps at SS, -98.5 at TT and -91.4 at FF. The first repair took setup to -24.0 ps and left hold
+at -77.8 ps on ``u_xbar.g_port[1].u_vertex_out.out_valid``; on the second global route setup read
+-78.4 ps again on ``u_distributor.head_data[63]`` (1,392 endpoints), and that repair had not ended
+when this record was written.
+
+Open
+----
+
+The hold between the crossbar's gated registers and the ungated registers beside them must be
+taken at its cause, the 150 ps between the two trees there, before the cluster is routed. Setup on
+global-route parasitics must come within reach of the ECO stage. Nothing after global routing was
+run, so no figure of this run replaces those of cluster-route-7 in the sign-off pending list.

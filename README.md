@@ -15,26 +15,27 @@ with their five SRAMs each, the spine between the two rows, M4 to M7. The routed
 in `runs/mvr_slice_final.png`.
 
 **The design is not signed off.** The slice is: rebuilt by `make` from an empty build, its whole
-sign-off run ends SIGNOFF PASS with 28 checks (run slice-signoff-12 on run slice-route-7, commit
-238e581). The latest complete cluster run is cluster-route-7, built by `make` from its floorplan
+sign-off run ends SIGNOFF PASS with 28 checks (run slice-signoff-13 on run slice-route-8, commit
+772b7fe). The latest complete cluster run is cluster-route-7, built by `make` from its floorplan
 through the ECO stage on the earlier slice of run slice-route-6. Its whole
 sign-off run cluster-signoff-10 fails (drc and lvs): setup at SS -51.4 ps on the view ports' input
 paths, hold -9.9 ps at FF, the port registers' spread, the VDD drop at the crossbar's stacked clock
 root buffers, and three router shorts at strap stacks (routing, lvs and drc) are open
 (`runs/cluster_route_7.rst`). Flat timing across both levels is open too. Every open item stands
-with its figure in `signoff/pending`. No release run has been made. The next run, cluster-route-8,
-was lost in its ECO stage with the machine it ran on (`runs/cluster_route_8.rst`).
+with its figure in `signoff/pending`, keyed to the sign-off items that it names. No release run has
+been made.
 
-`make` does not rebuild run cluster-route-7 at this commit. Since then the view ports' skids and
-order queues have changed in RTL for setup at the ports (specification, crossbar section), the clock
-stage builds the clock plan of runs cluster-clock-10 and -11 and balances the tree once more after
-its clump spread (specification, clocking section), the routing stage holds the spread drivers, the
-detailed router runs sixteen iterations and the ECO stage repairs hold to 20 ps. `make` therefore
-rebuilds the cluster from its synthesis. Its clock stage has passed once, by hand on slice views
-since replaced, and stopped twice on the present ones with port group `west_0` up to 185 ps late
-(run cluster-clock-12). A fifth attempt, with the clock driver clumps at the core's edge spread
-inside the core, left the group +90 ps late as well, so the cluster's clock stage does not pass at
-this commit and the cause is open.
+`make` does not rebuild run cluster-route-7 at this commit. Since then the RTL has changed (section
+"RTL freeze"): the view ports' skids and order queues for setup at the ports, the distributor's
+freeing of a slice and the slice's survival flops for two bugs. The reset's forcing of `in_ready` and
+the view ports' valids is now timed from `rst_n` (Muscovite-MVR interface, section "Clocks and
+resets"), and `rst_n` enters the north edge near the reset synchronizer so that the path can meet its
+518 ps (integration notes, section "Pins"). The clock stage hangs port groups on near taps off the
+builder's delay chains and moves late port registers to earlier leaves (`runs/cluster_clock_13.rst`).
+On the slice of run slice-route-8 the cluster's clock stage passes and global routing has no
+overflow, but setup (-129.2 ps at SS on global-route parasitics before repair) and hold (-77.8 to
+-105.3 ps, between the crossbar's gated registers and the ungated registers beside them) are far
+from met, so run cluster-route-9 was not routed further (`runs/cluster_route_9.rst`).
 
 ## Targets and measured results
 
