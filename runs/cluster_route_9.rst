@@ -60,9 +60,27 @@ functional paths from the crossbar's gated registers into registers on the ungat
 
 The capture flop stands 152 ps after the launch flop at FF. The next are
 ``u_xbar.g_port[1].u_order.vertex_slice[7]`` into ``u_distributor.finishing[6]`` (-79.7 ps) and a
-crossbar vertex store place into ``u_distributor.st_done[6]`` (-78.3 ps). The distributor's new
-``finishing`` flags and the crossbar's new ``slice_drained`` flags take their data from the
-crossbar's gated registers, clocked about 150 ps earlier.
+crossbar vertex store place into ``u_distributor.st_done[6]`` (-78.3 ps). The crossbar's new
+``slice_drained`` flags and the distributor's ``finishing`` flags that read them stand beside the
+crossbar, among its gated registers, but they are ungated and hang on the builder's register tree,
+whose leaves lie further west. At SS, on the clock stage's database:
+
+.. code-block:: text
+
+   slice_drained\[6\]$_DFF_P_ at (539.9,168.6) clk 1289.2 ps
+      clknet_leaf_5_clk_geo_regs_split_3_split_1_buf   (558.3,171.9) out 1285.4 ps
+      clknet_leaf_5_clk_geo_regs_split_3_buf           (518.3,173.5) out 1246.8 ps
+      clkbuf_leaf_5_clk_geo_regs                       (459.9,174.6) out 1194.9 ps
+   u_distributor.finishing\[6\]$_SDFF_PN0_ at (539.0,167.5) clk 1337.0 ps
+      net32607_split_1_split_1_buf                     (508.6,167.0) out 1333.8 ps
+      net32607_split_1_buf                             (477.1,166.5) out 1299.0 ps
+      wire32770                                        (409.4,170.2) out 1251.1 ps
+      clknet_leaf_6_clk_geo_regs_split_3_buf           (381.8,171.0) out 1223.5 ps
+   u_xbar.g_port\[1\].u_order.vertex_valid$_SDFF_PN0_ at (538.6,172.1) clk 1147.9 ps
+
+Their leaves stand 80 and 157 um away, and the slew step split the way twice, so they are clocked
+140 and 190 ps after the crossbar registers beside them. The clock stage's move of late registers
+to earlier leaves covers port registers only.
 
 Global routing
 --------------
@@ -78,6 +96,7 @@ Open
 ----
 
 The hold between the crossbar's gated registers and the ungated registers beside them must be
-taken at its cause, the 150 ps between the two trees there, before the cluster is routed. Setup on
+taken at its cause before the cluster is routed: the ungated flags beside the crossbar need a leaf
+of their own there, or the late-register move must reach them. Setup on
 global-route parasitics must come within reach of the ECO stage. Nothing after global routing was
 run, so no figure of this run replaces those of cluster-route-7 in the sign-off pending list.
