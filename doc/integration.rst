@@ -242,8 +242,10 @@ transfer may complete, counting the edge at the reference register as the port b
 cluster's SDC bounds the path from ``rst_n`` through the synchronizer's clear to ``in_ready`` and
 every ``vp*_valid`` to 938 ps less each port's output delay. A ``vp*_valid`` is therefore low at
 its pin 518 ps after the fall, and the setup queue's 420 ps of output delay and 30 ps of
-uncertainty bring the figure to 968 ps. At synthesis this path takes 285 ps at SS. In shift mode
-it is not timed, since the bound can't count the tester's 2,500 ps output delay.
+uncertainty bring the figure to 968 ps. At synthesis this path takes 285 ps at SS, and on the
+placed cluster of run cluster-route-9, after its clock stage, 565 ps to the worst view port, 47 ps
+over the bound. In shift mode it is not timed, since the bound can't count the tester's 2,500 ps
+output delay.
 
 In the Liberty views each reset has a recovery check on its release against its own clock
 (``rst_n`` against ``clk_geo``, ``trst_n`` against both edges of ``tck``) and no removal check,
