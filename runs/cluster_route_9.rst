@@ -4,8 +4,9 @@ Cluster on the slice of run slice-route-8, to global routing
 Run cluster-route-9 built the cluster with ``make cluster-groute`` on 8 threads, on the slice views
 of run slice-route-8, at commit a5930a7: the RTL with the distributor's new freeing of a slice, the
 reset's forcing of the handshakes timed from ``rst_n``, ``rst_n`` on the north edge and the clock
-stage of run cluster-clock-13. It was stopped by choice after global routing, since timing there was
-far from met (below), and no detailed routing, ECO stage or sign-off was run on it.
+stage of run cluster-clock-13. It was stopped by choice after its routing stage's global routing and
+repair, since hold there was far from met (below), and no detailed routing, ECO stage or sign-off
+was run on it.
 
 ``rst_n`` on the north edge
 ---------------------------
@@ -85,12 +86,28 @@ to earlier leaves covers port registers only.
 Global routing
 --------------
 
-Global routing ended with no overflow (15.2% of the resources in use, 1,194,144 um of wire). On its
-parasitics before the stage's repair, setup stood at -129.2 ps at SS (TNS -67.7 ns) and hold at
--105.3 ps at SS, -98.5 at TT and -91.4 at FF. The first repair took setup to -24.0 ps and left hold
-at -77.8 ps on ``u_xbar.g_port[1].u_vertex_out.out_valid``; on the second global route setup read
--78.4 ps again on ``u_distributor.head_data[63]`` (1,392 endpoints), and that repair had not ended
-when this record was written.
+Both global routes of the stage ended with no overflow (15.2% of the resources in use, 1,201,432 um
+of wire at the second). The stage took 2,140 s.
+
+.. list-table:: Routing stage, slack at SS and hold at each corner (ps)
+   :header-rows: 1
+
+   * - point
+     - setup at SS (TNS)
+     - hold at SS / TT / FF
+   * - first global route, its parasitics
+     - -129.2 (-67.7 ns)
+     - -105.3 / -98.5 / -91.4
+   * - second global route after the first repair, its parasitics
+     - -97.5 (-31.5 ns)
+     - -101.9 / -95.7 / -88.7
+   * - after the second repair (``groute_slack.rpt``)
+     - -38.7 (-1.89 ns)
+     - -79.7 / -75.0 / -69.8
+
+Both hold repairs stopped short (RSZ-0064), the last at -77.8 ps on
+``u_xbar.g_port[1].u_vertex_out.out_valid``. Setup was repaired down to the input skid's
+``u_distributor.head_data`` and the reset's forcing paths.
 
 Open
 ----

@@ -512,10 +512,10 @@ macros. The records below the table give the cause and the fix.
    * - cluster-route-9 (cluster_route_9.rst)
      - a5930a7
      - mvr_cluster
-     - global routing by ``make cluster-groute`` on the slice of slice-route-8, stopped there by choice
-     - -129.2 (global-route parasitics, before repair)
-     - -67,704
-     - -105.3 (SS)
+     - global routing and its repair by ``make cluster-groute`` on the slice of slice-route-8, stopped there by choice
+     - -38.7 (global-route parasitics, after repair)
+     - -1,893
+     - -79.7 (SS)
      - 0
      - not run
      - not measured

@@ -33,9 +33,10 @@ resets"), and `rst_n` enters the north edge near the reset synchronizer so that 
 518 ps (integration notes, section "Pins"). The clock stage hangs port groups on near taps off the
 builder's delay chains and moves late port registers to earlier leaves (`runs/cluster_clock_13.rst`).
 On the slice of run slice-route-8 the cluster's clock stage passes and global routing has no
-overflow, but setup (-129.2 ps at SS on global-route parasitics before repair) and hold (-77.8 to
--105.3 ps, between the crossbar's gated registers and the ungated registers beside them) are far
-from met, so run cluster-route-9 was not routed further (`runs/cluster_route_9.rst`).
+overflow. After the routing stage's repair, setup stands at -38.7 ps at SS and hold at -79.7 ps at
+SS, -75.0 at TT and -69.8 at FF, between the crossbar's gated registers and ungated flags beside them
+that hang far from their clock leaves, so run cluster-route-9 was not routed further
+(`runs/cluster_route_9.rst`).
 
 ## Targets and measured results
 
