@@ -11,8 +11,8 @@ crossbar, configuration, memory BIST and TAP. It is built in ASAP7 at 1,066 MHz.
 ![Routed mvr_cluster with its eight slices](runs/mvr_cluster_final.png)
 
 The routed cluster of run cluster-route-7 (commit 3995732), drawn from its merged GDS: eight slices
-with their five SRAMs each, the spine between the two rows, M4 to M7. The routed slice alone is
-in `runs/mvr_slice_final.png`.
+with their five SRAMs each, the spine between the two rows, M4 to M7. The routed slice alone, of run
+slice-route-8 (commit 772b7fe), is in `runs/mvr_slice_final.png`.
 
 **The design is not signed off.** The slice is: rebuilt by `make` from an empty build, its whole
 sign-off run ends SIGNOFF PASS with 28 checks (run slice-signoff-13 on run slice-route-8, commit
