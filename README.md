@@ -42,8 +42,8 @@ that hang far from their clock leaves, so run cluster-route-9 was not routed fur
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| throughput, unculled four-view meshlets | at most 512 cycles a meshlet | 512 cycles, no gap between vertex beats | d9f3967, cluster-signoff-6 bench |
-| input occupancy of the largest meshlet | below 512 cycles | 484 to 487 cycles | d9f3967, cluster-signoff-6 bench |
+| throughput, unculled four-view meshlets | at most 512 cycles a meshlet | 512 cycles, no gap between vertex beats | 772b7fe, slice-signoff-13 bench |
+| input occupancy of the largest meshlet | below 512 cycles | 484 to 487 cycles | 772b7fe, slice-signoff-13 bench |
 | SRAM read to view-port beat | at most 7 cycles | 5 cycles, the crossbar's latency assertions in every bench run | specification, latency section |
 | slice sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 772b7fe, slice-route-8, slice-signoff-13 |
 | slice clk_geo setup and hold | met at every corner | setup +15.9 ps at SS; hold +12.9 ps at SS, +15.3 at TT, +3.7 at FF | 772b7fe, slice-signoff-13 |
