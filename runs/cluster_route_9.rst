@@ -109,6 +109,17 @@ Both hold repairs stopped short (RSZ-0064), the last at -77.8 ps on
 ``u_xbar.g_port[1].u_vertex_out.out_valid``. Setup was repaired down to the input skid's
 ``u_distributor.head_data`` and the reset's forcing paths.
 
+A trial of the late-register move on every register
+---------------------------------------------------
+
+On the same placement, the clock stage was run once more with the move extended to every register
+more than 60 ps off the mean, climbing past as many splits as brought a register nearest the mean.
+On the clock stage's database it had brought ``slice_drained[6]`` from +84.8 to +18.4 ps at SS, but
+the distributor's ``finishing[6]`` and ``st_done[6]`` only from about +130 to +102 ps, since the
+nets that they can reach within 40 um are themselves late. In the stage it moved 459 registers over
+three rounds, and the stage stopped with three skid registers of port 2 at up to +52.2 ps at SS. The
+trial was not kept.
+
 Open
 ----
 
