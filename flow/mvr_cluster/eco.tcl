@@ -162,36 +162,79 @@ report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -d
 step_done "repair"
 
 # Endpoint buffers
-# Hold repair leaves a few endpoints inside its margin (RSZ-0064). Each gets a chain of buffers at
-# its pin, as long as its slack needs at the fast corner's buffer delay (BUFx2 RVT 11.8 ps at FF on a
-# short wire) and as setup leaves room for at the slow corner's (25.9 ps).
+# Hold repair leaves a few endpoints inside its margin (RSZ-0064). Each gets a chain of buffers, as
+# long as its slack needs at its corner's buffer delay (BUFx2 RVT on a short wire, taken as 22, 15 and
+# 11 ps at SS, TT and FF) and as setup leaves room for at the slow corner's (26 ps). The chain goes on the latest
+# pin of the hold path whose own setup slack leaves room for all of it, else on the pin with the most
+# room. repair_timing buffers at the drivers along the path and takes a buffer back whenever the design's
+# worst setup slack gets worse, so it leaves an endpoint whose short branch shares a driver with a
+# setup-critical one: on the routing stage's database of run cluster-route-9, vp1_vtx_ready reached
+# u_xbar.g_port[1].u_vertex_out.out_valid 76.7 ps short of hold at SS, while the ready's other branch,
+# into the skid's data enables, stood 32.9 ps short of setup. There, on placement estimates, this step
+# put five of the nine buffers that the endpoint needed at FF on the OA21 pin that the short branch
+# enters, and with 1,056 buffers in all took hold from -76.7, -73.2 and -69.3 ps at SS, TT and FF to
+# -4.0, -18.8 and -26.5 ps, with setup at SS unchanged at -38.7 ps.
 set eco_buffer BUFx2_ASAP7_75t_R
-set fast_buffer_ps 11.0
+set buffer_ps [dict create SS 22.0 TT 15.0 FF 11.0]
 set slow_buffer_ps 26.0
 set setup_guard_ps 20.0
-set endpoints {}
-foreach path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-                -slack_max $eco_hold_margin_ps] {
-  lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+set needs [dict create]
+foreach corner $corners {
+  foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+                      -endpoint_path_count 1 -slack_max $eco_hold_margin_ps] {
+    set name [get_full_name [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+    set needed [expr { int(ceil(($eco_hold_margin_ps - $slack) / [dict get $buffer_ps $corner])) }]
+    if { ![dict exists $needs $name] || [lindex [dict get $needs $name] 0] < $needed } {
+      dict set needs $name [list $needed $slack $corner [[$path_end path] pins] \
+                              [[[$path_end path] start_path] pin]]
+    }
+  }
 }
 set number 0
-foreach entry $endpoints {
-  lassign $entry name slack
+dict for {name entry} $needs {
+  lassign $entry needed slack corner pins start
   # Output ports end hold paths too, and get no buffer here
-  set pin [get_pins -quiet $name]
-  if { [llength $pin] != 1 } {
+  if { [llength [get_pins -quiet $name]] != 1 } {
     puts "ECO: $name is not an instance pin, left alone"
     continue
   }
-  set needed [expr { int(ceil(($eco_hold_margin_ps - $slack) / $fast_buffer_ps)) }]
-  set room [expr { int(floor(([get_property $pin slack_max] - $setup_guard_ps) / $slow_buffer_ps)) }]
-  set count [expr { min($needed, $room) }]
-  puts [format "ECO: %s hold %.1f ps, %d buffers needed, room for %d" $name $slack $needed $room]
-  set iterm [sta::sta_to_db_pin $pin]
+  # The path's data pins back to its startpoint, latest first, as the path lists them
+  set start_instance ""
+  if { ![$start is_top_level_port] } {
+    set start_instance [get_full_name [$start instance]]
+  }
+  set best ""
+  set best_room -1
+  foreach pin $pins {
+    if { $pin eq $start || [$pin is_top_level_port] || [get_full_name [$pin instance]] eq $start_instance } {
+      break
+    }
+    if { [get_property $pin direction] ne "input" } {
+      continue
+    }
+    set room [expr { int(floor(([get_property $pin slack_max] - $setup_guard_ps) / $slow_buffer_ps)) }]
+    if { $room > $best_room } {
+      set best $pin
+      set best_room $room
+    }
+    if { $room >= $needed } {
+      break
+    }
+  }
+  set count [expr { min($needed, $best_room) }]
+  if { $best eq "" || $count <= 0 } {
+    puts [format "ECO: %s hold %.1f ps at %s, %d buffers needed, no pin of its path has room" $name $slack \
+      $corner $needed]
+    continue
+  }
+  puts [format "ECO: %s hold %.1f ps at %s, %d buffers needed, %d at %s" $name $slack $corner $needed $count \
+    [get_full_name $best]]
+  set iterm [sta::sta_to_db_pin $best]
   lassign [$iterm getAvgXY] found x y
   set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
   for { set stage 0 } { $stage < $count } { incr stage } {
-    insert_buffer -buffer_cell $eco_buffer -load_pins [get_pins $name] -location $location \
+    insert_buffer -buffer_cell $eco_buffer -load_pins [list $best] -location $location \
       -buffer_name hold_eco_$number -net_name hold_eco_net_$number
     incr number
   }
