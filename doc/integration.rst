@@ -7,13 +7,13 @@ edge and drives the four per-view setup queues from its east edge. Its ports and
 are specified in the interface document (Muscovite-MVR interface), and its floorplan, clocking and
 power grid in the specification (Muscovite-MVR specification).
 
-The cluster is not signed off. Its latest complete run is cluster-route-7 (commit 3995732), built
-by ``make`` from its floorplan through the ECO stage on the signed-off slice and read whole by
-sign-off run cluster-signoff-10, with the project's own checks beside it (run project-checks-2).
-Sign-off fails at drc and lvs, and slack, clocks and the static drop are open (section "Open
-items"). Flat timing of both levels was taken again on its netlists at commit 41574e3 (run
-flat-timing-5). The next run, cluster-route-8, was lost in its ECO stage when the machine was
-replaced, so it has no sign-off run. Figures from older runs are marked with their run.
+The cluster is not signed off. Its latest run is cluster-route-9 (commit a5930a7, with the ECO
+stage of commit 1d5ac53), built by ``make`` through the ECO stage on the signed-off slice of run
+slice-route-8 and read whole by sign-off run cluster-signoff-11. drc, lvs and the static drop pass
+there, and slack and the port registers' spread are open (section "Open items"). Flat timing, the netlist simulations
+and the idle ratio were last taken on run cluster-route-7 (commit 3995732, runs flat-timing-5 and
+project-checks-2), and their figures are marked with that run. Figures from older runs are marked
+with their run.
 
 Outline and slices
 ------------------
@@ -129,8 +129,8 @@ Power
    * - peak: all eight slices expanding unculled four-view meshlets
      - see total
      - see total
-     - 341 mW
-     - cluster-signoff-10 on cluster-route-7, the drop analysis's total
+     - 348 mW
+     - cluster-signoff-11 on cluster-route-9, the drop analysis's total
    * - sustained: the workload's load window (5,829 to 9,670 ns)
      - 67.14 mW
      - 89.52 mW (cluster-route-5)
@@ -242,9 +242,9 @@ transfer may complete, counting the edge at the reference register as the port b
 cluster's SDC bounds the path from ``rst_n`` through the synchronizer's clear to ``in_ready`` and
 every ``vp*_valid`` to 938 ps less each port's output delay. A ``vp*_valid`` is therefore low at
 its pin 518 ps after the fall, and the setup queue's 420 ps of output delay and 30 ps of
-uncertainty bring the figure to 968 ps. At synthesis this path takes 285 ps at SS, and on the
-placed cluster of run cluster-route-9, after its clock stage, 565 ps to the worst view port, 47 ps
-over the bound. In shift mode it is not timed, since the bound can't count the tester's 2,500 ps
+uncertainty bring the figure to 968 ps. At synthesis this path takes 285 ps at SS, and in sign-off
+run cluster-signoff-11 on run cluster-route-9 496.1 ps to ``vp2_vtx_valid``, the worst port, at SS
+in func and bist, 21.9 ps within the bound. In shift mode it is not timed, since the bound can't count the tester's 2,500 ps
 output delay.
 
 In the Liberty views each reset has a recovery check on its release against its own clock
@@ -392,8 +392,9 @@ Open items
 ----------
 
 Every open item stands with its figure in ``signoff/pending``. The cluster's items come from
-sign-off run cluster-signoff-10 on run cluster-route-7 (commit 3995732), and flat timing's from run
-flat-timing-5 (commit 41574e3) on the final netlists of slice-route-6 and cluster-route-7.
+sign-off run cluster-signoff-11 on run cluster-route-9 (commits a5930a7 and 1d5ac53), and flat
+timing's from run flat-timing-5 (commit 41574e3) on the final netlists of slice-route-6 and
+cluster-route-7, which were not taken again on the present layout.
 
 .. list-table::
    :header-rows: 1
@@ -402,32 +403,19 @@ flat-timing-5 (commit 41574e3) on the final netlists of slice-route-6 and cluste
      - figure
      - run
    * - setup at SS, func and bist
-     - -51.4 ps on 603 endpoints in func (TNS -6.36 ns) and 565 in bist, the view ports' ready
-       inputs into the crossbar's skids
-     - cluster-signoff-10
+     - -46.4 ps on 208 endpoints in func (TNS -1.72 ns) and 207 in bist, the distributor's input
+       stage (``head_valid`` into its credit flags, its state into ``head_data``)
+     - cluster-signoff-11
    * - hold
-     - -2.9 ps at SS, -4.4 at TT and -9.9 at FF (346 endpoints), the slices' outputs into the
-       crossbar's vertex store
-     - cluster-signoff-10
+     - -33.2 ps at SS, -42.2 at TT and -44.9 at FF (75 endpoints), the view ports' ready inputs into
+       their skids, worst ``vp1_vtx_ready`` into ``u_xbar.g_port[1].u_vertex_out.out_valid``
+     - cluster-signoff-11
    * - port registers from the mean
-     - 92.4 ps at SS, 67.1 at TT and 60.6 at FF (139, 132 and 149 of 1,780 port registers beyond
-       in func)
-     - cluster-signoff-10
-   * - static drop at peak, VDD
-     - 1.71% at the crossbar's stacked clock root buffers (``clkbuf_0__29911_``), against the
-       cluster's 1.6% share, with VSS at 1.52%
-     - cluster-signoff-10
-   * - routing
-     - 3 router shorts on M3 at strap stacks, left in the ECO stage
-     - cluster-route-7, the stage's own report
-   * - lvs
-     - 2 shorts at those markers
-     - cluster-signoff-10
-   * - drc
-     - 1 M3.W.1 at one of those markers
-     - cluster-signoff-10
+     - 90.8 ps at SS (131 of 1,177 port registers beyond in func, a vertex store register of the
+       crossbar early) and 47.1 ps at TT (1 beyond), against 46.9 ps; within at FF
+     - cluster-signoff-11
    * - flat timing, setup at SS in func and bist
-     - the path and figure of the top's own setup above
+     - -51.4 ps on 603 endpoints, ``vp1_vtx_ready`` into ``u_xbar.g_port[1].u_vertex_out.spare_data[99]``
      - flat-timing-5
    * - flat timing, hold in every mode
      - -0.7 ps at SS (1 endpoint) and -6.6 ps at FF (11 endpoints), register to register in the top

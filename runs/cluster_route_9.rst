@@ -1,12 +1,16 @@
-Cluster on the slice of run slice-route-8, to global routing
-============================================================
+Cluster on the slice of run slice-route-8
+=========================================
 
 Run cluster-route-9 built the cluster with ``make cluster-groute`` on 8 threads, on the slice views
 of run slice-route-8, at commit a5930a7: the RTL with the distributor's new freeing of a slice, the
 reset's forcing of the handshakes timed from ``rst_n``, ``rst_n`` on the north edge and the clock
-stage of run cluster-clock-13. It was stopped by choice after its routing stage's global routing and
-repair, since hold there was far from met (below), and no detailed routing, ECO stage or sign-off
-was run on it.
+stage of run cluster-clock-13. After its routing stage it was first left there (sections up to
+"A trial of the late-register move"). The hold misses that the clock stage had left between the
+crossbar's gated registers and the ungated flags beside them were gone after the routing stage's
+repair, and what was left lay on the ports' own paths, so the same global route was then carried on
+with ``make cluster-final``: detailed routing as committed, and the ECO stage of commit 1d5ac53,
+whose endpoint buffers go on the latest pin of a hold path with setup room. Sign-off run
+cluster-signoff-11 read the final database whole (``signoff run -j 13 --record``).
 
 ``rst_n`` on the north edge
 ---------------------------
@@ -120,11 +124,140 @@ nets that they can reach within 40 um are themselves late. In the stage it moved
 three rounds, and the stage stopped with three skid registers of port 2 at up to +52.2 ps at SS. The
 trial was not kept.
 
+Hold after the routing stage
+----------------------------
+
+On the routing stage's database, on placement estimates, every hold miss lies on a port's own path:
+the view ports' readies into their skids' ``out_valid`` and ``spare_valid`` and into the view-port
+data registers, and the stream's inputs into the input skid's ``spare_data``. The worst:
+
+.. code-block:: text
+
+   vp1_vtx_ready -> u_xbar.g_port[1].u_vertex_out.out_valid   -76.7 ps at SS, -73.2 at TT, -69.3 at FF
+   vp3_tri_ready -> u_xbar.g_port[3].u_triangle_out.out_valid -37.8 ps at SS, -45.9 at FF
+   vp1_tri_ready -> u_xbar.g_port[1].u_triangle_out.out_valid -12.4 ps at SS, -36.5 at FF
+
+The ready's budget starts at the reference register that the SDC's port budgets name, clocked
+1,045.1 ps early at SS, and ``out_valid`` is clocked 1,235.1 ps late. The register stands 27.5 ps
+after the mean of every register at SS (on the clock stage's database 25.8 ps), inside its port
+group's window; the rest of the 190 ps is the 5% derate on each side of the 600 to 690 ps of clock
+path that both share, which a reference-pin budget does not credit back. The ready reaches the
+register through an OA21 pin whose own setup slack leaves room for five of the nine buffers that
+hold at FF needs, while its other branch, into the skid's data enables, stands 32.9 ps short of
+setup. repair_timing puts a hold buffer at a driver on the path and takes it back whenever the design's worst setup slack gets worse, so it
+stopped (RSZ-0064). On the same database, on placement estimates, a chain of buffers on the pin
+where the short branch enters took hold to -4.0, -18.8 and -26.5 ps with 1,056 buffers, setup
+unchanged at -38.7 ps; the ECO stage of commit 1d5ac53 places its endpoint buffers that way.
+
+Stages after global routing
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - time
+     - result
+   * - detailed routing, 14 threads
+     - 4,656 s
+     - 19,937 markers after the first pass, 0 after the tenth (iterations 3 to 9: 204, 20, 10, 9, 9, 3,
+       0); no antenna violation
+   * - ECO stage, extraction and repair
+     - 3,678 s
+     - 30 buffers without loads removed; extraction: setup -83.5 ps at SS (TNS -12,184 ps), hold
+       -96.8 ps at SS, -91.8 at TT, -85.9 at FF; 2,921 endpoints inside the 20 ps hold margin; on its
+       estimates setup -49.9 ps (TNS -7,332), hold -35.5 / -42.6 / -44.8 ps after 119 endpoint
+       buffers; 3,332 cells new, resized or moved aside, 55,587 held
+   * - ECO stage, detailed routing, 14 threads
+     - 3,734 s
+     - 20,269 markers after the first pass, 0 after the eighth (iterations 3 to 7: 83, 19, 17, 17, 0)
+   * - finish stage, GDS and picture
+     - 198 s and about 2 minutes
+     - extraction: setup -46.4 ps at SS (TNS -1,782 ps), hold -37.2 ps at SS and -44.6 at FF (TNS
+       -480 ps)
+
+On extraction of the routed database, before the ECO stage's repair, the reset's forcing path read
++39.6 ps to ``in_ready`` (its worst port), where the routing stage's placement estimates had read
+-33.8 ps to ``vp2_vtx_valid``. A buffer at the ``rst_n`` pin, tried on the routing stage's
+database, gained 6.5 ps on estimates and was not kept.
+
+The first setup repair (60 buffers, 582 cells resized, 12 cloned) took setup from -83.5 to
+-50.7 ps, on the stream's inputs into ``u_distributor.head_data`` and the input skid's
+``spare_data``. Their paths carry the hold buffers that earlier stages put on the same branch, up
+to six BUFx2 (212 ps at SS) on ``in_data[10]`` into ``head_data[10]``, and at SS the capture
+registers stand 135 ps (``head_data[10]``, port group ``west_0``) and 163 ps (``spare_data[147]``,
+``west_3``) before the late reference register, counting the derate. Hold repair then put in only
+2 buffers (RSZ-0064), and the second setup repair (70 buffers, 628 resized, 17 cloned) took hold back from -81.4 to -101.7 ps at SS. The endpoint buffers
+brought it to -35.5 ps: of 356 endpoints inside the margin, 21 took their whole chain, 64 part of
+it, and 271 found no pin of their path with room for one buffer.
+
+Sign-off run cluster-signoff-11
+-------------------------------
+
+Started at 19:48 UTC on 13 cores, beside CI's checks from 21:00.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - cluster-signoff-10 (cluster-route-7)
+     - cluster-signoff-11 (cluster-route-9)
+   * - setup at SS, func and bist
+     - -51.4 ps, 603 endpoints in func (TNS -6.36 ns)
+     - -46.4 ps, 208 endpoints in func (TNS -1.72 ns) and 207 in bist; ``u_distributor.head_valid``
+       into ``u_distributor.has_credit[0]`` and ``credit[0][3]``, then the distributor's state and
+       credit flags into ``head_data``
+   * - hold at SS / TT / FF
+     - -2.9 / -4.4 / -9.9 ps
+     - -33.2 / -42.2 / -44.9 ps, ``vp1_vtx_ready`` into ``u_xbar.g_port[1].u_vertex_out.out_valid``
+       in every mode (5, 27 and 75 endpoints in func; 1, 25 and 75 in shift and bist)
+   * - the reset's forcing path (setup at SS)
+     - not timed
+     - +21.9 ps: 496.1 ps from ``rst_n`` to ``vp2_vtx_valid`` against 518 ps, in func and bist
+   * - static drop at peak
+     - VDD 1.71%, VSS 1.52%
+     - VDD 1.15%, VSS 1.27% (348 mW), within the cluster's 1.6%
+   * - drc
+     - 1 M3.W.1 at a router short
+     - passes (512 of 2,556 windows)
+   * - lvs
+     - 2 shorts
+     - passes
+   * - design, size, structure, equiv, bench, coverage, gatesim, rtl, grid, mutants, crossings,
+       placement, macros, power, electrical, parasitics, corners
+     - pass
+     - pass
+   * - port registers from the mean
+     - 92.4 / 67.1 / 60.6 ps at SS / TT / FF
+     - 90.8 / 47.1 ps at SS / TT (131 and 1 of 1,177 beyond 46.9 ps in func; 3 and 1 of 918 in bist),
+       within at FF; ``u_xbar.g_slice[7].u_vertex.place[1][77]`` early, 1,040 ps against a mean of
+       1,131 ps at SS; clock pin slew 51.5 ps
+   * - routing
+     - 3 router shorts at strap stacks
+     - 0 router markers, 1,106,455 um of wire, 618,984 vias
+   * - sdc, constrained, exceptions, levels, goals
+     - pass
+     - pass
+
+The run took 5,412 s and ended SIGNOFF FAIL (23 checks passed; slack open; routing, ir, drc, lvs
+and clocks failed). routing, ir, drc and lvs failed only at pending rows under which nothing failed
+any more (the router's M3 shorts, the VDD drop, the drc rule M3.W.1 and the lvs shorts), as
+sign-off names them ("nothing fails under the pending row: remove the row"), and clocks at one more
+such row (port registers at FF in func) and at a new item, the port registers at TT in bist. Those
+five rows are removed, the new item has its row, and every other row of the cluster is written
+against this run. The run was not repeated with the new rows.
+
 Open
 ----
 
-The hold between the crossbar's gated registers and the ungated registers beside them must be
-taken at its cause before the cluster is routed: the ungated flags beside the crossbar need a leaf
-of their own there, or the late-register move must reach them. Setup on
-global-route parasitics must come within reach of the ECO stage. Nothing after global routing was
-run, so no figure of this run replaces those of cluster-route-7 in the sign-off pending list.
+- Hold on the view ports' ready paths, where the setup and hold windows that the reference-pin
+  budgets leave no longer overlap at FF with any delay on the short branch. It needs less clock
+  path shared by the budgets' reference register and the port registers, whose derate the budget
+  does not credit back, rather than repair.
+- Setup at SS, -46.4 ps in the distributor's input stage: ``head_valid`` into its credit flags and
+  its state and credit flags into ``head_data``.
+- The port registers' spread at SS and TT, worst a register of the crossbar's vertex store. The
+  clock stage read its own 1,192 port registers within -21.8 to +34.9 ps of the mean at SS; which
+  registers sign-off counts that the stage does not is not yet found.
+- Flat timing, the netlist simulations, the idle ratio and the IR maps at 1.25 times peak were not
+  taken on this run.

@@ -510,15 +510,15 @@ macros. The records below the table give the cause and the fix.
      - clean
      - 4,564
    * - cluster-route-9 (cluster_route_9.rst)
-     - a5930a7
+     - a5930a7, ECO stage 1d5ac53
      - mvr_cluster
-     - global routing and its repair by ``make cluster-groute`` on the slice of slice-route-8, stopped there by choice
-     - -38.7 (global-route parasitics, after repair)
-     - -1,893
-     - -79.7 (SS)
+     - GDS by ``make cluster-groute`` and then ``make cluster-final`` on the slice of slice-route-8, whole sign-off run cluster-signoff-11
+     - -46.4
+     - -1,724
+     - -44.9 (FF)
      - 0
-     - not run
-     - not measured
+     - 0 router markers; drc and lvs clean
+     - 8,151
    * - flat-timing-5 (flat_timing_5.rst)
      - 41574e3
      - both

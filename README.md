@@ -10,33 +10,24 @@ crossbar, configuration, memory BIST and TAP. It is built in ASAP7 at 1,066 MHz.
 
 ![Routed mvr_cluster with its eight slices](runs/mvr_cluster_final.png)
 
-The routed cluster of run cluster-route-7 (commit 3995732), drawn from its merged GDS: eight slices
-with their five SRAMs each, the spine between the two rows, M4 to M7. The routed slice alone, of run
-slice-route-8 (commit 772b7fe), is in `runs/mvr_slice_final.png`.
+The routed cluster of run cluster-route-9 (commit a5930a7, ECO stage 1d5ac53), drawn from its
+merged GDS: eight slices with their five SRAMs each, the spine between the two rows, M4 to M7. The
+routed slice alone, of run slice-route-8 (commit 772b7fe), is in `runs/mvr_slice_final.png`.
 
 **The design is not signed off.** The slice is: rebuilt by `make` from an empty build, its whole
 sign-off run ends SIGNOFF PASS with 28 checks (run slice-signoff-13 on run slice-route-8, commit
-772b7fe). The latest complete cluster run is cluster-route-7, built by `make` from its floorplan
-through the ECO stage on the earlier slice of run slice-route-6. Its whole
-sign-off run cluster-signoff-10 fails (drc and lvs): setup at SS -51.4 ps on the view ports' input
-paths, hold -9.9 ps at FF, the port registers' spread, the VDD drop at the crossbar's stacked clock
-root buffers, and three router shorts at strap stacks (routing, lvs and drc) are open
-(`runs/cluster_route_7.rst`). Flat timing across both levels is open too. Every open item stands
-with its figure in `signoff/pending`, keyed to the sign-off items that it names. No release run has
-been made.
-
-`make` does not rebuild run cluster-route-7 at this commit. Since then the RTL has changed (section
-"RTL freeze"): the view ports' skids and order queues for setup at the ports, the distributor's
-freeing of a slice and the slice's survival flops for two bugs. The reset's forcing of `in_ready` and
-the view ports' valids is now timed from `rst_n` (Muscovite-MVR interface, section "Clocks and
-resets"), and `rst_n` enters the north edge near the reset synchronizer so that the path can meet its
-518 ps (integration notes, section "Pins"). The clock stage hangs port groups on near taps off the
-builder's delay chains and moves late port registers to earlier leaves (`runs/cluster_clock_13.rst`).
-On the slice of run slice-route-8 the cluster's clock stage passes and global routing has no
-overflow. After the routing stage's repair, setup stands at -38.7 ps at SS and hold at -79.7 ps at
-SS, -75.0 at TT and -69.8 at FF, between the crossbar's gated registers and ungated flags beside them
-that hang far from their clock leaves, so run cluster-route-9 was not routed further
-(`runs/cluster_route_9.rst`).
+772b7fe). The cluster's latest run is cluster-route-9, built by `make cluster-groute` and
+`make cluster-final` on that slice with the present RTL, and read whole by sign-off run
+cluster-signoff-11 (`runs/cluster_route_9.rst`). drc, lvs and the static drop pass there, and the
+reset's forcing of `in_ready` and the view ports' valids meets its bound by 21.9 ps. Open: setup at
+SS -46.4 ps (208 endpoints, the distributor's input stage), hold -33.2 ps at SS, -42.2 at TT and
+-44.9 at FF on the view ports' ready paths into their skids, and the port registers' spread, 90.8 ps
+from the mean at SS against 46.9 ps. The run ended
+SIGNOFF FAIL: routing, drc, lvs and ir failed only at pending rows under which nothing failed any
+more, and clocks at one such row and at a new item (port registers at TT in bist). Those rows are
+gone, the new item has its row, and every failing item stands with its figure in `signoff/pending`,
+keyed to the sign-off items that it names; the run was not repeated with them. Flat timing, the netlist simulations and the idle ratio
+were last taken on run cluster-route-7 and were not run again. No release run has been made.
 
 ## Targets and measured results
 
@@ -50,15 +41,16 @@ that hang far from their clock leaves, so run cluster-route-9 was not routed fur
 | slice port registers, clock pin slew | within 46.9 ps of the mean; 60 ps at TT | all within (35.1 ps); 38.9 ps | 772b7fe, slice-signoff-13 |
 | slice static IR drop at peak | at most 0.8% per rail | 0.35% on the worse rail | 772b7fe, slice-signoff-13 |
 | slice utilization | 52% at RTL freeze | 53.9% with the survival flops added after freeze (52.4% before them, slice-route-6) | 772b7fe, slice-route-8, slice-signoff-13 |
-| cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF FAIL: drc and lvs fail at the router's shorts; slack, clocks and ir open; 20 checks had passed and routing and the checks after it had not ended when this was written | 3995732, cluster-route-7, cluster-signoff-10 |
-| cluster detailed routing, drc, lvs | clean | 3 router shorts at strap stacks after the ECO stage's routing, which stopped at its eighth iteration; lvs: those 2 shorts, all else passes; drc: 1 M3.W.1 at one of them in 512 windows | 3995732, cluster-route-7, cluster-signoff-10 |
-| cluster clk_geo setup at SS | met | -51.4 ps on 603 endpoints (TNS -6.36 ns), the view ports' inputs into the crossbar's skids | 3995732, cluster-signoff-10 |
-| cluster hold | met at every corner | -2.9 ps at SS, -4.4 at TT, -9.9 at FF (346 endpoints) | 3995732, cluster-signoff-10 |
-| cluster port registers | within 46.9 ps of the mean | 92.4 ps at SS (139 of 1,780 beyond), 67.1 at TT, 60.6 at FF | 3995732, cluster-signoff-10 |
-| cluster clock pin slew | at most 60 ps at TT | within | 3995732, cluster-signoff-10 |
-| cluster data pin slew | at most 320 ps | within | 3995732, cluster-signoff-10 |
-| cluster static IR drop at peak | at most 1.6% per rail | VDD 1.71% at the crossbar's stacked clock root buffers (`clkbuf_0__29911_`, (535.3, 207.6) um); VSS 1.52% | 3995732, cluster-signoff-10 |
-| cluster power at peak | | 341 mW (the drop analysis's total) | 3995732, cluster-signoff-10 |
+| cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, lvs and ir at pending rows with nothing left under them (now removed), clocks at one such row and port registers at TT in bist; slack open | a5930a7 and 1d5ac53, cluster-route-9, cluster-signoff-11 |
+| cluster detailed routing, drc, lvs | clean | 0 router markers after the ECO stage's routing; drc passes in 512 of 2,556 windows; lvs passes | a5930a7 and 1d5ac53, cluster-route-9, cluster-signoff-11 |
+| cluster clk_geo setup at SS | met | -46.4 ps on 208 endpoints (TNS -1.72 ns), the distributor's input stage | a5930a7 and 1d5ac53, cluster-signoff-11 |
+| cluster hold | met at every corner | -33.2 ps at SS, -42.2 at TT, -44.9 at FF (75 endpoints), the view ports' readies into their skids | a5930a7 and 1d5ac53, cluster-signoff-11 |
+| cluster reset forcing of in_ready and vp*_valid | within 518 ps of the fall of rst_n at SS | 496.1 ps to vp2_vtx_valid (+21.9 ps), func and bist | a5930a7 and 1d5ac53, cluster-signoff-11 |
+| cluster port registers | within 46.9 ps of the mean | 90.8 ps at SS (131 of 1,177 beyond, a vertex store register of the crossbar early), 47.1 at TT (1 beyond), within at FF | a5930a7 and 1d5ac53, cluster-signoff-11 |
+| cluster clock pin slew | at most 60 ps at TT | 51.5 ps | a5930a7 and 1d5ac53, cluster-signoff-11 |
+| cluster data pin slew | at most 320 ps | within | a5930a7 and 1d5ac53, cluster-signoff-11 |
+| cluster static IR drop at peak | at most 1.6% per rail | VDD 1.15%, VSS 1.27% | a5930a7 and 1d5ac53, cluster-signoff-11 |
+| cluster power at peak | | 348 mW (the drop analysis's total) | a5930a7 and 1d5ac53, cluster-signoff-11 |
 | static IR drop at 1.25 times peak, both levels | at most 3% per rail | 1.58% per rail: the slice's 0.44% and the cluster's 1.14% at a slice copy's pins; 2.68% and 2.71% with the cluster's worst | 6ac31c5, slice-signoff-10 and cluster-signoff-7, project-checks-1 (`make ir-maps`) |
 | flat timing across both levels | met at SS and FF in every mode | setup -51.4 ps at SS in func and bist (603 endpoints), the top's own worst path; hold -0.7 ps at SS and -6.6 at FF in every mode, register to register in the top (top alone -2.9 and -9.9); inside the slice copies hold +7.4 ps at FF | 41574e3, slice-route-6 and cluster-route-7, flat-timing-5 |
 | idle standard-cell power | at most 15% of full load | 12.32% (8.27 of 67.14 mW) | 3995732, cluster-route-7, project-checks-2 |
