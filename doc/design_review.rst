@@ -61,7 +61,8 @@ First review
        reset through the synchronizer's clear, on a path timed to 518 ps from the ``rst_n``
        pin. No transfer completes at an edge that the fall of ``rst_n`` precedes by at least
        968 ps, and the GPU top asserts ``rst_n`` that early.
-     - ``test=reset``, the SDC's bound from ``rst_n`` to the handshakes in func and bist
+     - ``test=reset``, the SDC's bound from ``rst_n`` to the handshakes in func and bist, met
+       by 21.9 ps at SS in sign-off run cluster-signoff-11
    * - R6
      - ``tck`` held low and ``trst_n`` pulsed. A synchronously reset TAP keeps its old state,
        or X at power-up.
