@@ -156,7 +156,7 @@ else
 SLICE_VIEWS_DONE := $(SLICE)/views/mvr_slice.lef
 endif
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-groute cluster-route cluster-eco cluster-final
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-groute cluster-route cluster-eco cluster-trim cluster-final
 
 cluster-synth: $(CLUSTER)/synth.v
 cluster-floorplan: $(CLUSTER)/floorplan.odb
@@ -165,6 +165,7 @@ cluster-cts: $(CLUSTER)/cts.odb
 cluster-groute: $(CLUSTER)/groute.odb
 cluster-route: $(CLUSTER)/route.odb
 cluster-eco: $(CLUSTER)/eco.odb
+cluster-trim: $(CLUSTER)/trim.odb
 cluster-final: $(CLUSTER)/final.gds
 
 # The slice is a black box from its slow-corner Liberty view; its RTL gives only its ports
@@ -230,9 +231,19 @@ $(CLUSTER)/eco.odb: $(CLUSTER)/stamps/eco
 	$(CLUSTER_TIMED) env $(CLUSTER_ENV) ROUTE_STAGE=eco FLOW_THREADS=$(ROUTE_THREADS) \
 	  openroad -no_init -threads $(ROUTE_THREADS) -exit -log $(CLUSTER)/logs/eco_detail.log flow/mvr_cluster/detail.tcl
 
+# Threshold-voltage swaps on the routed top, which keep every outline and wire
+$(CLUSTER)/stamps/trim: $(CLUSTER)/eco.odb FORCE
+	$(call stamp,$(CLUSTER)/eco.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/mvr_cluster/trim.tcl $(CLUSTER_OPENROAD_LIB))
+
+$(CLUSTER)/trim.odb: $(CLUSTER)/stamps/trim
+	$(CLUSTER_TIMED) env $(CLUSTER_ENV) TRIM_STEP=clock $(OPENROAD) -log $(CLUSTER)/logs/trim_clock.log \
+	  flow/mvr_cluster/trim.tcl
+	$(CLUSTER_TIMED) env $(CLUSTER_ENV) TRIM_STEP=paths $(OPENROAD) -log $(CLUSTER)/logs/trim_paths.log \
+	  flow/mvr_cluster/trim.tcl
+
 # The GDS takes the slice's own layout in place of its abstract
-$(CLUSTER)/stamps/final: $(CLUSTER)/eco.odb FORCE
-	$(call stamp,$(CLUSTER)/eco.odb $(SLICE_VIEWS) $(SLICE)/views/mvr_slice.gds $(CLUSTER_SDC) flow/mvr_cluster/final.tcl \
+$(CLUSTER)/stamps/final: $(CLUSTER)/trim.odb FORCE
+	$(call stamp,$(CLUSTER)/trim.odb $(SLICE_VIEWS) $(SLICE)/views/mvr_slice.gds $(CLUSTER_SDC) flow/mvr_cluster/final.tcl \
 	  flow/mvr_cluster/gds.py flow/mvr_cluster/layout_image.py $(CLUSTER_OPENROAD_LIB))
 
 $(CLUSTER)/final.gds: $(CLUSTER)/stamps/final

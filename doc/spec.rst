@@ -678,6 +678,21 @@ then gives the guides of detailed routing.
 Runs cluster-clock-7 and cluster-clock-8 give each branch's arrivals and the clock slew on the
 built tree.
 
+After the ECO stage, the trim stage times the routed top on its extraction at SS, TT and FF and swaps
+cells between threshold flavours, which share outline, pins and wiring, so nothing is placed or routed
+again. The routed port groups do not keep the clock stage's balance: port_group_west_2, whose chain is
+twelve BUFx4f stages, stood +80 to +85 ps from the mean at SS and +7 to +12 ps at FF on run
+cluster-route-9, where the clock stage had read it within 34 ps. A group that stands more than 43 ps
+late at SS has its chain stages swapped to SLVT from the root down, about 11 ps at SS and 4 ps at FF
+each, until it stands inside, unless a register would then stand more than 43 ps early at a corner. A
+late port register off the groups has the leaf drivers above it swapped while they clock few other
+registers. The stage then swaps to SLVT the cells and registers of each path that misses setup by less
+than 5 ps, where every hold path through the cell keeps 10 ps, and to RVT those of each hold path that
+misses, where every setup path keeps 20 ps; a swap that breaks either guard is taken back. XOR2, XNOR2
+and HA cells are left alone, since the FF corner's RVT Liberty gives them arcs that the SS Liberty
+lacks. After its swaps the stage's own session can read a worst slack far below its path reports, so
+the finish stage's new session gives the stage's result.
+
 Power grid
 ----------
 
