@@ -2,8 +2,7 @@
 # A cell and its twin in another flavour share outline, pins and wiring, so the swaps need no new
 # placement or routing. The clock step (TRIM_STEP=clock) moves late port groups back towards the mean;
 # the path step (TRIM_STEP=paths) speeds the setup paths that miss and slows the hold paths that miss,
-# and takes back any swap that breaks the other check. Each step writes its own database, so the path
-# step can run again alone.
+# and takes back any swap that breaks the other check.
 
 source flow/lib/common.tcl
 source flow/mvr_cluster/views.tcl
@@ -19,7 +18,7 @@ proc step_done { name } {
 set step $::env(TRIM_STEP)
 set corners {SS TT FF}
 read_cluster_physical_views
-read_db $out/[dict get {clock eco.odb paths trim_clock.odb} $step]
+read_db $out/eco.odb
 source $platform_dir/liberty_suppressions.tcl
 define_corners {*}$corners
 foreach corner $corners {
@@ -29,7 +28,25 @@ foreach corner $corners {
 }
 set block [ord::get_db_block]
 
-# The swaps leave every wire, so the path step reads the clock step's extraction
+# The path step takes the clock step's swaps by name and reads its extraction, since the swaps leave
+# every wire. Extraction drops the router's patches from the database in the session (the M2 that
+# encloses a V1), so only the path step, which extracts nothing, writes the database.
+if { $step eq "paths" } {
+  set stream [open $out/trim_clock_swaps.txt]
+  set clock_swaps 0
+  foreach line [split [read $stream] "\n"] {
+    if { [llength $line] != 2 } {
+      continue
+    }
+    lassign $line name master
+    if { ![[$block findInst $name] swapMaster [[ord::get_db] findMaster $master]] } {
+      error "$name: no swap to $master"
+    }
+    incr clock_swaps
+  }
+  close $stream
+  puts "Trim: $clock_swaps swaps of the clock step"
+}
 if { $step eq "clock" } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -563,7 +580,11 @@ dict for {name reason} $kept {
 puts "Trim: [dict size $kept] cells of the $step step keep a new flavour: [dict get $counts port] for port registers,\
   [dict get $counts setup] for setup, [dict get $counts hold] for hold"
 if { $step eq "clock" } {
-  write_db $out/trim_clock.odb
+  set stream [open $out/trim_clock_swaps.txt w]
+  dict for {name reason} $kept {
+    puts $stream [list [[sta::sta_to_db_inst [get_cells $name]] getName] [master_of $name]]
+  }
+  close $stream
   report_corner_slack $reports/trim_${step}_slack.rpt $corners
 } else {
   report_corner_slack $reports/trim_${step}_slack.rpt $corners
