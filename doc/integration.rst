@@ -8,12 +8,13 @@ are specified in the interface document (Muscovite-MVR interface), and its floor
 power grid in the specification (Muscovite-MVR specification).
 
 The cluster is not signed off. Its latest run is cluster-route-9 (commit a5930a7, with the ECO
-stage of commit 1d5ac53), built by ``make`` through the ECO stage on the signed-off slice of run
-slice-route-8 and read whole by sign-off run cluster-signoff-11. drc, lvs and the static drop pass
-there, and slack and the port registers' spread are open (section "Open items"). Flat timing, the netlist simulations
-and the idle ratio were last taken on run cluster-route-7 (commit 3995732, runs flat-timing-5 and
-project-checks-2), and their figures are marked with that run. Figures from older runs are marked
-with their run.
+stage of commit 1d5ac53 and the trim stage of commit 28df097), built by ``make`` through the
+trim stage on the signed-off slice of run slice-route-8. Sign-off run cluster-signoff-12 read it
+whole on a build whose trim stage had dropped the router's patches, and run cluster-signoff-13 took
+drc, lvs and routing on the layout with them. The static drop passes, and slack and one port
+register are open (section "Open items"). Flat timing, the netlist simulations and the idle ratio
+were last taken on run cluster-route-7 (commit 3995732, runs flat-timing-5 and project-checks-2),
+and their figures are marked with that run. Figures from older runs are marked with their run.
 
 Outline and slices
 ------------------
@@ -130,7 +131,7 @@ Power
      - see total
      - see total
      - 348 mW
-     - cluster-signoff-11 on cluster-route-9, the drop analysis's total
+     - cluster-signoff-12 on cluster-route-9, the drop analysis's total
    * - sustained: the workload's load window (5,829 to 9,670 ns)
      - 67.14 mW
      - 89.52 mW (cluster-route-5)
@@ -243,7 +244,7 @@ cluster's SDC bounds the path from ``rst_n`` through the synchronizer's clear to
 every ``vp*_valid`` to 938 ps less each port's output delay. A ``vp*_valid`` is therefore low at
 its pin 518 ps after the fall, and the setup queue's 420 ps of output delay and 30 ps of
 uncertainty bring the figure to 968 ps. At synthesis this path takes 285 ps at SS, and in sign-off
-run cluster-signoff-11 on run cluster-route-9 496.1 ps to ``vp2_vtx_valid``, the worst port, at SS
+run cluster-signoff-12 on run cluster-route-9 496.1 ps to ``vp2_vtx_valid``, the worst port, at SS
 in func and bist, 21.9 ps within the bound. In shift mode it is not timed, since the bound can't count the tester's 2,500 ps
 output delay.
 
@@ -392,8 +393,8 @@ Open items
 ----------
 
 Every open item stands with its figure in ``signoff/pending``. The cluster's items come from
-sign-off run cluster-signoff-11 on run cluster-route-9 (commits a5930a7 and 1d5ac53), and flat
-timing's from run flat-timing-5 (commit 41574e3) on the final netlists of slice-route-6 and
+sign-off run cluster-signoff-12 on run cluster-route-9 (commits a5930a7, 1d5ac53 and 231e907), and
+flat timing's from run flat-timing-5 (commit 41574e3) on the final netlists of slice-route-6 and
 cluster-route-7, which were not taken again on the present layout.
 
 .. list-table::
@@ -402,18 +403,18 @@ cluster-route-7, which were not taken again on the present layout.
    * - item
      - figure
      - run
-   * - setup at SS, func and bist
-     - -46.4 ps on 208 endpoints in func (TNS -1.72 ns) and 207 in bist, the distributor's input
-       stage (``head_valid`` into its credit flags, its state into ``head_data``)
-     - cluster-signoff-11
+   * - setup at SS, func
+     - -20.9 ps on 3 endpoints (TNS -0.045 ns), ``in_valid`` into the input skid's spare data
+       registers
+     - cluster-signoff-12
    * - hold
-     - -33.2 ps at SS, -42.2 at TT and -44.9 at FF (75 endpoints), the view ports' ready inputs into
+     - -36.2 ps at SS, -40.1 at TT and -44.7 at FF (68 endpoints), the view ports' ready inputs into
        their skids, worst ``vp1_vtx_ready`` into ``u_xbar.g_port[1].u_vertex_out.out_valid``
-     - cluster-signoff-11
+     - cluster-signoff-12
    * - port registers from the mean
-     - 90.8 ps at SS (131 of 1,177 port registers beyond in func, a vertex store register of the
-       crossbar early) and 47.1 ps at TT (1 beyond), against 46.9 ps; within at FF
-     - cluster-signoff-11
+     - 90.1 ps at SS (1 of 1,177 port registers beyond in func, a scan chain's last flop in the
+       crossbar's vertex store, early) against 46.9 ps; within at TT and FF
+     - cluster-signoff-12
    * - flat timing, setup at SS in func and bist
      - -51.4 ps on 603 endpoints, ``vp1_vtx_ready`` into ``u_xbar.g_port[1].u_vertex_out.spare_data[99]``
      - flat-timing-5

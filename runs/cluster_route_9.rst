@@ -10,7 +10,9 @@ crossbar's gated registers and the ungated flags beside them were gone after the
 repair, and what was left lay on the ports' own paths, so the same global route was then carried on
 with ``make cluster-final``: detailed routing as committed, and the ECO stage of commit 1d5ac53,
 whose endpoint buffers go on the latest pin of a hold path with setup room. Sign-off run
-cluster-signoff-11 read the final database whole (``signoff run -j 13 --record``).
+cluster-signoff-11 read the final database whole (``signoff run -j 13 --record``). The trim stage of
+commits 231e907 and 28df097 then swapped cells between threshold flavours on the ECO stage's
+database (section "Trim stage"), read by sign-off runs cluster-signoff-12 and cluster-signoff-13.
 
 ``rst_n`` on the north edge
 ---------------------------
@@ -247,17 +249,132 @@ such row (port registers at FF in func) and at a new item, the port registers at
 five rows are removed, the new item has its row, and every other row of the cluster is written
 against this run. The run was not repeated with the new rows.
 
+Trim stage
+----------
+
+The trim stage (``make cluster-final``, which now runs ``cluster-trim`` ahead of the finish) read
+the ECO stage's database, extracted it as sign-off does and timed it at SS, TT and FF. At commit
+231e907 its clock step wrote its database after extraction, which drops the router's patches, and
+sign-off run cluster-signoff-12 read that layout. Commit 28df097 has the path step take
+the clock step's swaps by name on the ECO stage's own database, and the layout was built again
+with the same 686 swaps (below). Its port register offsets equalled those of sign-off run cluster-signoff-11 to 0.1 ps: -90.8 to
++84.9 ps at SS, -47.1 to +46.6 at TT and -36.0 to +41.7 at FF, 131 registers beyond 43 ps.
+
+Sign-off counts as port registers those that a data input reaches and those whose output reaches a
+timed output, the scan chains' last flops among them, since the functional modes give ``scan_out`` an
+output delay, and it measures them from the mean of all 8,428 registers. The 131 beyond the limit
+at SS were the input skid's registers and its ``head_valid`` in ``port_group_west_2``, +80.0 to
++84.9 ps at SS and +6.9 to +11.7 at FF, where the clock stage had read the group within +34.9 ps at
+SS on placement estimates; the group's chain is twelve BUFx4f stages of RVT, which slow more from FF
+to SS than the mean's paths. The two others were scan chain ends:
+``u_xbar.g_port[3].u_vertex_out.spare_data[26]`` late (+52.3 ps at SS, +41.7 at FF) and
+``u_xbar.g_slice[7].u_vertex.place[1][77]`` early (-90.8 ps at SS, -47.1 at TT).
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - clock step
+     - 255 s
+     - ``port_group_west_2`` chain stages 1 to 4 to SLVT: +35.9 to +40.8 ps at SS, +8.0 to +12.5 at
+       TT, -7.9 to -3.1 at FF; ``spare_data[26]``'s leaf driver to SLVT: +40.7 ps at SS; port
+       registers -90.1 to +43.4 ps at SS, -46.7 to +41.1 at TT, -35.8 to +40.6 at FF
+   * - path step
+     - 283 s
+     - 666 swaps to SLVT kept for setup, registers among them, and 15 to RVT for hold; the rounds
+       stopped with 15 setup endpoints under 5 ps and 69 hold endpoints failing, their cells already
+       swapped or without room
+   * - finish stage
+     - 169 s
+     - extraction: setup -23.2 ps at SS (TNS -52.1 ps), ``in_valid`` into the input skid's
+       ``spare_data[111]``; hold -38.2 ps at SS and -44.7 at FF (-37.2 and -44.6 before the stage)
+
+The four chain stages cost the input skid's paths from ``in_valid`` 44 ps of setup at SS. The path
+step won most of it back, but ``in_valid`` reaches the 258 registers through an enable tree whose
+last buffers drive 29 loads (110 ps at SS) and three of the routing stage's hold buffers, all SLVT
+now. ``place[1][77]`` hangs on a gated leaf (``_53519__leaf_17_gate``) whose drivers up to the root
+are all RVT already, so no swap can make it later; it needs a delay cell on its clock pin. The setup
+and hold readings inside the stage's own session went wrong after the swaps (a worst setup of
+-2,114 ps that its own path reports did not show), so its figures are taken from the finish stage's
+new session; the clock step's swaps cost 1.0 ps of hold at SS there, which the stage's session did
+not show.
+
+On the view port's ready into its skid, read on the database before the stage (sign-off run
+cluster-signoff-11's), the ECO stage's six buffers went on the A2 input of the skid's OA21
+(``_32278_``), and the hold path at FF runs into A1 through ``_32275_``, ``rebuffer40612`` and
+``place22583``, the net that also enables the skid's data registers, whose setup slack at SS was 1.5
+to 2.4 ps. A1 alone had 111 ps of setup at SS and lacked 44.9 ps of hold at FF; a BUFx2 of RVT adds about 11 ps at FF and 26 ps at SS, so the 5 that FF needs would cost 130 ps at
+SS. Neither the trim stage, which can slow a cell only as far as RVT, nor buffers on that pin close
+it.
+
+Sign-off run cluster-signoff-12
+-------------------------------
+
+Started at 01:27 UTC on 13 cores on the layout of commit 231e907, whose trim stage had dropped the
+router's patches, beside CI's checks until 02:03 and the next build of the trim stage from 02:29.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - cluster-signoff-11 (ECO stage)
+     - cluster-signoff-12 (trim stage)
+   * - setup at SS
+     - -46.4 ps, 208 endpoints in func (TNS -1.72 ns) and 207 in bist
+     - -20.9 ps, 3 endpoints in func (TNS -0.045 ns), ``in_valid`` into the input skid's
+       ``spare_data[111]``, ``[133]`` and ``[110]``; met in bist
+   * - hold at SS / TT / FF
+     - -33.2 / -42.2 / -44.9 ps
+     - -36.2 / -40.1 / -44.7 ps, ``vp1_vtx_ready`` into ``u_xbar.g_port[1].u_vertex_out.out_valid``
+       in every mode (2, 9 and 68 endpoints in each mode)
+   * - the reset's forcing path (setup at SS)
+     - +21.9 ps
+     - +21.9 ps, 496.1 ps from ``rst_n`` to ``vp2_vtx_valid``
+   * - port registers from the mean
+     - 90.8 / 47.1 ps at SS / TT (131 and 1 of 1,177 beyond in func)
+     - 90.1 ps at SS, 1 of 1,177 beyond in func and 1 of 918 in bist:
+       ``u_xbar.g_slice[7].u_vertex.place[1][77]`` early; within at TT and FF
+   * - drc
+     - passes (512 of 2,556 windows)
+     - fails: 46,229 V1.M2.EN.2, 2,732 M3.S.6, 396 M2.S.6, 37 V1.S.3, 20 M3.S.2 and 2 M2.S.2 markers
+       where the router's patches were missing
+   * - lvs
+     - passes
+     - fails at gds/wires: 9 M2 shapes of the database missing from the GDS
+   * - ir, power, electrical, parasitics, corners, grid, macros, design, size, structure, equiv,
+       bench, coverage, gatesim, rtl, mutants, crossings, placement, sdc, constrained, exceptions
+     - pass
+     - pass
+   * - routing
+     - 0 router markers
+     - fails: 47,285 rule markers (Min_Area 40,214, Corner_Spacing 7,052, 19 on one M3 net) where
+       the patches were missing
+
+The slack and clocks checks also failed at three pending rows under which nothing failed any more
+(setup in bist, port registers at TT in func and bist), which are removed; every other row of the
+cluster is written against this run.
+
+On the layout built again with the patches (commit 28df097), sign-off run
+cluster-signoff-13 took drc, lvs and routing alone (``--only drc,lvs,routing``, 10 cores). All three
+pass: drc in 512 of 2,556 windows, lvs, and routing with 0 router markers (1,106,455 um of wire,
+618,984 vias). The run took 1,988 s and ended SIGNOFF PARTIAL.
+The two layouts have the same cells and wires but for the router's patches, and the finish stage's
+extraction read the same worst slacks on both, so run cluster-signoff-12's timing, clock, drop and
+power figures are given for it; sign-off was not run whole on it.
+
 Open
 ----
 
-- Hold on the view ports' ready paths, where the setup and hold windows that the reference-pin
-  budgets leave no longer overlap at FF with any delay on the short branch. It needs less clock
-  path shared by the budgets' reference register and the port registers, whose derate the budget
-  does not credit back, rather than repair.
-- Setup at SS, -46.4 ps in the distributor's input stage: ``head_valid`` into its credit flags and
-  its state and credit flags into ``head_data``.
-- The port registers' spread at SS and TT, worst a register of the crossbar's vertex store. The
-  clock stage read its own 1,192 port registers within -21.8 to +34.9 ps of the mean at SS; which
-  registers sign-off counts that the stage does not is not yet found.
+- Hold on the view ports' ready paths, -44.7 ps at FF. On the skid's OA21 the short branch enters
+  A1, whose hold needs about 5 RVT buffers at FF that would cost about 130 ps at SS against 111 ps of
+  room there; the branch's shared cells carry the skid's data enables, which have under 3 ps of
+  setup. Attempts that missed: the routing stage's hold repair, endpoint buffers at the endpoint,
+  endpoint buffers at the latest pin with room (on A2), and the trim stage's flavour swaps.
+- Setup at SS, -20.9 ps on three of the input skid's registers, which the trim stage moved 44 ps
+  earlier to meet the port register limit.
+- ``u_xbar.g_slice[7].u_vertex.place[1][77]``, a scan chain's last flop, 90.1 ps early at SS; it
+  needs a delay cell on its clock pin, which means routing the top again.
 - Flat timing, the netlist simulations, the idle ratio and the IR maps at 1.25 times peak were not
   taken on this run.

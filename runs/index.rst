@@ -519,6 +519,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - 0 router markers; drc and lvs clean
      - 8,151
+   * - cluster-route-9 with the trim stage (cluster_route_9.rst)
+     - 28df097 (231e907 for cluster-signoff-12)
+     - mvr_cluster
+     - the trim stage's 686 flavour swaps on the ECO stage's database and the finish, by ``make cluster-final``; whole sign-off run cluster-signoff-12 on the layout without the router's patches, drc, lvs and routing by run cluster-signoff-13 on the layout with them
+     - -20.9
+     - -45
+     - -44.7 (FF)
+     - 0
+     - 0 router markers; drc and lvs clean
+     - 8,151
    * - flat-timing-5 (flat_timing_5.rst)
      - 41574e3
      - both

@@ -18,11 +18,11 @@ mvr_cluster,core_area_um2,248682
 mvr_cluster,die_area_um2,248682
 mvr_cluster,excepted_endpoints,1195
 mvr_cluster,exceptions,24
-mvr_cluster,hold_slack_ns,-0.044912
+mvr_cluster,hold_slack_ns,-0.044748
 mvr_cluster,max_delays_ns,0.938
 mvr_cluster,period_ns,0.938
-mvr_cluster,power_mw,348.251
-mvr_cluster,setup_slack_ns,-0.046434
+mvr_cluster,power_mw,348.38
+mvr_cluster,setup_slack_ns,-0.020871
 mvr_cluster,synth_cells,31929
 mvr_cluster,timed_endpoints,61866
 mvr_cluster,wire_length_um,1.10645e+06

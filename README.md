@@ -10,24 +10,25 @@ crossbar, configuration, memory BIST and TAP. It is built in ASAP7 at 1,066 MHz.
 
 ![Routed mvr_cluster with its eight slices](runs/mvr_cluster_final.png)
 
-The routed cluster of run cluster-route-9 (commit a5930a7, ECO stage 1d5ac53), drawn from its
-merged GDS: eight slices with their five SRAMs each, the spine between the two rows, M4 to M7. The
-routed slice alone, of run slice-route-8 (commit 772b7fe), is in `runs/mvr_slice_final.png`.
+The routed cluster of run cluster-route-9 (commit a5930a7, ECO stage 1d5ac53, trim stage
+28df097), drawn from its merged GDS: eight slices with their five SRAMs each, the spine
+between the two rows, M4 to M7. The routed slice alone, of run slice-route-8 (commit 772b7fe), is in
+`runs/mvr_slice_final.png`.
 
 **The design is not signed off.** The slice is: rebuilt by `make` from an empty build, its whole
 sign-off run ends SIGNOFF PASS with 28 checks (run slice-signoff-13 on run slice-route-8, commit
 772b7fe). The cluster's latest run is cluster-route-9, built by `make cluster-groute` and
-`make cluster-final` on that slice with the present RTL, and read whole by sign-off run
-cluster-signoff-11 (`runs/cluster_route_9.rst`). drc, lvs and the static drop pass there, and the
-reset's forcing of `in_ready` and the view ports' valids meets its bound by 21.9 ps. Open: setup at
-SS -46.4 ps (208 endpoints, the distributor's input stage), hold -33.2 ps at SS, -42.2 at TT and
--44.9 at FF on the view ports' ready paths into their skids, and the port registers' spread, 90.8 ps
-from the mean at SS against 46.9 ps. The run ended
-SIGNOFF FAIL: routing, drc, lvs and ir failed only at pending rows under which nothing failed any
-more, and clocks at one such row and at a new item (port registers at TT in bist). Those rows are
-gone, the new item has its row, and every failing item stands with its figure in `signoff/pending`,
-keyed to the sign-off items that it names; the run was not repeated with them. Flat timing, the netlist simulations and the idle ratio
-were last taken on run cluster-route-7 and were not run again. No release run has been made.
+`make cluster-final` on that slice with the present RTL, with the trim stage's threshold-voltage
+swaps after the ECO stage (`runs/cluster_route_9.rst`). Sign-off run cluster-signoff-12 read it whole
+with a trim stage that had dropped the router's patches, so its drc, lvs and routing failed there; on the
+layout built again with the patches, run cluster-signoff-13 took drc, lvs and routing alone:
+drc (512 of 2,556 windows), lvs and routing pass there. Open in run cluster-signoff-12: setup at SS -20.9 ps (3 endpoints, the input skid),
+hold -36.2 ps at SS, -40.1 at TT and -44.7 at FF on the view ports' ready paths into their skids,
+and one port register, a scan chain's last flop, 90.1 ps early at SS against 46.9 ps. The reset's
+forcing of `in_ready` and the view ports' valids meets its bound by 21.9 ps, and the static drop
+passes. Every failing item stands with its figure in `signoff/pending`. Flat timing, the netlist
+simulations and the idle ratio were last taken on run cluster-route-7 and were not run again. No
+release run has been made.
 
 ## Targets and measured results
 
@@ -41,16 +42,16 @@ were last taken on run cluster-route-7 and were not run again. No release run ha
 | slice port registers, clock pin slew | within 46.9 ps of the mean; 60 ps at TT | all within (35.1 ps); 38.9 ps | 772b7fe, slice-signoff-13 |
 | slice static IR drop at peak | at most 0.8% per rail | 0.35% on the worse rail | 772b7fe, slice-signoff-13 |
 | slice utilization | 52% at RTL freeze | 53.9% with the survival flops added after freeze (52.4% before them, slice-route-6) | 772b7fe, slice-route-8, slice-signoff-13 |
-| cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF FAIL: routing, drc, lvs and ir at pending rows with nothing left under them (now removed), clocks at one such row and port registers at TT in bist; slack open | a5930a7 and 1d5ac53, cluster-route-9, cluster-signoff-11 |
-| cluster detailed routing, drc, lvs | clean | 0 router markers after the ECO stage's routing; drc passes in 512 of 2,556 windows; lvs passes | a5930a7 and 1d5ac53, cluster-route-9, cluster-signoff-11 |
-| cluster clk_geo setup at SS | met | -46.4 ps on 208 endpoints (TNS -1.72 ns), the distributor's input stage | a5930a7 and 1d5ac53, cluster-signoff-11 |
-| cluster hold | met at every corner | -33.2 ps at SS, -42.2 at TT, -44.9 at FF (75 endpoints), the view ports' readies into their skids | a5930a7 and 1d5ac53, cluster-signoff-11 |
-| cluster reset forcing of in_ready and vp*_valid | within 518 ps of the fall of rst_n at SS | 496.1 ps to vp2_vtx_valid (+21.9 ps), func and bist | a5930a7 and 1d5ac53, cluster-signoff-11 |
-| cluster port registers | within 46.9 ps of the mean | 90.8 ps at SS (131 of 1,177 beyond, a vertex store register of the crossbar early), 47.1 at TT (1 beyond), within at FF | a5930a7 and 1d5ac53, cluster-signoff-11 |
-| cluster clock pin slew | at most 60 ps at TT | 51.5 ps | a5930a7 and 1d5ac53, cluster-signoff-11 |
-| cluster data pin slew | at most 320 ps | within | a5930a7 and 1d5ac53, cluster-signoff-11 |
-| cluster static IR drop at peak | at most 1.6% per rail | VDD 1.15%, VSS 1.27% | a5930a7 and 1d5ac53, cluster-signoff-11 |
-| cluster power at peak | | 348 mW (the drop analysis's total) | a5930a7 and 1d5ac53, cluster-signoff-11 |
+| cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF FAIL: drc, lvs and routing on a layout without the router's patches (mended, see the next row); slack and clocks open, and at four pending rows with nothing left under them (now removed) | 231e907, cluster-route-9, cluster-signoff-12 |
+| cluster detailed routing, drc, lvs | clean | 0 router markers; drc passes in 512 of 2,556 windows; lvs passes | 28df097, cluster-route-9, cluster-signoff-13 (drc, lvs and routing only) |
+| cluster clk_geo setup at SS | met | -20.9 ps on 3 endpoints (TNS -0.045 ns), `in_valid` into the input skid's spare data registers | 231e907, cluster-signoff-12 |
+| cluster hold | met at every corner | -36.2 ps at SS, -40.1 at TT, -44.7 at FF (68 endpoints), the view ports' readies into their skids | 231e907, cluster-signoff-12 |
+| cluster reset forcing of in_ready and vp*_valid | within 518 ps of the fall of rst_n at SS | 496.1 ps to vp2_vtx_valid (+21.9 ps), func and bist | 231e907, cluster-signoff-12 |
+| cluster port registers | within 46.9 ps of the mean | 90.1 ps at SS (1 of 1,177 beyond, a scan chain's last flop in the crossbar's vertex store, early), within at TT and FF | 231e907, cluster-signoff-12 |
+| cluster clock pin slew | at most 60 ps at TT | 51.5 ps | 231e907, cluster-signoff-12 |
+| cluster data pin slew | at most 320 ps | within (305.8 ps at SS) | 231e907, cluster-signoff-12 |
+| cluster static IR drop at peak | at most 1.6% per rail | VDD 1.15%, VSS 1.27% | 231e907, cluster-signoff-12 |
+| cluster power at peak | | 348 mW (the drop analysis's total) | 231e907, cluster-signoff-12 |
 | static IR drop at 1.25 times peak, both levels | at most 3% per rail | 1.58% per rail: the slice's 0.44% and the cluster's 1.14% at a slice copy's pins; 2.68% and 2.71% with the cluster's worst | 6ac31c5, slice-signoff-10 and cluster-signoff-7, project-checks-1 (`make ir-maps`) |
 | flat timing across both levels | met at SS and FF in every mode | setup -51.4 ps at SS in func and bist (603 endpoints), the top's own worst path; hold -0.7 ps at SS and -6.6 at FF in every mode, register to register in the top (top alone -2.9 and -9.9); inside the slice copies hold +7.4 ps at FF | 41574e3, slice-route-6 and cluster-route-7, flat-timing-5 |
 | idle standard-cell power | at most 15% of full load | 12.32% (8.27 of 67.14 mW) | 3995732, cluster-route-7, project-checks-2 |
