@@ -453,14 +453,16 @@ if { $step eq "clock" } {
   step_done "port registers"
 }
 
-if { $step eq "paths" } {
-  # Setup
-  # Each round takes every cell on each path that misses the target and swaps it to SLVT, where each hold
-  # path through it keeps the guard. Any swap after which a hold path through the cell falls below the
-  # guard, or below its slack before the round where that was less, is taken back.
+# Rounds of swaps on the paths of one check (max for setup, min for hold) that miss its target. Each
+# round takes every cell on each such path towards the flavour where every path of the other check
+# through it keeps the guard, and takes back any swap after which that check's slack through the
+# cell falls below the guard.
+proc swap_rounds { reason side flavour target guard } {
+  global rounds
+  set other [dict get {max min min max} $side]
   for { set round 1 } { $round <= $rounds } { incr round } {
-    set path_ends [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 \
-                     -slack_max $setup_target_ps]
+    set path_ends [find_timing_paths -path_delay $side -group_path_count 5000 -endpoint_path_count 1 \
+                     -slack_max $target]
     # A path end is read before any other query, which may free the path records behind it
     set end_pins [lmap path_end $path_ends { get_property $path_end endpoint }]
     if { [llength $path_ends] == 0 } {
@@ -468,33 +470,33 @@ if { $step eq "paths" } {
     }
     set chosen [dict create]
     foreach end_pin $end_pins {
-      foreach name [worst_path_cells $end_pin max] {
+      foreach name [worst_path_cells $end_pin $side] {
         if { [dict exists $chosen $name] || ![swappable [get_cells $name]] } {
           continue
         }
         set master [master_of $name]
-        set twin [vt_twin $master SL]
+        set twin [vt_twin $master $flavour]
         if { $twin eq "" } {
           continue
         }
-        set hold [worst_cell_slack $name min]
-        if { $hold < $hold_guard_ps } {
+        set room [worst_cell_slack $name $other]
+        if { $room < $guard } {
           continue
         }
-        dict set chosen $name [list $master $twin $hold]
+        dict set chosen $name [list $master $twin $room]
       }
     }
     if { [dict size $chosen] == 0 } {
-      puts "Trim: setup round $round, [llength $path_ends] endpoints under $setup_target_ps ps, no cell left to swap"
+      puts "Trim: $reason round $round, [llength $path_ends] endpoints under $target ps, no cell left to swap"
       break
     }
     dict for {name entry} $chosen {
-      swap_cell setup $name [lindex $entry 1]
+      swap_cell $reason $name [lindex $entry 1]
     }
     set taken 0
     dict for {name entry} $chosen {
-      lassign $entry master twin hold
-      if { [worst_cell_slack $name min] < min($hold_guard_ps, $hold) } {
+      lassign $entry master twin room
+      if { [worst_cell_slack $name $other] < min($guard, $room) } {
         take_back $name $master
         incr taken
       }
@@ -502,65 +504,25 @@ if { $step eq "paths" } {
     # After swaps the session's own worst slack can read far below its path reports: -2,114 ps at SS
     # where report_checks and the finish stage's new session read -23.2 ps (run cluster-route-9). The
     # figures that count are the finish stage's.
-    puts [format "Trim: setup round %d, %d endpoints under %.0f ps, %d cells swapped, %d taken back, worst setup %.1f ps" \
-      $round [llength $path_ends] $setup_target_ps [dict size $chosen] $taken [expr { 1e12 * [sta::worst_slack_cmd max] }]]
+    puts [format "Trim: %s round %d, %d endpoints under %.0f ps, %d cells swapped, %d taken back, worst %s %.1f ps" \
+      $reason $round [llength $path_ends] $target [dict size $chosen] $taken $reason \
+      [expr { 1e12 * [sta::worst_slack_cmd $side] }]]
     if { $taken == [dict size $chosen] } {
       break
     }
   }
+}
+
+if { $step eq "paths" } {
+  # Setup, towards SLVT, where each hold path through the cell keeps its guard
+  swap_rounds setup max SL $setup_target_ps $hold_guard_ps
   report_corner_slack $reports/trim_setup.rpt $corners
   report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 1 \
     > $reports/trim_setup_worst.rpt
   step_done "setup"
 
-  # Hold
-  # The same for the hold paths that miss, towards RVT, where each setup path through the cell keeps its guard
-  for { set round 1 } { $round <= $rounds } { incr round } {
-    set path_ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-                     -slack_max $hold_target_ps]
-    set end_pins [lmap path_end $path_ends { get_property $path_end endpoint }]
-    if { [llength $path_ends] == 0 } {
-      break
-    }
-    set chosen [dict create]
-    foreach end_pin $end_pins {
-      foreach name [worst_path_cells $end_pin min] {
-        if { [dict exists $chosen $name] || ![swappable [get_cells $name]] } {
-          continue
-        }
-        set master [master_of $name]
-        set twin [vt_twin $master R]
-        if { $twin eq "" } {
-          continue
-        }
-        set setup [worst_cell_slack $name max]
-        if { $setup < $setup_guard_ps } {
-          continue
-        }
-        dict set chosen $name [list $master $twin $setup]
-      }
-    }
-    if { [dict size $chosen] == 0 } {
-      puts "Trim: hold round $round, [llength $path_ends] endpoints under $hold_target_ps ps, no cell left to swap"
-      break
-    }
-    dict for {name entry} $chosen {
-      swap_cell hold $name [lindex $entry 1]
-    }
-    set taken 0
-    dict for {name entry} $chosen {
-      lassign $entry master twin setup
-      if { [worst_cell_slack $name max] < min($setup_guard_ps, $setup) } {
-        take_back $name $master
-        incr taken
-      }
-    }
-    puts [format "Trim: hold round %d, %d endpoints under %.0f ps, %d cells swapped, %d taken back, worst hold %.1f ps" \
-      $round [llength $path_ends] $hold_target_ps [dict size $chosen] $taken [expr { 1e12 * [sta::worst_slack_cmd min] }]]
-    if { $taken == [dict size $chosen] } {
-      break
-    }
-  }
+  # Hold, towards RVT, where each setup path through the cell keeps its guard
+  swap_rounds hold min R $hold_target_ps $setup_guard_ps
   report_corner_slack $reports/trim_hold.rpt $corners
   step_done "hold"
 }
