@@ -218,8 +218,8 @@ packet in the stream, and for none before it.
      - a refused SLICE_EN write
 
 Where a set and a clear of the same bit meet in one cycle, the set wins. An ERR_CLEAR clears
-every error of the packets before it, except an INDEX error in the last triangle beat of the
-meshlet directly before it, which meets the clear in one cycle.
+every error of the packets before it, except that an INDEX error in the last triangle beat of the
+meshlet directly before it may stay set.
 
 View ports
 ----------
