@@ -233,7 +233,8 @@ $(CLUSTER)/eco.odb: $(CLUSTER)/stamps/eco
 
 # Threshold-voltage swaps on the routed top, which keep every outline and wire
 $(CLUSTER)/stamps/trim: $(CLUSTER)/eco.odb FORCE
-	$(call stamp,$(CLUSTER)/eco.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/mvr_cluster/trim.tcl $(CLUSTER_OPENROAD_LIB))
+	$(call stamp,$(CLUSTER)/eco.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/mvr_cluster/trim.tcl flow/mvr_cluster/timing.tcl \
+	  $(CLUSTER_OPENROAD_LIB))
 
 $(CLUSTER)/trim.odb: $(CLUSTER)/stamps/trim
 	$(CLUSTER_TIMED) env $(CLUSTER_ENV) TRIM_STEP=clock $(OPENROAD) -log $(CLUSTER)/logs/trim_clock.log \
