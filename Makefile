@@ -156,7 +156,7 @@ else
 SLICE_VIEWS_DONE := $(SLICE)/views/mvr_slice.lef
 endif
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-groute cluster-route cluster-eco cluster-trim cluster-final
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-groute cluster-route cluster-eco cluster-trim cluster-timing-eco cluster-final
 
 cluster-synth: $(CLUSTER)/synth.v
 cluster-floorplan: $(CLUSTER)/floorplan.odb
@@ -166,6 +166,7 @@ cluster-groute: $(CLUSTER)/groute.odb
 cluster-route: $(CLUSTER)/route.odb
 cluster-eco: $(CLUSTER)/eco.odb
 cluster-trim: $(CLUSTER)/trim.odb
+cluster-timing-eco: $(CLUSTER)/timing_eco.odb
 cluster-final: $(CLUSTER)/final.gds
 
 # The slice is a black box from its slow-corner Liberty view; its RTL gives only its ports
@@ -241,6 +242,18 @@ $(CLUSTER)/trim.odb: $(CLUSTER)/stamps/trim
 	  flow/mvr_cluster/trim.tcl
 	$(CLUSTER_TIMED) env $(CLUSTER_ENV) TRIM_STEP=paths $(OPENROAD) -log $(CLUSTER)/logs/trim_paths.log \
 	  flow/mvr_cluster/trim.tcl
+
+# Sizing, clock-pin stages and hold buffers on the trimmed top, with only the changed nets routed again.
+# The finish does not read it yet: its route step stops with DRT-1231 (runs/cluster_route_9.rst).
+$(CLUSTER)/stamps/timing_eco: $(CLUSTER)/trim.odb FORCE
+	$(call stamp,$(CLUSTER)/trim.odb $(CLUSTER)/trim.spef $(SLICE_VIEWS) $(CLUSTER_SDC) flow/mvr_cluster/timing_eco.tcl \
+	  flow/mvr_cluster/timing.tcl flow/mvr_cluster/clock.tcl $(CLUSTER_OPENROAD_LIB))
+
+$(CLUSTER)/timing_eco.odb: $(CLUSTER)/stamps/timing_eco
+	$(CLUSTER_TIMED) env $(CLUSTER_ENV) TIMING_ECO_STEP=place $(OPENROAD) -log $(CLUSTER)/logs/timing_eco.log \
+	  flow/mvr_cluster/timing_eco.tcl
+	$(CLUSTER_TIMED) env $(CLUSTER_ENV) TIMING_ECO_STEP=route ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) \
+	  -log $(CLUSTER)/logs/timing_eco_route.log flow/mvr_cluster/timing_eco.tcl
 
 # The GDS takes the slice's own layout in place of its abstract
 $(CLUSTER)/stamps/final: $(CLUSTER)/trim.odb FORCE
