@@ -364,17 +364,62 @@ The two layouts have the same cells and wires but for the router's patches, and 
 extraction read the same worst slacks on both, so run cluster-signoff-12's timing, clock, drop and
 power figures are given for it; sign-off was not run whole on it.
 
+Timing ECO stage
+----------------
+
+The timing ECO stage of commit 8f89af4 (``make cluster-timing-eco``) was run on the trimmed
+database of commit 28df097, timed on the trim stage's extraction at SS, TT and FF with the changed
+nets unrouted. Its place step made the changes below, legalized 203 cells with every other cell
+held, and removed the wires of 321 nets. Its route step then stopped twice with DRT-1231 about 10
+minutes into detailed routing, on the SE pin of ``u_xbar.g_slice[6].u_vertex.place[3][129]``, a scan
+flop with no changed cell within 2 um, once as committed and once with the wires of the 447 nets of
+the 217 cells beside the changed ones also removed. The finish stage therefore still reads the trim
+stage's database, and no layout with these changes exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of the place step
+     - result in the stage's session
+   * - reading, global route
+     - 191 s and 64 s
+   * - setup sizing, 89 s
+     - 15 buffers to larger SLVT sizes; ``in_valid`` into ``u_distributor.u_input.spare_data[111]``
+       from -23.2 to +5.1 ps at SS (``place27242`` and ``clone42852``, which drove 52 and 29 pins,
+       among them); worst setup at SS -0.5 ps
+   * - early port registers, 19 s
+     - 3 RVT BUFx2 stages on the clock pin of ``u_xbar.g_slice[7].u_vertex.place[1][77]``: from
+       -90.1, -46.7 and -22.2 ps at SS, TT and FF to -17.7, +2.3 and +13.2; port registers -17.7 to
+       +43.4 ps at SS, 7 of 1,172 between 43.0 ps and sign-off's 46.9
+   * - hold, two rounds
+     - 150 SLVT BUFx4f on 119 pins (45 endpoints short of room), then 35 on 32 pins (63 short); hold
+       0.0 ps at SS and TT and -14.1 ps at FF (TNS -98.8 ps) in the session, from -38.2, -43.5 and
+       -44.7
+
+The hold buffers' trade was measured on the finished database of commit 28df097 in a timing session
+of its own, with buffers put on ``_32278_/A1``, the short branch of ``vp1_vtx_ready`` into
+``u_xbar.g_port[1].u_vertex_out.out_valid``. Two RVT BUFx2 gave 21.9 ps of hold at FF for 46.6 ps of
+setup at SS, two SLVT BUFx2 15.2 for 25.1, and two SLVT BUFx4f 14.1 for 22.1; from one to five
+stages each SLVT BUFx4f took about 14.5 ps of setup at SS. Once A1 is met, the endpoint's A2 branch
+is the shortest, at -14.1 ps at FF. On the skids' data registers the setup and hold limits fall on
+the same path from the ready, so 63 endpoints were left short of room in the second round.
+
 Open
 ----
 
 - Hold on the view ports' ready paths, -44.7 ps at FF. On the skid's OA21 the short branch enters
-  A1, whose hold needs about 5 RVT buffers at FF that would cost about 130 ps at SS against 111 ps of
-  room there; the branch's shared cells carry the skid's data enables, which have under 3 ps of
-  setup. Attempts that missed: the routing stage's hold repair, endpoint buffers at the endpoint,
-  endpoint buffers at the latest pin with room (on A2), and the trim stage's flavour swaps.
+  A1, which had 111 ps of setup at SS; the branch's shared cells carry the skid's data enables, which
+  have under 3 ps of setup. Attempts that missed: the routing stage's hold repair, endpoint buffers
+  at the endpoint, endpoint buffers at the latest pin with room (on A2), and the trim stage's flavour
+  swaps. The timing ECO stage's SLVT buffers meet A1 in its own session and leave the A2 branch at
+  -14.1 ps at FF, unrouted.
 - Setup at SS, -20.9 ps on three of the input skid's registers, which the trim stage moved 44 ps
   earlier to meet the port register limit.
 - ``u_xbar.g_slice[7].u_vertex.place[1][77]``, a scan chain's last flop, 90.1 ps early at SS; it
   needs a delay cell on its clock pin, which means routing the top again.
+- The timing ECO stage's changes (above) are placed but not routed: its detailed routing stops with
+  DRT-1231 on an SE pin that no change touched. Three RVT stages on that flop's clock pin and the
+  sizing on ``in_valid``'s enable tree meet their limits in the stage's session; its hold buffers
+  leave -14.1 ps at FF there.
 - Flat timing, the netlist simulations, the idle ratio and the IR maps at 1.25 times peak were not
   taken on this run.

@@ -26,7 +26,10 @@ drc (512 of 2,556 windows), lvs and routing pass there. Open in run cluster-sign
 hold -36.2 ps at SS, -40.1 at TT and -44.7 at FF on the view ports' ready paths into their skids,
 and one port register, a scan chain's last flop, 90.1 ps early at SS against 46.9 ps. The reset's
 forcing of `in_ready` and the view ports' valids meets its bound by 21.9 ps, and the static drop
-passes. Every failing item stands with its figure in `signoff/pending`. Flat timing, the netlist
+passes. Every failing item stands with its figure in `signoff/pending`. The timing ECO stage
+(commit 8f89af4) meets the setup and port register items in its own session, with its changes
+unrouted, and leaves hold at -14.1 ps at FF there; its detailed routing stops with DRT-1231, so
+the finish does not read it yet. Flat timing, the netlist
 simulations and the idle ratio were last taken on run cluster-route-7 and were not run again. No
 release run has been made.
 
