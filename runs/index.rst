@@ -529,6 +529,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - 0 router markers; drc and lvs clean
      - 8,151
+   * - cluster-route-9 with the timing ECO stage (cluster_route_9.rst)
+     - 8f89af4
+     - mvr_cluster
+     - the timing ECO stage's place step on the trimmed database: 15 buffers resized, 3 clock-pin stages, 185 hold buffers; its detailed routing stopped with DRT-1231, so there is no layout; figures from the stage's own session with the changed nets unrouted
+     - -0.5
+     - -0.5
+     - -14.1 (FF)
+     - not measured
+     - not routed
+     - not measured
    * - flat-timing-5 (flat_timing_5.rst)
      - 41574e3
      - both
