@@ -243,21 +243,40 @@ $(CLUSTER)/trim.odb: $(CLUSTER)/stamps/trim
 	$(CLUSTER_TIMED) env $(CLUSTER_ENV) TRIM_STEP=paths $(OPENROAD) -log $(CLUSTER)/logs/trim_paths.log \
 	  flow/mvr_cluster/trim.tcl
 
-# Sizing, clock-pin stages and hold buffers on the trimmed top, with only the changed nets routed again.
-# The finish does not read it yet: its route step stops with DRT-1231 (runs/cluster_route_9.rst).
+# Sizing, clock-pin stages and hold buffers on the trimmed top, with only the changed nets routed again
 $(CLUSTER)/stamps/timing_eco: $(CLUSTER)/trim.odb FORCE
 	$(call stamp,$(CLUSTER)/trim.odb $(CLUSTER)/trim.spef $(SLICE_VIEWS) $(CLUSTER_SDC) flow/mvr_cluster/timing_eco.tcl \
-	  flow/mvr_cluster/timing.tcl flow/mvr_cluster/clock.tcl $(CLUSTER_OPENROAD_LIB))
+	  flow/mvr_cluster/timing_eco_common.tcl flow/mvr_cluster/timing.tcl flow/mvr_cluster/clock.tcl $(CLUSTER_OPENROAD_LIB))
 
-$(CLUSTER)/timing_eco.odb: $(CLUSTER)/stamps/timing_eco
-	$(CLUSTER_TIMED) env $(CLUSTER_ENV) TIMING_ECO_STEP=place $(OPENROAD) -log $(CLUSTER)/logs/timing_eco.log \
-	  flow/mvr_cluster/timing_eco.tcl
-	$(CLUSTER_TIMED) env $(CLUSTER_ENV) TIMING_ECO_STEP=route ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) \
-	  -log $(CLUSTER)/logs/timing_eco_route.log flow/mvr_cluster/timing_eco.tcl
+$(CLUSTER)/timing_eco_groute.odb: $(CLUSTER)/stamps/timing_eco
+	$(CLUSTER_TIMED) env $(CLUSTER_ENV) $(OPENROAD) -log $(CLUSTER)/logs/timing_eco.log flow/mvr_cluster/timing_eco.tcl
+
+$(CLUSTER)/stamps/timing_eco_route: $(CLUSTER)/timing_eco_groute.odb FORCE
+	$(call stamp,$(CLUSTER)/timing_eco_groute.odb $(CLUSTER)/reports/timing_eco_changes.rpt $(SLICE_VIEWS) \
+	  flow/mvr_cluster/timing_eco_route.tcl flow/mvr_cluster/timing_eco_common.tcl $(CLUSTER_OPENROAD_LIB))
+
+# The router stops at the first pin that has no access point (DRT-1231). Each attempt that stops so adds
+# that pin to the list whose nets the next attempt unwires, up to four attempts; any other failure, or the
+# same pin twice, stops the stage.
+TIMING_ECO_PINS = $(CLUSTER)/reports/timing_eco_route_pins.txt
+$(CLUSTER)/timing_eco.odb: $(CLUSTER)/stamps/timing_eco_route
+	rm -f $(TIMING_ECO_PINS) $@
+	attempt=1; while :; do \
+	  log=$(CLUSTER)/logs/timing_eco_route_$$attempt.log; \
+	  $(CLUSTER_TIMED) env $(CLUSTER_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $$log \
+	    flow/mvr_cluster/timing_eco_route.tcl && test -s $@ && break; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log | head -n 1); \
+	  if [ -z "$$pin" ]; then echo "timing ECO route attempt $$attempt failed, not with DRT-1231"; exit 1; fi; \
+	  if [ -f $(TIMING_ECO_PINS) ] && grep -qxF "$$pin" $(TIMING_ECO_PINS); then \
+	    echo "timing ECO route attempt $$attempt: $$pin again"; exit 1; fi; \
+	  if [ $$attempt -ge 4 ]; then echo "timing ECO route: four attempts failed"; exit 1; fi; \
+	  echo "timing ECO route attempt $$attempt: no access point on $$pin, its net is routed anew"; \
+	  printf '%s\n' "$$pin" >> $(TIMING_ECO_PINS); attempt=$$((attempt + 1)); \
+	done
 
 # The GDS takes the slice's own layout in place of its abstract
-$(CLUSTER)/stamps/final: $(CLUSTER)/trim.odb FORCE
-	$(call stamp,$(CLUSTER)/trim.odb $(SLICE_VIEWS) $(SLICE)/views/mvr_slice.gds $(CLUSTER_SDC) flow/mvr_cluster/final.tcl \
+$(CLUSTER)/stamps/final: $(CLUSTER)/timing_eco.odb FORCE
+	$(call stamp,$(CLUSTER)/timing_eco.odb $(SLICE_VIEWS) $(SLICE)/views/mvr_slice.gds $(CLUSTER_SDC) flow/mvr_cluster/final.tcl \
 	  flow/mvr_cluster/gds.py flow/mvr_cluster/layout_image.py $(CLUSTER_OPENROAD_LIB))
 
 $(CLUSTER)/final.gds: $(CLUSTER)/stamps/final

@@ -1,61 +1,15 @@
-# mvr_cluster timing ECO stage: the misses that the trim stage leaves on the routed top are mended by buffer
-# sizing on setup paths, delay buffers on the clock pins of early port registers and on the short branches
-# of hold paths. Only the new and resized cells move, and only their nets are routed again. The place
-# step (TIMING_ECO_STEP=place) makes the changes and legalizes them; the route step (TIMING_ECO_STEP=route)
-# routes in a session of its own.
+# mvr_cluster timing ECO stage, place step: the misses that the trim stage leaves on the routed top are
+# mended by buffer sizing on setup paths, delay buffers on the clock pins of early port registers and on the
+# short branches of hold paths. Only the new and resized cells move, and only their nets lose their wires.
+# The route step (timing_eco_route.tcl) routes them in a session of its own.
 
 source flow/lib/common.tcl
 source flow/mvr_cluster/views.tcl
 source flow/mvr_cluster/clock.tcl
 source flow/mvr_cluster/timing.tcl
+source flow/mvr_cluster/timing_eco_common.tcl
 
-set stage_label "Timing ECO"
-set step_start [clock seconds]
-proc step_done { name } {
-  global step_start stage_label
-  set now [clock seconds]
-  puts [format "%s: %s took %d s" $stage_label $name [expr { $now - $step_start }]]
-  set step_start $now
-}
-
-set step $::env(TIMING_ECO_STEP)
 read_cluster_physical_views
-
-proc route_setup { } {
-  global platform_dir clock_wire_layer dont_use min_routing_layer max_routing_layer clock_routing_layers
-  source $platform_dir/setRC.tcl
-  set_wire_rc -clock -layer $clock_wire_layer
-  set_dont_use $dont_use
-  set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-}
-
-if { $step eq "route" } {
-  # The wire settings take the Liberty's units
-  read_cluster_timing_views SS
-  read_db $out/timing_eco_groute.odb
-  set block [ord::get_db_block]
-  route_setup
-  global_route -congestion_iterations 50 -congestion_report_file $reports/timing_eco_congestion_route.rpt
-  step_done "global route"
-
-  # Detailed route of the changed nets, as the routing stage routes
-  # On run cluster-route-9 the router stopped here with DRT-1231 on the SE pin of a scan flop that no change
-  # touched, u_xbar.g_slice[6].u_vertex.place[3][129], about 10 minutes in, with or without the wires of
-  # the nets of the cells beside the changed ones removed, so the finish does not read this stage yet.
-  set_thread_count $::env(ROUTE_THREADS)
-  detailed_route -output_drc $reports/timing_eco_drc.rpt -droute_end_iter 16 -verbose 1
-  check_antennas -report_file $reports/timing_eco_antennas.rpt
-  step_done "detailed route"
-
-  set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-  filler_placement $fill_cells
-  check_placement -verbose
-  global_connect
-  write_db $out/timing_eco.odb
-  return
-}
 
 set corners {SS TT FF}
 read_db $out/trim.odb
