@@ -693,6 +693,18 @@ and HA cells are left alone, since the FF corner's RVT Liberty gives them arcs t
 lacks. After its swaps the stage's own session can read a worst slack far below its path reports, so
 the finish stage's new session gives the stage's result.
 
+The timing ECO stage then mends what the trim stage leaves, on the trim stage's extraction at SS, TT
+and FF, with every unchanged cell held in place. The buffers on each setup path whose slack at SS is
+below 5 ps take the SLVT size, their own or larger, that gives the endpoint the most slack while every
+hold path through them keeps 10 ps. A port register that stands more than 43 ps early at SS gets RVT
+BUFx2 stages on its clock pin, as many as leave it nearest the mean at its worst corner. Each endpoint
+whose hold slack is below 5 ps at a corner gets SLVT BUFx4f buffers on the input pin of its hold path
+with the most setup room, as long as every setup path through the pin keeps 8 ps, and then, in a
+second round, 12 ps. The new and resized cells are legalized alone. Their nets, and the signal nets of
+the cells beside them in their rows, lose their wires and are routed again; a pin that the router then
+finds without an access point has its net unwired too, and the route runs again. The finish stage
+reads this stage's database.
+
 Power grid
 ----------
 
