@@ -8,13 +8,12 @@ are specified in the interface document (Muscovite-MVR interface), and its floor
 power grid in the specification (Muscovite-MVR specification).
 
 The cluster is not signed off. Its latest run is cluster-route-9 (commit a5930a7, with the ECO
-stage of commit 1d5ac53 and the trim stage of commit 28df097), built by ``make`` through the
-trim stage on the signed-off slice of run slice-route-8. Sign-off run cluster-signoff-12 read it
-whole on a build whose trim stage had dropped the router's patches, and run cluster-signoff-13 took
-drc, lvs and routing on the layout with them. The static drop passes, and slack and one port
-register are open (section "Open items"). Flat timing, the netlist simulations and the idle ratio
-were last taken on run cluster-route-7 (commit 3995732, runs flat-timing-5 and project-checks-2),
-and their figures are marked with that run. Figures from older runs are marked with their run.
+stage of commit 1d5ac53, the trim stage of commit 28df097 and the timing ECO stage of commit
+e1bba4a), built by ``make`` on the signed-off slice of run slice-route-8 and read whole by sign-off
+run cluster-signoff-14. Its drc, lvs, routing, static drop, clocks and port registers pass; setup at
+SS and hold at FF on the view ports' ready paths are open (section "Open items"). Flat timing, the
+netlist simulations and the idle ratio were taken on the same layout (runs flat-timing-6 and
+project-checks-3). Figures from older runs are marked with their run.
 
 Outline and slices
 ------------------
@@ -131,26 +130,25 @@ Power
      - see total
      - see total
      - 348 mW
-     - cluster-signoff-12 on cluster-route-9, the drop analysis's total
+     - cluster-signoff-14 on cluster-route-9, the drop analysis's total
    * - sustained: the workload's load window (5,829 to 9,670 ns)
-     - 67.14 mW
-     - 89.52 mW (cluster-route-5)
-     - 159.30 mW (cluster-route-5)
-     - ``make idle-ratio`` on cluster-route-7 (project-checks-2), SS
+     - 72.29 mW
+     - 89.52 mW
+     - 161.82 mW
+     - ``make idle-ratio`` on cluster-route-9 (project-checks-3), SS
    * - idle: clock running, no meshlets
-     - 8.27 mW
-     - 5.16 mW (cluster-route-5)
-     - 13.34 mW (cluster-route-5)
-     - ``make idle-ratio`` on cluster-route-7 (project-checks-2), SS
+     - 8.58 mW
+     - 5.16 mW
+     - 13.73 mW
+     - ``make idle-ratio`` on cluster-route-9 (project-checks-3), SS
 
 For the peak, each slice copy counts at the power of its own run over a window in which it expands,
 so all eight count as expanding at once, and the top's logic is taken over the workload's load
 window (specification, section "Power grid"). The sustained figure is the mean over that window, in which
 not every slice expands at once. The idle ratio is taken over standard cells alone, against the
-specification's 15%. The record of run cluster-route-7 gives only the standard cells, so the SRAM
-figures and the totals are still those of run cluster-route-5 (project-checks-1). Every SRAM figure
-rests on the macros' typical-only abstract model and the specification's estimates of SRAM power,
-so it is an estimate. All rows will change with the next routed cluster. The slice's own power is
+specification's 15%: 11.86% on run cluster-route-9. Every SRAM figure rests on the macros'
+typical-only abstract model and the specification's estimates of SRAM power, so it is an
+estimate. The slice's own power is
 in the record of run slice-route-6.
 
 Clocks
@@ -199,26 +197,21 @@ of the budgets in section "Port budgets".
      - 179.1 to 278.8
      - slice-route-6, the views of commit de4ead6
    * - ``mvr_cluster``, mean arrival of the top's registers
-     - 1,029.9
-     - not recorded
-     - 600.5
-     - flat-timing-5 on cluster-route-7, extracted, as cluster-signoff-10 reads it
+     - 1,130.8
+     - 845.0
+     - 681.1
+     - flat-timing-6 on cluster-route-9 (SS and FF), extracted, as cluster-signoff-14 reads it; TT
+       from a timing session on the same database and extraction
    * - ``mvr_cluster``, reference register, early to late
-     - 957.7 to 1,102.2
+     - 1,046.6 to 1,215.0
      - not recorded
-     - 557.7 to 643.3
-     - flat-timing-5 on cluster-route-7, as above
+     - 632.7 to 729.6
+     - flat-timing-6 on cluster-route-9, as above
 
 The slice figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its Liberty
 views, rise and fall. The cluster's mean is sign-off's own measure, the midpoint of early and late
-arrival. No cluster arrival at TT is recorded for run cluster-route-7. The last one is a mean of
-880 ps at the port registers of run cluster-route-6 (sign-off run cluster-signoff-8), on a tree
-with a chain of nine buffers behind the crossbar's root gate that the clock stage no longer builds.
-
-The cluster figures are not final. The clock stage now follows the clock plan of runs
-cluster-clock-10 and -11, whose registers' mean late arrival at SS came out 94 ps earlier than that
-of run cluster-route-7's clock stage on the same placement (run cluster-clock-10). No run with that
-plan has reached sign-off.
+arrival. The reference register is the one that sign-off picks nearest that mean for the port
+budgets; its early and late arrivals differ by the 5% derates alone.
 
 The cluster's Liberty views take hold checks at a 60 ps edge at ``clk_geo`` and ``tck``, the clock
 pin slew limit, and setup checks and clock-to-output arcs at an ideal edge, as the slice's views do.
@@ -244,7 +237,7 @@ cluster's SDC bounds the path from ``rst_n`` through the synchronizer's clear to
 every ``vp*_valid`` to 938 ps less each port's output delay. A ``vp*_valid`` is therefore low at
 its pin 518 ps after the fall, and the setup queue's 420 ps of output delay and 30 ps of
 uncertainty bring the figure to 968 ps. At synthesis this path takes 285 ps at SS, and in sign-off
-run cluster-signoff-12 on run cluster-route-9 496.1 ps to ``vp2_vtx_valid``, the worst port, at SS
+run cluster-signoff-14 on run cluster-route-9 496.1 ps to ``vp2_vtx_valid``, the worst port, at SS
 in func and bist, 21.9 ps within the bound. In shift mode it is not timed, since the bound can't count the tester's 2,500 ps
 output delay.
 
@@ -368,8 +361,8 @@ when its length is odd. The TAP's flops and every synchronizer are outside the c
      - cluster-route-7
 
 A full load takes as many shift cycles as the longest chain, 1,402 cycles or 14.02 us at 10 ns.
-``make scan-sim`` shifted every chain of the final netlists of cluster-route-7 and slice-route-6
-(run project-checks-2).
+``make scan-sim`` shifted every chain of the final netlists of cluster-route-9 and slice-route-8
+(run project-checks-3).
 
 The TAP's instructions and data registers are given in the Muscovite-MVR interface, section
 "Test access port", and the rules of a BIST run in its section "Memory BIST". There is no
@@ -387,15 +380,15 @@ compares settle and raise done. Done rises 2,570 ``clk_geo`` cycles after busy (
 controller's RTL and read in an RTL simulation of the BIST bench of commit 6fe818c with a probe on
 the controller's busy and done. That simulation saw 123 ``tck`` cycles from the start bit's
 Update-DR to the synchronized done in the TAP. ``make bist-sim`` passed on the final netlists of
-cluster-route-7 and slice-route-6, clean and with one macro faulted (run project-checks-2).
+cluster-route-9 and slice-route-8, clean and with one macro faulted (run project-checks-3).
 
 Open items
 ----------
 
 Every open item stands with its figure in ``signoff/pending``. The cluster's items come from
-sign-off run cluster-signoff-12 on run cluster-route-9 (commits a5930a7, 1d5ac53 and 231e907), and
-flat timing's from run flat-timing-5 (commit 41574e3) on the final netlists of slice-route-6 and
-cluster-route-7, which were not taken again on the present layout.
+sign-off run cluster-signoff-14 on run cluster-route-9 (commits a5930a7, 1d5ac53, 28df097 and
+e1bba4a), and flat timing's from run flat-timing-6 on the final netlists of slice-route-8 and of that
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -403,21 +396,19 @@ cluster-route-7, which were not taken again on the present layout.
    * - item
      - figure
      - run
-   * - setup at SS, func
-     - -20.9 ps on 3 endpoints (TNS -0.045 ns), ``in_valid`` into the input skid's spare data
-       registers
-     - cluster-signoff-12
-   * - hold
-     - -36.2 ps at SS, -40.1 at TT and -44.7 at FF (68 endpoints), the view ports' ready inputs into
-       their skids, worst ``vp1_vtx_ready`` into ``u_xbar.g_port[1].u_vertex_out.out_valid``
-     - cluster-signoff-12
-   * - port registers from the mean
-     - 90.1 ps at SS (1 of 1,177 port registers beyond in func, a scan chain's last flop in the
-       crossbar's vertex store, early) against 46.9 ps; within at TT and FF
-     - cluster-signoff-12
+   * - setup at SS, func and bist
+     - -11.4 ps on 18 endpoints (TNS -0.070 ns), the view ports' readies into the crossbar's
+       ``triangle_queue_valid`` flags, order queues and view-port data registers, worst
+       ``vp3_vtx_ready`` into ``u_xbar.g_port[3].triangle_queue_valid``
+     - cluster-signoff-14
+   * - hold at FF, every mode
+     - -13.9 ps on 15 endpoints (TNS -0.045 ns), the view ports' readies into their skids and data
+       registers, worst ``vp1_vtx_ready`` into ``u_xbar.g_port[1].u_vertex_out.out_valid``; met at SS
+       and TT
+     - cluster-signoff-14
    * - flat timing, setup at SS in func and bist
-     - -51.4 ps on 603 endpoints, ``vp1_vtx_ready`` into ``u_xbar.g_port[1].u_vertex_out.spare_data[99]``
-     - flat-timing-5
-   * - flat timing, hold in every mode
-     - -0.7 ps at SS (1 endpoint) and -6.6 ps at FF (11 endpoints), register to register in the top
-     - flat-timing-5
+     - -11.4 ps on 18 endpoints, the same paths as the top's own sign-off
+     - flat-timing-6
+   * - flat timing, hold at FF in every mode
+     - -13.9 ps on 15 endpoints, the same paths as the top's own sign-off; met at SS (+5.1 ps)
+     - flat-timing-6

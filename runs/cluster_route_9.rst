@@ -13,6 +13,8 @@ whose endpoint buffers go on the latest pin of a hold path with setup room. Sign
 cluster-signoff-11 read the final database whole (``signoff run -j 13 --record``). The trim stage of
 commits 231e907 and 28df097 then swapped cells between threshold flavours on the ECO stage's
 database (section "Trim stage"), read by sign-off runs cluster-signoff-12 and cluster-signoff-13.
+The timing ECO stage of commits 8f89af4 and e1bba4a then mended what the trim stage left (section
+"Timing ECO stage"), and sign-off run cluster-signoff-14 read the result whole.
 
 ``rst_n`` on the north edge
 ---------------------------
@@ -367,14 +369,10 @@ power figures are given for it; sign-off was not run whole on it.
 Timing ECO stage
 ----------------
 
-The timing ECO stage of commit 8f89af4 (``make cluster-timing-eco``) was run on the trimmed
-database of commit 28df097, timed on the trim stage's extraction at SS, TT and FF with the changed
-nets unrouted. Its place step made the changes below, legalized 203 cells with every other cell
-held, and removed the wires of 321 nets. Its route step then stopped twice with DRT-1231 about 10
-minutes into detailed routing, on the SE pin of ``u_xbar.g_slice[6].u_vertex.place[3][129]``, a scan
-flop with no changed cell within 2 um, once as committed and once with the wires of the 447 nets of
-the 217 cells beside the changed ones also removed. The finish stage therefore still reads the trim
-stage's database, and no layout with these changes exists.
+The timing ECO stage (``make cluster-timing-eco``) ran on the trimmed database of commit 28df097,
+timed on the trim stage's extraction at SS, TT and FF with the changed nets unrouted. Its place step
+(commit 8f89af4) made the changes below, legalized 203 cells with every other cell held, and removed
+the wires of 321 nets; run again at commit e1bba4a it made the same changes in 361 s.
 
 .. list-table::
    :header-rows: 1
@@ -404,22 +402,143 @@ stages each SLVT BUFx4f took about 14.5 ps of setup at SS. Once A1 is met, the e
 is the shortest, at -14.1 ps at FF. On the skids' data registers the setup and hold limits fall on
 the same path from the ready, so 63 endpoints were left short of room in the second round.
 
+
+Route step
+~~~~~~~~~~
+
+At commit 8f89af4 the route step stopped twice with DRT-1231 about 10 minutes into detailed
+routing, on the SE pin of ``u_xbar.g_slice[6].u_vertex.place[3][129]``, once as committed and once
+with the wires of the 447 nets of the 217 cells beside the changed ones also removed. At commit
+e1bba4a the route step removes the wires of those 447 nets, and the Makefile runs it again with the
+net of each pin that stops the router unwired, up to four attempts (14 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - nets unwired besides the changed ones
+     - result
+   * - 1
+     - the 447 nets beside the changed cells
+     - ``[ERROR DRT-1231] Pin u_xbar.g_slice\[6\].u_vertex.place\[3\]\[129\]$_DFFE_PP_/SE does not
+       have access point`` at 70% of the first iteration, 802 s
+   * - 2
+     - and ``scan_en_tree_0_639``
+     - 2,497 violations after the first iteration and 435 after the second; then
+       ``[ERROR DRT-1231] Pin u_bist.state\[1\]$_SDFFE_PN0P_/SE does not have access point`` in the
+       third, 2,018 s
+   * - 3
+     - and ``scan_en_tree_0_141``
+     - 2,500, 435, 391, 6, 1, 1 and 0 violations in seven iterations; detailed routing 2,511 s, the
+       step 2,577 s
+
+The two pins lie 33.8 and 36.4 um from the nearest changed cell. In a session of its own on the
+place step's database, ``pin_access`` gave every one of the 158,015 signal pins a preferred access
+point, so no check ahead of detailed routing finds such a pin. The finish stage (commit e1bba4a)
+then read the stage's database: setup -10.7 ps at SS (TNS -57.5 ps), hold -14.3 ps at FF (TNS -52.6
+ps), and hold met at SS, on its own extraction (217 s with the GDS).
+
+Sign-off run cluster-signoff-14
+-------------------------------
+
+Run on 11 cores (``signoff run -j 11 --record``) on the layout of commit e1bba4a, beside the
+project's checks on 4 cores (run project-checks-3, below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - cluster-signoff-12 (trim stage)
+     - cluster-signoff-14 (timing ECO stage)
+   * - setup at SS
+     - -20.9 ps, 3 endpoints in func (TNS -0.045 ns), ``in_valid`` into the input skid; met in bist
+     - -11.4 ps, 18 endpoints in func and in bist (TNS -0.070 ns), ``vp3_vtx_ready`` into
+       ``u_xbar.g_port[3].triangle_queue_valid``, then the view ports' readies into their order
+       queues' retired flags and data registers; ``in_valid``'s paths are met
+   * - hold at SS / TT / FF
+     - -36.2 / -40.1 / -44.7 ps (2, 9 and 68 endpoints in each mode)
+     - met / met / -13.9 ps (15 endpoints in each mode, TNS -0.045 ns), ``vp1_vtx_ready`` into
+       ``u_xbar.g_port[1].u_vertex_out.out_valid``, then view-port data registers from -6.1 ps
+   * - the reset's forcing path (setup at SS)
+     - +21.9 ps
+     - +21.9 ps, 496.1 ps from ``rst_n`` to ``vp2_vtx_valid``
+   * - port registers from the mean
+     - 90.1 ps at SS, 1 of 1,177 beyond in func and 1 of 918 in bist
+     - within at every corner
+   * - clock pin slew at TT, data pin slew
+     - 51.5 ps; within (305.8 ps at SS)
+     - 51.3 ps; within (303.0 ps at FF, against 320)
+   * - drc, lvs, routing
+     - fail where the router's patches were missing (passed on the rebuilt layout, cluster-signoff-13)
+     - pass: drc in 512 of 2,556 windows, lvs, routing with 0 router markers (1,106,561 um of wire,
+       620,563 vias)
+   * - ir, power
+     - VDD 1.15%, VSS 1.27% at 348 mW
+     - VDD 1.15%, VSS 1.27% at 348.4 mW
+   * - electrical, parasitics, corners, grid, macros, design, size, structure, equiv, bench,
+       coverage, gatesim, rtl, mutants, crossings, placement, sdc, constrained, exceptions
+     - pass
+     - pass
+
+The run took 5,262 s to its last check and ended SIGNOFF FAIL with 27 checks passed; slack and
+clocks failed. The slack and clocks checks also failed at four pending rows under which nothing
+failed any more (hold at SS and at TT, port registers in func and in bist), which are removed; every
+other row of the cluster is written against this run.
+
+Both misses lie on the view ports' ready paths. A view port's ready is budgeted from the reference register that
+signoff picks nearest the mean clock arrival, ``u_xbar.g_slice[5].u_vertex.place[2][87]`` at SS and
+``u_xbar.g_slice[1].u_vertex.place[0][85]`` at FF, while the registers that take the ready sit in
+the east port groups. The timer derates the reference's clock path and the capture clock path apart
+and gives no common-path credit between them. For setup at SS the reference's clock reads
+1,215.0 ps, late-derated, and the capture of ``triangle_queue_valid`` 1,045.0 ps, early-derated; the
+ready's path is SLVT from its input buffer on. For hold at FF the reference reads 632.7 ps,
+early-derated, and the capture of ``out_valid`` 770.5 ps, late-derated. The hold path enters the
+skid's OA21 (``_32278_``) at A2, through nine delay buffers that earlier stages put there, and A2 has
+21.9 ps of setup at SS; a further buffer gives about half as much hold at FF as it takes setup at SS,
+so 13.9 ps of hold would cost about 28 ps of setup there (from a timing session on the finished
+database, func SDC).
+
+Project checks on this layout (project-checks-3)
+------------------------------------------------
+
+``make -k -j 2 sim-checks layout-targets flat-timing idle-ratio`` on the final netlists and databases
+of slice-route-8 and of this layout, beside the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - passes: slice 4 chains, cluster 38 chains; the bad case fails as expected
+   * - four-state reset
+     - passes; the bad case fails as expected
+   * - memory BIST through the TAP
+     - passes, clean and with one macro faulted; the bad case fails as expected
+   * - layout targets
+     - pass: SLVT 5.4% in the slice, 10.5% in the top, 6.3% in the cluster; slice utilization
+       53.9%; channels 10.64 um in the cluster and at most 10.82 um in the slice
+   * - flat timing (flat-timing-6, 2,230 s)
+     - OPEN: setup -11.4 ps at SS in func and bist (18 endpoints) and hold -13.9 ps at FF in every
+       mode (15 endpoints), the top's own paths of cluster-signoff-14; hold at SS +5.1 ps; inside the
+       slice copies setup +19.5 ps at SS and hold +3.7 ps at FF; the broadcast into every slice copy
+       meets setup by 127.6 ps and hold by 41.7 ps at least. Its first verdict failed at the three
+       pending rows of hold at SS, which covered nothing any more; with them removed the verdict,
+       run again on the same sessions, reads OPEN.
+   * - idle ratio
+     - 11.86% of full load at SS (8.58 of 72.29 mW, standard cells), limit 15%
+
+After the sign-off run, ``make ir-maps`` read the voltage files of slice-signoff-13 and
+cluster-signoff-14 at 1.25 times peak and passes: 1.59% on VDD and 1.58% on VSS through both levels
+(the slice's 0.44% and the cluster's 1.15% at a slice copy's pins), 1.88% and 2.02% with the
+cluster's own worst points, against 3%.
+
 Open
 ----
 
-- Hold on the view ports' ready paths, -44.7 ps at FF. On the skid's OA21 the short branch enters
-  A1, which had 111 ps of setup at SS; the branch's shared cells carry the skid's data enables, which
-  have under 3 ps of setup. Attempts that missed: the routing stage's hold repair, endpoint buffers
-  at the endpoint, endpoint buffers at the latest pin with room (on A2), and the trim stage's flavour
-  swaps. The timing ECO stage's SLVT buffers meet A1 in its own session and leave the A2 branch at
-  -14.1 ps at FF, unrouted.
-- Setup at SS, -20.9 ps on three of the input skid's registers, which the trim stage moved 44 ps
-  earlier to meet the port register limit.
-- ``u_xbar.g_slice[7].u_vertex.place[1][77]``, a scan chain's last flop, 90.1 ps early at SS; it
-  needs a delay cell on its clock pin, which means routing the top again.
-- The timing ECO stage's changes (above) are placed but not routed: its detailed routing stops with
-  DRT-1231 on an SE pin that no change touched. Three RVT stages on that flop's clock pin and the
-  sizing on ``in_valid``'s enable tree meet their limits in the stage's session; its hold buffers
-  leave -14.1 ps at FF there.
-- Flat timing, the netlist simulations, the idle ratio and the IR maps at 1.25 times peak were not
-  taken on this run.
+- Hold at FF, -13.9 ps on 15 endpoints, and setup at SS, -11.4 ps on 18 endpoints, on the view
+  ports' ready paths (section "Sign-off run cluster-signoff-14"). Attempts that missed the hold: the
+  routing stage's hold repair, endpoint buffers at the endpoint and at the latest pin with room (the
+  ECO stage), the trim stage's flavour swaps, and the timing ECO stage's SLVT buffers, which met A1
+  and left A2. Buffers alone cannot meet A2 on this clock tree; the window between the port group's
+  clock and the reference register's is the limit.

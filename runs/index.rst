@@ -539,6 +539,16 @@ macros. The records below the table give the cause and the fix.
      - not measured
      - not routed
      - not measured
+   * - cluster-route-9 with the routed timing ECO stage (cluster_route_9.rst)
+     - e1bba4a
+     - mvr_cluster
+     - the timing ECO stage's route step in three attempts, the nets of two pins without an access point unwired, and the finish, by ``make cluster-final``; whole sign-off run cluster-signoff-14, project-checks-3 (flat-timing-6, IR maps, idle ratio, netlist simulations, layout targets) beside it
+     - -11.4
+     - -70
+     - -13.9 (FF)
+     - 0
+     - 0 router markers; drc and lvs clean
+     - 8,174
    * - flat-timing-5 (flat_timing_5.rst)
      - 41574e3
      - both

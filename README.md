@@ -11,27 +11,22 @@ crossbar, configuration, memory BIST and TAP. It is built in ASAP7 at 1,066 MHz.
 ![Routed mvr_cluster with its eight slices](runs/mvr_cluster_final.png)
 
 The routed cluster of run cluster-route-9 (commit a5930a7, ECO stage 1d5ac53, trim stage
-28df097), drawn from its merged GDS: eight slices with their five SRAMs each, the spine
-between the two rows, M4 to M7. The routed slice alone, of run slice-route-8 (commit 772b7fe), is in
-`runs/mvr_slice_final.png`.
+28df097, timing ECO stage e1bba4a), drawn from its merged GDS: eight slices with their five SRAMs
+each, the spine between the two rows, M4 to M7. The routed slice alone, of run slice-route-8 (commit
+772b7fe), is in `runs/mvr_slice_final.png`.
 
 **The design is not signed off.** The slice is: rebuilt by `make` from an empty build, its whole
 sign-off run ends SIGNOFF PASS with 28 checks (run slice-signoff-13 on run slice-route-8, commit
-772b7fe). The cluster's latest run is cluster-route-9, built by `make cluster-groute` and
-`make cluster-final` on that slice with the present RTL, with the trim stage's threshold-voltage
-swaps after the ECO stage (`runs/cluster_route_9.rst`). Sign-off run cluster-signoff-12 read it whole
-with a trim stage that had dropped the router's patches, so its drc, lvs and routing failed there; on the
-layout built again with the patches, run cluster-signoff-13 took drc, lvs and routing alone:
-drc (512 of 2,556 windows), lvs and routing pass there. Open in run cluster-signoff-12: setup at SS -20.9 ps (3 endpoints, the input skid),
-hold -36.2 ps at SS, -40.1 at TT and -44.7 at FF on the view ports' ready paths into their skids,
-and one port register, a scan chain's last flop, 90.1 ps early at SS against 46.9 ps. The reset's
-forcing of `in_ready` and the view ports' valids meets its bound by 21.9 ps, and the static drop
-passes. Every failing item stands with its figure in `signoff/pending`. The timing ECO stage
-(commit 8f89af4) meets the setup and port register items in its own session, with its changes
-unrouted, and leaves hold at -14.1 ps at FF there; its detailed routing stops with DRT-1231, so
-the finish does not read it yet. Flat timing, the netlist
-simulations and the idle ratio were last taken on run cluster-route-7 and were not run again. No
-release run has been made.
+772b7fe). The cluster's latest run is cluster-route-9 on that slice with the present RTL, built by
+`make cluster-final` through the ECO, trim and timing ECO stages (`runs/cluster_route_9.rst`), and
+read whole by sign-off run cluster-signoff-14 (commit e1bba4a). Its drc (512 of 2,556 windows), lvs,
+routing, static drop, clocks and port registers pass there, and the reset's forcing of `in_ready` and
+the view ports' valids meets its bound by 21.9 ps. Open: setup at SS, -11.4 ps on 18 endpoints, and
+hold at FF, -13.9 ps on 15 endpoints, both on the view ports' ready paths, whose budgets count from
+a reference register that the timer derates apart from the port groups' clock. Every failing item
+stands with its figure in `signoff/pending`. Flat timing, the netlist simulations, the layout
+targets and the idle ratio were taken on the same layout (run project-checks-3). No release run has
+been made.
 
 ## Targets and measured results
 
@@ -45,21 +40,21 @@ release run has been made.
 | slice port registers, clock pin slew | within 46.9 ps of the mean; 60 ps at TT | all within (35.1 ps); 38.9 ps | 772b7fe, slice-signoff-13 |
 | slice static IR drop at peak | at most 0.8% per rail | 0.35% on the worse rail | 772b7fe, slice-signoff-13 |
 | slice utilization | 52% at RTL freeze | 53.9% with the survival flops added after freeze (52.4% before them, slice-route-6) | 772b7fe, slice-route-8, slice-signoff-13 |
-| cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF FAIL: drc, lvs and routing on a layout without the router's patches (mended, see the next row); slack and clocks open, and at four pending rows with nothing left under them (now removed) | 231e907, cluster-route-9, cluster-signoff-12 |
-| cluster detailed routing, drc, lvs | clean | 0 router markers; drc passes in 512 of 2,556 windows; lvs passes | 28df097, cluster-route-9, cluster-signoff-13 (drc, lvs and routing only) |
-| cluster clk_geo setup at SS | met | -20.9 ps on 3 endpoints (TNS -0.045 ns), `in_valid` into the input skid's spare data registers | 231e907, cluster-signoff-12 |
-| cluster hold | met at every corner | -36.2 ps at SS, -40.1 at TT, -44.7 at FF (68 endpoints), the view ports' readies into their skids | 231e907, cluster-signoff-12 |
-| cluster reset forcing of in_ready and vp*_valid | within 518 ps of the fall of rst_n at SS | 496.1 ps to vp2_vtx_valid (+21.9 ps), func and bist | 231e907, cluster-signoff-12 |
-| cluster port registers | within 46.9 ps of the mean | 90.1 ps at SS (1 of 1,177 beyond, a scan chain's last flop in the crossbar's vertex store, early), within at TT and FF | 231e907, cluster-signoff-12 |
-| cluster clock pin slew | at most 60 ps at TT | 51.5 ps | 231e907, cluster-signoff-12 |
-| cluster data pin slew | at most 320 ps | within (305.8 ps at SS) | 231e907, cluster-signoff-12 |
-| cluster static IR drop at peak | at most 1.6% per rail | VDD 1.15%, VSS 1.27% | 231e907, cluster-signoff-12 |
-| cluster power at peak | | 348 mW (the drop analysis's total) | 231e907, cluster-signoff-12 |
-| static IR drop at 1.25 times peak, both levels | at most 3% per rail | 1.58% per rail: the slice's 0.44% and the cluster's 1.14% at a slice copy's pins; 2.68% and 2.71% with the cluster's worst | 6ac31c5, slice-signoff-10 and cluster-signoff-7, project-checks-1 (`make ir-maps`) |
-| flat timing across both levels | met at SS and FF in every mode | setup -51.4 ps at SS in func and bist (603 endpoints), the top's own worst path; hold -0.7 ps at SS and -6.6 at FF in every mode, register to register in the top (top alone -2.9 and -9.9); inside the slice copies hold +7.4 ps at FF | 41574e3, slice-route-6 and cluster-route-7, flat-timing-5 |
-| idle standard-cell power | at most 15% of full load | 12.32% (8.27 of 67.14 mW) | 3995732, cluster-route-7, project-checks-2 |
-| memory BIST on all 40 macros through the TAP | passes on the final netlist | passes on the netlists of cluster-route-7 and slice-route-6, clean and with slice 3's macro 2 faulted | 3995732, project-checks-2 |
-| scan shift through every chain | all chains shift | slice 4 chains, cluster 38 chains (up to 1,402 flops) pass on the netlists of cluster-route-7 and slice-route-6 | 3995732, project-checks-2 |
+| cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF FAIL: slack open (setup at SS, hold at FF); clocks failed only at two pending rows with nothing left under them (now removed), as slack did at two more | e1bba4a, cluster-route-9, cluster-signoff-14 |
+| cluster detailed routing, drc, lvs | clean | 0 router markers (1,106,561 um of wire, 620,563 vias); drc passes in 512 of 2,556 windows; lvs passes | e1bba4a, cluster-route-9, cluster-signoff-14 |
+| cluster clk_geo setup at SS | met | -11.4 ps on 18 endpoints in func and bist (TNS -0.070 ns), the view ports' readies into the crossbar's order flags and data registers | e1bba4a, cluster-route-9, cluster-signoff-14 |
+| cluster hold | met at every corner | met at SS (+5.1 ps) and TT (+5.2 ps); -13.9 ps at FF on 15 endpoints in every mode, the view ports' readies into their skids and data registers | e1bba4a, cluster-route-9, cluster-signoff-14 |
+| cluster reset forcing of in_ready and vp*_valid | within 518 ps of the fall of rst_n at SS | 496.1 ps to vp2_vtx_valid (+21.9 ps), func and bist | e1bba4a, cluster-route-9, cluster-signoff-14 |
+| cluster port registers | within 46.9 ps of the mean | within at every corner (43.6 ps) | e1bba4a, cluster-route-9, cluster-signoff-14 |
+| cluster clock pin slew | at most 60 ps at TT | 51.3 ps | e1bba4a, cluster-route-9, cluster-signoff-14 |
+| cluster data pin slew | at most 320 ps | within (303.0 ps at FF) | e1bba4a, cluster-route-9, cluster-signoff-14 |
+| cluster static IR drop at peak | at most 1.6% per rail | VDD 1.15%, VSS 1.27% | e1bba4a, cluster-route-9, cluster-signoff-14 |
+| cluster power at peak | | 348 mW (the drop analysis's total) | e1bba4a, cluster-route-9, cluster-signoff-14 |
+| static IR drop at 1.25 times peak, both levels | at most 3% per rail | 1.59% on VDD and 1.58% on VSS: the slice's 0.44% and the cluster's 1.15% at a slice copy's pins; 1.88% and 2.02% with the cluster's worst | e1bba4a, slice-signoff-13 and cluster-signoff-14, project-checks-3 (`make ir-maps`) |
+| flat timing across both levels | met at SS and FF in every mode | setup -11.4 ps at SS in func and bist (18 endpoints) and hold -13.9 ps at FF in every mode (15 endpoints), the top's own paths of its sign-off; hold at SS +5.1 ps; inside the slice copies setup +19.5 ps at SS and hold +3.7 ps at FF | e1bba4a, slice-route-8 and cluster-route-9, flat-timing-6 |
+| idle standard-cell power | at most 15% of full load | 11.86% (8.58 of 72.29 mW) | e1bba4a, cluster-route-9, project-checks-3 |
+| memory BIST on all 40 macros through the TAP | passes on the final netlist | passes on the netlists of cluster-route-9 and slice-route-8, clean and with slice 3's macro 2 faulted | e1bba4a, project-checks-3 |
+| scan shift through every chain | all chains shift | slice 4 chains, cluster 38 chains pass on the netlists of cluster-route-9 and slice-route-8 | e1bba4a, project-checks-3 |
 | cells, cluster with eight slices | about 200,000 | about 207,000 at synthesis; the top's own logic about 28,000 against an estimate of 16,000 | specification, size section |
 
 ## RTL freeze
@@ -95,7 +90,7 @@ Other targets:
 | target | result |
 |---|---|
 | `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, `slice-route`, `slice-eco`, `slice-final`, `slice-views` | `build/mvr_slice/` |
-| `make cluster-synth`, `cluster-floorplan`, `cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`, `cluster-eco`, `cluster-trim`, `cluster-final`, and `cluster-timing-eco` outside that chain | `build/mvr_cluster/`; the ECO repairs on the routed top's extraction and lays every wire again; the trim swaps cells between threshold flavours on the routed top, for its port groups, setup and hold; the timing ECO sizes setup paths' buffers, delays early port registers' clock pins and buffers short hold branches, and routes only the changed nets, but its detailed routing does not finish yet and the finish reads the trim stage's database; the GDS merges the slice's own layout |
+| `make cluster-synth`, `cluster-floorplan`, `cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`, `cluster-eco`, `cluster-trim`, `cluster-timing-eco`, `cluster-final` | `build/mvr_cluster/`; the ECO repairs on the routed top's extraction and lays every wire again; the trim swaps cells between threshold flavours on the routed top, for its port groups, setup and hold; the timing ECO sizes setup paths' buffers, delays early port registers' clock pins and buffers short hold branches, and routes only the changed nets and their neighbours' again; the GDS merges the slice's own layout |
 | `make sim-checks`, `measure` | the project's own checks: scan shift, four-state reset, memory BIST on the netlists, layout targets, flat timing, IR maps, idle ratio |
 | `make signoff` | every level to GDS, the whole sign-off runs and the project's own checks |
 | `make handoff HANDOFF_RUN=<run>`, `make grid-plan GRID_SLICE_RUN=<run> GRID_CLUSTER_RUN=<run>`, `make pin-map PIN_RUN=<run>` | hand-off views of both levels in `build/handoff/` with a manifest (the slice's LEF, Liberty and SPEF are copies of its final views); the grid plan tables of the specification; the cluster's pin map in the integration notes |
