@@ -493,10 +493,13 @@ and gives no common-path credit between them. For setup at SS the reference's cl
 1,215.0 ps, late-derated, and the capture of ``triangle_queue_valid`` 1,045.0 ps, early-derated; the
 ready's path is SLVT from its input buffer on. For hold at FF the reference reads 632.7 ps,
 early-derated, and the capture of ``out_valid`` 770.5 ps, late-derated. The hold path enters the
-skid's OA21 (``_32278_``) at A2, through nine delay buffers that earlier stages put there, and A2 has
-21.9 ps of setup at SS; a further buffer gives about half as much hold at FF as it takes setup at SS,
-so 13.9 ps of hold would cost about 28 ps of setup there (from a timing session on the finished
-database, func SDC).
+skid's OA21 (``_32278_``) at A2, through nine delay buffers that earlier stages put there, six of
+them RVT BUFx2 of the ECO stage (about 29 ps at SS and 11.6 at FF each), and A2 has 21.9 ps of setup
+at SS. In a timing session on the finished database (func SDC, the new nets unwired), those six
+swapped to SLVT BUFx2 read +89.7 ps of setup at SS and -32.1 ps of hold at FF at A2; with one to
+five more SLVT BUFx2 before A2, setup and hold read +73.3 / -24.1, +56.4 / -15.8, +39.4 / -7.4,
++22.5 / +0.9 and +5.5 / +9.3 ps. An SLVT chain in place of the RVT one meets both, at the cost of
+four new cells and their routing; flavour swaps alone do not.
 
 Project checks on this layout (project-checks-3)
 ------------------------------------------------
@@ -540,5 +543,7 @@ Open
   ports' ready paths (section "Sign-off run cluster-signoff-14"). Attempts that missed the hold: the
   routing stage's hold repair, endpoint buffers at the endpoint and at the latest pin with room (the
   ECO stage), the trim stage's flavour swaps, and the timing ECO stage's SLVT buffers, which met A1
-  and left A2. Buffers alone cannot meet A2 on this clock tree; the window between the port group's
-  clock and the reference register's is the limit.
+  and left A2. A2 can be met by turning its RVT hold chain into a longer SLVT one (section
+  "Sign-off run cluster-signoff-14"), which needs a new layout change; the stage does not yet take
+  existing hold buffers into account. The setup misses have no hold buffer on their paths, and every
+  cell on the worst one is SLVT already.
