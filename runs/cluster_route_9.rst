@@ -546,4 +546,10 @@ Open
   and left A2. A2 can be met by turning its RVT hold chain into a longer SLVT one (section
   "Sign-off run cluster-signoff-14"), which needs a new layout change; the stage does not yet take
   existing hold buffers into account. The setup misses have no hold buffer on their paths, and every
-  cell on the worst one is SLVT already.
+  cell on the worst one is SLVT already. On the trimmed database the worst of them,
+  ``triangle_queue_valid`` from ``vp3_vtx_ready``, read +2.7 ps at SS, with the same reference
+  register and clock arrivals. The stage's detailed routing rerouted ``net27454`` on that path
+  (``place27502`` to ``_32309_``, 9 to 10 um from the nearest changed cell, so not one of the nets
+  that the route step unwires): its wire delay at SS went from 10.6 to 22.4 ps and the slew at
+  ``_32309_/B`` from 40.7 to 70.1 ps, 17 ps in all (timing sessions on the trimmed and the finished
+  databases, func SDC).
