@@ -178,10 +178,10 @@ from the mean clock arrival of the top's own registers, not the slices', so the 
 cancels. Sign-off realises that mean as a reference register, the top's register whose clock
 arrives nearest it, and counts setup from that register's late arrival and hold from its early one.
 The hand-off SDC names the same register. The port registers of ``in_*`` at the west end and of
-``vp*`` at the east end must lie within 47 ps of the mean at every corner and in every mode (not
-yet met, see section "Open items"). The GPU top must therefore clock the mesh-shader buffer's and
-the setup queues' registers at the reference register's arrival below, or the difference comes out
-of the budgets in section "Port budgets".
+``vp*`` at the east end must lie within 47 ps of the mean at every corner and in every mode. The
+GPU top must therefore clock the mesh-shader buffer's and the setup queues' registers at the
+reference register's arrival below, or the difference comes out of the budgets in section "Port
+budgets".
 
 .. list-table:: Insertion delay from the clock pin (ps)
    :header-rows: 1
