@@ -1,7 +1,9 @@
 # mvr_cluster timing ECO stage, place step: the misses that the trim stage leaves on the routed top are
-# mended by buffer sizing on setup paths, delay buffers on the clock pins of early port registers and on the
-# short branches of hold paths. Only the new and resized cells move, and only their nets lose their wires.
-# The route step (timing_eco_route.tcl) routes them in a session of its own.
+# mended by buffer sizing on setup paths, delay buffers on the clock pins of early port registers, SLVT
+# twins of the registers that end tight ready paths, SLVT twins of the RVT cells on hold paths that miss
+# at FF, and delay buffers on the short branches of hold paths. Only the new and resized cells move, and
+# only their nets lose their wires; a flavour swap keeps its cell's wires. The route step
+# (timing_eco_route.tcl) routes them in a session of its own.
 
 source flow/lib/common.tcl
 source flow/mvr_cluster/views.tcl
@@ -339,7 +341,267 @@ proc hold_round { guard } {
   }
   puts "$stage_label: $laid hold buffers on [dict size $planned] pins, $short endpoints short of room"
 }
+# Swapped cells by the timer's name and by the database's, whose names escape brackets
+set flavour_swapped [dict create]
+set flavour_swapped_db [dict create]
+
+# The worst slack of the paths through a pin at one corner
+proc through_slack { pin side corner } {
+  set path_ends [find_timing_paths -through $pin -path_delay $side -scenes $corner]
+  if { [llength $path_ends] == 0 } {
+    return 1e9
+  }
+  return [get_property [lindex $path_ends 0] slack]
+}
+
+# Registers: flavour
+# The view ports' ready paths end at RVT SDFHx1 registers, whose setup time at SS is 41 ps. On run
+# cluster-route-9 the SLVT twin of u_xbar.g_port[3].triangle_queue_valid, which keeps the outline, pins
+# and wires, gave its ready path 17.0 ps more setup at SS for 0.8 ps less hold at FF, and took 17.3 ps of
+# hold at FF from the paths that the register starts, which have setup to spare for hold buffers. The
+# stage's detailed routing rerouted an unchanged net of that path and cost it 17 ps at SS, so each RVT
+# register whose D has less than 20 ps of setup at SS, or misses hold at FF, takes its SLVT twin where
+#  - setup at SS at its D gains at least 1 ps;
+#  - for a hold miss at FF, the hold lost there is less than half the setup gained, which is what an SLVT
+#    buffer costs, so the hold rounds gain room;
+#  - hold at SS and TT at its D stays where it was or at the target, and so does hold at FF unless the
+#    register misses it;
+#  - the paths that it starts keep hold at every corner or at the target, or have the setup at SS for the
+#    buffers that the hold rounds lay to restore it.
+set register_margin_ps 20.0
+proc register_candidates { } {
+  global register_margin_ps hold_target_ps
+  set names [endpoints_within max $register_margin_ps]
+  foreach name [endpoints_within min $hold_target_ps] {
+    if { [lsearch -exact $names $name] < 0 && [endpoint_slack [get_pins $name] min FF] < $hold_target_ps } {
+      lappend names $name
+    }
+  }
+  return $names
+}
+proc swap_register { name } {
+  global corners hold_target_ps setup_guard_ps hold_gain_ps hold_cost_ps changes stage_label flavour_swapped \
+    flavour_swapped_db
+  set pin [get_pins $name]
+  if { [get_property $pin lib_pin_name] ne "D" } {
+    return 0
+  }
+  set cell [get_full_name [get_cells -of_objects $pin]]
+  set master [master_of $cell]
+  if { [dict exists $flavour_swapped $cell] || ![regexp {^(SDF|DFF).*_ASAP7_75t_R$} $master] ||
+       [vt_twin $master SL] eq "" } {
+    return 0
+  }
+  set output [get_full_name [get_pins -of_objects [get_cells $cell] -filter "direction == output"]]
+  set before [dict create]
+  set after [dict create]
+  foreach slacks {before after} {
+    if { $slacks eq "after" } {
+      set_master $cell [vt_twin $master SL]
+    }
+    dict set $slacks setup [endpoint_slack $pin max SS]
+    foreach corner $corners {
+      dict set $slacks $corner [endpoint_slack $pin min $corner]
+      dict set $slacks Q$corner [through_slack $output min $corner]
+    }
+    dict set $slacks Qsetup [through_slack $output max SS]
+  }
+  set gained [expr { [dict get $after setup] - [dict get $before setup] }]
+  set kept [expr { $gained >= 1.0 }]
+  foreach corner $corners {
+    set floor [expr { min([dict get $before $corner], $hold_target_ps) }]
+    if { $corner eq "FF" && [dict get $before FF] < $hold_target_ps } {
+      set kept [expr { $kept && [dict get $before FF] - [dict get $after FF] < 0.5 * $gained }]
+    } elseif { [dict get $after $corner] < $floor } {
+      set kept 0
+    }
+  }
+  set needed 0
+  foreach corner $corners {
+    set short [expr { min([dict get $before Q$corner], $hold_target_ps) - [dict get $after Q$corner] }]
+    if { $short > 0 } {
+      set needed [expr { max($needed, int(ceil($short / [dict get $hold_gain_ps $corner]))) }]
+    }
+  }
+  if { $needed * $hold_cost_ps > [dict get $after Qsetup] - $setup_guard_ps - 4.0 } {
+    set kept 0
+  }
+  puts [format "%s: register %s to SLVT: setup at SS %.1f to %.1f, hold at FF %.1f to %.1f, from its\
+    output hold at FF %.1f to %.1f and setup at SS %.1f, %s" $stage_label $cell [dict get $before setup] \
+    [dict get $after setup] [dict get $before FF] [dict get $after FF] [dict get $before QFF] \
+    [dict get $after QFF] [dict get $after Qsetup] [expr { $kept ? "kept" : "taken back" }]]
+  if { !$kept } {
+    set_master $cell $master
+    return 0
+  }
+  dict set flavour_swapped $cell 1
+  dict set flavour_swapped_db [[sta::sta_to_db_inst [get_cells $cell]] getName] 1
+  puts $changes [format "%-8s %-64s %-28s %s" flavour $cell [master_of $cell] "was $master"]
+  return 1
+}
+
+# Hold: RVT delay chains
+# The view ports' ready paths must be slow at FF and fast at SS, and an RVT cell gives less delay at FF
+# for its delay at SS than its SLVT twin. Earlier stages left RVT BUFx2 hold buffers on their branches,
+# about 29 ps at SS for 11.6 ps at FF each; an SLVT BUFx2 gives about 17 ps at SS for 8.4 at FF. On run
+# cluster-route-9 the six RVT buffers on the A2 branch of u_xbar.g_port[1].u_vertex_out.out_valid,
+# swapped to SLVT with four SLVT BUFx2 added, read 14.8 ps more hold at FF for 0.6 ps more setup at SS.
+# For each endpoint that misses hold at FF, the RVT cells on its worst FF path (not registers, and not
+# the XOR2, XNOR2 and HA cells whose RVT arcs differ between corners) are swapped to SLVT, which keeps
+# their outline, pins and wires, and SLVT BUFx2 are laid on the path's input after the last of them
+# until hold at SS and TT through every swapped cell is back where it was or at the target. The whole
+# change is taken back unless hold at FF through the swapped cells gains at least 1 ps and setup at SS
+# through them keeps its guard.
+set chain_cell BUFx2_ASAP7_75t_SL
+set chain_cost_ps 17.0
+set chain_buffers 0
+
+
+# The worst slack at each corner of the paths through any of the pins
+proc chain_slacks { pins } {
+  global corners
+  set slacks [dict create]
+  foreach corner $corners {
+    set worst 1e9
+    foreach pin $pins {
+      set worst [expr { min($worst, [through_slack $pin min $corner]) }]
+    }
+    dict set slacks $corner $worst
+  }
+  set worst 1e9
+  foreach pin $pins {
+    set worst [expr { min($worst, [through_slack $pin max SS]) }]
+  }
+  dict set slacks setup $worst
+  return $slacks
+}
+
+# Takes back a buffer that insert_before_load laid
+proc remove_inserted { name } {
+  global block
+  set inst [$block findInst $name]
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm getInst] ne $inst } {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+proc convert_chain { name } {
+  global hold_target_ps setup_guard_ps chain_cell chain_cost_ps chain_buffers changes stage_label flavour_swapped \
+    flavour_swapped_db
+  set pin [get_pins $name]
+  set chain {}
+  set last ""
+  set after_swap 0
+  foreach path_pin [path_pins $pin min FF] {
+    if { [get_property $path_pin is_port] } {
+      continue
+    }
+    if { [get_property $path_pin direction] eq "input" } {
+      if { $after_swap && ![sta::is_clock $path_pin] } {
+        set last [get_full_name $path_pin]
+      }
+      set after_swap 0
+      continue
+    }
+    set cell [get_full_name [get_cells -of_objects $path_pin]]
+    set master [master_of $cell]
+    if { [dict exists $flavour_swapped $cell] || ![string match *_ASAP7_75t_R $master] ||
+         [regexp {^(XOR2|XNOR2|HA|DFF|SDF|ICG)} $master] || [vt_twin $master SL] eq "" } {
+      continue
+    }
+    lappend chain $cell
+    set after_swap 1
+  }
+  if { [llength $chain] == 0 || $last eq "" } {
+    return 0
+  }
+  set pins {}
+  foreach cell $chain {
+    foreach output [get_pins -of_objects [get_cells $cell] -filter "direction == output"] {
+      lappend pins [get_full_name $output]
+    }
+  }
+  set before [chain_slacks $pins]
+  set masters [lmap cell $chain { master_of $cell }]
+  foreach cell $chain master $masters {
+    set_master $cell [vt_twin $master SL]
+  }
+  set added {}
+  for { set count 0 } { $count < 2 * [llength $chain] } { incr count } {
+    set now [chain_slacks $pins]
+    if { [dict get $now SS] >= min([dict get $before SS], $hold_target_ps) &&
+         [dict get $now TT] >= min([dict get $before TT], $hold_target_ps) &&
+         ([dict get $now FF] >= $hold_target_ps || [dict get $now setup] < $setup_guard_ps + $chain_cost_ps) } {
+      break
+    }
+    set added_name chain_fix_[expr { $chain_buffers + [llength $added] }]
+    insert_before_load $last $chain_cell $added_name
+    lappend added $added_name
+  }
+  set now [chain_slacks $pins]
+  set kept [expr { [dict get $now FF] >= [dict get $before FF] + 1.0 &&
+                   [dict get $now SS] >= min([dict get $before SS], $hold_target_ps) &&
+                   [dict get $now TT] >= min([dict get $before TT], $hold_target_ps) &&
+                   [dict get $now setup] >= min([dict get $before setup], $setup_guard_ps) }]
+  puts [format "%s: chain of %d RVT cells to %s, %d SLVT added: hold SS %.1f to %.1f, TT %.1f to %.1f,\
+    FF %.1f to %.1f, setup at SS %.1f to %.1f ps, %s" $stage_label [llength $chain] $name [llength $added] \
+    [dict get $before SS] [dict get $now SS] [dict get $before TT] [dict get $now TT] [dict get $before FF] \
+    [dict get $now FF] [dict get $before setup] [dict get $now setup] [expr { $kept ? "kept" : "taken back" }]]
+  if { !$kept } {
+    foreach added_name [lreverse $added] {
+      remove_inserted $added_name
+    }
+    foreach cell $chain master $masters {
+      set_master $cell $master
+    }
+    return 0
+  }
+  foreach cell $chain master $masters {
+    dict set flavour_swapped $cell 1
+    dict set flavour_swapped_db [[sta::sta_to_db_inst [get_cells $cell]] getName] 1
+    puts $changes [format "%-8s %-64s %-28s %s" chain $cell [master_of $cell] "was $master"]
+  }
+  foreach added_name $added {
+    puts $changes [format "%-8s %-64s %-28s %s" hold $added_name $chain_cell $last]
+  }
+  incr chain_buffers [llength $added]
+  return 1
+}
+
+proc convert_chains { } {
+  global hold_target_ps chain_buffers stage_label
+  set converted 0
+  set laid $chain_buffers
+  foreach name [endpoints_within min $hold_target_ps] {
+    if { [endpoint_slack [get_pins $name] min FF] < $hold_target_ps } {
+      incr converted [convert_chain $name]
+    }
+  }
+  puts "$stage_label: $converted RVT chains swapped to SLVT, [expr { $chain_buffers - $laid }] SLVT buffers added"
+}
+
+set swapped_registers 0
+foreach name [register_candidates] {
+  incr swapped_registers [swap_register $name]
+}
+puts "$stage_label: $swapped_registers registers swapped to SLVT"
+report_corner_slack $reports/timing_eco_registers.rpt $corners
+step_done "registers"
+
+# Each round of hold buffers follows a pass of chain swaps, since the first round's buffers leave other
+# branches worst
+convert_chains
+report_corner_slack $reports/timing_eco_chains.rpt $corners
+step_done "hold chains"
 hold_round $setup_guard_ps
+convert_chains
 hold_round [expr { $setup_guard_ps + 4.0 }]
 close $changes
 report_corner_slack $reports/timing_eco_hold.rpt $corners
@@ -350,7 +612,8 @@ set locked {}
 foreach entry $unchanged {
   lassign $entry name master
   set inst [$block findInst $name]
-  if { $inst ne "NULL" && [[$inst getMaster] getName] eq $master } {
+  # A flavour swap keeps the outline, pins and wires
+  if { $inst ne "NULL" && ([[$inst getMaster] getName] eq $master || [dict exists $flavour_swapped_db $name]) } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -374,6 +637,9 @@ set new_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [dict exists $masters_as_read $name] && [dict get $masters_as_read $name] eq [[$inst getMaster] getName] } {
+    continue
+  }
+  if { [dict exists $flavour_swapped_db $name] } {
     continue
   }
   if { ![dict exists $masters_as_read $name] } {

@@ -23,7 +23,8 @@ step_done "global route"
 set changed [dict create]
 set stream [open $reports/timing_eco_changes.rpt]
 foreach line [lrange [split [read $stream] "\n"] 1 end] {
-  if { [regexp {^\S+\s+(\S+)} $line -> name] } {
+  # A flavour swap keeps the cell's outline, pins and wires
+  if { [regexp {^(\S+)\s+(\S+)} $line -> reason name] && $reason ni {chain flavour} } {
     set inst [$block findInst $name]
     if { $inst eq "NULL" } {
       error "changed cell $name not in the database"
