@@ -697,13 +697,24 @@ The timing ECO stage then mends what the trim stage leaves, on the trim stage's 
 and FF, with every unchanged cell held in place. The buffers on each setup path whose slack at SS is
 below 5 ps take the SLVT size, their own or larger, that gives the endpoint the most slack while every
 hold path through them keeps 10 ps. A port register that stands more than 43 ps early at SS gets RVT
-BUFx2 stages on its clock pin, as many as leave it nearest the mean at its worst corner. Each endpoint
-whose hold slack is below 5 ps at a corner gets SLVT BUFx4f buffers on the input pin of its hold path
-with the most setup room, as long as every setup path through the pin keeps 8 ps, and then, in a
-second round, 12 ps. The new and resized cells are legalized alone. Their nets, and the signal nets of
-the cells beside them in their rows, lose their wires and are routed again; a pin that the router then
-finds without an access point has its net unwired too, and the route runs again. The finish stage
-reads this stage's database.
+BUFx2 stages on its clock pin, as many as leave it nearest the mean at its worst corner. The view
+ports' ready paths must be slow at FF and fast at SS, and they end at SDFHx1 registers whose RVT setup
+time at SS is 41 ps. Each RVT register whose D has less than 20 ps of setup at SS, or misses hold at
+FF, takes its SLVT twin, which keeps the outline, pins and wires, where its D gains setup, its hold at
+SS and TT stays at 5 ps or where it was, a hold miss at FF loses less than half the setup gained, and
+the paths that it starts keep their hold or have the setup room for the hold buffers that restore it.
+For each endpoint whose hold slack at FF is below 5 ps, the RVT cells on its worst FF path (not
+registers, XOR2, XNOR2 or HA) take their SLVT twins, which give more delay at FF for their delay at
+SS, with SLVT BUFx2 buffers on the path after the last of them until hold at SS and TT through them
+is back where it was or at 5 ps, and hold at FF at 5 ps as far as setup at SS keeps 8 ps; the whole
+change is taken back unless hold at FF through them gains 1 ps and setup keeps its guard. Each
+endpoint whose hold slack is still below 5 ps at a corner then gets SLVT BUFx4f buffers on the input
+pin of its hold path with the most setup room, as long as every setup path through the pin keeps 8
+ps, and, after a second pass of swaps, in a second round, 12 ps. The new and resized cells are
+legalized alone. Their nets, and the signal nets of the cells beside them in their rows, lose their
+wires and are routed again, while swapped cells keep theirs; a pin that the router then finds without
+an access point has its net unwired too, and the route runs again. The finish stage reads this
+stage's database.
 
 Power grid
 ----------
