@@ -9,11 +9,11 @@ power grid in the specification (Muscovite-MVR specification).
 
 The cluster is not signed off. Its latest run is cluster-route-9 (commit a5930a7, with the ECO
 stage of commit 1d5ac53, the trim stage of commit 28df097 and the timing ECO stage of commit
-e1bba4a), built by ``make`` on the signed-off slice of run slice-route-8 and read whole by sign-off
-run cluster-signoff-14. Its drc, lvs, routing, static drop, clocks and port registers pass; setup at
+d9a969e), built by ``make`` on the signed-off slice of run slice-route-8 and read whole by sign-off
+run cluster-signoff-15. Its drc, lvs, routing, static drop, clocks and port registers pass; setup at
 SS and hold at FF on the view ports' ready paths are open (section "Open items"). Flat timing, the
-netlist simulations and the idle ratio were taken on the same layout (runs flat-timing-6 and
-project-checks-3). Figures from older runs are marked with their run.
+netlist simulations and the idle ratio were taken on the same layout (runs flat-timing-7 and
+project-checks-4). Figures from older runs are marked with their run.
 
 Outline and slices
 ------------------
@@ -129,18 +129,18 @@ Power
    * - peak: all eight slices expanding unculled four-view meshlets
      - see total
      - see total
-     - 348 mW
-     - cluster-signoff-14 on cluster-route-9, the drop analysis's total
+     - 349 mW
+     - cluster-signoff-15 on cluster-route-9, the drop analysis's total
    * - sustained: the workload's load window (5,829 to 9,670 ns)
-     - 72.29 mW
+     - 72.61 mW
      - 89.52 mW
-     - 161.82 mW
-     - ``make idle-ratio`` on cluster-route-9 (project-checks-3), SS
+     - 162.13 mW
+     - ``make idle-ratio`` on cluster-route-9 (project-checks-4), SS
    * - idle: clock running, no meshlets
-     - 8.58 mW
+     - 8.67 mW
      - 5.16 mW
-     - 13.73 mW
-     - ``make idle-ratio`` on cluster-route-9 (project-checks-3), SS
+     - 13.83 mW
+     - ``make idle-ratio`` on cluster-route-9 (project-checks-4), SS
 
 For the peak, each slice copy counts at the power of its own run over a window in which it expands,
 so all eight count as expanding at once, and the top's logic is taken over the workload's load
@@ -197,16 +197,16 @@ budgets".
      - 179.1 to 278.8
      - slice-route-6, the views of commit de4ead6
    * - ``mvr_cluster``, mean arrival of the top's registers
-     - 1,130.8
+     - 1,131.1
      - 845.0
-     - 681.1
-     - flat-timing-6 on cluster-route-9 (SS and FF), extracted, as cluster-signoff-14 reads it; TT
-       from a timing session on the same database and extraction
+     - 681.3
+     - flat-timing-7 on cluster-route-9 (SS and FF), extracted, as cluster-signoff-15 reads it; TT
+       from a timing session on the layout of cluster-signoff-14
    * - ``mvr_cluster``, reference register, early to late
-     - 1,046.6 to 1,215.0
+     - 1,049.9 to 1,212.4
      - not recorded
-     - 632.7 to 729.6
-     - flat-timing-6 on cluster-route-9, as above
+     - 632.8 to 729.9
+     - flat-timing-7 on cluster-route-9, as above
 
 The slice figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its Liberty
 views, rise and fall. The cluster's mean is sign-off's own measure, the midpoint of early and late
@@ -237,8 +237,8 @@ cluster's SDC bounds the path from ``rst_n`` through the synchronizer's clear to
 every ``vp*_valid`` to 938 ps less each port's output delay. A ``vp*_valid`` is therefore low at
 its pin 518 ps after the fall, and the setup queue's 420 ps of output delay and 30 ps of
 uncertainty bring the figure to 968 ps. At synthesis this path takes 285 ps at SS, and in sign-off
-run cluster-signoff-14 on run cluster-route-9 496.1 ps to ``vp2_vtx_valid``, the worst port, at SS
-in func and bist, 21.9 ps within the bound. In shift mode it is not timed, since the bound can't count the tester's 2,500 ps
+run cluster-signoff-15 on run cluster-route-9 491.6 ps to ``vp2_vtx_valid``, the worst port, at SS
+in func and bist, 26.4 ps within the bound. In shift mode it is not timed, since the bound can't count the tester's 2,500 ps
 output delay.
 
 In the Liberty views each reset has a recovery check on its release against its own clock
@@ -362,7 +362,7 @@ when its length is odd. The TAP's flops and every synchronizer are outside the c
 
 A full load takes as many shift cycles as the longest chain, 1,402 cycles or 14.02 us at 10 ns.
 ``make scan-sim`` shifted every chain of the final netlists of cluster-route-9 and slice-route-8
-(run project-checks-3).
+(run project-checks-4).
 
 The TAP's instructions and data registers are given in the Muscovite-MVR interface, section
 "Test access port", and the rules of a BIST run in its section "Memory BIST". There is no
@@ -380,14 +380,14 @@ compares settle and raise done. Done rises 2,570 ``clk_geo`` cycles after busy (
 controller's RTL and read in an RTL simulation of the BIST bench of commit 6fe818c with a probe on
 the controller's busy and done. That simulation saw 123 ``tck`` cycles from the start bit's
 Update-DR to the synchronized done in the TAP. ``make bist-sim`` passed on the final netlists of
-cluster-route-9 and slice-route-8, clean and with one macro faulted (run project-checks-3).
+cluster-route-9 and slice-route-8, clean and with one macro faulted (run project-checks-4).
 
 Open items
 ----------
 
 Every open item stands with its figure in ``signoff/pending``. The cluster's items come from
-sign-off run cluster-signoff-14 on run cluster-route-9 (commits a5930a7, 1d5ac53, 28df097 and
-e1bba4a), and flat timing's from run flat-timing-6 on the final netlists of slice-route-8 and of that
+sign-off run cluster-signoff-15 on run cluster-route-9 (commits a5930a7, 1d5ac53, 28df097 and
+d9a969e), and flat timing's from run flat-timing-7 on the final netlists of slice-route-8 and of that
 layout.
 
 .. list-table::
@@ -397,18 +397,16 @@ layout.
      - figure
      - run
    * - setup at SS, func and bist
-     - -11.4 ps on 18 endpoints (TNS -0.070 ns), the view ports' readies into the crossbar's
-       ``triangle_queue_valid`` flags, order queues and view-port data registers, worst
-       ``vp3_vtx_ready`` into ``u_xbar.g_port[3].triangle_queue_valid``
-     - cluster-signoff-14
+     - -12.6 ps on 6 endpoints (TNS -0.034 ns), view port 2's ready into its data registers and
+       port 2's order flags, worst ``vp2_tri_ready`` into ``vp2_tri_data[12]``
+     - cluster-signoff-15
    * - hold at FF, every mode
-     - -13.9 ps on 15 endpoints (TNS -0.045 ns), the view ports' readies into their skids and data
-       registers, worst ``vp1_vtx_ready`` into ``u_xbar.g_port[1].u_vertex_out.out_valid``; met at SS
-       and TT
-     - cluster-signoff-14
+     - -3.7 ps on 6 endpoints (TNS -0.013 ns), the view ports' readies into their last, data and skid
+       registers, worst ``vp3_tri_ready`` into ``vp3_tri_last``; met at SS and TT
+     - cluster-signoff-15
    * - flat timing, setup at SS in func and bist
-     - -11.4 ps on 18 endpoints, the same paths as the top's own sign-off
-     - flat-timing-6
+     - -12.6 ps on 6 endpoints, the same paths as the top's own sign-off
+     - flat-timing-7
    * - flat timing, hold at FF in every mode
-     - -13.9 ps on 15 endpoints, the same paths as the top's own sign-off; met at SS (+5.1 ps)
-     - flat-timing-6
+     - -3.7 ps on 6 endpoints, the same paths as the top's own sign-off; met at SS (+1.4 ps)
+     - flat-timing-7

@@ -536,10 +536,137 @@ cluster-signoff-14 at 1.25 times peak and passes: 1.59% on VDD and 1.58% on VSS 
 (the slice's 0.44% and the cluster's 1.15% at a slice copy's pins), 1.88% and 2.02% with the
 cluster's own worst points, against 3%.
 
+Timing ECO stage with register and chain swaps
+----------------------------------------------
+
+At commit d9a969e the place step of the timing ECO stage also swaps registers and RVT chains between
+its port register step and its hold rounds (``make cluster-final`` from the trimmed database of
+commit 28df097, 8 threads for the place step, 14 for routing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step of the place step
+     - result in the stage's session
+   * - reading, global route, setup sizing, early port registers
+     - 195 s, 66 s, 93 s and 19 s; the same 15 buffers and 3 clock-pin stages as at commit e1bba4a
+   * - registers, 522 s
+     - 372 RVT registers to SLVT, 85 taken back; ``u_xbar.g_port[3].triangle_queue_valid`` from +2.7
+       to +20.1 ps of setup at SS, its hold at FF from 34.4 to 33.6 ps and that of the paths it
+       starts from 19.6 to 2.2 ps
+   * - RVT chains, 644 s
+     - 69 chains to SLVT with 149 SLVT BUFx2, 52 taken back; the six RVT cells before
+       ``u_xbar.g_port[1].u_vertex_out.out_valid`` with three SLVT BUFx2 from -0.3 to +6.7 ps of hold
+       at FF, setup at SS from 9.2 to 26.6 ps
+   * - hold, two rounds with a pass of chain swaps between them, 284 s
+     - 109 SLVT BUFx4f on 82 pins (16 endpoints short of room), 15 chains with 17 buffers, then 20
+       BUFx4f on 16 pins (24 short); setup -0.1 ps at SS and hold -9.3 ps at FF (TNS -24.4 ps) in
+       the session, against -0.5 and -14.1 ps (TNS -98.8 ps) at commit e1bba4a
+   * - legalization
+     - 313 cells placed (298 new, 15 resized), 55,553 held; wires of 474 nets removed; the swapped
+       cells keep theirs
+
+The route step removed the wires of 318 nets of the 294 cells beside the 313 changed ones. It stopped
+with DRT-1231 on the same two pins as at commit e1bba4a, ``u_xbar.g_slice[6].u_vertex.place[3][129]``
+and ``u_bist.state[1]`` (SE), in its first attempt (900 s) and its second (2,260 s, in the third
+iteration); the third reached 0 violations in seven iterations (5,607, 522, 440, 10, 1, 1, 0; detailed
+routing 2,441 s, the step 2,507 s). The finish stage (186 s with the GDS) read setup -14.7 ps at SS (TNS
+-47.2 ps), hold -0.6 ps at SS and -4.1 ps at FF (TNS -15.6 ps) on its own extraction, against -10.7,
+met and -14.3 ps at commit e1bba4a.
+
+In a timing session on that finished database (func SDC), the worst setup endpoint is
+``vp2_tri_data[12]`` (-14.7 ps at SS, an RVT register whose swap the stage took back), then the
+view port 2 data registers and the order flags of port 2. The trim stage's swap rounds, sourced into
+that session with a hold guard of 2 ps and a setup guard of 3 ps, swapped 9 cells to SLVT (one taken
+back), 4 of them data registers, and read setup -5.4 ps at SS; every hold swap broke its guard and was
+taken back, so hold stayed at -4.1 ps at FF. Nothing of this session was written to the database. The setup misses
+left are ``u_xbar.g_port[2].u_order.retired[3]`` (-5.4 ps), ``u_xbar.g_port[2].triangle_queue_valid``
+(-2.6 ps) and ``u_xbar.g_port[2].u_order.retired[2]`` (-0.7 ps), SLVT registers on SLVT paths with
+45 to 56 ps of hold at FF, which a delay stage on their clock pins could take; the hold misses are
+view-port data and last registers of ports 1 to 3 whose setup at SS leaves no room for a buffer.
+
+Sign-off run cluster-signoff-15
+-------------------------------
+
+Run on 11 cores (``signoff run -j 11 --record``) on the layout of commit d9a969e, beside the project's
+checks on 2 jobs (run project-checks-4, below). It took 5,207 s to its last check and ended SIGNOFF
+OPEN with 28 checks passed; slack is open, each of its failing items on a pending row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - cluster-signoff-14 (commit e1bba4a)
+     - cluster-signoff-15 (commit d9a969e)
+   * - setup at SS
+     - -11.4 ps, 18 endpoints in func and bist (TNS -0.070 ns)
+     - -12.6 ps, 6 endpoints in func and bist (TNS -0.034 ns), ``vp2_tri_ready`` into
+       ``vp2_tri_data[12]``, then view port 2's data registers and port 2's order flags
+   * - hold at SS / TT / FF
+     - met / met / -13.9 ps (15 endpoints in each mode, TNS -0.045 ns)
+     - met / met / -3.7 ps (6 endpoints in each mode, TNS -0.013 ns), ``vp3_tri_ready`` into
+       ``vp3_tri_last``, then ``vp2_tri_data[5]``, ``vp1_vtx_data[90]``, ``vp3_tri_data[13]`` and
+       ``u_xbar.g_port[0].u_vertex_out.spare_valid``
+   * - the reset's forcing path (setup at SS)
+     - +21.9 ps
+     - +26.4 ps, 491.6 ps from ``rst_n`` to ``vp2_vtx_valid``
+   * - port registers from the mean
+     - within at every corner (43.6 ps)
+     - within at every corner: 42.9, 42.3 and 41.7 ps at SS, TT and FF, against 46.9
+   * - clock pin slew at TT, data pin slew
+     - 51.3 ps; within (303.0 ps at FF)
+     - 51.4 ps; within (305.4 ps at SS, against 320)
+   * - drc, lvs, routing
+     - pass (0 router markers, 1,106,561 um of wire)
+     - pass: 0 opens, shorts and rule violations in 57,398 signal nets, 1,106,510 um of wire
+   * - ir, power
+     - VDD 1.15%, VSS 1.27% at 348.4 mW
+     - VDD 1.16%, VSS 1.27% at 348.6 mW
+   * - electrical, parasitics, corners, grid, macros, design, size, structure, equiv, bench,
+       coverage, gatesim, rtl, mutants, crossings, placement, sdc, constrained, exceptions, clocks
+     - pass, but clocks failed at four pending rows with nothing under them
+     - pass
+
+Project checks on this layout (project-checks-4)
+------------------------------------------------
+
+``make -k -j 2 sim-checks layout-targets flat-timing idle-ratio`` on the final netlists and databases
+of slice-route-8 and of this layout (commit d9a969e), beside sign-off run cluster-signoff-15:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - passes: slice 4 chains, cluster 38 chains; the bad case fails as expected
+   * - four-state reset
+     - passes; the bad case fails as expected
+   * - memory BIST through the TAP
+     - passes, clean and with one macro faulted; the bad case fails as expected
+   * - layout targets
+     - pass: SLVT 5.4% in the slice, 11.6% in the top, 6.6% in the cluster; slice utilization
+       53.9%; channels 10.64 um in the cluster and at most 10.82 um in the slice
+   * - flat timing (flat-timing-7, 2,056 s)
+     - OPEN: setup -12.6 ps at SS in func and bist (6 endpoints, TNS -34.2 ps) and hold -3.7 ps at
+       FF in every mode (6 endpoints, TNS -12.8 ps), the top's own paths of cluster-signoff-15; hold
+       at SS +1.4 ps; inside the slice copies setup +19.5 ps at SS and hold +3.7 ps at FF
+   * - idle ratio
+     - 11.94% of full load at SS (8.67 of 72.61 mW, standard cells), limit 15%
+
 Open
 ----
 
-- Hold at FF, -13.9 ps on 15 endpoints, and setup at SS, -11.4 ps on 18 endpoints, on the view
+- At commit d9a969e (sign-off run cluster-signoff-15): setup at SS, -12.6 ps on 6 endpoints, and
+  hold at FF, -3.7 ps on 6 endpoints, on the view ports' ready paths of ports 1 to 3 (section
+  "Sign-off run cluster-signoff-15"). The hold misses are view-port registers whose setup at SS
+  leaves no room for a delay buffer; a flavour swap alone makes none of them (section "Timing ECO
+  stage with register and chain swaps"). Of the setup misses, ``vp2_tri_data[12]`` kept its RVT
+  register, whose swap the stage took back for hold at FF, and port 2's order flags are SLVT
+  registers on SLVT paths with 45 to 56 ps of hold at FF, which a delay stage on their clock pins
+  could take; that needs a layout change. The finish stage read -14.7 ps where the stage's own
+  session, with the changed nets unwired, read -0.1 ps; that loss was not traced to nets.
+- At commit e1bba4a: hold at FF, -13.9 ps on 15 endpoints, and setup at SS, -11.4 ps on 18 endpoints, on the view
   ports' ready paths (section "Sign-off run cluster-signoff-14"). Attempts that missed the hold: the
   routing stage's hold repair, endpoint buffers at the endpoint and at the latest pin with room (the
   ECO stage), the trim stage's flavour swaps, and the timing ECO stage's SLVT buffers, which met A1

@@ -549,6 +549,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - 0 router markers; drc and lvs clean
      - 8,174
+   * - cluster-route-9 with the timing ECO stage's register and chain swaps (cluster_route_9.rst)
+     - d9a969e
+     - mvr_cluster
+     - the timing ECO stage with 372 register swaps, 84 RVT chains to SLVT and 129 hold buffers, its route step in three attempts, and the finish, by ``make cluster-final``; whole sign-off run cluster-signoff-15, project-checks-4 (flat-timing-7, idle ratio, netlist simulations, layout targets) beside it
+     - -12.6
+     - -34
+     - -3.7 (FF)
+     - 0
+     - 0 router markers; drc and lvs clean
+     - 8,180
    * - flat-timing-5 (flat_timing_5.rst)
      - 41574e3
      - both
