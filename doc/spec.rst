@@ -706,7 +706,8 @@ the paths that it starts keep their hold or have the setup room for the hold buf
 For each endpoint whose hold slack at FF is below 5 ps, the RVT cells on its worst FF path (not
 registers, XOR2, XNOR2 or HA) take their SLVT twins, which give more delay at FF for their delay at
 SS, with SLVT BUFx2 buffers on the path after the last of them until hold at SS and TT through them
-is back where it was or at 5 ps, and hold at FF at 5 ps as far as setup at SS keeps 8 ps; the whole
+is back where it was or at 5 ps, and on towards 5 ps of hold at FF while setup at SS has room for
+another buffer above its 8 ps guard; the whole
 change is taken back unless hold at FF through them gains 1 ps and setup keeps its guard. Each
 endpoint whose hold slack is still below 5 ps at a corner then gets SLVT BUFx4f buffers on the input
 pin of its hold path with the most setup room, as long as every setup path through the pin keeps 8
