@@ -156,7 +156,7 @@ else
 SLICE_VIEWS_DONE := $(SLICE)/views/mvr_slice.lef
 endif
 
-.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-groute cluster-route cluster-eco cluster-trim cluster-timing-eco cluster-final
+.PHONY: cluster-synth cluster-floorplan cluster-place cluster-cts cluster-groute cluster-route cluster-eco cluster-trim cluster-timing-eco cluster-path-eco cluster-final
 
 cluster-synth: $(CLUSTER)/synth.v
 cluster-floorplan: $(CLUSTER)/floorplan.odb
@@ -167,6 +167,7 @@ cluster-route: $(CLUSTER)/route.odb
 cluster-eco: $(CLUSTER)/eco.odb
 cluster-trim: $(CLUSTER)/trim.odb
 cluster-timing-eco: $(CLUSTER)/timing_eco.odb
+cluster-path-eco: $(CLUSTER)/path_eco.odb
 cluster-final: $(CLUSTER)/final.gds
 
 # The slice is a black box from its slow-corner Liberty view; its RTL gives only its ports
@@ -257,26 +258,49 @@ $(CLUSTER)/stamps/timing_eco_route: $(CLUSTER)/timing_eco_groute.odb FORCE
 
 # The router stops at the first pin that has no access point (DRT-1231). Each attempt that stops so adds
 # that pin to the list whose nets the next attempt unwires, up to four attempts; any other failure, or the
-# same pin twice, stops the stage.
-TIMING_ECO_PINS = $(CLUSTER)/reports/timing_eco_route_pins.txt
-$(CLUSTER)/timing_eco.odb: $(CLUSTER)/stamps/timing_eco_route
-	rm -f $(TIMING_ECO_PINS) $@
+# same pin twice, stops the stage. $(1) names the stage, whose route step is flow/mvr_cluster/$(1)_route.tcl.
+define route_attempts
+	rm -f $(CLUSTER)/reports/$(1)_route_pins.txt $@
 	attempt=1; while :; do \
-	  log=$(CLUSTER)/logs/timing_eco_route_$$attempt.log; \
+	  log=$(CLUSTER)/logs/$(1)_route_$$attempt.log; \
 	  $(CLUSTER_TIMED) env $(CLUSTER_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $$log \
-	    flow/mvr_cluster/timing_eco_route.tcl && test -s $@ && break; \
+	    flow/mvr_cluster/$(1)_route.tcl && test -s $@ && break; \
 	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log | head -n 1); \
-	  if [ -z "$$pin" ]; then echo "timing ECO route attempt $$attempt failed, not with DRT-1231"; exit 1; fi; \
-	  if [ -f $(TIMING_ECO_PINS) ] && grep -qxF "$$pin" $(TIMING_ECO_PINS); then \
-	    echo "timing ECO route attempt $$attempt: $$pin again"; exit 1; fi; \
-	  if [ $$attempt -ge 4 ]; then echo "timing ECO route: four attempts failed"; exit 1; fi; \
-	  echo "timing ECO route attempt $$attempt: no access point on $$pin, its net is routed anew"; \
-	  printf '%s\n' "$$pin" >> $(TIMING_ECO_PINS); attempt=$$((attempt + 1)); \
+	  if [ -z "$$pin" ]; then echo "$(1) route attempt $$attempt failed, not with DRT-1231"; exit 1; fi; \
+	  if [ -f $(CLUSTER)/reports/$(1)_route_pins.txt ] && grep -qxF "$$pin" $(CLUSTER)/reports/$(1)_route_pins.txt; then \
+	    echo "$(1) route attempt $$attempt: $$pin again"; exit 1; fi; \
+	  if [ $$attempt -ge 4 ]; then echo "$(1) route: four attempts failed"; exit 1; fi; \
+	  echo "$(1) route attempt $$attempt: no access point on $$pin, its net is routed anew"; \
+	  printf '%s\n' "$$pin" >> $(CLUSTER)/reports/$(1)_route_pins.txt; attempt=$$((attempt + 1)); \
 	done
+endef
+
+$(CLUSTER)/timing_eco.odb: $(CLUSTER)/stamps/timing_eco_route
+	$(call route_attempts,timing_eco)
+
+# Surplus hold buffers out, clock stages and hold buffers in, planned on the routed top's own extraction,
+# with only the changed nets routed again
+$(CLUSTER)/stamps/path_eco: $(CLUSTER)/timing_eco.odb FORCE
+	$(call stamp,$(CLUSTER)/timing_eco.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/mvr_cluster/path_eco.tcl \
+	  flow/mvr_cluster/timing_eco_common.tcl flow/mvr_cluster/timing.tcl flow/mvr_cluster/clock.tcl $(CLUSTER_OPENROAD_LIB))
+
+$(CLUSTER)/path_eco_edit.odb: $(CLUSTER)/stamps/path_eco
+	$(CLUSTER_TIMED) env $(CLUSTER_ENV) PATH_ECO_STEP=extract $(OPENROAD) -log $(CLUSTER)/logs/path_eco_extract.log \
+	  flow/mvr_cluster/path_eco.tcl
+	$(CLUSTER_TIMED) env $(CLUSTER_ENV) PATH_ECO_STEP=edit $(OPENROAD) -log $(CLUSTER)/logs/path_eco.log \
+	  flow/mvr_cluster/path_eco.tcl
+
+$(CLUSTER)/stamps/path_eco_route: $(CLUSTER)/path_eco_edit.odb FORCE
+	$(call stamp,$(CLUSTER)/path_eco_edit.odb $(CLUSTER)/reports/path_eco_changes.rpt \
+	  $(wildcard $(CLUSTER)/reports/timing_eco_route_pins.txt) $(SLICE_VIEWS) \
+	  flow/mvr_cluster/path_eco_route.tcl flow/mvr_cluster/timing_eco_common.tcl $(CLUSTER_OPENROAD_LIB))
+
+$(CLUSTER)/path_eco.odb: $(CLUSTER)/stamps/path_eco_route
+	$(call route_attempts,path_eco)
 
 # The GDS takes the slice's own layout in place of its abstract
-$(CLUSTER)/stamps/final: $(CLUSTER)/timing_eco.odb FORCE
-	$(call stamp,$(CLUSTER)/timing_eco.odb $(SLICE_VIEWS) $(SLICE)/views/mvr_slice.gds $(CLUSTER_SDC) flow/mvr_cluster/final.tcl \
+$(CLUSTER)/stamps/final: $(CLUSTER)/path_eco.odb FORCE
+	$(call stamp,$(CLUSTER)/path_eco.odb $(SLICE_VIEWS) $(SLICE)/views/mvr_slice.gds $(CLUSTER_SDC) flow/mvr_cluster/final.tcl \
 	  flow/mvr_cluster/gds.py flow/mvr_cluster/layout_image.py $(CLUSTER_OPENROAD_LIB))
 
 $(CLUSTER)/final.gds: $(CLUSTER)/stamps/final
