@@ -714,8 +714,31 @@ pin of its hold path with the most setup room, as long as every setup path throu
 ps, and, after a second pass of swaps, in a second round, 12 ps. The new and resized cells are
 legalized alone. Their nets, and the signal nets of the cells beside them in their rows, lose their
 wires and are routed again, while swapped cells keep theirs; a pin that the router then finds without
-an access point has its net unwired too, and the route runs again. The finish stage reads this
-stage's database.
+an access point has its net unwired too, and the route runs again.
+
+The path ECO stage then mends what the timing ECO stage leaves, planned on its own extraction of the
+routed top at SS, TT and FF, since the timing ECO stage plans on the trim stage's parasitics with its
+changed nets unwired, and setup at SS read 14.6 ps worse at its finish than in its own session on run
+cluster-route-9. The targets are 3 ps of setup and of hold at every corner in the stage's session;
+sign-off read setup 2.1 ps and hold 0.4 ps better than that session's extraction of the same layout.
+For each endpoint that misses hold at FF and whose hold path has no input with the setup room for the
+SLVT BUFx4f buffers that it needs (14.5 ps at SS each), the RVT cells on that path (not registers,
+clock gates, XOR2, XNOR2 or HA) take their SLVT twins; the swap is kept where the buffers then needed
+have room and every other endpoint through those cells keeps its hold at every corner, or 3 ps. Along
+the worst path of each endpoint that misses setup at SS, each cell that is not SLVT, its register
+too, takes its SLVT twin where the endpoint gains 0.5 ps and every endpoint whose hold paths run
+through the cell keeps its hold, or 3 ps. These swaps keep their wires, so everything after them is
+planned on exact timing, and the cells are laid or taken out only once all is planned. Hold buffers
+(BUFx2 to BUFx4f, one load on each side) on a setup miss's worst path are taken out, the slowest
+first, while the hold at every corner through each one taken out, less the delay of all taken out on
+that path, stays at 3 ps. A register that still misses setup gets RVT BUFx2 stages on its clock pin
+(28.5, 19.2 and 13.3 ps at SS, TT and FF each) where the hold at its D and the setup of the paths
+that it starts keep 3 ps and a port register stays within 43 ps of the mean at every corner. Each
+endpoint whose hold is below 3 ps at a corner gets as many SLVT BUFx4f as its worst corner needs on
+the input pin of its hold path with the most setup room. New cells are legalized alone; their nets,
+those that took a removed buffer's loads, and the signal nets of the cells beside the new ones lose
+their wires and are routed again as in the timing ECO stage. The finish stage reads this stage's
+database.
 
 Power grid
 ----------
