@@ -723,22 +723,24 @@ cluster-route-9. The targets are 3 ps of setup and of hold at every corner in th
 sign-off read setup 2.1 ps and hold 0.4 ps better than that session's extraction of the same layout.
 For each endpoint that misses hold at FF and whose hold path has no input with the setup room for the
 SLVT BUFx4f buffers that it needs (14.5 ps at SS each), the RVT cells on that path (not registers,
-clock gates, XOR2, XNOR2 or HA) take their SLVT twins; the swap is kept where the buffers then needed
-have room and every other endpoint through those cells keeps its hold at every corner, or 3 ps. Along
-the worst path of each endpoint that misses setup at SS, each cell that is not SLVT, its register
-too, takes its SLVT twin where the endpoint gains 0.5 ps and every endpoint whose hold paths run
-through the cell keeps its hold, or 3 ps. These swaps keep their wires, so everything after them is
-planned on exact timing, and the cells are laid or taken out only once all is planned. Hold buffers
-(BUFx2 to BUFx4f, one load on each side) on a setup miss's worst path are taken out, the slowest
-first, while the hold at every corner through each one taken out, less the delay of all taken out on
-that path, stays at 3 ps. A register that still misses setup gets RVT BUFx2 stages on its clock pin
-(28.5, 19.2 and 13.3 ps at SS, TT and FF each) where the hold at its D and the setup of the paths
-that it starts keep 3 ps and a port register stays within 43 ps of the mean at every corner. Each
-endpoint whose hold is below 3 ps at a corner gets as many SLVT BUFx4f as its worst corner needs on
-the input pin of its hold path with the most setup room. New cells are legalized alone; their nets,
-those that took a removed buffer's loads, and the signal nets of the cells beside the new ones lose
-their wires and are routed again as in the timing ECO stage. The finish stage reads this stage's
-database.
+clock gates, XOR2, XNOR2 or HA) take their SLVT twins, less those through which another endpoint then
+loses hold at a corner below where it was or 3 ps; the swap is kept where the buffers then needed have
+room. Along the worst path of each endpoint that misses setup at SS, each cell that is not SLVT, its
+register too, takes its SLVT twin where the endpoint gains 0.5 ps and every other endpoint whose hold
+paths run through the cell, or start at the register, keeps its hold, or 3 ps; the endpoint's own hold
+keeps its floor too, or stays met while the worse of its setup and its hold grows. These swaps keep
+their wires, so everything after them is planned on exact timing, and the cells are laid or taken out
+only once all is planned. Hold buffers (BUFx2 to BUFx4f, one load on each side) on a setup miss's
+worst path are taken out, the slowest first, while the hold at every corner through each one taken
+out, less the delay of all taken out on that path, stays at 3 ps. A register that still misses setup
+gets RVT BUFx2 stages on its clock pin (28.5, 19.2 and 13.3 ps at SS, TT and FF each) where the hold at
+its D and the setup of the paths that it starts keep 3 ps and a port register stays within 43 ps of
+the mean at every corner. Each endpoint whose hold is then below 3 ps at a corner gets as many SLVT
+BUFx4f as its worst corner needs on the input pin of its hold path with the most setup room. New cells
+are legalized alone; their nets, those that took a removed buffer's loads, the signal nets of the cells
+beside the new ones, and those of the pins that the timing ECO stage's router found without an access
+point lose their wires and are routed again as in the timing ECO stage. The finish stage reads this
+stage's database.
 
 Power grid
 ----------
