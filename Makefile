@@ -167,7 +167,7 @@ cluster-route: $(CLUSTER)/route.odb
 cluster-eco: $(CLUSTER)/eco.odb
 cluster-trim: $(CLUSTER)/trim.odb
 cluster-timing-eco: $(CLUSTER)/timing_eco.odb
-cluster-path-eco: $(CLUSTER)/path_eco.odb
+cluster-path-eco: $(CLUSTER)/path_eco_2.odb
 cluster-final: $(CLUSTER)/final.gds
 
 # The slice is a black box from its slow-corner Liberty view; its RTL gives only its ports
@@ -258,13 +258,14 @@ $(CLUSTER)/stamps/timing_eco_route: $(CLUSTER)/timing_eco_groute.odb FORCE
 
 # The router stops at the first pin that has no access point (DRT-1231). Each attempt that stops so adds
 # that pin to the list whose nets the next attempt unwires, up to four attempts; any other failure, or the
-# same pin twice, stops the stage. $(1) names the stage, whose route step is flow/mvr_cluster/$(1)_route.tcl.
+# same pin twice, stops the stage. $(1) names the stage or pass, whose route step is
+# flow/mvr_cluster/$(2)_route.tcl.
 define route_attempts
 	rm -f $(CLUSTER)/reports/$(1)_route_pins.txt $@
 	attempt=1; while :; do \
 	  log=$(CLUSTER)/logs/$(1)_route_$$attempt.log; \
-	  $(CLUSTER_TIMED) env $(CLUSTER_ENV) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $$log \
-	    flow/mvr_cluster/$(1)_route.tcl && test -s $@ && break; \
+	  $(CLUSTER_TIMED) env $(CLUSTER_ENV) PATH_ECO_NAME=$(1) ROUTE_THREADS=$(ROUTE_THREADS) $(OPENROAD) -log $$log \
+	    flow/mvr_cluster/$(2)_route.tcl && test -s $@ && break; \
 	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log | head -n 1); \
 	  if [ -z "$$pin" ]; then echo "$(1) route attempt $$attempt failed, not with DRT-1231"; exit 1; fi; \
 	  if [ -f $(CLUSTER)/reports/$(1)_route_pins.txt ] && grep -qxF "$$pin" $(CLUSTER)/reports/$(1)_route_pins.txt; then \
@@ -276,31 +277,37 @@ define route_attempts
 endef
 
 $(CLUSTER)/timing_eco.odb: $(CLUSTER)/stamps/timing_eco_route
-	$(call route_attempts,timing_eco)
+	$(call route_attempts,timing_eco,timing_eco)
 
 # Surplus hold buffers out, clock stages and hold buffers in, planned on the routed top's own extraction,
-# with only the changed nets routed again
-$(CLUSTER)/stamps/path_eco: $(CLUSTER)/timing_eco.odb FORCE
-	$(call stamp,$(CLUSTER)/timing_eco.odb $(SLICE_VIEWS) $(CLUSTER_SDC) flow/mvr_cluster/path_eco.tcl \
-	  flow/mvr_cluster/timing_eco_common.tcl flow/mvr_cluster/timing.tcl flow/mvr_cluster/clock.tcl $(CLUSTER_OPENROAD_LIB))
+# with only the changed nets routed again; in two passes, the second on the first one's routed database.
+# $(1) names the pass and $(2) the database that it reads.
+PATH_ECO_SCRIPTS := flow/mvr_cluster/path_eco.tcl flow/mvr_cluster/timing_eco_common.tcl flow/mvr_cluster/timing.tcl \
+  flow/mvr_cluster/clock.tcl $(CLUSTER_OPENROAD_LIB)
+define path_eco_pass
+$(CLUSTER)/stamps/$(1): $(CLUSTER)/$(2).odb FORCE
+	$$(call stamp,$(CLUSTER)/$(2).odb $(SLICE_VIEWS) $(CLUSTER_SDC) $(PATH_ECO_SCRIPTS))
 
-$(CLUSTER)/path_eco_edit.odb: $(CLUSTER)/stamps/path_eco
-	$(CLUSTER_TIMED) env $(CLUSTER_ENV) PATH_ECO_STEP=extract $(OPENROAD) -log $(CLUSTER)/logs/path_eco_extract.log \
-	  flow/mvr_cluster/path_eco.tcl
-	$(CLUSTER_TIMED) env $(CLUSTER_ENV) PATH_ECO_STEP=edit $(OPENROAD) -log $(CLUSTER)/logs/path_eco.log \
-	  flow/mvr_cluster/path_eco.tcl
+$(CLUSTER)/$(1)_edit.odb: $(CLUSTER)/stamps/$(1)
+	$$(CLUSTER_TIMED) env $(CLUSTER_ENV) PATH_ECO_NAME=$(1) PATH_ECO_INPUT=$(2) PATH_ECO_STEP=extract $(OPENROAD) \
+	  -log $(CLUSTER)/logs/$(1)_extract.log flow/mvr_cluster/path_eco.tcl
+	$$(CLUSTER_TIMED) env $(CLUSTER_ENV) PATH_ECO_NAME=$(1) PATH_ECO_INPUT=$(2) PATH_ECO_STEP=edit $(OPENROAD) \
+	  -log $(CLUSTER)/logs/$(1).log flow/mvr_cluster/path_eco.tcl
 
-$(CLUSTER)/stamps/path_eco_route: $(CLUSTER)/path_eco_edit.odb FORCE
-	$(call stamp,$(CLUSTER)/path_eco_edit.odb $(CLUSTER)/reports/path_eco_changes.rpt \
-	  $(wildcard $(CLUSTER)/reports/timing_eco_route_pins.txt) $(SLICE_VIEWS) \
-	  flow/mvr_cluster/path_eco_route.tcl flow/mvr_cluster/timing_eco_common.tcl $(CLUSTER_OPENROAD_LIB))
+$(CLUSTER)/stamps/$(1)_route: $(CLUSTER)/$(1)_edit.odb FORCE
+	$$(call stamp,$(CLUSTER)/$(1)_edit.odb $(CLUSTER)/reports/$(1)_changes.rpt \
+	  $$(wildcard $(CLUSTER)/reports/timing_eco_route_pins.txt $(CLUSTER)/reports/path_eco_route_pins.txt) \
+	  $(SLICE_VIEWS) flow/mvr_cluster/path_eco_route.tcl flow/mvr_cluster/timing_eco_common.tcl $(CLUSTER_OPENROAD_LIB))
 
-$(CLUSTER)/path_eco.odb: $(CLUSTER)/stamps/path_eco_route
-	$(call route_attempts,path_eco)
+$(CLUSTER)/$(1).odb: $(CLUSTER)/stamps/$(1)_route
+	$$(call route_attempts,$(1),path_eco)
+endef
+$(eval $(call path_eco_pass,path_eco,timing_eco))
+$(eval $(call path_eco_pass,path_eco_2,path_eco))
 
 # The GDS takes the slice's own layout in place of its abstract
-$(CLUSTER)/stamps/final: $(CLUSTER)/path_eco.odb FORCE
-	$(call stamp,$(CLUSTER)/path_eco.odb $(SLICE_VIEWS) $(SLICE)/views/mvr_slice.gds $(CLUSTER_SDC) flow/mvr_cluster/final.tcl \
+$(CLUSTER)/stamps/final: $(CLUSTER)/path_eco_2.odb FORCE
+	$(call stamp,$(CLUSTER)/path_eco_2.odb $(SLICE_VIEWS) $(SLICE)/views/mvr_slice.gds $(CLUSTER_SDC) flow/mvr_cluster/final.tcl \
 	  flow/mvr_cluster/gds.py flow/mvr_cluster/layout_image.py $(CLUSTER_OPENROAD_LIB))
 
 $(CLUSTER)/final.gds: $(CLUSTER)/stamps/final

@@ -5,7 +5,7 @@ source flow/mvr_cluster/views.tcl
 
 set corners {SS FF}
 read_cluster_physical_views
-read_db $out/path_eco.odb
+read_db $out/path_eco_2.odb
 source $platform_dir/liberty_suppressions.tcl
 define_corners {*}$corners
 foreach corner $corners {

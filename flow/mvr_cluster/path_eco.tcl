@@ -9,7 +9,9 @@
 #  - an endpoint that misses hold gets SLVT delay buffers on the branch whose setup leaves them room,
 #    after its RVT cells take their SLVT twins where that gives the room.
 # Only the new cells move, and only the changed nets lose their wires; the route step
-# (path_eco_route.tcl) routes them in a session of its own.
+# (path_eco_route.tcl) routes them in a session of its own. The stage runs in two passes, the second on
+# the first one's routed database: on run cluster-route-9 the first pass's hold buffers met the branch
+# of vp3_tri_last that it planned on and left the endpoint's other branch 2.0 ps short at FF.
 # PATH_ECO_STEP=extract writes the extraction that the edit step reads, in a session of its own, since
 # extraction drops the router's patches from the database.
 
@@ -20,10 +22,12 @@ source flow/mvr_cluster/timing.tcl
 source flow/mvr_cluster/timing_eco_common.tcl
 set stage_label "Path ECO"
 
+# PATH_ECO_NAME names the pass, whose files carry it, and PATH_ECO_INPUT the database that it reads
+set stage $::env(PATH_ECO_NAME)
 read_cluster_physical_views
-read_db $out/timing_eco.odb
+read_db $out/$::env(PATH_ECO_INPUT).odb
 set block [ord::get_db_block]
-set spef $out/path_eco_input.spef
+set spef $out/${stage}_input.spef
 
 if { $::env(PATH_ECO_STEP) eq "extract" } {
   define_process_corner -ext_model_index 0 X
@@ -57,7 +61,7 @@ bound_test_controls
 limit_transitions
 # The SDC's loads are timed right only once the SPEF is read after them
 read_stage_parasitics
-report_corner_slack $reports/path_eco_start.rpt $corners
+report_corner_slack $reports/${stage}_start.rpt $corners
 step_done "reading"
 
 # Limits of the stage
@@ -75,7 +79,7 @@ set hold_cell BUFx4f_ASAP7_75t_SL
 set hold_gain_ps [dict create SS 14.0 TT 10.0 FF 7.0]
 set hold_cost_ps 14.5
 
-set changes [open $reports/path_eco_changes.rpt w]
+set changes [open $reports/${stage}_changes.rpt w]
 puts $changes [format "%-8s %-64s %-28s %s" reason instance cell where]
 
 # Every cell as read
@@ -601,8 +605,8 @@ foreach cell $surplus {
 set clock_stages 0
 dict for {pin count} $stages_planned {
   for { set index 0 } { $index < $count } { incr index } {
-    insert_before_load $pin $clock_stage_cell path_eco_clock_$clock_stages
-    puts $changes [format "%-8s %-64s %-28s %s" clock path_eco_clock_$clock_stages $clock_stage_cell $pin]
+    insert_before_load $pin $clock_stage_cell ${stage}_clock_$clock_stages
+    puts $changes [format "%-8s %-64s %-28s %s" clock ${stage}_clock_$clock_stages $clock_stage_cell $pin]
     incr clock_stages
   }
 }
@@ -612,8 +616,8 @@ dict for {pin count} $buffers_planned {
     error "hold buffer planned on $pin, which a removed buffer held"
   }
   for { set index 0 } { $index < $count } { incr index } {
-    insert_before_load $pin $hold_cell path_eco_hold_$hold_buffers
-    puts $changes [format "%-8s %-64s %-28s %s" hold path_eco_hold_$hold_buffers $hold_cell $pin]
+    insert_before_load $pin $hold_cell ${stage}_hold_$hold_buffers
+    puts $changes [format "%-8s %-64s %-28s %s" hold ${stage}_hold_$hold_buffers $hold_cell $pin]
     incr hold_buffers
   }
 }
@@ -621,7 +625,7 @@ close $changes
 puts "$stage_label: [llength $surplus] surplus hold buffers out, $clock_stages clock stages on\
   [dict size $stages_planned] registers, $hold_buffers hold buffers on [dict size $buffers_planned] pins"
 # Changed nets are timed without wires here, which reads setup better and hold worse than the finish will
-report_corner_slack $reports/path_eco_planned.rpt $corners
+report_corner_slack $reports/${stage}_planned.rpt $corners
 step_done "laying"
 
 # Legalization: only new cells move
@@ -672,4 +676,4 @@ foreach name [dict keys $touched_nets] {
 puts "$stage_label: wires of [dict size $touched_nets] nets removed"
 step_done "legalization"
 
-write_db $out/path_eco_edit.odb
+write_db $out/${stage}_edit.odb

@@ -1,20 +1,22 @@
 # mvr_cluster path ECO stage, route step: the nets whose wires the edit step removed are routed again,
 # with the nets of the cells beside the changed ones and of the pins that an earlier attempt of this step
-# found without an access point. It routes as the timing ECO stage's route step does.
+# found without an access point. It routes as the timing ECO stage's route step does. PATH_ECO_NAME
+# names the pass.
 
 source flow/lib/common.tcl
 source flow/mvr_cluster/views.tcl
 source flow/mvr_cluster/clock.tcl
 source flow/mvr_cluster/timing_eco_common.tcl
 set stage_label "Path ECO"
+set stage $::env(PATH_ECO_NAME)
 
 read_cluster_physical_views
 # The wire settings take the Liberty's units
 read_cluster_timing_views SS
-read_db $out/path_eco_edit.odb
+read_db $out/${stage}_edit.odb
 set block [ord::get_db_block]
 route_setup
-global_route -congestion_iterations 50 -congestion_report_file $reports/path_eco_congestion_route.rpt
+global_route -congestion_iterations 50 -congestion_report_file $reports/${stage}_congestion_route.rpt
 step_done "global route"
 
 # Nets beside the changed cells
@@ -22,7 +24,7 @@ step_done "global route"
 # scan flop beside its new cells whose net still had its wires. The signal nets of every cell that a
 # changed cell abuts or nearly abuts in its row lose their wires too; clock nets keep theirs.
 set changed [dict create]
-set stream [open $reports/path_eco_changes.rpt]
+set stream [open $reports/${stage}_changes.rpt]
 foreach line [lrange [split [read $stream] "\n"] 1 end] {
   # A flavour swap keeps the cell's outline, pins and wires, and a removed buffer's net lost its wires
   # in the edit step
@@ -36,7 +38,7 @@ foreach line [lrange [split [read $stream] "\n"] 1 end] {
 }
 close $stream
 if { [dict size $changed] == 0 } {
-  error "no changed cell read from $reports/path_eco_changes.rpt"
+  error "no changed cell read from $reports/${stage}_changes.rpt"
 }
 set reach [expr { round(0.3 * [$block getDbUnitsPerMicron]) }]
 set spans [dict create]
@@ -79,8 +81,11 @@ puts "$stage_label: [dict size $changed] changed cells, $neighbours cells beside
 # Pins without an access point
 # The router stops at the first such pin. The Makefile adds each one that an attempt of this step met
 # (from its log) to this step's list and runs the step again; their nets lose their wires here, and so
-# do those of the pins that the timing ECO stage's router met, which a route of this layout meets again.
-foreach pins_file [list $reports/timing_eco_route_pins.txt $reports/path_eco_route_pins.txt] {
+# do those of the pins that the timing ECO stage's router and the first pass's met, which a route of this
+# layout meets again.
+set pins_files [lsort -unique [list $reports/timing_eco_route_pins.txt $reports/path_eco_route_pins.txt \
+  $reports/${stage}_route_pins.txt]]
+foreach pins_file $pins_files {
   if { [file exists $pins_file] } {
     set stream [open $pins_file]
     set pin_lines [split [string trim [read $stream]] "\n"]
@@ -107,8 +112,8 @@ foreach pins_file [list $reports/timing_eco_route_pins.txt $reports/path_eco_rou
 
 # Detailed route of the changed nets, as the routing stage routes
 set_thread_count $::env(ROUTE_THREADS)
-detailed_route -output_drc $reports/path_eco_drc.rpt -droute_end_iter 16 -verbose 1
-check_antennas -report_file $reports/path_eco_antennas.rpt
+detailed_route -output_drc $reports/${stage}_drc.rpt -droute_end_iter 16 -verbose 1
+check_antennas -report_file $reports/${stage}_antennas.rpt
 step_done "detailed route"
 
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
@@ -116,4 +121,4 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
-write_db $out/path_eco.odb
+write_db $out/${stage}.odb
