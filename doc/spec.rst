@@ -739,8 +739,11 @@ the mean at every corner. Each endpoint whose hold is then below 3 ps at a corne
 BUFx4f as its worst corner needs on the input pin of its hold path with the most setup room. New cells
 are legalized alone; their nets, those that took a removed buffer's loads, the signal nets of the cells
 beside the new ones, and those of the pins that the timing ECO stage's router found without an access
-point lose their wires and are routed again as in the timing ECO stage. The finish stage reads this
-stage's database.
+point lose their wires and are routed again as in the timing ECO stage. The stage runs in two passes,
+the second planned on the first one's routed database and its own extraction, since a hold buffer
+laid on one branch can leave the endpoint's other branch worst: on run cluster-route-9 the first pass
+met the branch of ``vp3_tri_last`` that it planned on and left the other 2.0 ps short at FF. The
+finish stage reads the second pass's database.
 
 Power grid
 ----------
