@@ -91,7 +91,7 @@ Other targets:
 | target | result |
 |---|---|
 | `make slice-synth`, `slice-floorplan`, `slice-place`, `slice-cts`, `slice-route`, `slice-eco`, `slice-final`, `slice-views` | `build/mvr_slice/` |
-| `make cluster-synth`, `cluster-floorplan`, `cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`, `cluster-eco`, `cluster-trim`, `cluster-timing-eco`, `cluster-path-eco`, `cluster-final` | `build/mvr_cluster/`; the ECO repairs on the routed top's extraction and lays every wire again; the trim swaps cells between threshold flavours on the routed top, for its port groups, setup and hold; the timing ECO sizes setup paths' buffers, delays early port registers' clock pins, swaps the registers of tight ready paths and the RVT cells of missing hold paths to SLVT and buffers short hold branches, and routes only the changed nets and their neighbours' again; the path ECO, planned on the routed top's own extraction, swaps the cells of setup misses and of hold paths without room to SLVT, takes out hold buffers that setup paths no longer need, delays the clock pins of registers with hold to spare, buffers hold misses, and routes as the timing ECO does; the GDS merges the slice's own layout |
+| `make cluster-synth`, `cluster-floorplan`, `cluster-place`, `cluster-cts`, `cluster-groute`, `cluster-route`, `cluster-eco`, `cluster-trim`, `cluster-timing-eco`, `cluster-path-eco`, `cluster-final` | `build/mvr_cluster/`; the ECO repairs on the routed top's extraction and lays every wire again; the trim swaps cells between threshold flavours on the routed top, for its port groups, setup and hold; the timing ECO sizes setup paths' buffers, delays early port registers' clock pins, swaps the registers of tight ready paths and the RVT cells of missing hold paths to SLVT and buffers short hold branches, and routes only the changed nets and their neighbours' again; the path ECO, planned on the routed top's own extraction, swaps the cells of setup misses and of hold paths without room to SLVT, takes out hold buffers that setup paths no longer need, delays the clock pins of registers with hold to spare, buffers hold misses, and routes as the timing ECO does, in two passes, the second on the first one's routed database; the GDS merges the slice's own layout |
 | `make sim-checks`, `measure` | the project's own checks: scan shift, four-state reset, memory BIST on the netlists, layout targets, flat timing, IR maps, idle ratio |
 | `make signoff` | every level to GDS, the whole sign-off runs and the project's own checks |
 | `make handoff HANDOFF_RUN=<run>`, `make grid-plan GRID_SLICE_RUN=<run> GRID_CLUSTER_RUN=<run>`, `make pin-map PIN_RUN=<run>` | hand-off views of both levels in `build/handoff/` with a manifest (the slice's LEF, Liberty and SPEF are copies of its final views); the grid plan tables of the specification; the cluster's pin map in the integration notes |
