@@ -7,13 +7,12 @@ edge and drives the four per-view setup queues from its east edge. Its ports and
 are specified in the interface document (Muscovite-MVR interface), and its floorplan, clocking and
 power grid in the specification (Muscovite-MVR specification).
 
-The cluster is not signed off. Its latest run is cluster-route-9 (commit a5930a7, with the ECO
-stage of commit 1d5ac53, the trim stage of commit 28df097 and the timing ECO stage of commit
-d9a969e), built by ``make`` on the signed-off slice of run slice-route-8 and read whole by sign-off
-run cluster-signoff-15. Its drc, lvs, routing, static drop, clocks and port registers pass; setup at
-SS and hold at FF on the view ports' ready paths are open (section "Open items"). Flat timing, the
-netlist simulations and the idle ratio were taken on the same layout (runs flat-timing-7 and
-project-checks-4). Figures from older runs are marked with their run.
+The cluster is signed off. Its run is cluster-route-9 (commit a5930a7, with the ECO stage of commit
+1d5ac53, the trim stage of commit 28df097, the timing ECO stage of commit d9a969e and the path ECO
+stage of commit 765c3c6), built by ``make`` on the signed-off slice of run slice-route-8, and its
+whole sign-off run cluster-signoff-17 ends SIGNOFF PASS with 29 checks. Flat timing, the IR maps
+through both levels, the netlist simulations and the idle ratio were taken on the same layout (runs
+flat-timing-9 and project-checks-5). Figures from older runs are marked with their run.
 
 Outline and slices
 ------------------
@@ -130,23 +129,23 @@ Power
      - see total
      - see total
      - 349 mW
-     - cluster-signoff-15 on cluster-route-9, the drop analysis's total
+     - cluster-signoff-17 on cluster-route-9, the drop analysis's total
    * - sustained: the workload's load window (5,829 to 9,670 ns)
-     - 72.61 mW
+     - 72.63 mW
      - 89.52 mW
-     - 162.13 mW
-     - ``make idle-ratio`` on cluster-route-9 (project-checks-4), SS
+     - 162.15 mW
+     - ``make idle-ratio`` on cluster-route-9 (project-checks-5), SS
    * - idle: clock running, no meshlets
-     - 8.67 mW
+     - 8.68 mW
      - 5.16 mW
-     - 13.83 mW
-     - ``make idle-ratio`` on cluster-route-9 (project-checks-4), SS
+     - 13.84 mW
+     - ``make idle-ratio`` on cluster-route-9 (project-checks-5), SS
 
 For the peak, each slice copy counts at the power of its own run over a window in which it expands,
 so all eight count as expanding at once, and the top's logic is taken over the workload's load
 window (specification, section "Power grid"). The sustained figure is the mean over that window, in which
 not every slice expands at once. The idle ratio is taken over standard cells alone, against the
-specification's 15%: 11.86% on run cluster-route-9. Every SRAM figure rests on the macros'
+specification's 15%: 11.95% on run cluster-route-9 (project-checks-5). Every SRAM figure rests on the macros'
 typical-only abstract model and the specification's estimates of SRAM power, so it is an
 estimate. The slice's own power is
 in the record of run slice-route-6.
@@ -197,16 +196,16 @@ budgets".
      - 179.1 to 278.8
      - slice-route-6, the views of commit de4ead6
    * - ``mvr_cluster``, mean arrival of the top's registers
-     - 1,131.1
+     - 1,131.2
      - 845.0
      - 681.3
-     - flat-timing-7 on cluster-route-9 (SS and FF), extracted, as cluster-signoff-15 reads it; TT
+     - flat-timing-9 on cluster-route-9 (SS and FF), extracted, as cluster-signoff-17 reads it; TT
        from a timing session on the layout of cluster-signoff-14
    * - ``mvr_cluster``, reference register, early to late
      - 1,049.9 to 1,212.4
      - not recorded
      - 632.8 to 729.9
-     - flat-timing-7 on cluster-route-9, as above
+     - flat-timing-9 on cluster-route-9, as above
 
 The slice figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs of its Liberty
 views, rise and fall. The cluster's mean is sign-off's own measure, the midpoint of early and late
@@ -237,7 +236,7 @@ cluster's SDC bounds the path from ``rst_n`` through the synchronizer's clear to
 every ``vp*_valid`` to 938 ps less each port's output delay. A ``vp*_valid`` is therefore low at
 its pin 518 ps after the fall, and the setup queue's 420 ps of output delay and 30 ps of
 uncertainty bring the figure to 968 ps. At synthesis this path takes 285 ps at SS, and in sign-off
-run cluster-signoff-15 on run cluster-route-9 491.6 ps to ``vp2_vtx_valid``, the worst port, at SS
+run cluster-signoff-17 on run cluster-route-9 491.6 ps to ``vp2_vtx_valid``, the worst port, at SS
 in func and bist, 26.4 ps within the bound. In shift mode it is not timed, since the bound can't count the tester's 2,500 ps
 output delay.
 
@@ -362,7 +361,7 @@ when its length is odd. The TAP's flops and every synchronizer are outside the c
 
 A full load takes as many shift cycles as the longest chain, 1,402 cycles or 14.02 us at 10 ns.
 ``make scan-sim`` shifted every chain of the final netlists of cluster-route-9 and slice-route-8
-(run project-checks-4).
+(run project-checks-5).
 
 The TAP's instructions and data registers are given in the Muscovite-MVR interface, section
 "Test access port", and the rules of a BIST run in its section "Memory BIST". There is no
@@ -380,33 +379,13 @@ compares settle and raise done. Done rises 2,570 ``clk_geo`` cycles after busy (
 controller's RTL and read in an RTL simulation of the BIST bench of commit 6fe818c with a probe on
 the controller's busy and done. That simulation saw 123 ``tck`` cycles from the start bit's
 Update-DR to the synchronized done in the TAP. ``make bist-sim`` passed on the final netlists of
-cluster-route-9 and slice-route-8, clean and with one macro faulted (run project-checks-4).
+cluster-route-9 and slice-route-8, clean and with one macro faulted (run project-checks-5).
 
 Open items
 ----------
 
-Every open item stands with its figure in ``signoff/pending``. The cluster's items come from
-sign-off run cluster-signoff-15 on run cluster-route-9 (commits a5930a7, 1d5ac53, 28df097 and
-d9a969e), and flat timing's from run flat-timing-7 on the final netlists of slice-route-8 and of that
-layout.
-
-.. list-table::
-   :header-rows: 1
-
-   * - item
-     - figure
-     - run
-   * - setup at SS, func and bist
-     - -12.6 ps on 6 endpoints (TNS -0.034 ns), view port 2's ready into its data registers and
-       port 2's order flags, worst ``vp2_tri_ready`` into ``vp2_tri_data[12]``
-     - cluster-signoff-15
-   * - hold at FF, every mode
-     - -3.7 ps on 6 endpoints (TNS -0.013 ns), the view ports' readies into their last, data and skid
-       registers, worst ``vp3_tri_ready`` into ``vp3_tri_last``; met at SS and TT
-     - cluster-signoff-15
-   * - flat timing, setup at SS in func and bist
-     - -12.6 ps on 6 endpoints, the same paths as the top's own sign-off
-     - flat-timing-7
-   * - flat timing, hold at FF in every mode
-     - -3.7 ps on 6 endpoints, the same paths as the top's own sign-off; met at SS (+1.4 ps)
-     - flat-timing-7
+``signoff/pending`` lists no open item. Sign-off run cluster-signoff-17 on run cluster-route-9
+(commits a5930a7, 1d5ac53, 28df097, d9a969e and 765c3c6) ends SIGNOFF PASS, and flat timing (run
+flat-timing-9) and the IR maps (run project-checks-5) pass on the final netlists and voltage files of
+slice-route-8 and of that layout. The smallest margins are hold at FF, +2.0 ps at ``vp2_tri_data[5]``
+from ``vp2_tri_ready``, and setup at SS, +3.4 ps at ``vp1_vtx_data[46]`` from ``vp1_vtx_ready``.

@@ -14,7 +14,10 @@ cluster-signoff-11 read the final database whole (``signoff run -j 13 --record``
 commits 231e907 and 28df097 then swapped cells between threshold flavours on the ECO stage's
 database (section "Trim stage"), read by sign-off runs cluster-signoff-12 and cluster-signoff-13.
 The timing ECO stage of commits 8f89af4 and e1bba4a then mended what the trim stage left (section
-"Timing ECO stage"), and sign-off run cluster-signoff-14 read the result whole.
+"Timing ECO stage"), and sign-off run cluster-signoff-14 read the result whole. Its register and chain
+swaps of commit d9a969e followed (sign-off run cluster-signoff-15), and the path ECO stage of commits
+c8b6127 and 765c3c6 then mended what was left, planned on the routed top's own extraction (section
+"Path ECO stage"), read whole by sign-off run cluster-signoff-17.
 
 ``rst_n`` on the north edge
 ---------------------------
@@ -654,18 +657,167 @@ of slice-route-8 and of this layout (commit d9a969e), beside sign-off run cluste
    * - idle ratio
      - 11.94% of full load at SS (8.67 of 72.61 mW, standard cells), limit 15%
 
+Path ECO stage
+--------------
+
+The path ECO stage plans on its own extraction of the routed top (``make cluster-final``, 8 threads
+for the edit step, 14 for routing). Its first pass ran at commit c8b6127 on the timing ECO stage's
+database of commit d9a969e; the second pass, at commit 765c3c6, on the first one's routed database,
+built with ``make -o build/mvr_cluster/path_eco.odb cluster-final``. Commit 765c3c6 gives the stage's
+files the pass's name and leaves what the first pass does as it was; the first pass was not run
+again after it.
+
+On the stage's extraction of the timing ECO stage's database (35.6 s) the edit step's session read
+setup -14.7 ps at SS (TNS -47.2 ps) and hold -0.6 ps at SS and -4.1 ps at FF (TNS -15.6 ps), the
+finish stage's figures of the section above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - first pass
+     - second pass
+   * - endpoints within 3 ps of the target
+     - 11 of setup at SS, 21 of hold
+     - 6 of setup at SS, 4 of hold
+   * - RVT chains of hold paths without room
+     - 4 chains, 14 cells to SLVT: ``vp2_tri_data[5]`` (2 cells, one more given back for other
+       endpoints; hold at FF -4.0 to -10.0 ps, room for 2 buffers), ``vp1_vtx_data[90]`` (3),
+       ``u_xbar.g_port[0].u_vertex_out.spare_valid`` (2, two given back) and
+       ``u_xbar.g_port[1].u_triangle_out.out_valid`` (7)
+     - none: every swap on the hold path of ``vp2_tri_data[5]`` takes hold from other endpoints
+   * - cells of setup misses to SLVT
+     - 8 kept of 12 tried: the registers of ``vp2_tri_data[12]``, ``[1]``, ``[9]``, ``[20]`` (its
+       hold at FF from 6.4 to 2.2 ps, its setup from -1.3 to +8.5 ps), ``vp1_vtx_data[14]`` and
+       ``vp2_vtx_data[9]``, and two NOR2 gates; ``clone45705``, the NOR2 that feeds port 2's
+       triangle data registers, was taken back each time for hold
+     - 6 kept of 7 tried: the registers of ``vp2_tri_data[19]``, ``vp3_tri_last`` and
+       ``vp3_tri_data[11]``, two NOR2 and one OA21 gate
+   * - surplus hold buffers
+     - ``hold_fix_11`` out of the path into ``vp2_tri_data[12]`` (-0.4 ps at SS after the swaps), planned to +23.4 ps
+     - none
+   * - clock stages
+     - one RVT BUFx2 each on ``u_xbar.g_port[2].u_order.retired[3]`` (setup -5.4 ps),
+       ``u_xbar.g_port[2].triangle_queue_valid`` (-2.6), ``u_xbar.g_port[2].u_order.retired[2]``
+       (-0.7) and ``vp2_vtx_data[112]`` (+2.9)
+     - none
+   * - hold buffers
+     - 30 SLVT BUFx4f on 22 pins: 4 before port 1's triangle ``out_valid``, 3 before
+       ``vp1_vtx_data[90]``, 2 each before ``spare_valid``, ``vp2_tri_data[5]`` and ``vp3_tri_last``
+       (on the AOI21's B pin), 1 each on 17 more
+     - 3 on the A1 pins of the AOI21 gates before ``vp3_tri_last``, ``vp1_vtx_data[46]`` and
+       ``vp1_vtx_data[59]``; ``vp2_tri_data[5]`` (+1.6 ps at FF) short of room
+   * - the plan, with the changed nets unwired
+     - setup met at SS, hold -2.1 ps at FF (TNS -2.2 ps)
+     - met
+   * - legalization and route step
+     - 34 cells placed; wires of 57 changed nets, 102 nets of the 45 cells beside them and the two
+       scan-enable nets of the timing ECO stage's DRT-1231 pins removed; one attempt, 0 violations
+       in seven iterations (661, 203, 208, 4, 1, 1, 0), detailed routing 2,933 s
+     - 3 cells placed; 6 changed nets, 9 nets of 3 cells beside them and the same two scan-enable
+       nets; one attempt, 0 violations in six iterations (234, 179, 186, 1, 1, 0), 2,092 s
+   * - finish stage on its own extraction
+     - setup -0.9 ps at SS on two endpoints (TNS -1.7 ps), hold met at SS and -2.0 ps at FF on
+       ``vp3_tri_last``, whose other branch, through the AOI21's A1 pin, was now its worst
+     - setup and hold met at SS and FF; worst hold +1.6 ps at FF on ``vp2_tri_data[5]``; the
+       reset's forcing path +26.4 ps
+
+Neither pass met the DRT-1231 stop of the timing ECO stage's route step, whose two pins' nets both
+passes unwired from the start.
+
+Sign-off runs cluster-signoff-16 and cluster-signoff-17
+-------------------------------------------------------
+
+Run cluster-signoff-16 (``signoff run -j 11 --record``) read the path ECO stage's layout of commit
+765c3c6 with the pending rows of cluster-signoff-15 still listed. It was stopped after its slack
+check, which failed only on those rows: nothing failed under the rows for setup at SS in func and
+bist and for hold at FF, and the checks before it (lock, size, design, structure, equiv, bench,
+coverage, gatesim, rtl, mutants, crossings, placement, lvs, drc, power, electrical, parasitics,
+corners) passed. Commit 8fec900 took the rows out, and cluster-signoff-17 read the same layout whole
+on 11 cores (``signoff run -j 11 --record``), beside the project's checks (run project-checks-5,
+below). It took 4,536 s to its last check and ended SIGNOFF PASS with 29 checks passed (frozen,
+antenna, rebuilt, faults and record not applicable).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - cluster-signoff-15 (timing ECO stage, commit d9a969e)
+     - cluster-signoff-17 (path ECO stage, commit 765c3c6)
+   * - setup at SS
+     - -12.6 ps, 6 endpoints in func and bist (TNS -0.034 ns)
+     - met: +3.4 ps in func and bist at ``vp1_vtx_data[46]`` from ``vp1_vtx_ready``; the reset's
+       forcing path +26.4 ps (491.6 ps from ``rst_n`` to ``vp2_vtx_valid``)
+   * - hold at SS / TT / FF
+     - met / met / -3.7 ps (6 endpoints in each mode, TNS -0.013 ns)
+     - met: +9.6 ps at SS (``u_distributor.head_data[21]``), +7.7 ps at TT
+       (``u_xbar.g_port[2].u_order.retired[3]``), +2.0 ps at FF (``vp2_tri_data[5]`` from
+       ``vp2_tri_ready``), the same in every mode
+   * - port registers from the mean
+     - within at every corner: 42.9, 42.3 and 41.7 ps at SS, TT and FF
+     - within at every corner: 43.2, 42.6 and 41.9 ps at SS, TT and FF, against 46.9, at
+       ``u_xbar.g_port[1].u_triangle_out.spare_valid``
+   * - clock pin slew at TT, data pin slew
+     - 51.4 ps; within (305.4 ps at SS)
+     - 51.4 ps; within (305.4 ps at SS, against 320)
+   * - drc, lvs, routing
+     - pass: 0 opens, shorts and rule violations in 57,398 signal nets, 1,106,510 um of wire
+     - pass: 0 opens, shorts and rule violations in 57,434 signal nets, 1,106,548 um of wire
+   * - ir, power
+     - VDD 1.16%, VSS 1.27% at 348.6 mW
+     - VDD 1.17%, VSS 1.27% at 348.6 mW
+   * - the other checks
+     - pass
+     - pass
+
+Project checks on this layout (project-checks-5)
+------------------------------------------------
+
+``make -k -j 2 sim-checks layout-targets flat-timing idle-ratio`` on the final netlists and databases
+of slice-route-8 and of the path ECO stage's layout (commit 765c3c6), beside sign-off run
+cluster-signoff-16, then ``make flat-timing`` again beside cluster-signoff-17 once commit 8fec900 had
+taken out the pending rows, and ``make ir-maps`` on the voltage files of slice-signoff-13 and
+cluster-signoff-17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift
+     - passes: slice 4 chains, cluster 38 chains; the bad case fails as expected
+   * - four-state reset
+     - passes; the bad case fails as expected
+   * - memory BIST through the TAP
+     - passes, clean and with one macro faulted; the bad case fails as expected
+   * - layout targets
+     - pass: SLVT 5.4% in the slice, 11.7% in the top, 6.6% in the cluster; slice utilization
+       53.9%; channels 10.64 um in the cluster and at most 10.82 um in the slice
+   * - flat timing (flat-timing-8, then flat-timing-9, 2,199 s)
+     - flat-timing-8 read every session met and failed only on its pending rows, which then covered
+       nothing; flat-timing-9 PASS: setup +3.4 ps at SS in func and bist (``vp1_vtx_data[46]``,
+       the top's own path of cluster-signoff-17), hold +2.0 ps at FF in every mode
+       (``vp2_tri_data[5]``) and +9.6 ps at SS; inside the slice copies setup +19.5 ps at SS and
+       hold +3.7 ps at FF
+   * - idle ratio
+     - 11.95% of full load at SS (8.68 of 72.63 mW, standard cells), limit 15%
+   * - IR maps through both levels
+     - pass (``make ir-maps`` on slice-signoff-13 and cluster-signoff-17): at 1.25 times peak, 1.59% on
+       VDD and 1.58% on VSS through both levels (the slice's 0.44% and the cluster's 1.15% at a slice
+       copy's pins), 1.90% and 2.02% with the cluster's worst (1.46% and 1.59%)
+
 Open
 ----
 
+- At commit 765c3c6 (sign-off run cluster-signoff-17) nothing is open: SIGNOFF PASS, and flat timing
+  and the IR maps pass on the same layout (run project-checks-5). The path ECO stage's first pass was
+  not built again after commit 765c3c6 renamed its files by pass; a build from an empty folder runs it
+  again. Hold at FF is +2.0 ps at ``vp2_tri_data[5]``, whose hold path has no room for a buffer and
+  whose RVT cells' swaps take hold from other endpoints.
 - At commit d9a969e (sign-off run cluster-signoff-15): setup at SS, -12.6 ps on 6 endpoints, and
-  hold at FF, -3.7 ps on 6 endpoints, on the view ports' ready paths of ports 1 to 3 (section
-  "Sign-off run cluster-signoff-15"). The hold misses are view-port registers whose setup at SS
-  leaves no room for a delay buffer; a flavour swap alone makes none of them (section "Timing ECO
-  stage with register and chain swaps"). Of the setup misses, ``vp2_tri_data[12]`` kept its RVT
-  register, whose swap the stage took back for hold at FF, and port 2's order flags are SLVT
-  registers on SLVT paths with 45 to 56 ps of hold at FF, which a delay stage on their clock pins
-  could take; that needs a layout change. The finish stage read -14.7 ps where the stage's own
-  session, with the changed nets unwired, read -0.1 ps; that loss was not traced to nets.
+  hold at FF, -3.7 ps on 6 endpoints, on the view ports' ready paths of ports 1 to 3, since met by
+  the path ECO stage (sections "Path ECO stage" and "Sign-off runs cluster-signoff-16 and
+  cluster-signoff-17").
 - At commit e1bba4a: hold at FF, -13.9 ps on 15 endpoints, and setup at SS, -11.4 ps on 18 endpoints, on the view
   ports' ready paths (section "Sign-off run cluster-signoff-14"). Attempts that missed the hold: the
   routing stage's hold repair, endpoint buffers at the endpoint and at the latest pin with room (the

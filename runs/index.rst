@@ -559,6 +559,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - 0 router markers; drc and lvs clean
      - 8,180
+   * - cluster-route-9 with the path ECO stage (cluster_route_9.rst)
+     - 765c3c6
+     - mvr_cluster
+     - the path ECO stage in two passes (22 and 6 flavour swaps, one hold buffer out, 4 clock-pin stages, 30 and 3 hold buffers), each routed in one attempt, and the finish, by ``make cluster-final``; whole sign-off run cluster-signoff-17 (SIGNOFF PASS), project-checks-5 (flat-timing-9, IR maps, idle ratio, netlist simulations, layout targets) beside it
+     - +3.4
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0 router markers; drc and lvs clean
+     - 8,184
    * - flat-timing-5 (flat_timing_5.rst)
      - 41574e3
      - both

@@ -13,19 +13,19 @@ mvr_cluster,bench_load_start_ns,5829.26
 mvr_cluster,bench_meshlet_cycles,512
 mvr_cluster,bench_meshlet_residence_cycles,3008
 mvr_cluster,bench_vertex_gap_cycles,0
-mvr_cluster,cell_area_um2,8179.74
+mvr_cluster,cell_area_um2,8183.77
 mvr_cluster,core_area_um2,248682
 mvr_cluster,die_area_um2,248682
 mvr_cluster,excepted_endpoints,1195
 mvr_cluster,exceptions,24
-mvr_cluster,hold_slack_ns,-0.00366
+mvr_cluster,hold_slack_ns,0.002019
 mvr_cluster,max_delays_ns,0.938
 mvr_cluster,period_ns,0.938
-mvr_cluster,power_mw,348.587
-mvr_cluster,setup_slack_ns,-0.012622
+mvr_cluster,power_mw,348.605
+mvr_cluster,setup_slack_ns,0.003442
 mvr_cluster,synth_cells,31929
 mvr_cluster,timed_endpoints,61866
-mvr_cluster,wire_length_um,1.10651e+06
+mvr_cluster,wire_length_um,1.10655e+06
 mvr_slice,bench_expand_end_ns,2585.66
 mvr_slice,bench_expand_start_ns,546.447
 mvr_slice,bench_first_meshlet_cycles,2709

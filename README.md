@@ -11,23 +11,22 @@ crossbar, configuration, memory BIST and TAP. It is built in ASAP7 at 1,066 MHz.
 ![Routed mvr_cluster with its eight slices](runs/mvr_cluster_final.png)
 
 The routed cluster of run cluster-route-9 (commit a5930a7, ECO stage 1d5ac53, trim stage
-28df097, timing ECO stage d9a969e), drawn from its merged GDS: eight slices with their five SRAMs
-each, the spine between the two rows, M4 to M7. The routed slice alone, of run slice-route-8 (commit
-772b7fe), is in `runs/mvr_slice_final.png`.
+28df097, timing ECO stage d9a969e, path ECO stage 765c3c6), drawn from its merged GDS: eight
+slices with their five SRAMs each, the spine between the two rows, M4 to M7. The routed slice
+alone, of run slice-route-8 (commit 772b7fe), is in `runs/mvr_slice_final.png`.
 
-**The design is not signed off.** The slice is: rebuilt by `make` from an empty build, its whole
+**Both levels are signed off.** The slice is rebuilt by `make` from an empty build, and its whole
 sign-off run ends SIGNOFF PASS with 28 checks (run slice-signoff-13 on run slice-route-8, commit
-772b7fe). The cluster's latest run is cluster-route-9 on that slice with the present RTL, built by
-`make cluster-final` through the ECO, trim and timing ECO stages (`runs/cluster_route_9.rst`), and
-read whole by sign-off run cluster-signoff-15 (commit d9a969e), which ends SIGNOFF OPEN with 28
-checks passed. Its drc, lvs, routing, static drop, clocks and port registers pass there, and the
-reset's forcing of `in_ready` and the view ports' valids meets its bound by 26.4 ps. Open: setup at
-SS, -12.6 ps on 6 endpoints, and hold at FF, -3.7 ps on 6 endpoints, both on the view ports' ready
-paths, whose budgets count from a reference register that the timer derates apart from the port
-groups' clock. Every failing item stands with its figure in `signoff/pending`. Flat timing, the
-netlist simulations, the layout targets and the idle ratio were taken on the same layout (run
-project-checks-4); the IR maps through both levels are those of the previous layout (run
-project-checks-3). No release run has been made.
+772b7fe). The cluster's run is cluster-route-9 on that slice with the present RTL, built by `make
+cluster-final` through the ECO, trim, timing ECO and path ECO stages (`runs/cluster_route_9.rst`),
+and its whole sign-off run ends SIGNOFF PASS with 29 checks (run cluster-signoff-17, commit
+765c3c6): setup at SS +3.4 ps and hold at FF +2.0 ps on the view ports' ready paths, the reset's
+forcing of `in_ready` and the view ports' valids 26.4 ps inside its bound, port registers within
+43.2 ps of the mean. `signoff/pending` lists no open item. Flat timing through both levels, the
+netlist simulations, the layout targets, the idle ratio and the IR maps through both levels were
+taken on the same layout (run project-checks-5). The path ECO stage's second pass was built on its
+first pass's database without running the first pass again after commit 765c3c6 renamed its files
+by pass (`runs/cluster_route_9.rst`, section "Path ECO stage"). No release run has been made.
 
 ## Targets and measured results
 
@@ -41,21 +40,21 @@ project-checks-3). No release run has been made.
 | slice port registers, clock pin slew | within 46.9 ps of the mean; 60 ps at TT | all within (35.1 ps); 38.9 ps | 772b7fe, slice-signoff-13 |
 | slice static IR drop at peak | at most 0.8% per rail | 0.35% on the worse rail | 772b7fe, slice-signoff-13 |
 | slice utilization | 52% at RTL freeze | 53.9% with the survival flops added after freeze (52.4% before them, slice-route-6) | 772b7fe, slice-route-8, slice-signoff-13 |
-| cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass; slack open (setup at SS, hold at FF) | d9a969e, cluster-route-9, cluster-signoff-15 |
-| cluster detailed routing, drc, lvs | clean | 0 router markers; 0 opens, shorts and rule violations in 57,398 signal nets (1,106,510 um of wire); drc and lvs pass | d9a969e, cluster-route-9, cluster-signoff-15 |
-| cluster clk_geo setup at SS | met | -12.6 ps on 6 endpoints in func and bist (TNS -0.034 ns), view port 2's ready into its data registers and port 2's order flags | d9a969e, cluster-route-9, cluster-signoff-15 |
-| cluster hold | met at every corner | met at SS and TT; -3.7 ps at FF on 6 endpoints in every mode (TNS -0.013 ns), the view ports' readies into their last, data and skid registers | d9a969e, cluster-route-9, cluster-signoff-15 |
-| cluster reset forcing of in_ready and vp*_valid | within 518 ps of the fall of rst_n at SS | 491.6 ps to vp2_vtx_valid (+26.4 ps), func and bist | d9a969e, cluster-route-9, cluster-signoff-15 |
-| cluster port registers | within 46.9 ps of the mean | within at every corner (42.9 ps at SS) | d9a969e, cluster-route-9, cluster-signoff-15 |
-| cluster clock pin slew | at most 60 ps at TT | 51.4 ps | d9a969e, cluster-route-9, cluster-signoff-15 |
-| cluster data pin slew | at most 320 ps | within (305.4 ps at SS) | d9a969e, cluster-route-9, cluster-signoff-15 |
-| cluster static IR drop at peak | at most 1.6% per rail | VDD 1.16%, VSS 1.27% | d9a969e, cluster-route-9, cluster-signoff-15 |
-| cluster power at peak |  | 349 mW (the drop analysis's total) | d9a969e, cluster-route-9, cluster-signoff-15 |
-| static IR drop at 1.25 times peak, both levels | at most 3% per rail | 1.59% on VDD and 1.58% on VSS: the slice's 0.44% and the cluster's 1.15% at a slice copy's pins; 1.88% and 2.02% with the cluster's worst | e1bba4a, slice-signoff-13 and cluster-signoff-14, project-checks-3 (`make ir-maps`) |
-| flat timing across both levels | met at SS and FF in every mode | setup -12.6 ps at SS in func and bist (6 endpoints) and hold -3.7 ps at FF in every mode (6 endpoints), the top's own paths of its sign-off; hold at SS +1.4 ps; inside the slice copies setup +19.5 ps at SS and hold +3.7 ps at FF | d9a969e, slice-route-8 and cluster-route-9, flat-timing-7 |
-| idle standard-cell power | at most 15% of full load | 11.94% (8.67 of 72.61 mW) | d9a969e, cluster-route-9, project-checks-4 |
-| memory BIST on all 40 macros through the TAP | passes on the final netlist | passes on the netlists of cluster-route-9 and slice-route-8, clean and with slice 3's macro 2 faulted | d9a969e, project-checks-4 |
-| scan shift through every chain | all chains shift | slice 4 chains, cluster 38 chains pass on the netlists of cluster-route-9 and slice-route-8 | d9a969e, project-checks-4 |
+| cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 765c3c6, cluster-route-9, cluster-signoff-17 |
+| cluster detailed routing, drc, lvs | clean | 0 router markers; 0 opens, shorts and rule violations in 57,434 signal nets (1,106,548 um of wire); drc and lvs pass | 765c3c6, cluster-route-9, cluster-signoff-17 |
+| cluster clk_geo setup at SS | met | +3.4 ps in func and bist, view port 1's ready into its data registers | 765c3c6, cluster-route-9, cluster-signoff-17 |
+| cluster hold | met at every corner | +9.6 ps at SS, +7.7 ps at TT, +2.0 ps at FF (view port 2's ready into its data registers), every mode | 765c3c6, cluster-route-9, cluster-signoff-17 |
+| cluster reset forcing of in_ready and vp*_valid | within 518 ps of the fall of rst_n at SS | 491.6 ps to vp2_vtx_valid (+26.4 ps), func and bist | 765c3c6, cluster-route-9, cluster-signoff-17 |
+| cluster port registers | within 46.9 ps of the mean | within at every corner (43.2 ps at SS) | 765c3c6, cluster-route-9, cluster-signoff-17 |
+| cluster clock pin slew | at most 60 ps at TT | 51.4 ps | 765c3c6, cluster-route-9, cluster-signoff-17 |
+| cluster data pin slew | at most 320 ps | within (305.4 ps at SS) | 765c3c6, cluster-route-9, cluster-signoff-17 |
+| cluster static IR drop at peak | at most 1.6% per rail | VDD 1.17%, VSS 1.27% | 765c3c6, cluster-route-9, cluster-signoff-17 |
+| cluster power at peak |  | 349 mW (the drop analysis's total) | 765c3c6, cluster-route-9, cluster-signoff-17 |
+| static IR drop at 1.25 times peak, both levels | at most 3% per rail | 1.59% on VDD and 1.58% on VSS: the slice's 0.44% and the cluster's 1.15% at a slice copy's pins; 1.90% and 2.02% with the cluster's worst | 765c3c6, slice-signoff-13 and cluster-signoff-17, project-checks-5 (`make ir-maps`) |
+| flat timing across both levels | met at SS and FF in every mode | met: setup +3.4 ps at SS in func and bist and hold +2.0 ps at FF in every mode, the top's own paths of its sign-off; hold at SS +9.6 ps; inside the slice copies setup +19.5 ps at SS and hold +3.7 ps at FF | 765c3c6, slice-route-8 and cluster-route-9, flat-timing-9 |
+| idle standard-cell power | at most 15% of full load | 11.95% (8.68 of 72.63 mW) | 765c3c6, cluster-route-9, project-checks-5 |
+| memory BIST on all 40 macros through the TAP | passes on the final netlist | passes on the netlists of cluster-route-9 and slice-route-8, clean and with slice 3's macro 2 faulted | 765c3c6, project-checks-5 |
+| scan shift through every chain | all chains shift | slice 4 chains, cluster 38 chains pass on the netlists of cluster-route-9 and slice-route-8 | 765c3c6, project-checks-5 |
 | cells, cluster with eight slices | about 200,000 | about 207,000 at synthesis; the top's own logic about 28,000 against an estimate of 16,000 | specification, size section |
 
 ## RTL freeze
