@@ -5,8 +5,10 @@ BUILD := build
 SLICE := $(BUILD)/mvr_slice
 export NUM_CORES
 
-# Placement, routing and repair run on a fixed thread count, whatever the machine, so that a
-# rebuild repeats the recorded layout. NUM_CORES sets only the parallel jobs of the checks.
+# Placement, routing and repair run on a fixed thread count, whatever the machine, so that the layout does
+# not follow the machine's core count. The same inputs have still given another slice layout on another
+# machine, so a rebuild elsewhere need not repeat a recorded layout or its figures. NUM_CORES sets only the
+# parallel jobs of the checks.
 FLOW_THREADS := 8
 export FLOW_THREADS
 

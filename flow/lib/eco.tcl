@@ -134,10 +134,12 @@ foreach inst [$block getInsts] {
 # Repair
 # Extraction showed the worst setup paths (u_compact.read_half into the triangle FIFO) through a
 # buffer with 111 loads on 116 fF, whose far loads saw 220 ps that global-route parasitics did
-# not, so fanout is bounded for this repair.
+# not, so fanout is bounded for this repair. Setup repair removes no buffer: removal would take back
+# the fanout buffers just put in, and merging a net that repair_design made, which global routing has
+# not yet routed, stops the session (GRT-0013).
 set_max_fanout 32 [current_design]
 repair_design -slew_margin 20
-repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -setup -setup_margin 15 -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
 
 # Hold repair leaves a few endpoints inside its margin (RSZ-0064). Each of them, and each endpoint

@@ -20,8 +20,11 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 estimate_parasitics -global_routing
 report_corner_slack $reports/groute_before_repair.rpt $corners
 
+# Setup repair removes no buffer: with the router's routes in memory, a removal merges two nets in the
+# router too, and a net that it does not hold (one that repair_design has just made) stops the session
+# (GRT-0013).
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin_ps
 
 global_route -start_incremental

@@ -99,8 +99,11 @@ proc estimate_clock_nets_by_placement { } {
 estimate_clock_nets_by_placement
 report_corner_slack $reports/groute_mixed.rpt $corners
 set cells_before [llength [[ord::get_db_block] getInsts]]
+# Setup repair removes no buffer here: with the router's routes in memory, a removal merges two nets in
+# the router too, and a net that it does not hold (one that repair_design has just made) stops the
+# session (GRT-0013). The first repair above comes before any global route of the stage.
 repair_design -slew_margin $route_slew_margin
-repair_timing -setup -setup_margin 10 -repair_tns 50
+repair_timing -setup -setup_margin 10 -skip_buffer_removal -repair_tns 50
 repair_timing -hold -hold_margin $hold_margin_ps
 hold_resized_cells $held $strap_spans
 detailed_placement

@@ -97,8 +97,9 @@ Other targets:
 
 `build/` is a local folder (a link to a cache folder is fine). Every stage reruns when the
 content of its inputs changes. Placement, routing and repair run on 8 threads (`FLOW_THREADS` in
-the Makefile) and the cluster's detailed routing on 14 (`ROUTE_THREADS`), on any machine, so that a
-rebuild repeats the recorded layout. `NUM_CORES` sets only how many sign-off jobs run at once.
+the Makefile) and the cluster's detailed routing on 14 (`ROUTE_THREADS`), on any machine, so that the
+layout does not follow the core count. The same inputs have still given another slice layout on another
+machine, so a rebuild elsewhere need not repeat a recorded layout or its figures. `NUM_CORES` sets only how many sign-off jobs run at once.
 
 ## Repository
 
