@@ -1972,12 +1972,109 @@ proc report_clock_balance { chains groups } {
   return [list $outside $beyond [slice_clock_error]]
 }
 
+# Port registers beyond the limit on a chain of their own
+# A move to an earlier leaf can leave a register later still, since the slew step then splits that leaf and
+# adds a stage for every register on it. The flags of the crossbar's vertex skids, 70 to 100 um west of
+# their group's tree root at the east edge, went from +50.9 to +128.1 ps at SS over two rounds of moves,
+# and five stayed beyond the limit (run cluster-clock-14). The registers still beyond the limit after a
+# round of moves leave their groups: by location, at most 16 at a time, each set takes a root buffer at its
+# centre hung on a chain from a tap of its own branch, the ungated tree or the tree below the crossbar
+# gate, as a port group is. Returns {name pins entry} for each new group, its entry as hang_on_tap gives
+# it; registers below any other gate are left where they are.
+proc hang_stragglers { names } {
+  global delay_master port_group_buffer port_group_gap_um root_net crossbar_clock
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $port_group_buffer]
+  set root_domain [clock_domain $root_net]
+  set crossbar_domain [clock_domain $crossbar_clock]
+  set by_branch {}
+  foreach name $names {
+    set pin [[$block findInst $name] findITerm CLK]
+    set domain [clock_domain [$pin getNet]]
+    if { $domain eq $crossbar_domain } {
+      set branch crossbar
+    } elseif { $domain eq $root_domain } {
+      set branch port
+    } else {
+      puts "Clock: $name beyond the limit below another gate, left on its leaf"
+      continue
+    }
+    lassign [$pin getAvgXY] found x y
+    dict lappend by_branch $branch [list $pin $x $y]
+  }
+  set built {}
+  set old_nets {}
+  dict for {branch items} $by_branch {
+    foreach cluster [cluster_pins $items 16] {
+      foreach part [split_at_gaps $cluster $port_group_gap_um] {
+        set pins [lmap item $part { lindex $item 0 }]
+        set index 0
+        while { [$block findInst port_group_straggler_${index}_buf] ne "NULL" } {
+          incr index
+        }
+        set name straggler_$index
+        lassign [sinks_centre $pins] x y
+        set buffer [odb::dbInst_create $block $master port_group_${name}_buf]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net [odb::dbNet_create $block port_group_$name]
+        $net setSigType CLOCK
+        # The root buffer hangs on the first register's leaf until its chain is built, so that its tree is timed
+        [$buffer findITerm A] connect [[lindex $pins 0] getNet]
+        [$buffer findITerm Y] connect $net
+        foreach pin $pins {
+          lappend old_nets [$pin getNet]
+          $pin disconnect
+          $pin connect $net
+        }
+        lappend built [list $name $pins $branch [$buffer findITerm A]]
+      }
+    }
+  }
+  if { [llength $built] == 0 } {
+    return {}
+  }
+  time_clock_tree
+  set mean_ps [expr { [mean_clock_arrival clk_geo SS] * 1.05 }]
+  set taps [dict create port [ungated_taps $root_net 1] crossbar [ungated_taps $crossbar_clock 1]]
+  set groups {}
+  foreach entry $built {
+    lassign $entry name pins branch root_pin
+    set tree_ps [expr { [sinks_arrival $pins] - [pin_arrival [$root_pin getInst] A] }]
+    puts [format "Clock: port group %s, %d registers beyond the limit on the %s branch, %+.1f ps from the mean at SS" \
+      $name [llength $pins] $branch [expr { [sinks_arrival $pins] - $mean_ps }]]
+    set hung [hang_on_tap [list $root_pin] [expr { $mean_ps - $tree_ps }] [dict get $taps $branch] $delay_master \
+      port_group_${name}_chain 1]
+    lappend groups [list $name $pins $hung]
+  }
+  # Leaves and split buffers left with no load go
+  foreach net [lsort -unique $old_nets] {
+    while { [llength [net_loads $net]] == 0 && [llength [$net getBTerms]] == 0 } {
+      set driver [net_driver $net]
+      if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+        break
+      }
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      if { $input eq "NULL" } {
+        break
+      }
+      set net $input
+    }
+  }
+  set hung [adjust_chains [lmap group $groups { lindex $group 2 }] $::port_group_window_ps $delay_master]
+  return [lmap group $groups entry $hung { list [lindex $group 0] [lindex $group 1] $entry }]
+}
+
 # Tree balanced after the spread
 # The spread and its slew step raised the mean of all registers by 32 ps at SS and left 12 of 13 port
 # groups outside their window, the slices 12.6 ps early and the enable flop 45.4 ps early at FF, with
 # nothing measured after them (run cluster-route-8). The leaves and the builder's chains are set again,
 # then in each round the port groups and the enable flop at SS and FF and the slice chain, the slews,
-# legalization and the figures, until the figures lie within their windows or a round changes no chain.
+# legalization and the figures, until the figures lie within their windows or a round changes no chain. In
+# each round but the last of four, the port registers beyond the limit leave their groups for chains of their
+# own.
 match_leaf_stages
 trim_builder_chains
 time_clock_tree
@@ -1996,7 +2093,8 @@ foreach name $port_registers {
     lappend off_groups $name
   }
 }
-for { set round 0 } { $round < 3 } { incr round } {
+set balance_rounds 4
+for { set round 0 } { $round < $balance_rounds } { incr round } {
   set stages [lmap entry $chains { llength [lindex $entry 6] }]
   set leaf_stages [delay_early_leaves $off_groups]
   if { $leaf_stages > 0 } {
@@ -2026,6 +2124,52 @@ for { set round 0 } { $round < 3 } { incr round } {
   lassign [report_clock_balance $chains $balance_groups] outside beyond slice_error
   if { [llength $outside] == 0 && [llength $beyond] == 0 && abs($slice_error) <= $slice_clock_window_ps } {
     break
+  }
+  # After a round of moves, the registers still beyond the limit leave their groups for chains of their own,
+  # which the next round balances with the rest. A group keeps at least one register.
+  if { [llength $beyond] > 0 && $round < $balance_rounds - 1 } {
+    set leaving {}
+    set leaving_pins {}
+    foreach name $beyond {
+      set pin [[$block findInst $name] findITerm CLK]
+      set keep 1
+      dict for {group pins} $balance_groups {
+        if { [lsearch -exact $pins $pin] < 0 } {
+          continue
+        }
+        set left 0
+        foreach member $pins {
+          if { $member ne $pin && [lsearch -exact $leaving_pins $member] < 0 } {
+            incr left
+          }
+        }
+        if { $left == 0 } {
+          set keep 0
+        }
+      }
+      if { $keep } {
+        lappend leaving $name
+        lappend leaving_pins $pin
+      }
+    }
+    set stragglers [hang_stragglers $leaving]
+    foreach straggler $stragglers {
+      lassign $straggler name pins entry
+      dict for {group members} $balance_groups {
+        foreach pin $pins {
+          set members [lsearch -all -inline -not -exact $members $pin]
+        }
+        dict set balance_groups $group $members
+      }
+      dict set balance_groups $name $pins
+      lappend chains $entry
+      foreach pin $pins {
+        set off_groups [lsearch -all -inline -not -exact $off_groups [[$pin getInst] getName]]
+      }
+    }
+    if { [llength $stragglers] > 0 } {
+      continue
+    }
   }
   if { $stages eq [lmap entry $chains { llength [lindex $entry 6] }] && $slice_stages == 0 && $leaf_stages == 0 &&
        $advanced == 0 } {
