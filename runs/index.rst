@@ -569,6 +569,26 @@ macros. The records below the table give the cause and the fix.
      - 0
      - 0 router markers; drc and lvs clean
      - 8,184
+   * - slice-route-9 (slice_route_9.rst)
+     - 65a4f8a, ECO stage 85528e6
+     - mvr_slice
+     - GDS and views from an empty build on another machine; the ECO stage at 65a4f8a stopped with GRT-0013, and with no buffer removal in its setup repair it ended; sign-off run slice-signoff-14 SIGNOFF PASS
+     - +4.5
+     - 0
+     - +1.1 (FF)
+     - 0
+     - clean
+     - 4,598
+   * - cluster-clock-14 (cluster_clock_14.rst)
+     - 65a4f8a, aeef7e9
+     - mvr_cluster
+     - clock stage on the slice of slice-route-9, twice on one placement: as at 65a4f8a it stopped with 5 port registers beyond 46.9 ps; with chains for the registers beyond the limit it passed
+     - -38.8 (second attempt, estimates after the repair)
+     - -1,172
+     - -139.0 (SS, estimates)
+     - not run
+     - not run
+     - not measured
    * - flat-timing-5 (flat_timing_5.rst)
      - 41574e3
      - both
@@ -626,3 +646,5 @@ Records
    cluster_clock_13
    slice_route_8
    cluster_route_9
+   slice_route_9
+   cluster_clock_14
