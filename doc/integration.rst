@@ -7,12 +7,17 @@ edge and drives the four per-view setup queues from its east edge. Its ports and
 are specified in the interface document (Muscovite-MVR interface), and its floorplan, clocking and
 power grid in the specification (Muscovite-MVR specification).
 
-The cluster is signed off. Its run is cluster-route-9 (commit a5930a7, with the ECO stage of commit
-1d5ac53, the trim stage of commit 28df097, the timing ECO stage of commit d9a969e and the path ECO
-stage of commit 765c3c6), built by ``make`` on the signed-off slice of run slice-route-8, and its
-whole sign-off run cluster-signoff-17 ends SIGNOFF PASS with 29 checks. Flat timing, the IR maps
-through both levels, the netlist simulations and the idle ratio were taken on the same layout (runs
-flat-timing-9 and project-checks-5). Figures from older runs are marked with their run.
+The cluster's sign-off of record is run cluster-route-9 (commit a5930a7, with the ECO stage of
+commit 1d5ac53, the trim stage of commit 28df097, the timing ECO stage of commit d9a969e and the path
+ECO stage of commit 765c3c6), built by ``make`` on the slice of run slice-route-8, and its whole
+sign-off run cluster-signoff-17 ends SIGNOFF PASS with 29 checks. Flat timing, the IR maps through
+both levels, the netlist simulations and the idle ratio were taken on the same layout (runs
+flat-timing-9 and project-checks-5). Those layouts were built on another machine than the present
+one, where the same slice inputs give another slice layout (run slice-route-9). The slice as the
+present flow builds it is run slice-route-10 (commit 85528e6, sign-off run slice-signoff-15,
+SIGNOFF PASS with 28 checks), and the cluster has not yet been built on it to its end, so no one
+``make signoff`` run gives the figures of both levels. Figures from older runs are marked with their
+run.
 
 Outline and slices
 ------------------
@@ -389,3 +394,10 @@ Open items
 flat-timing-9) and the IR maps (run project-checks-5) pass on the final netlists and voltage files of
 slice-route-8 and of that layout. The smallest margins are hold at FF, +2.0 ps at ``vp2_tri_data[5]``
 from ``vp2_tri_ready``, and setup at SS, +3.4 ps at ``vp1_vtx_data[46]`` from ``vp1_vtx_ready``.
+
+One open item stands outside that list: the cluster has not been rebuilt on the slice that the
+present flow builds (run slice-route-10), whose hold at FF is +1.1 ps at
+``u_attr_store.u_shared1.u_macro/wd_in[0]``, below the 4 to 6 ps by which flat timing has read a
+block's hold worse than the block alone. Until a ``make signoff`` run from a clean checkout has built
+and signed off both levels at one commit, the figures of these notes are those of the runs that
+they name.

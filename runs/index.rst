@@ -579,6 +579,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - clean
      - 4,598
+   * - slice-route-10 (slice_route_10.rst)
+     - 85528e6
+     - mvr_slice
+     - GDS and views by ``make slice-views`` with no buffer removal in the routing and ECO stages' setup repair; the layout of slice-route-9; sign-off run slice-signoff-15 SIGNOFF PASS
+     - +4.5
+     - 0
+     - +1.1 (FF)
+     - 0
+     - clean
+     - 4,598
    * - cluster-clock-14 (cluster_clock_14.rst)
      - 65a4f8a, aeef7e9
      - mvr_cluster
@@ -647,4 +657,5 @@ Records
    slice_route_8
    cluster_route_9
    slice_route_9
+   slice_route_10
    cluster_clock_14

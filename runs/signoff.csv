@@ -40,15 +40,15 @@ mvr_slice,bench_load_start_ns,5829.26
 mvr_slice,bench_meshlet_cycles,512
 mvr_slice,bench_meshlet_residence_cycles,3008
 mvr_slice,bench_vertex_gap_cycles,0
-mvr_slice,cell_area_um2,4563.93
+mvr_slice,cell_area_um2,4598.43
 mvr_slice,core_area_um2,19719.6
 mvr_slice,die_area_um2,20965.1
 mvr_slice,excepted_endpoints,0
 mvr_slice,exceptions,6
-mvr_slice,hold_slack_ns,0.003665
+mvr_slice,hold_slack_ns,0.001116
 mvr_slice,period_ns,0.938
-mvr_slice,power_mw,37.949
-mvr_slice,setup_slack_ns,0.015929
+mvr_slice,power_mw,38.0627
+mvr_slice,setup_slack_ns,0.004534
 mvr_slice,synth_cells,23716
 mvr_slice,timed_endpoints,37470
-mvr_slice,wire_length_um,219229
+mvr_slice,wire_length_um,222442
