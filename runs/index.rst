@@ -599,6 +599,16 @@ macros. The records below the table give the cause and the fix.
      - not run
      - not run
      - not measured
+   * - cluster-route-10 (cluster_route_10.rst)
+     - 355e7c2
+     - mvr_cluster
+     - ``make cluster-final`` on the slice of slice-route-10: clock stage and global routing; detailed routing and the later stages run on
+     - -30.5 (global route, after repair)
+     - -227
+     - met (global route)
+     - 0
+     - not routed yet
+     - not measured
    * - flat-timing-5 (flat_timing_5.rst)
      - 41574e3
      - both
@@ -659,3 +669,4 @@ Records
    slice_route_9
    slice_route_10
    cluster_clock_14
+   cluster_route_10

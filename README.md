@@ -23,8 +23,10 @@ cluster's sign-off of record is cluster-signoff-17 (commit 765c3c6, SIGNOFF PASS
 run cluster-route-9, which was built on another machine on the slice of run slice-route-8 (commit
 772b7fe, sign-off run slice-signoff-13); rebuilt from the same slice inputs on the present machine,
 the slice came out as another layout (run slice-route-9), so the present flow does not rebuild that
-slice or that cluster here. On the present slice the cluster's clock stage passes (run
-cluster-clock-14); the cluster has not yet been built on it to its end. Flat timing, the netlist
+slice or that cluster here. On the present slice the cluster's clock stage passes (runs
+cluster-clock-14 and cluster-route-10) and its routing stage ends at -30.5 ps of setup at SS on
+global-route parasitics with hold met (run cluster-route-10); the cluster has not yet been built on
+it to its end. Flat timing, the netlist
 simulations, the idle ratio and the IR maps through both levels were taken on cluster-route-9 and
 slice-route-8 (run project-checks-5). `signoff/pending` lists no open item. No release run has been
 made.
