@@ -144,7 +144,14 @@ repair_timing -hold -hold_margin $hold_margin_ps
 
 # Hold repair leaves a few endpoints inside its margin (RSZ-0064). Each of them, and each endpoint
 # that extraction read inside the margin (bc_wake into u_ctrl.wake_sampled among them), gets a buffer
-# at its pin where setup has room for it. The paths are read before any query, which would free them.
+# on the latest pin of its hold path where setup has room for it: the endpoint's own pin first, then
+# the path's data pins back towards its startpoint. The pin's setup slack counts every path through
+# it, so a pin that a setup-critical path shares is passed over for one that only the short path
+# takes. On the slice of run slice-route-11, u_attr_store.u_shared1.u_macro/wd_in[0] had 39.9 ps of
+# setup at its own pin, on the path from test_mode into the last OAI21 that the flow's constraints
+# time, and got no buffer; sign-off then read its hold at -0.6 ps at FF, where its hold path enters
+# that OAI21 on another pin. The paths' pins are read before any edit, and each query's pins are
+# taken at once, since the next query frees its paths.
 set endpoints $extracted_endpoints
 foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
                 -slack_max $hold_margin_ps] {
@@ -153,7 +160,7 @@ foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_
     lappend endpoints $name
   }
 }
-set number 0
+set hold_paths [dict create]
 foreach name $endpoints {
   # Output ports end hold paths too, and get no buffer here
   set pin [get_pins -quiet $name]
@@ -161,19 +168,53 @@ foreach name $endpoints {
     puts "ECO: $name is not an instance pin, left alone"
     continue
   }
-  # A BUFx2 takes about 30 ps of setup at SS, and global-route parasitics read setup 12 ps better than
-  # extraction, so 50 ps of room is enough. At 60 ps, the input ports' paths into u_ctrl.wake_sampled and
-  # the attribute banks got no buffer (run slice-route-5).
-  set setup_slack [get_property $pin slack_max]
-  if { $setup_slack > 50 } {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $pin] \
-      -buffer_name hold_eco_$number -net_name hold_eco_net_$number
-    incr number
-  } else {
-    puts [format "ECO: %s left without a hold buffer, setup slack %.1f ps" $name $setup_slack]
+  set path_end [lindex [find_timing_paths -path_delay min -to $pin -group_path_count 1 -endpoint_path_count 1] 0]
+  if { $path_end eq "" } {
+    error "ECO: no hold path ends at $name"
   }
+  dict set hold_paths $name [list [[$path_end path] pins] [[[$path_end path] start_path] pin]]
 }
-puts "ECO: $number hold buffers at endpoints"
+
+# A BUFx2 takes about 30 ps of setup at SS, and global-route parasitics read setup 12 ps better than
+# extraction, so 50 ps of room is enough. At 60 ps, the input ports' paths into u_ctrl.wake_sampled and
+# the attribute banks got no buffer (run slice-route-5).
+set number 0
+set upstream 0
+dict for {name entry} $hold_paths {
+  lassign $entry pins start
+  set start_instance ""
+  if { ![$start is_top_level_port] } {
+    set start_instance [get_full_name [$start instance]]
+  }
+  set endpoint_slack [get_property [get_pins $name] slack_max]
+  set chosen ""
+  foreach pin $pins {
+    if { $pin eq $start || [$pin is_top_level_port] || [get_full_name [$pin instance]] eq $start_instance } {
+      break
+    }
+    if { [get_property $pin direction] ne "input" } {
+      continue
+    }
+    if { [get_property $pin slack_max] > 50 } {
+      set chosen $pin
+      break
+    }
+  }
+  if { $chosen eq "" } {
+    puts [format "ECO: %s left without a hold buffer, setup slack %.1f ps at it and no more than 50 ps on its path" \
+      $name $endpoint_slack]
+    continue
+  }
+  if { [get_full_name $chosen] ne $name } {
+    puts [format "ECO: %s, setup slack %.1f ps at it, buffered at %s on its hold path" $name $endpoint_slack \
+      [get_full_name $chosen]]
+    incr upstream
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [list $chosen] \
+    -buffer_name hold_eco_$number -net_name hold_eco_net_$number
+  incr number
+}
+puts "ECO: $number hold buffers on hold paths, $upstream of them ahead of the endpoint"
 
 # Only new and resized cells move in legalization
 global_route -start_incremental
