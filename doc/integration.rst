@@ -13,11 +13,11 @@ ECO stage of commit 765c3c6), built by ``make`` on the slice of run slice-route-
 sign-off run cluster-signoff-17 ends SIGNOFF PASS with 29 checks. Flat timing, the IR maps through
 both levels, the netlist simulations and the idle ratio were taken on the same layout (runs
 flat-timing-9 and project-checks-5). Those layouts were built on another machine than the present
-one, where the same slice inputs give another slice layout (run slice-route-9). The slice as the
-present flow builds it is run slice-route-10 (commit 85528e6, sign-off run slice-signoff-15,
-SIGNOFF PASS with 28 checks), and the cluster has not yet been built on it to its end, so no one
-``make signoff`` run gives the figures of both levels. Figures from older runs are marked with their
-run.
+one, where the same slice inputs give another slice layout. The slice as the present flow builds it
+is run slice-route-12 (commit b571e6d, sign-off run slice-signoff-17, SIGNOFF PASS with 28 checks),
+made by a ``make signoff`` run from a clean checkout of that commit, and the cluster of that run
+(cluster-route-11) is not yet built to its end, so no one ``make signoff`` run gives the figures of
+both levels. Figures from older runs are marked with their run.
 
 Outline and slices
 ------------------
@@ -395,9 +395,8 @@ flat-timing-9) and the IR maps (run project-checks-5) pass on the final netlists
 slice-route-8 and of that layout. The smallest margins are hold at FF, +2.0 ps at ``vp2_tri_data[5]``
 from ``vp2_tri_ready``, and setup at SS, +3.4 ps at ``vp1_vtx_data[46]`` from ``vp1_vtx_ready``.
 
-One open item stands outside that list: the cluster has not been rebuilt on the slice that the
-present flow builds (run slice-route-10), whose hold at FF is +1.1 ps at
-``u_attr_store.u_shared1.u_macro/wd_in[0]``, below the 4 to 6 ps by which flat timing has read a
-block's hold worse than the block alone. Until a ``make signoff`` run from a clean checkout has built
-and signed off both levels at one commit, the figures of these notes are those of the runs that
-they name.
+One open item stands outside that list: the cluster has not been built to its end on the slice
+that the present flow builds (run slice-route-12), whose hold at FF is +10.0 ps at
+``u_attr_store.u_shared1.u_macro/wd_in[0]``. Until a ``make signoff`` run from a clean checkout has
+built and signed off both levels at one commit, the figures of these notes are those of the runs
+that they name.

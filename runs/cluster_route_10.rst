@@ -50,3 +50,13 @@ setup and 59 hold endpoints, resized 597 cells (480 threshold swaps), added 48 b
 buffer, and 104 buffers in 86 nets for slew and fanout. The design holds 6,786 hold buffers after
 it. Why hold is met here where the routing stage of run cluster-route-9 left -77.8 ps at
 ``u_xbar.g_port[1].u_vertex_out.out_valid`` has not been traced.
+
+Detailed routing and the end of the run
+---------------------------------------
+
+Detailed routing, on 14 threads, took 5,643 s and ended with 2 shorts on M3 (20,042 markers after
+the first pass, then 3,489, 2,954 and 167, down to 2). The ECO stage, which lays every wire again,
+started after it; its first repair read setup at -26.9 ps at SS. The run ended there, with the
+session that ran it, and its build was not kept, so no later stage of this run was made. The
+cluster was next built on the slice as the same commit built it on another machine (run
+cluster-route-11).

@@ -589,6 +589,26 @@ macros. The records below the table give the cause and the fix.
      - 0
      - clean
      - 4,598
+   * - slice-route-11 (slice_route_11.rst)
+     - 319ea69
+     - mvr_slice
+     - GDS and views from an empty build by ``make signoff``, another layout than slice-route-10; sign-off run slice-signoff-16 SIGNOFF FAIL on one hold endpoint at FF, which the ECO stage had left without a buffer
+     - +3.6
+     - 0
+     - -0.6 (FF)
+     - 0
+     - clean
+     - 4,596
+   * - slice-route-12 (slice_route_12.rst)
+     - b571e6d
+     - mvr_slice
+     - GDS and views by ``make signoff``, the ECO stage putting endpoint hold buffers on the latest pin of the hold path with setup room; sign-off run slice-signoff-17 SIGNOFF PASS
+     - +3.0
+     - 0
+     - +10.0 (FF)
+     - 0
+     - clean
+     - 4,599
    * - cluster-clock-14 (cluster_clock_14.rst)
      - 65a4f8a, aeef7e9
      - mvr_cluster
@@ -602,12 +622,22 @@ macros. The records below the table give the cause and the fix.
    * - cluster-route-10 (cluster_route_10.rst)
      - 355e7c2
      - mvr_cluster
-     - ``make cluster-final`` on the slice of slice-route-10: clock stage and global routing; detailed routing and the later stages run on
+     - ``make cluster-final`` on the slice of slice-route-10: clock stage, global and detailed routing; the run ended in the ECO stage and its build was lost
      - -30.5 (global route, after repair)
      - -227
      - met (global route)
      - 0
-     - not routed yet
+     - 2 shorts on M3 after detailed routing
+     - not measured
+   * - cluster-clock-15 (cluster_clock_15.rst)
+     - 319ea69
+     - mvr_cluster
+     - clock and routing stages on the slice of slice-route-11, in a build of their own; clock stage passed (port registers -18.4 to +40.6 ps at SS), global routes without overflow
+     - -51.9 (global route, after repair)
+     - -1,503
+     - -20.0 (FF, global route)
+     - 0
+     - not run
      - not measured
    * - flat-timing-5 (flat_timing_5.rst)
      - 41574e3
@@ -670,3 +700,6 @@ Records
    slice_route_10
    cluster_clock_14
    cluster_route_10
+   slice_route_11
+   slice_route_12
+   cluster_clock_15

@@ -13,36 +13,37 @@ crossbar, configuration, memory BIST and TAP. It is built in ASAP7 at 1,066 MHz.
 The routed cluster of run cluster-route-9 (commit a5930a7, ECO stage 1d5ac53, trim stage
 28df097, timing ECO stage d9a969e, path ECO stage 765c3c6), drawn from its merged GDS: eight
 slices with their five SRAMs each, the spine between the two rows, M4 to M7. The routed slice
-alone, of run slice-route-10 (commit 85528e6), is in `runs/mvr_slice_final.png`.
+alone, of run slice-route-12 (commit b571e6d), is in `runs/mvr_slice_final.png`.
 
 **Sign-off status.** No `make signoff` run has yet been made from a clean checkout at one commit
-through both levels, so the two levels' figures below come from separate runs. The slice as the
-present flow builds it is run slice-route-10 (commit 85528e6), and its whole sign-off run ends
-SIGNOFF PASS with 28 checks (run slice-signoff-15): setup +4.5 ps at SS, hold +1.1 ps at FF. The
-cluster's sign-off of record is cluster-signoff-17 (commit 765c3c6, SIGNOFF PASS with 29 checks) on
-run cluster-route-9, which was built on another machine on the slice of run slice-route-8 (commit
-772b7fe, sign-off run slice-signoff-13); rebuilt from the same slice inputs on the present machine,
-the slice came out as another layout (run slice-route-9), so the present flow does not rebuild that
-slice or that cluster here. On the present slice the cluster's clock stage passes (runs
-cluster-clock-14 and cluster-route-10) and its routing stage ends at -30.5 ps of setup at SS on
-global-route parasitics with hold met (run cluster-route-10); the cluster has not yet been built on
-it to its end. Flat timing, the netlist
-simulations, the idle ratio and the IR maps through both levels were taken on cluster-route-9 and
-slice-route-8 (run project-checks-5). `signoff/pending` lists no open item. No release run has been
-made.
+through both levels, so the two levels' figures below come from separate runs, and the design is not
+signed off. One such run is under way at commit b571e6d: its slice is run slice-route-12, whose
+whole sign-off run ends SIGNOFF PASS with 28 checks (run slice-signoff-17, read beside the run):
+setup +3.0 ps at SS, hold +10.0 ps at FF. Its cluster (run cluster-route-11) is not yet built to its
+end. The cluster's sign-off of record is cluster-signoff-17 (commit 765c3c6, SIGNOFF PASS with 29
+checks) on run cluster-route-9, which was built on another machine on the slice of run
+slice-route-8 (commit 772b7fe, sign-off run slice-signoff-13); the present flow does not rebuild
+that slice or that cluster here, since the same slice inputs give another slice layout on another
+machine. Flat timing, the netlist simulations, the idle ratio and the IR maps through both levels
+were taken on cluster-route-9 and slice-route-8 (run project-checks-5). `signoff/pending` lists no
+open item. No release run has been made.
+
+**Known weaknesses.** The mutants check passes at both levels, but at the slice mutant 28 survives
+(`ce` stuck at 1 in `bist_active ? bist_ce : ce`, `rtl/mvr_sram_256x128.sv`, run slice-signoff-17):
+no bench run fails with a macro's chip enable held on in normal operation.
 
 ## Targets and measured results
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| throughput, unculled four-view meshlets | at most 512 cycles a meshlet | 512 cycles, no gap between vertex beats | 85528e6, slice-signoff-15 bench |
-| input occupancy of the largest meshlet | below 512 cycles | 484 to 487 cycles | 85528e6, slice-signoff-15 bench |
+| throughput, unculled four-view meshlets | at most 512 cycles a meshlet | 512 cycles, no gap between vertex beats | b571e6d, slice-signoff-17 bench |
+| input occupancy of the largest meshlet | below 512 cycles | 484 to 487 cycles | b571e6d, slice-signoff-17 bench |
 | SRAM read to view-port beat | at most 7 cycles | 5 cycles, the crossbar's latency assertions in every bench run | specification, latency section |
-| slice sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 85528e6, slice-route-10, slice-signoff-15 |
-| slice clk_geo setup and hold | met at every corner | setup +4.5 ps at SS; hold +14.1 ps at SS, +16.2 at TT, +1.1 at FF | 85528e6, slice-signoff-15 |
-| slice port registers, clock pin slew | within 46.9 ps of the mean; 60 ps at TT | all within (35.7 ps); 38.6 ps | 85528e6, slice-signoff-15 |
-| slice static IR drop at peak | at most 0.8% per rail | 0.35% on the worse rail | 85528e6, slice-signoff-15 |
-| slice utilization | 52% at RTL freeze | 53.9% on slice-route-8 with the survival flops added after freeze (52.4% before them, slice-route-6); not measured on slice-route-10, whose cells take 4,598.4 um2 against 4,563.9 | 772b7fe, slice-route-8, slice-signoff-13; 85528e6, slice-signoff-15 |
+| slice sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF PASS, 28 checks | b571e6d, slice-route-12, slice-signoff-17 |
+| slice clk_geo setup and hold | met at every corner | setup +3.0 ps at SS; hold +12.7 ps at SS, +15.2 at TT, +10.0 at FF | b571e6d, slice-signoff-17 |
+| slice port registers, clock pin slew | within 46.9 ps of the mean; 60 ps at TT | all within (37.1 ps at FF); 39.2 ps | b571e6d, slice-signoff-17 |
+| slice static IR drop at peak | at most 0.8% per rail | 0.35% on the worse rail | b571e6d, slice-signoff-17 |
+| slice utilization | 52% at RTL freeze | 53.9% on slice-route-8 with the survival flops added after freeze (52.4% before them, slice-route-6); not measured on slice-route-12, whose cells take 4,599.3 um2 against 4,563.9 | 772b7fe, slice-route-8, slice-signoff-13; b571e6d, slice-signoff-17 |
 | cluster sign-off, whole run in func, shift and bist | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 765c3c6, cluster-route-9, cluster-signoff-17 |
 | cluster detailed routing, drc, lvs | clean | 0 router markers; 0 opens, shorts and rule violations in 57,434 signal nets (1,106,548 um of wire); drc and lvs pass | 765c3c6, cluster-route-9, cluster-signoff-17 |
 | cluster clk_geo setup at SS | met | +3.4 ps in func and bist, view port 1's ready into its data registers | 765c3c6, cluster-route-9, cluster-signoff-17 |
