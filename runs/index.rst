@@ -639,6 +639,16 @@ macros. The records below the table give the cause and the fix.
      - 0
      - not run
      - not measured
+   * - cluster-route-11 (cluster_route_11.rst)
+     - b571e6d
+     - mvr_cluster
+     - the cluster of the ``make signoff`` run of slice-route-12: clock stage and global routing; detailed routing and the later stages run on
+     - -43.4 (global route, after repair)
+     - -4,087
+     - -31.2 (FF, global route)
+     - 0
+     - not routed yet
+     - not measured
    * - flat-timing-5 (flat_timing_5.rst)
      - 41574e3
      - both
@@ -703,3 +713,4 @@ Records
    slice_route_11
    slice_route_12
    cluster_clock_15
+   cluster_route_11

@@ -19,8 +19,8 @@ alone, of run slice-route-12 (commit b571e6d), is in `runs/mvr_slice_final.png`.
 through both levels, so the two levels' figures below come from separate runs, and the design is not
 signed off. One such run is under way at commit b571e6d: its slice is run slice-route-12, whose
 whole sign-off run ends SIGNOFF PASS with 28 checks (run slice-signoff-17, read beside the run):
-setup +3.0 ps at SS, hold +10.0 ps at FF. Its cluster (run cluster-route-11) is not yet built to its
-end. The cluster's sign-off of record is cluster-signoff-17 (commit 765c3c6, SIGNOFF PASS with 29
+setup +3.0 ps at SS, hold +10.0 ps at FF. Its cluster (run cluster-route-11) has passed the clock stage and
+ended global routing at -43.4 ps of setup at SS, and is not yet built to its end. The cluster's sign-off of record is cluster-signoff-17 (commit 765c3c6, SIGNOFF PASS with 29
 checks) on run cluster-route-9, which was built on another machine on the slice of run
 slice-route-8 (commit 772b7fe, sign-off run slice-signoff-13); the present flow does not rebuild
 that slice or that cluster here, since the same slice inputs give another slice layout on another
